@@ -1,0 +1,168 @@
+==========================
+Doeskin-IPF design review
+==========================
+
+The plan was reviewed before design work, against the block requirements alone, by working
+concrete cases through it and recomputing its budgets. Every row below is a fault that was shown
+with a failing case. The fix is the one now in the specification, and the last column names the
+run that covers it. Names in backquotes are testbench runs, selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - Flops in the pin channels between the L1 or D1 logic and the SRAM address pins make each
+       table read one cycle late, and an uncontended site gets its first request in cycle 11
+       against the bound of 9.
+     - The macro's own input register is the stage register. The channels hold only the last
+       crossbar mux and hold buffers.
+     - ``latency``, and placed timing of the L1 and D1 paths into the SRAM pins
+   * - DR-2
+     - serious
+     - Bursts at T1 in cycles 6 and 7 both find one entry free, because the first is written only
+       at the end of T2. The second overwrites the first and its lines are lost uncounted. The
+       filter also misses the burst in T2.
+     - T1 reserves the entry with a busy bit, the T2 burst joins the T1 compares, and the two
+       bursts of a cycle take distinct entries.
+     - ``tracker``
+   * - DR-3
+     - serious
+     - A filter window counted in cycles forgets lines that L2 still holds. A loop of 20 cycles
+       against a 112-cycle miss sends 32 lines again, and with credits at zero the window ages
+       out as well.
+     - Duplicate bursts are dropped by pointer. The in-flight rule first became a history of the
+       last ``L2_CREDITS`` grants, which SR-1 replaced with the tag table.
+     - ``credits``
+   * - DR-4
+     - serious
+     - Sending line and line + 1 of one winner gives 1.0 request a cycle with single-line regions
+       and 1.5 with three-line regions, against 2.0.
+     - Two entries are picked each cycle from a registered precedence matrix, one line each. A
+       lone entry takes one slot, and the rate is measured with many live entries.
+     - ``workload``
+   * - DR-5
+     - serious
+     - Fixed lowest-lane priority completes 3.31 lookups a cycle on random sites, and a site that
+       conflicts in a repeating fetch group is dropped on every pass.
+     - Lane priority rotates at L1 and D1. The lookup rate is measured on a conflict-free
+       workload, and the drop rate of random sites is reported beside it.
+     - ``workload``, ``conflicts``
+   * - DR-6
+     - serious
+     - With strict usefulness order and a drop when full, low-class bursts hold 38 of 40 entries
+       and 37 to 87% of useful bursts are dropped. Counters that only rise saturate and stop
+       ordering anything.
+     - A burst replaces the oldest entry of a lower class, entries retire at
+       ``TRACKER_MAX_AGE``, and the counters halve every ``DECAY_PERIOD`` cycles.
+     - ``tracker``, ``feedback``
+   * - DR-7
+     - serious
+     - A core reset that clears the credit count stops every request. One that sets it to the L2
+       capacity in mid-traffic lets old credits come back on top and oversubscribes L2.
+     - Credits are tags. After a core reset the block waits for ``l2_idle`` and discards late
+       returns (SR-2). A return for a free tag sets a sticky status bit.
+     - ``resets``, ``credits``
+   * - DR-8
+     - serious
+     - A core reset just after the core raised its acknowledge clears the read data while the flag
+       crosses, and firmware reads 0. A register-port reset during a write clears the held address
+       and data while the core uses them, and a record is written at an address never given.
+     - The held address and data registers take no reset. Each domain's reset crosses to the
+       other and gates ``reg_ack`` and the sequencer. The core copies address and data in its
+       first cycle. The minimum reset lengths are stated.
+     - ``resets``, ``regport``
+   * - DR-9
+     - serious
+     - A flop behind a clock gate whose enable stays low in reset keeps its old value. A valid
+       tracker entry then issues after the reset, and a netlist started from random state leaves
+       outputs unknown.
+     - Every clock gate opens while the reset of its domain is active.
+     - ``resets`` on the RTL and netlists, and the four-state reset simulation
+   * - DR-10
+     - serious
+     - Port delays cover only some ports in each mode. In shift the functional ports are
+       unconstrained. In func ``scan_out`` is an unconstrained endpoint and ``scan_in`` meets an
+       unconditioned hold check. Chain 15 belongs to ``reg_clk``, and shift mode times ``clk``
+       against ``reg_clk`` on the synchronizers.
+     - Every port has a delay against its own clock in both modes, the scan ports get 0.45 ns in
+       func (a limit of the specification), and the crossing exceptions stand in both modes.
+     - early sign-off check of the placed design, and timing of the routed run in both modes
+   * - DR-11
+     - minor
+     - A pick gated by credits alone loses a line and leaks its credit when ``l2_req_ready`` stays
+       low on one channel for two cycles.
+     - Each channel takes a grant only while its output and skid registers have room.
+     - ``credits``
+   * - DR-12
+     - minor
+     - Two hit reports for one descriptor in one cycle add one and not two.
+     - Equal pointers add two, saturating. A read in the update cycle returns the old value.
+     - ``feedback``
+   * - DR-13
+     - minor
+     - Descriptor halves written about 45 cycles apart let a hit read a torn descriptor.
+     - Half 0 is staged, and both halves are written in one cycle.
+     - ``regport``
+   * - DR-14
+     - minor
+     - The pick estimate of 18 levels leaves out the age AND and three fanout trees, and at 30 ps
+       a level it misses the cycle.
+     - Registered precedence matrix, and SLVT on the path.
+     - timing of the pick path at SS in the first placed run
+   * - DR-15
+     - minor
+     - The tracker does not fit east of the descriptor banks, where 12 um of the row are left.
+     - The tracker and issue stage get a region in the band from about x = 150 um to the east
+       edge.
+     - density and congestion of the first placed run
+   * - DR-16
+     - minor
+     - The 2,352 SRAM input pins need two or three hold buffers each at FF, 4,700 to 7,000 cells.
+     - No change, because the buffers fit under the 110,000-cell capacity. They are counted in
+       the first placed run.
+     - hold buffer count of the first routed run
+   * - SR-1
+     - serious
+     - The last 16 granted lines are not the lines in flight. A burst that completed stays in the
+       history and is skipped when its site fires again, and since skips do not advance the
+       history, a loop of 16 lines or fewer is never prefetched again. A line on a long miss is
+       pushed out by 16 later grants and requested twice.
+     - Each request carries a miss-status tag, which L2 returns with the credit. A tag table holds
+       the line of every busy tag, and the filter compares against it.
+     - ``credits``
+   * - SR-2
+     - serious
+     - A core reset in mid-traffic gives back all credits while L2 still holds up to 16 requests,
+       and the block grants for two more cycles while the reset passes its synchronizer. L2 then
+       receives more requests than it has entries.
+     - After a core reset the block discards credit returns and grants nothing until ``l2_idle``
+       is high, then starts with all tags free.
+     - ``resets``
+   * - SR-3
+     - serious
+     - Two entries with the same next line both get it, in one cycle as the two most useful
+       entries, or in consecutive cycles because the second entry's eligible bit is still set.
+       One line costs two tags.
+     - A line that one entry holds as its next line is not granted to another, which skips it,
+       and one line is never granted twice in a cycle.
+     - ``tracker``
+   * - SR-4
+     - serious
+     - Four hits in one cycle reach T1, which takes two, and the other two are lost uncounted even
+       with an empty tracker. With a fixed order at T1, lanes 2 and 3 of a repeating group never
+       prefetch.
+     - A burst queue of ``BURST_QUEUE_DEPTH`` entries before T1, bypassed when empty, serves
+       queued bursts first and new ones in the rotating D1 lane order. A burst that finds it full
+       counts in QUEUE_DROPS.
+     - ``workload``, ``tracker``
+
+The fixes of SR-1 to SR-4, and the single slot of a lone entry in DR-4, are changes against the
+plan. They were made after a second reading of the plan, and they are reviewed in the same way as
+the first findings.

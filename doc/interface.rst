@@ -1,0 +1,787 @@
+=====================
+Doeskin-IPF interface
+=====================
+
+Doeskin-IPF takes up to four branch sites a cycle from the predictor, looks them up in the trigger
+table, and for every hit sends the lines of its burst descriptor to L2 as prefetch requests on two
+channels. Every request that L2 accepts is announced to L1I, and L1I reports prefetch hits back.
+Firmware reaches the tables and counters through a register port on its own clock. This document
+gives what is seen at the ports and registers, fully enough to verify the block from.
+
+Conventions
+===========
+
+- A cycle is a ``clk`` cycle. A signal is "in cycle n" when it is sampled at the rising edge that
+  ends cycle n.
+- After a core reset, cycle 0 is the cycle that ends at the third rising edge of ``clk`` after
+  ``rst_n`` rises. Cycle counts after a reset (lane priority, decay) start there.
+- Bit fields are written [high:low]. Field i of a vector port sits at [w*i+w-1:w*i], where w is the
+  field's width.
+- Lines are 64 bytes and a line address is VA[47:6] (42 bits). Line arithmetic is modulo 2^42.
+- Stage names are those of the cycle table in the specification (Pipeline). L1 is one cycle
+  after the port, D1 four cycles, T1 six and I1 eight.
+- "Free" means that the order or outcome is left to the design, and the testbench accepts any of
+  the outcomes stated.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``TRACKER_ENTRIES``
+     - see the specification (Sizing)
+     - tracker entries
+   * - ``L2_CREDITS``
+     - 16
+     - miss-status tags 0 to 15, 4 bits
+   * - ``BURST_QUEUE_DEPTH``
+     - 4
+     - bursts that can wait for T1
+   * - ``TRACKER_MAX_AGE``
+     - 1,024 cycles
+     - age at which an entry retires
+   * - ``DECAY_PERIOD``
+     - 16,384 cycles
+     - interval between halvings of the usefulness counters
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 7 14 11 45
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - core clock, 1.12 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - 0.45 ns
+     - core reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 0.45 ns
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk`` (bit 15 ``reg_clk``)
+     - 0.45 ns
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk`` (bit 15 ``reg_clk``)
+     - 0.45 ns
+     - scan chain outputs, no meaning in functional mode
+   * - ``pred_valid``
+     - in
+     - 4
+     - ``clk``
+     - 360 ps
+     - lane valid
+   * - ``pred_site``
+     - in
+     - 256
+     - ``clk``
+     - 360 ps
+     - branch site of lane i at [64i+63:64i]
+   * - ``l1i_hit_valid``
+     - in
+     - 2
+     - ``clk``
+     - 400 ps
+     - prefetch-hit report valid
+   * - ``l1i_hit_id``
+     - in
+     - 20
+     - ``clk``
+     - 400 ps
+     - descriptor pointer of report i at [10i+9:10i]
+   * - ``l1i_req_valid``
+     - out
+     - 2
+     - ``clk``
+     - 400 ps
+     - prefetch notice valid
+   * - ``l1i_req_data``
+     - out
+     - 128
+     - ``clk``
+     - 400 ps
+     - notice i at [64i+63:64i]
+   * - ``l2_req_valid``
+     - out
+     - 2
+     - ``clk``
+     - 490 ps
+     - request valid, channel i
+   * - ``l2_req_ready``
+     - in
+     - 2
+     - ``clk``
+     - 490 ps
+     - request ready, channel i
+   * - ``l2_req_data``
+     - out
+     - 128
+     - ``clk``
+     - 490 ps
+     - request of channel i at [64i+63:64i]
+   * - ``l2_credit_return``
+     - in
+     - 2
+     - ``clk``
+     - 490 ps
+     - one miss-status credit per bit
+   * - ``l2_credit_tag``
+     - in
+     - 8
+     - ``clk``
+     - 490 ps
+     - tag of return i at [4i+3:4i]
+   * - ``l2_idle``
+     - in
+     - 1
+     - ``clk``
+     - 490 ps
+     - L2 holds no request from this block
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     -
+     - register port clock, 250 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - 1.8 ns
+     - register port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1.8 ns
+     - request (four-phase)
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1.8 ns
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``reg_clk``
+     - 1.8 ns
+     - 64-bit word address
+   * - ``reg_wdata``
+     - in
+     - 64
+     - ``reg_clk``
+     - 1.8 ns
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - 1.8 ns
+     - acknowledge (four-phase)
+   * - ``reg_rdata``
+     - out
+     - 64
+     - ``reg_clk``
+     - 1.8 ns
+     - read data, valid while ``reg_ack`` is high
+
+The budgets are those of functional mode and count from the mean clock arrival at the block's
+registers. In shift mode both clocks run at 10 ns and every port has 4.0 ns each way. Every output
+comes from a flop, and no output depends combinationally on an input. Data outputs have a meaning
+only while their valid or acknowledge is high.
+
+Formats
+=======
+
+Branch site
+-----------
+
+A lane of ``pred_site`` holds ASID in [63:48] and VA in [47:0]. The site line is VA[47:6].
+
+The site hash is ``hash[10:0] = VA[12:2] ^ VA[23:13] ^ ASID[10:0]``. The trigger bank is hash[2:0]
+and the set is hash[10:3].
+
+Trigger record
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63]
+     - valid
+   * - [62:47]
+     - ASID
+   * - [46:12]
+     - VA[47:13]
+   * - [11:10]
+     - VA[1:0]
+   * - [9:0]
+     - descriptor pointer
+
+A lookup hits way w of its bank and set when the record is valid, its ASID equals the site's
+ASID, and its VA fields equal the site's VA[47:13] and VA[1:0]. When both ways hit, way 0 wins.
+
+A record is found only at the bank and set that its site hashes to, and firmware must write it
+there. VA[12:2] is not stored, because the position and the stored fields give it back through the
+hash, so the match is exact.
+
+Descriptor
+----------
+
+A descriptor has 128 bits and holds region r (0 to 7) at [16r+15:16r].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of a region
+     - Field
+   * - [15:12]
+     - length in lines, 0 for an unused region, 1 to 15
+   * - [11:0]
+     - signed line offset from the site line
+
+Line k of region r (k = 0 to length - 1) is site line + sext(offset) + k, modulo 2^42. Regions
+are sent in order 0 to 7, and the lines of a region in ascending order. A descriptor whose
+lengths are all zero sends nothing.
+
+L2 request
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:48]
+     - ASID of the site
+   * - [47:6]
+     - line address
+   * - [5:4]
+     - 0
+   * - [3:0]
+     - miss-status tag
+
+L1I notice
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:58]
+     - 0
+   * - [57:48]
+     - descriptor pointer
+   * - [47:6]
+     - line address
+   * - [5:0]
+     - 0
+
+Operation
+=========
+
+Lookups
+-------
+
+Each lane with ``pred_valid[i]`` high in a cycle while CONTROL.enable is 1 is a lookup. Lanes are
+ignored while enable is 0, and are then neither looked up nor counted. A lookup that keeps its
+trigger bank is completed and counted in LOOKUPS, and one that hits is also counted in HITS. A
+lookup that loses its bank is dropped and counted in LOOKUP_DROPS, so every lookup counts in
+exactly one of LOOKUPS and LOOKUP_DROPS.
+
+A hit reads its descriptor from descriptor bank pointer[2:0]. A hit that loses that bank is
+dropped and counted in DESC_DROPS, and the others become bursts. The predictor interface is never
+stalled.
+
+Latency
+-------
+
+A site on ``pred_*`` in cycle 0 whose lookup hits, with no contention, has its first request on
+``l2_req_*`` (``l2_req_valid`` high) in cycle 9 at the latest. No contention means an empty
+tracker, free tags and channels, no firmware access and no other lane on its trigger or descriptor
+bank. The first request carries the first line of the first used region.
+
+Bursts
+------
+
+A burst is accepted into a tracker entry, or dropped as stated under "Where requests meet". An
+accepted burst gives each of its lines, in order, one L2 request, unless the line is skipped
+(see "Duplicate lines") or the entry retires or is replaced first. An entry frees itself once all
+its lines are granted or skipped. A burst whose descriptor has no line is either accepted and
+freed without a request or dropped at T1, and which one (and so which counters it reaches) is
+free.
+
+An entry retires when it has been alive for ``TRACKER_MAX_AGE`` cycles, even with lines left, and
+is counted in RETIRED_AGE. The age is kept in ticks of 64 cycles, so an entry retires between 960
+and 1,024 cycles after it is allocated, and the exact cycle in that window is free.
+
+Each burst has a usefulness class, the upper two bits (counter[3:2]) of the usefulness counter of
+its pointer, read when the burst is at T1. An entry's class follows its counter afterwards.
+
+Issue
+-----
+
+In each cycle the block grants up to two lines, one to each of two distinct entries, the most
+useful entries first (higher class, then the older entry). Entries allocated in one cycle are
+ordered by T1 order. A grant needs a free tag and a free channel, and the grants of a cycle never
+exceed min(2, free tags, free channels, entries with a line to send). A lone entry with lines to
+send gets one grant a cycle. An entry granted in cycle n may be granted again in cycle n + 1 or
+later, and a gap of one cycle (n + 2) is acceptable.
+
+Each grant takes the lowest free tag, and the second grant of a cycle the next lowest. The tag
+stays busy until L2 returns it on ``l2_credit_return[i]`` with ``l2_credit_tag[4i+3:4i]``. Both
+returns of a cycle may be used, with distinct tags. After a reset all ``L2_CREDITS`` tags are
+free once the wait for ``l2_idle`` ends.
+
+Each channel has a two-deep queue (output register and skid register). A channel is free for a
+grant when its queue held at most one request at the start of the cycle. The first grant of a
+cycle goes to channel 0 if it is free and to channel 1 otherwise, and a second grant goes to the
+other channel. Requests on one channel leave in grant order. ``l2_req_valid[i]`` stays high, with
+``l2_req_data`` unchanged, until ``l2_req_ready[i]`` is high, and a request is accepted in a cycle
+in which both are high. REQUESTS counts accepted requests.
+
+L1I notices
+-----------
+
+A request accepted on channel i in cycle n gives a notice on ``l1i_req_valid[i]`` and
+``l1i_req_data`` in cycle n + 2, high for one cycle, with the request's line and descriptor
+pointer. L1I has no ready and must take every notice.
+
+Feedback
+--------
+
+Each ``l1i_hit_valid[i]`` high adds one to the usefulness counter of pointer
+``l1i_hit_id[10i+9:10i]``, saturating at 15, and counts in HIT_REPORTS. Reports are taken whatever
+the value of CONTROL.enable.
+
+Every ``DECAY_PERIOD`` cycles every counter halves (c becomes c >> 1). The decay cycles are cycles
+16,384 k (k = 1, 2, ...) counted from cycle 0. A report applied in a decay cycle is added after the
+halving. A report on the port within two cycles of a decay cycle may fall on either side of it.
+
+Register port
+=============
+
+Handshake
+---------
+
+The port uses a four-phase handshake on ``reg_clk``.
+
+1. Firmware raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable.
+2. The block raises ``reg_ack`` when the access is done. ``reg_rdata`` holds the read data while
+   ``reg_ack`` is high (0 for a write).
+3. Firmware lowers ``reg_req``.
+4. The block lowers ``reg_ack``.
+
+The inputs must stay stable from the rise of ``reg_req`` until ``reg_ack`` rises. Firmware raises
+``reg_req`` again only after it sees ``reg_ack`` low. The latency is not fixed and is a few
+``reg_clk`` cycles. An acknowledge later than 200 ``reg_clk`` cycles after the later of the rise of
+``reg_req`` and the end of both resets is an error.
+
+An access to an address that the map does not list reads 0, ignores the write, and is
+acknowledged.
+
+Address map
+-----------
+
+Addresses are 16-bit word addresses of 64-bit data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 60
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0000 to 0x0FFF
+     - TRIG
+     - RW
+     - trigger record. addr[11] is the way and addr[10:0] the hash (addr[2:0] bank, addr[10:3]
+       set).
+   * - 0x1000 to 0x17FF
+     - DESC
+     - RW
+     - descriptor half. addr[10:1] is the pointer (addr[3:1] bank, addr[10:4] row) and addr[0]
+       the half (0 for bits 63:0, 1 for bits 127:64).
+   * - 0x2000 to 0x23FF
+     - USE
+     - RW
+     - usefulness counter of pointer addr[9:0] in [3:0], upper bits read 0. A write sets the
+       counter to wdata[3:0].
+   * - 0x3000
+     - CONTROL
+     - RW
+     - control
+   * - 0x3001
+     - STATUS
+     - RW
+     - status
+   * - 0x3002 to 0x300D
+     - counters
+     - R, write clears
+     - statistic counters
+
+A DESC write of half 0 is staged and writes no table. A DESC write of half 1 writes both halves of
+its pointer in one cycle, the staged half 0 and its own data. The staged half keeps no address, so
+firmware writes half 0 and then half 1 of the same descriptor. A DESC read returns the stored half
+and never the staged one. The staged half takes no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 58
+
+   * - Register
+     - Bits
+     - Access
+     - Meaning
+   * - CONTROL
+     - [0]
+     - RW, reset 0
+     - enable. Lookups are ignored while it is 0.
+   * - STATUS
+     - [0]
+     - RW, write 1 clears
+     - sticky credit error, set by a credit returned for a tag that is free
+   * - STATUS
+     - [1]
+     - R
+     - 1 while the block waits for ``l2_idle`` after a core reset
+   * - STATUS
+     - [15:8]
+     - R
+     - number of free tags
+
+Other bits of CONTROL and STATUS read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Address
+     - Counter
+     - Counts
+   * - 0x3002
+     - LOOKUPS
+     - lookups completed (an SRAM compare was made)
+   * - 0x3003
+     - HITS
+     - lookups that hit
+   * - 0x3004
+     - LOOKUP_DROPS
+     - lookups dropped on a bank conflict or a firmware access
+   * - 0x3005
+     - DESC_DROPS
+     - hits dropped on a descriptor bank conflict or a firmware access
+   * - 0x3006
+     - QUEUE_DROPS
+     - bursts dropped because the burst queue was full
+   * - 0x3007
+     - DUPLICATE_DROPS
+     - bursts dropped because their pointer matched a live or reserved entry
+   * - 0x3008
+     - ENTRY_DROPS
+     - bursts dropped because no entry was free or replaceable
+   * - 0x3009
+     - REPLACED
+     - entries replaced by a more useful burst before they finished
+   * - 0x300A
+     - RETIRED_AGE
+     - entries retired at ``TRACKER_MAX_AGE``
+   * - 0x300B
+     - REQUESTS
+     - L2 requests accepted (valid and ready)
+   * - 0x300C
+     - SKIPPED
+     - lines skipped because they were in flight or held by another entry
+   * - 0x300D
+     - HIT_REPORTS
+     - L1I prefetch-hit reports counted
+
+Counters are 32 bits in [31:0], [63:32] read 0, and a counter saturates at 2^32 - 1. A write of
+any value clears it.
+
+Where requests meet
+===================
+
+Lookups on one trigger bank
+---------------------------
+
+Lookups of one cycle that hash to one trigger bank meet at L1, one cycle after the port. Lane
+priority rotates every cycle. The priority lane in cycle n is n mod 4, from a free-running 2-bit
+counter that is 0 in cycle 0. Among the lanes that want one bank, the first lane at or after the
+priority lane (in increasing lane order, modulo 4) is looked up and the others are dropped and
+counted in LOOKUP_DROPS. The lookups on ``pred_*`` in cycle c are arbitrated with lane
+(c + 1) mod 4 in priority.
+
+For example, lanes 0, 1 and 3 on one bank in cycle 6 meet in cycle 7, where lane 3 has priority.
+Lane 3 is looked up, and lanes 0 and 1 are dropped. Two lanes with the same site in one cycle
+always share a bank, so one of them is dropped. Lookups on distinct banks never affect each other.
+
+Hits on one descriptor bank
+---------------------------
+
+Hits whose pointers share bits [2:0] meet at D1, four cycles after the port, with the same
+rotating rule. Hits of port cycle c are arbitrated with lane (c + 4) mod 4 = c mod 4 in priority,
+and the losers are dropped and counted in DESC_DROPS. Two hits with one pointer in one cycle meet
+here, so the second counts as a descriptor drop and not as a duplicate.
+
+Firmware against lookups
+------------------------
+
+A TRIG access, read or write, takes its trigger bank (both ways) for one cycle. A DESC read or a
+DESC write of half 1 takes its descriptor bank (both halves) for one cycle. A lookup whose L1
+cycle, or a hit whose D1 cycle, meets that cycle in that bank is dropped and counted in
+LOOKUP_DROPS or DESC_DROPS. The cycle of a firmware access cannot be seen at the ports, so which
+lookup it meets is free. Every lookup still counts once in LOOKUPS or LOOKUP_DROPS. USE, CONTROL,
+STATUS and counter accesses and staged half-0 writes take no bank and drop nothing.
+
+Rewriting a record or a descriptor
+----------------------------------
+
+A lookup reads either the old or the new trigger record, because a record is one SRAM word. A
+burst reads either the old or the new descriptor whole, because both halves are written in one
+cycle. Which one it reads is free when the write and the lookup are close in time. A burst keeps
+the descriptor it read, so a rewrite never changes a burst already in the pipeline, the queue or
+the tracker.
+
+Hit reports on one counter
+--------------------------
+
+Two reports for one pointer in one cycle add two, saturating at 15, and both count in
+HIT_REPORTS.
+
+A counter read during its update
+--------------------------------
+
+A burst at T1 in the cycle of an update of its counter takes the old value as its class. The
+entry then applies the update to its own copy, so its class catches up with the counter.
+
+A USE read returns the counter at one cycle between the rise of ``reg_req`` and the rise of
+``reg_ack``. It includes every report that was on ``l1i_hit_*`` at least two cycles before
+``reg_req`` rose. Reports nearer that point may or may not be included.
+
+Firmware writes, decay and reports on one counter
+-------------------------------------------------
+
+A USE write sets the counter, and the entries of that pointer follow it. When a USE write and a
+report or a decay fall in the same cycle for one counter, the result is either the written value
+or the written value with the report or decay applied, and which one is free.
+
+Bursts at T1 and the burst queue
+--------------------------------
+
+Up to four new bursts reach T1 in a cycle, and the burst queue holds up to ``BURST_QUEUE_DEPTH``
+older ones. They are put in one order: queued bursts first, oldest first, then the new bursts,
+starting at the lane that had D1 priority for them and going up modulo 4. T1 takes the first two
+bursts of that order in every cycle. A taken burst is either accepted into an entry or dropped as
+a duplicate or for lack of an entry, and in both cases it uses its place at T1. The bursts not
+taken stay in the queue, or enter it in that order, while it has room. A burst that finds the
+queue holding ``BURST_QUEUE_DEPTH`` bursts after T1 has taken its two is dropped and counted in
+QUEUE_DROPS. When the queue is empty the new bursts reach T1 without delay.
+
+Duplicate bursts
+----------------
+
+A taken burst whose pointer equals that of a live entry, of the entry reserved in the cycle
+before (the burst in T2), or of the first burst taken in the same cycle, is dropped and counted in
+DUPLICATE_DROPS. Bursts with one pointer in consecutive cycles keep the first. The check is on the
+pointer alone, so one pointer fired from two sites is a duplicate. Once an entry has freed itself,
+retired or been replaced, its pointer is accepted again.
+
+A full tracker
+--------------
+
+When no entry is free, a taken burst replaces the oldest entry whose class is lower than its own,
+and the victim is counted in REPLACED. When no entry has a lower class, the burst is dropped and
+counted in ENTRY_DROPS. The victim's lines that were not yet granted are never sent, and its
+lines in flight keep their tags until L2 returns them. The two bursts of one cycle take distinct
+entries, and the first in T1 order chooses first.
+
+Duplicate lines
+---------------
+
+A line is in flight from its grant until its tag returns. Lines are compared on ASID and line
+address together.
+
+- A line in flight is not granted. The entry skips it.
+- One line is never granted twice in one cycle.
+- A line that one entry holds as its next line to send is not granted by another entry. The entry
+  that held it first sends it, and the other skips it. When two entries take one line as their
+  next line in the same cycle, one of them keeps it and the other skips it, and which one is free.
+- A skipped line takes no tag and no credit, counts in SKIPPED and is not tried again, even if the
+  entry that kept it is replaced or retires before sending it.
+- The lines of one burst follow the same rules, so a line that repeats in a burst is skipped while
+  it is in flight.
+
+At the ports this means that no request carries the ASID and line of another request whose tag
+has not come back. It holds for requests in the same cycle, in consecutive cycles and on either
+channel.
+
+Tags at zero and tag returns
+----------------------------
+
+With no free tag nothing is granted, and the entries wait with their lines. No line is skipped or
+lost for lack of a tag.
+
+A tag returned in cycle n is free for every grant from cycle n + 2 on, and whether a grant in
+cycle n + 1 can take it is free. The grant's request is on the port one cycle after the grant.
+
+A return for a tag that is free sets STATUS[0] and changes nothing else. L2 must not return one
+tag on both bits of one cycle, and the outcome of such a pair is not specified. Returns during a
+core reset and during the wait for ``l2_idle`` are discarded and do not set STATUS[0]. When a new
+credit error and a write that clears STATUS[0] fall in the same cycle, either outcome is allowed.
+
+Ready low on one channel
+------------------------
+
+While ``l2_req_ready[i]`` is low, channel i holds its request on ``l2_req_valid[i]`` and
+``l2_req_data``. The channel takes grants only while it held at most one request at the start of
+a cycle, so it fills after two grants. All grants then go to the other channel, one a cycle. The
+requests held keep their tags, so no credit is lost, and when ready rises they leave in grant
+order, one a cycle. Ready high without valid has no effect.
+
+The wait for l2_idle
+--------------------
+
+After a core reset the block waits for L2 to drain the requests that the reset forgot. During the
+wait the block grants nothing, ``l2_req_valid`` and ``l1i_req_valid`` stay low, credit returns are
+discarded and STATUS[1] reads 1. STATUS[15:8] has no defined value during the wait. The wait ends
+in the first cycle, from cycle 0 on, in which ``l2_idle`` is sampled high. All tags are then free,
+and grants may start in the next cycle. After that ``l2_idle`` is ignored until the next core
+reset. Lookups, bursts and hit reports go on during the wait, so bursts can wait in the tracker.
+
+Register accesses and counters
+------------------------------
+
+The four-phase handshake allows one access at a time, so register accesses never meet each other.
+
+A counter read returns the count at one cycle between the rise of ``reg_req`` and the rise of
+``reg_ack``, and includes every event at least two cycles before ``reg_req`` rose. An event in the
+cycle of a clearing write may be counted or lost. A write of CONTROL takes effect at one cycle
+between the rise of ``reg_req`` and the rise of ``reg_ack``, so lookups in that interval may be
+looked up or ignored.
+
+Resets
+======
+
+Each reset is active low and asynchronous at its port, and passes a two-flop synchronizer in its
+own domain. It takes effect at the third rising edge of its clock after the port falls, or the
+fourth when the first flop goes metastable. Until then the logic behind it runs on.
+
+Core reset alone
+----------------
+
+A core reset clears every pipeline stage, the burst queue, every tracker entry, the tag table, the
+channel queues and the notice pipeline. It sets every usefulness counter to 0, clears the
+statistic counters, CONTROL (enable 0) and STATUS, and restarts the lane priority and decay count.
+The trigger and descriptor SRAM contents survive, and so do the staged descriptor half and the
+register port's held address and data.
+
+``l2_req_valid`` and ``l1i_req_valid`` are low from the cycle the reset takes effect until the wait
+for ``l2_idle`` ends. Requests that L2 accepted before the reset took effect stay with L2, and the
+wait covers them. Their notices may be lost.
+
+``reg_ack`` stays low while the register side sees the core in reset. An access whose ``reg_req``
+is still high when the core reset ends is carried out, again if it had been carried out before the
+reset, and acknowledged. Every write can be repeated with the same result, including a DESC half-1
+write, because the staged half keeps its value. A repeated read returns the value after the reset.
+
+Register-port reset alone
+-------------------------
+
+A register-port reset clears the ``reg_clk`` front end (``reg_ack`` low and the request flag low).
+An access in flight is abandoned. If the core had not started it, it never starts and writes
+nothing. If the core had started it, the core finishes it, and its acknowledge is not seen. An
+access whose ``reg_req`` is still high when both sides are out of reset is taken as a new access.
+The core side (lookups, bursts, tags, counters and CONTROL) is not affected.
+
+Both resets
+-----------
+
+Both resets together clear all of the above. The register port accepts requests once both sides
+are out of reset.
+
+Minimum length
+--------------
+
+Each reset must be held low for at least 32 ns (8 ``reg_clk`` cycles, 36 ``clk`` cycles). The length
+lets the reset hold for three cycles of each clock after the two-flop synchronizer, counted from
+the first edge that can capture it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``clk``
+     - ``reg_clk``
+   * - first capturing edge after the port falls
+     - 1 cycle
+     - 1 cycle
+   * - two-flop synchronizer
+     - 2 cycles
+     - 2 cycles
+   * - held in reset
+     - 3 cycles
+     - 3 cycles
+   * - total
+     - 6 cycles, 5.4 ns
+     - 6 cycles, 24 ns
+
+The longer total, 24 ns, is rounded up to 8 ``reg_clk`` cycles, 32 ns. This also covers the crossing
+of the core's reset state into ``reg_clk``, which needs 3 ``clk`` cycles, 3 ``reg_clk`` cycles to
+cross and 3 ``reg_clk`` cycles held, 26.7 ns in all.
+
+No transfer during reset
+------------------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+- ``pred_*``, ``l1i_hit_*``, ``l2_credit_*``, ``l2_idle`` and ``l2_req_ready`` are ignored while the
+  core is in reset.
+- ``l2_req_valid`` and ``l1i_req_valid`` are low while the core is in reset, and ``reg_ack`` is
+  low while either side is in reset as seen from ``reg_clk``.
+- ``reg_req`` is not acted on while either side is in reset. The block waits until both are out of
+  reset.
+
+After a reset
+-------------
+
+After a core reset, inputs are accepted from cycle 0, which ends at the third rising edge of
+``clk`` after ``rst_n`` rises. A transfer in cycle 0 is taken normally. CONTROL.enable is 0 after
+the reset, so ``pred_valid`` is ignored until firmware sets it. A hit report in cycle 0 is counted,
+and ``l2_idle`` is sampled from cycle 0. L2 sends no credit return while it signals idle.
+
+After a register-port reset, ``reg_req`` is acted on from the third rising edge of ``reg_clk``
+after ``reg_rst_n`` rises, once the core is also out of reset as seen from ``reg_clk``. A request
+raised earlier is held by the handshake and carried out then, within the 200-cycle bound.

@@ -1,0 +1,601 @@
+=========================
+Doeskin-IPF specification
+=========================
+
+Doeskin-IPF is the software-hinted instruction prefetch unit of a server CPU front end.
+Firmware loads trigger records keyed by branch site (virtual address and ASID), and each record
+points to a burst descriptor of up to eight code regions. When the branch predictor reports a
+site that hits a trigger, the block expands the descriptor into 64-byte line addresses and sends
+them to L2 as prefetch requests. The most useful bursts go first, within the L2 miss-status
+credits. L1I prefetch-hit reports raise the usefulness of the descriptor that caused the
+prefetch.
+
+We close the block on ASAP7 at 1.12 GHz (SS, 0.63 V, 100 C) with the current SRAM release. That
+release withdraws the 256x128 macro, so the trigger table is rebanked onto sixteen
+``fakeram_256x64`` and the descriptor table onto sixteen ``fakeram7_128x64``, at unchanged
+latency. The chip carries 96 copies of the block, and area is a first-order cost.
+
+The block is one flat level named ``doeskin_ipf``. The estimate is 85,000 synthesized cells and
+sign-off fits about 110,000 in one ASAP7 level, so we keep the RTL hierarchical and the layout
+flat with placement regions. There is no hardened partition.
+
+Units
+=====
+
+The block requirements name five units: the lookup stage, the trigger and descriptor tables, the
+burst tracker, the issue stage and the feedback path. A register port on its own clock loads the
+tables and reads the counters. Ports, formats, the register map and the behaviour at the ports are
+given in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Module
+     - Unit
+     - Contents
+   * - ``doeskin_ipf``
+     - top
+     - wiring and parameters
+   * - ``ipf_lookup``
+     - lookup
+     - lane input registers, site hash, rotating lane priority and bank conflict drop, request
+       crossbar (4 lanes to 8 banks), response crossbar (8 banks to 4 lanes)
+   * - ``ipf_trigger_bank`` (8 copies)
+     - trigger table
+     - the two way macros of one bank, the way compare, the bank result register
+   * - ``ipf_desc_table``
+     - descriptor table
+     - bank select, rotating lane priority and conflict drop, 8 banks of two half macros, 8:1
+       bank mux
+   * - ``ipf_tracker``
+     - tracker
+     - burst queue, ``TRACKER_ENTRIES`` entries in flops, region expansion, duplicate and
+       pending-line checks, entry reservation, replacement and age retirement
+   * - ``ipf_issue``
+     - issue
+     - one-cycle two-entry pick, tag table and in-flight filter, two L2 channels with skid
+       registers, wait for L2 after reset, L1I notice pipeline
+   * - ``ipf_feedback``
+     - feedback
+     - 1,024 usefulness counters in flops, two hit reports a cycle, decay, class reads for new
+       bursts
+   * - ``ipf_regport``
+     - register port
+     - ``reg_clk`` front end, four-phase crossing into ``clk``, table and counter access
+       sequencer, control, status and statistic counters
+   * - ``ipf_sram_256x64``, ``ipf_sram_128x64``
+     -
+     - SRAM wrappers, the only modules that name a kit macro
+   * - ``ipf_clock_gate``, ``ipf_sync``
+     -
+     - clock gate wrapper and two-flop synchronizer
+
+Every functional input is captured in a flop before any logic, and every output comes straight
+from a flop, so no path runs combinationally from an input to an output. Two inputs are the
+exception. ``l2_req_ready`` moves the L2 channel registers in its own cycle, because a registered
+ready would repeat an accepted request, and ``scan_en`` drives the scan multiplexers and the clock
+gates' test enables.
+
+Sizing
+======
+
+The number of tracker entries sets the size of the block. ``TRACKER_ENTRIES`` is 40 planned and 16
+to 48 accepted. It is a parameter of ``doeskin_ipf`` and is not overridden from outside. After the
+first synthesis we set it to the value whose cell count comes nearest 85,000. The block
+requirements allow a value below 16 if even that range gives more cells than sign-off fits. The
+first synthesis sets this value; see the run records.
+
+Pipeline
+========
+
+A site presented in cycle 0 has its first L2 request on ``l2_req_*`` in cycle 9 when nothing
+contends. The bound leaves no spare cycle, so the wider descriptor bank mux must fit in the
+descriptor read cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 45 40
+
+   * - Cycle
+     - Stage
+     - Work
+     - Register at the end of the cycle
+   * - 0
+     - port
+     - site on ``pred_*``
+     - lane input register, at the west end of the band
+   * - 1
+     - L1
+     - hash to bank (3 bits) and set (8 bits), rotating lane priority per bank, request crossbar
+     - trigger SRAM input register, inside the macros
+   * - 2
+     - L2
+     - trigger SRAM read of both ways, ASID and VA compare in the bank
+     - bank result register (hit, way, pointer), beside the bank
+   * - 3
+     - L3
+     - response crossbar back to the lanes
+     - lane hit and 10-bit descriptor pointer
+   * - 4
+     - D1
+     - descriptor bank select (pointer bits 2:0), rotating lane priority
+     - descriptor SRAM input register, inside the macros
+   * - 5
+     - D2
+     - descriptor SRAM read of both halves, 8:1 bank mux
+     - burst register (pointer, ASID, site line, descriptor) into the tracker
+   * - 6
+     - T1
+     - burst queue, usefulness read, first line, duplicate and entry checks
+     - busy bit of the reserved entry
+   * - 7
+     - T2
+     - tracker entry written, pending line checked
+     - entry flops, eligible bit, precedence row
+   * - 8
+     - I1
+     - pick of up to two entries, tag and channel gates
+     - L2 channel output register, tag table
+   * - 9
+     - port
+     - ``l2_req_valid`` high
+     -
+
+The SRAM's own input register is the stage register at the end of cycles 1 and 4. No flop stands
+between the L1 or D1 logic and a macro's address, enable or write-enable pin, because such a flop
+would add a cycle at each table and move the first request to cycle 11. Each pin channel holds only
+the last crossbar mux and the hold buffers. Firmware write data is not on the lookup path, so it is
+registered in the channel.
+
+The way compare sits in the bank, next to its two macros. The response crossbar then carries hit,
+way and pointer (about 12 bits a lane) and not a 128-bit row. The request crossbar carries the set
+index in cycle 1 and the compare tag in cycle 2, when the compare needs it.
+
+Lane priority at L1 and D1 rotates every cycle from one free-running counter. A site that conflicts
+in a repeating fetch group is then not dropped on every iteration. A lookup that loses its trigger
+bank, and a hit that loses its descriptor bank, are dropped and counted. Nothing stalls the
+predictor interface, which has no ready.
+
+Tracker
+=======
+
+The tracker keeps ``TRACKER_ENTRIES`` entries in flops, because every entry is compared and ranked
+in every cycle. An entry holds the burst's pointer, ASID, site line and descriptor, a copy of its
+usefulness counter, its age, the position of its next line and that line itself, which we call the
+pending line.
+
+Up to four bursts reach T1 in one cycle and T1 takes at most two. The others wait in a burst queue
+of ``BURST_QUEUE_DEPTH`` entries, which is bypassed when it is empty. Queued bursts go first, oldest
+first, and the new bursts follow in the lane order of their D1 cycle, starting at the lane that had
+D1 priority. A burst that finds the queue full is dropped and counted.
+
+T1 reserves its entry with a busy bit at the end of cycle 6, so two bursts in consecutive cycles
+never take the same entry. The burst in T2 joins the T1 compares, and the two bursts of one cycle
+go into distinct entries.
+
+A burst whose pointer matches a live or reserved entry, or the other burst taken in the same
+cycle, is dropped as a duplicate. The check is on the pointer alone, so one descriptor fired from
+two sites counts as a duplicate.
+
+When no entry is free, a new burst replaces the oldest entry of a lower usefulness class, or is
+dropped if no entry is lower. The class is the upper two bits of the 4-bit counter, and a new burst
+takes its class from the counter read at T1.
+
+Regions are expanded in order 0 to 7, and lines in ascending order within a region. An entry frees
+itself once all its lines are granted or skipped. An entry that has been alive for
+``TRACKER_MAX_AGE`` cycles retires with lines left. The age is counted in ticks of 64 cycles and the
+entry retires at its sixteenth tick, so the exact retire cycle within one tick is free.
+
+Issue
+=====
+
+The pick completes in one cycle. It grants up to two entries per cycle, one line each and to
+distinct entries, the most useful first (higher class, then older). Each entry keeps a registered
+eligible bit, and a registered pairwise precedence matrix (class first, then age) is updated one
+cycle behind usefulness changes. The pick is then an AND reduction over each row of the matrix and
+a one-hot line mux. Grants never exceed min(2, free tags, free channels, eligible entries).
+
+A lone eligible entry takes one slot a cycle and not both, which keeps a second line address of one
+entry out of the pick. We measure the throughput with many live entries, where another entry fills
+the second slot.
+
+Each L2 channel has an output register and a skid register. A channel is free for a grant when it
+held at most one request at the start of the cycle, so a channel whose ready stays low keeps every
+request it took and its tag. The first grant of a cycle goes to channel 0 if it is free, and the
+second grant to the other channel.
+
+L2 has ``L2_CREDITS`` miss-status entries and each carries a tag. A grant takes the lowest free tag
+and writes its ASID and line into that tag's slot in the tag table. The tag leaves in the request,
+and L2 sends it back with the credit, which frees the slot. The free tags are the credits. A
+return for a tag that is already free sets a sticky status bit and changes nothing else.
+
+A line is in flight from its grant until its tag returns. Every pending line is compared with the
+valid tag slots, and a match is skipped without spending a credit. Because the tags name exactly
+the lines that L2 still holds, a line that has completed can be fetched again, and a line on a long
+miss stays filtered whatever the completion order.
+
+No two entries issue the same line. A new pending line is compared with the pending lines of the
+other entries and with the grants of the cycle. When another entry already holds it, that entry
+issues it and the later entry skips it. The comparisons are on ASID and line address together.
+
+After a core reset, L2 may still hold requests that the block no longer knows. The block then
+grants nothing and discards credit returns until it samples ``l2_idle`` high, and starts from that
+cycle with all tags free.
+
+Every request that L2 accepts is announced to L1I two cycles later on the same channel index, with
+its line and descriptor pointer. The notice path runs back west through pipeline registers.
+
+Feedback
+========
+
+The feedback unit keeps 1,024 usefulness counters of 4 bits in flops, one per descriptor. Each
+L1I prefetch-hit report adds one to the counter it names, up to 15, and two reports for one counter
+in one cycle add two. Every ``DECAY_PERIOD`` cycles each counter halves. Counters that only rise
+would all saturate and stop ordering the bursts, which the decay prevents.
+
+T1 reads the counters of its two bursts through two read ports straight from the counter flops,
+and a read in the cycle of an update returns the old value. The unit broadcasts every update (hit
+reports, decay and firmware writes) to the tracker, and each entry applies it to its own copy, so
+the entry's class follows its counter.
+
+Register port
+=============
+
+The register port runs on ``reg_clk`` and crosses into ``clk`` with a four-phase handshake. The
+request flag and the acknowledge flag each pass through ``ipf_sync``. Address, write data and read
+data are held stable while their flag is up (qualified crossings), and the held registers take no
+reset. Each domain's reset state also crosses to the other through its own ``ipf_sync``, and
+``reg_ack`` and the core's access sequencer are gated by the other side's synchronized reset. The
+core copies address and data into ``clk`` registers in the first cycle it sees the request, and
+its table access starts from those copies.
+
+A firmware access takes a bank cycle away from lookups. A lookup or descriptor read that meets a
+firmware access in its bank is dropped like a conflict. A descriptor is written whole. The register
+port stages half 0 and writes both halves in the cycle that half 1 arrives, so a lookup never reads
+a torn descriptor. The register port logic sits in the band under its pins, and its table access
+paths are spread over several cycles.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - Table
+     - Macros
+     - Index
+     - Content
+   * - trigger
+     - 16 x ``fakeram_256x64``, one per bank and way
+     - bank = hash[2:0], set = hash[10:3]
+     - 4,096 records of 64 bits
+   * - descriptor
+     - 16 x ``fakeram7_128x64``, eight banks of two halves
+     - bank = pointer[2:0], row = pointer[9:3]
+     - 1,024 descriptors, half 0 holds bits 63:0 and half 1 bits 127:64
+
+Macro instance names end in ``trig_b<bank>_w<way>`` and ``desc_b<bank>_h<half>``. The wrappers
+``ipf_sram_256x64 #(BANK, WAY)`` and ``ipf_sram_128x64 #(BANK, HALF)`` build the names from their
+parameters, and floorplan scripts and the memory map find the macros by these patterns. The
+memory map of the hand-off gives each instance its table, bank, way or half, and bit slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 34 30
+
+   * - Macro
+     - Size (um)
+     - Pins (all on the west edge, M4)
+     - Timing (typical, derated 10%)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 8 address, 64 write data, 64 read data, write enable, chip enable, clock
+     - read data 240 ps after the clock, setup and hold 55 ps
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 7 address, 64 write data, 64 read data, write enable, chip enable, clock
+     - as ``fakeram_256x64``
+
+The Liberty views are typical only (218 ps clock to read data, 50 ps setup and hold), so sign-off
+derates them by 10%. Every figure that rests on them is an estimate. The macros block M1 to M4 over
+their area, and their supply pins are M4 stripes across the full width.
+
+A set-up script lists the kit's macros from ``$FLOW_HOME/platforms/asap7/lef``, drops the withdrawn
+``fakeram_256x128`` and writes the flow's macro list. Synthesis, layout and the GDS step each fail
+on any instance of ``fakeram_256x128``.
+
+The kit ships only an empty stub for ``fakeram7_128x64``, and its model of ``fakeram_256x64`` ORs
+each write into the stored word. We write our own behavioural models of both in the testbench tree
+and name them as the macros' models in the sign-off configuration. Both read with a latency of one
+cycle, and a read in the cycle of a write to the same word returns the old word.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Shift
+   * - core
+     - ``clk``
+     - 0.892857 ns (1.12 GHz)
+     - 10 ns
+   * - register port
+     - ``reg_clk``
+     - 4.0 ns (250 MHz), asynchronous to ``clk``
+     - 10 ns
+
+Uncertainty is 27 ps for setup and 8 ps for hold in both modes. Hold is met at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - ``scan_en``
+   * - ``func``
+     - functional clocks and port budgets
+     - 0 by case analysis
+   * - ``shift``
+     - both clocks at 10 ns, scan port budgets
+     - 1 by case analysis
+
+In each mode every port gets a delay against its own clock. In ``shift`` the functional ports get
+the 4.0 ns budget, and in ``func`` the scan ports get 0.45 ns, because the scan input pins keep a
+hold check with ``scan_en`` at 0. The crossing exceptions between ``clk`` and ``reg_clk`` stand in
+both modes, because the two clocks are asynchronous in shift as well.
+
+The resets ``rst_n`` (core) and ``reg_rst_n`` (register port) are active low and asynchronous at the
+ports. Each passes through a two-flop synchronizer in its own domain, and every other flop takes a
+synchronous reset from the synchronized signal (``core_reset``, ``reg_reset``). The SRAM contents
+survive a reset. The effect of each reset, its minimum length and the first cycle after it are
+given in the interface specification.
+
+Every clock gate opens while the reset of its domain is active (enable OR reset), so gated flops
+see the synchronous reset. ``ipf_clock_gate`` wraps the kit's ``ICGx2_ASAP7_75t_L`` with its test
+enable on ``scan_en``.
+
+We use full scan with the kit's scan flops, swapped in after the floorplan and stitched by location
+after global placement. There are 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``). Chains 0 to 14
+hold ``clk`` flops and chain 15 holds the ``reg_clk`` flops, so no chain crosses a clock. In the RTL
+the scan inputs are unused and the scan outputs are tied low until stitching connects them.
+
+Floorplan
+=========
+
+The outline is a 3:2 rectangle sized for 66% starting utilization (synthesized cell area plus
+macro area, over core area). We size it from the estimate below, and the first synthesis replaces
+the estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area
+   * - 14,000 scan flops at 0.36 um2 (``SDFHx1``, 1.35 x 0.27 um)
+     - 5,040 um2
+   * - 71,000 other cells at 0.11 um2 on average
+     - 7,810 um2
+   * - cells (rounded to 13,000 in the first estimate)
+     - 12,850 um2
+   * - 16 x ``fakeram_256x64`` at 702.24 um2
+     - 11,236 um2
+   * - 16 x ``fakeram7_128x64`` at 361.15 um2
+     - 5,778 um2
+   * - macros
+     - 17,014 um2
+   * - core = (12,850 + 17,014) / 0.66
+     - 45,249 um2
+
+A 3:2 rectangle of 45,249 um2 is 260.5 x 173.7 um (width = sqrt(1.5 x area)). We round it to
+261 x 174 um, which is 45,414 um2 and gives 65.8% utilization. With the rounded 13,000 um2 of cells
+the core would be 45,476 um2, which the same outline holds within 0.2%. Outside the macros the
+cells fill 12,850 of 28,400 um2 (45%), which leaves room for the crossbars' wiring.
+
+Macro rows
+----------
+
+The macros stand in two rows, flush with the north and south core edges. Every macro pin is on one
+side edge on M4, so each trigger bank is a facing pair (way 0 mirrored, way 1 upright) with an 8 um
+pin channel between them. A pair is 2 x 16.72 + 8 = 41.44 um wide. Each descriptor bank is a facing
+pair of halves of the same width and 21.6 um high, and two banks stack to 43.2 um, about the
+height of a trigger macro.
+
+- The north row holds trigger banks 0 to 3 and descriptor banks 0 to 3, and the south row holds
+  banks 4 to 7 of each.
+- Trigger banks sit in the west (4 x 41.44 = 165.8 um, 64% of the width) and descriptor banks in
+  the east (2 stacks, 82.9 um), following the data.
+- A row then uses 248.6 um of 261 um. The 12.4 um left are shared between the gaps, so nothing
+  else fits beside the descriptor banks.
+
+Each pin channel holds its bank's last crossbar mux, write data register and hold buffers. A
+trigger channel has 8 x 42 = 336 um2 for 64 write data flops (23 um2) and up to 444 hold buffers
+(32 um2 at 0.073 um2), about 20% full. A descriptor channel has 8 x 21.6 = 173 um2 for 128 write
+data flops (46 um2) and up to 438 hold buffers (32 um2), about 45% full.
+
+Band and region
+---------------
+
+The band between the rows is 174 - 2 x 43.2 = 87.6 um high and carries the data from west to east.
+
+- The lane input registers and the request crossbar sit at the west edge, and the response
+  crossbar next to the trigger banks.
+- Descriptor selection sits in the middle, with the usefulness counters between the L1I pins and
+  the tracker.
+- The tracker and the issue stage sit in the east of the band, under the descriptor rows and
+  beside the L2 pins, away from the response crossbar. They get a placement region from
+  x = 150 um to the east edge, 111 x 87.6 = 9,720 um2.
+- The register port logic sits at the south centre of the band, under its pins.
+
+Pins
+----
+
+East and west pins are on M4 and north and south pins on M5, spread over each interface's share
+of its edge. The counts below include every port bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 10 46
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Tracks
+   * - west
+     - predictor (260), L1I (152)
+     - 412
+     - 1,825 M4 tracks at 48 nm along the band, 4.4 a pin (8.8 over the full edge)
+   * - east
+     - L2 (143)
+     - 143
+     - 1,825 M4 tracks along the band, 12.8 a pin
+   * - south
+     - register port
+     - 149
+     - 5,437 M5 tracks along the edge, 36 a pin
+   * - north
+     - clock, core reset and scan
+     - 35
+     - 5,437 M5 tracks along the edge, 155 a pin
+   * - total
+     -
+     - 739
+     -
+
+The south and north pins lie above macro rows. They reach the band on M5 to M7, which the macros
+leave free.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 followpins, M5 and M6 straps,
+and an M8 and M9 mesh whose M9 straps are the block's supply pins. The M5 straps cross every macro
+to reach its M4 supply stripes.
+
+Cells are LVT, with SLVT on critical paths up to 35% of the cells. Flops and clock buffers are LVT.
+
+Budgets
+=======
+
+Timing
+------
+
+The cycle is 892.9 ps. Less 27 ps of uncertainty it leaves 865.9 ps, and 5% OCV turns that into
+824.6 ps of nominal delay from the launching clock to the capturing flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget
+   * - trigger or descriptor read, compare or bank mux
+     - SRAM read 218 ps typical, 240 ps derated, 252 ps with OCV. 865.9 - 252 = 614 ps, or 585 ps
+       nominal for the compare or the 8:1 bank mux, wire and setup.
+   * - L1 or D1 logic into the SRAM pins
+     - 865.9 - 55 ps setup = 811 ps, or 772 ps nominal for clock to Q, hash or bank select,
+       priority, crossbar and wire to the bank.
+   * - one-cycle pick
+     - about 15 gate levels plus fanout to 40 to 48 rows and about 60 line bits, about 720 ps of
+       nominal delay. That leaves about 105 ps for clock to Q and setup, and an LVT NAND2 at SS is
+       about 40 ps with a real load, so the path takes SLVT. We time it at placement from the first
+       run.
+
+The port budgets count from the mean clock arrival at the registers. The time left in the block is
+the period less the uncertainty and the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - Left in the block
+     - Nominal after OCV
+   * - ``pred_*`` in
+     - ``clk``
+     - 360 ps
+     - 505.9 ps
+     - 481.8 ps
+   * - ``l1i_hit_*`` in, ``l1i_req_*`` out
+     - ``clk``
+     - 400 ps
+     - 465.9 ps
+     - 443.7 ps
+   * - ``l2_*`` in and out
+     - ``clk``
+     - 490 ps
+     - 375.9 ps
+     - 358.0 ps
+   * - ``reg_*`` in and out
+     - ``reg_clk``
+     - 1.8 ns
+     - 2,173 ps
+     - 2,070 ps
+   * - scan ports and ``rst_n`` in ``func``
+     - ``clk``
+     - 0.45 ns
+     - 415.9 ps
+     - 396.1 ps
+   * - ``scan_in[15]``, ``scan_out[15]`` in ``func``
+     - ``reg_clk``
+     - 0.45 ns
+     - 3,523 ps
+     - 3,355 ps
+   * - every port in ``shift``
+     - both
+     - 4.0 ns
+     - 5,973 ps
+     - 5,689 ps
+
+``l2_req_ready`` has the tightest input path, because it moves the channel registers in its own
+cycle. Its 358 ps cover a buffer tree to the enables and mux selects of about 130 flops a channel,
+so the L2 channel registers sit at the east edge.
+
+Cells and hold
+--------------
+
+The synthesis estimate is 85,000 cells before the tag table and the line compares of the filter.
+The SRAM input pins number 16 x (8 + 64 + 1 + 1) + 16 x (7 + 64 + 2) = 1,184 + 1,168 = 2,352. Each
+needs 55 ps of hold plus 8 ps of uncertainty. At FF the shortest paths into them are too fast,
+and two or three hold buffers a pin make 4,704 to 7,056 cells, unless clock skew gives the hold.
+That leaves
+about 18,000 cells under the 110,000 for clock buffers, repair and the filter. We count the hold
+buffers at the first placed run.
+
+Power and IR drop
+-----------------
+
+The macros take 16 x 2.0 + 16 x 1.4 = 54.4 mW, and the logic about 30 mW at the workload. Both are
+estimates. At 0.63 V the block draws about 134 mA. The static IR drop limit is 3% per rail, which
+is 18.9 mV at 0.63 V, and the block is one level, so it keeps the whole 3%. Two thirds of the
+current is drawn by the macros through the M5 straps that cross them.
+
+Verification
+============
+
+The specification and a SystemVerilog reference model come before the RTL. A self-checking
+testbench, written from the specification by someone other than the RTL's author, runs on
+Verilator in at most twelve runs under 40 s together. Each run is selected by its name.
+
+- The sustained workload run reports the lookups completed per cycle (at least 4.0) and the L2
+  requests per cycle (at least 2.0) over a steady window. Its four sites per cycle fall in distinct
+  banks, and its bursts mix region lengths, odd and single-line ones included.
+- A run with random sites reports the conflict drop rate.
+- A directed latency run reports the largest number of cycles from a site to its first L2 request
+  with no contention (at most 9).
+
+Our own scripts cover the scan shift through every chain, the four-state reset simulation, the Vt
+mix, utilization, skew and insertion delay, and the floorplan rules.
+
+Hand-off
+========
+
+GDS, abstract LEF, Liberty at SS, TT and FF, final netlist, SPEF, constraints by mode, and the
+memory map.
