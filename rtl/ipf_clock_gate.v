@@ -1,0 +1,16 @@
+// Clock gate wrapper around the kit's integrated clock gating cell.
+module ipf_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire scan_en,
+  output wire gated_clk
+);
+
+  ICGx2_ASAP7_75t_L gate (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

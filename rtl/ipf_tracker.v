@@ -1,0 +1,751 @@
+// Burst tracker with entry allocation, region expansion, the line filter and the issue order.
+module ipf_tracker #(
+  parameter TRACKER_ENTRIES = 40,
+  parameter TRACKER_MAX_AGE = 1024
+) (
+  input  wire                                           clk,
+  input  wire                                           core_reset,
+  input  wire                                           scan_en,
+
+  // T2 SLOTS
+  input  wire [1:0]                                     slot_valid,
+  input  wire [19:0]                                    slot_pointer,
+  input  wire [31:0]                                    slot_asid,
+  input  wire [83:0]                                    slot_line,
+  input  wire [255:0]                                   slot_desc,
+
+  // USEFULNESS COUNTERS
+  output wire [19:0]                                    read_pointer,
+  input  wire [7:0]                                     read_count,
+  input  wire [1:0]                                     update_hit_valid,
+  input  wire [19:0]                                    update_hit_id,
+  input  wire                                           update_decay,
+  input  wire                                           update_write,
+  input  wire [9:0]                                     update_write_id,
+  input  wire [3:0]                                     update_write_count,
+
+  // ISSUE
+  output wire [TRACKER_ENTRIES-1:0]                     entry_eligible,
+  output reg  [TRACKER_ENTRIES*(TRACKER_ENTRIES-1)/2-1:0] entry_precedence,
+  output wire [16*TRACKER_ENTRIES-1:0]                  entry_asid,
+  output wire [42*TRACKER_ENTRIES-1:0]                  entry_line,
+  output wire [10*TRACKER_ENTRIES-1:0]                  entry_pointer,
+  input  wire [TRACKER_ENTRIES-1:0]                     grant_first,
+  input  wire [TRACKER_ENTRIES-1:0]                     grant_second,
+  output wire [173:0]                                   check_line,
+  input  wire [2:0]                                     check_in_flight,
+  input  wire                                           tags_all_free,
+
+  // STATISTICS
+  output reg  [1:0]                                     stat_duplicate_drops,
+  output wire [2:0]                                     stat_entry_drops,
+  output reg  [1:0]                                     stat_replaced,
+  output wire [2:0]                                     stat_retired,
+  output wire [2:0]                                     stat_skipped
+);
+
+  localparam T = TRACKER_ENTRIES;
+  localparam PAIRS = T * (T - 1) / 2;
+  localparam AGE_TICKS = 16;
+  localparam AGE_PERIOD = TRACKER_MAX_AGE / AGE_TICKS;
+  localparam AGE_BITS = (AGE_PERIOD > 1) ? $clog2(AGE_PERIOD) : 1;
+  localparam STATIC = 196;                    // pointer, ASID, site line, descriptor
+  localparam DYNAMIC = 49;                    // region, lines left in it, pending line
+
+  // FUNCTIONS
+  function integer pair_index;
+    input integer first;
+    input integer second;
+    begin
+      pair_index = first * T - first * (first + 1) / 2 + (second - first - 1);
+    end
+  endfunction
+
+  function [1:0] two_and_one;
+    input [T-1:0] bits;
+    reg   [63:0]  one;
+    reg   [63:0]  two;
+    integer width;
+    integer k;
+    begin
+      one = 64'b0;
+      two = 64'b0;
+      one[T-1:0] = bits;
+      for (width = 32; width >= 1; width = width / 2)
+        for (k = 0; k < width; k = k + 1) begin
+          two[k] = two[2*k] | two[2*k+1] | (one[2*k] & one[2*k+1]);
+          one[k] = one[2*k] | one[2*k+1];
+        end
+      two_and_one = {two[0], one[0]};
+    end
+  endfunction
+
+  function [T-1:0] lowest_one;
+    input [T-1:0] bits;
+    begin
+      lowest_one = bits & (~bits + 1'b1);
+    end
+  endfunction
+
+  function [T-1:0] highest_one;
+    input [T-1:0] bits;
+    reg   [T-1:0] reversed;
+    reg   [T-1:0] picked;
+    integer k;
+    begin
+      for (k = 0; k < T; k = k + 1)
+        reversed[k] = bits[T-1-k];
+      picked = reversed & (~reversed + 1'b1);
+      for (k = 0; k < T; k = k + 1)
+        highest_one[k] = picked[T-1-k];
+    end
+  endfunction
+
+  function [T-1:1] upper_lowest;
+    input [T-1:1] bits;
+    begin
+      upper_lowest = bits & (~bits + 1'b1);
+    end
+  endfunction
+
+  function [T-1:1] upper_highest;
+    input [T-1:1] bits;
+    reg   [T-1:1] reversed;
+    reg   [T-1:1] picked;
+    integer k;
+    begin
+      for (k = 1; k < T; k = k + 1)
+        reversed[k] = bits[T-k];
+      picked = reversed & (~reversed + 1'b1);
+      for (k = 1; k < T; k = k + 1)
+        upper_highest[k] = picked[T-k];
+    end
+  endfunction
+
+  // Counter change for one pointer this cycle: {firmware write, hits added}.
+  function [2:0] counter_event;
+    input [9:0] pointer;
+    input [1:0] hit_valid;
+    input [19:0] hit_id;
+    input       write;
+    input [9:0] write_id;
+    reg   [1:0] hits;
+    begin
+      hits = {1'b0, hit_valid[0] & (hit_id[9:0] == pointer)} + {1'b0, hit_valid[1] & (hit_id[19:10] == pointer)};
+      counter_event = {write & (write_id == pointer), hits};
+    end
+  endfunction
+
+  function [3:0] counter_apply;
+    input [3:0] count;
+    input [2:0] change;
+    input       decay;
+    input [3:0] write_count;
+    reg   [3:0] base;
+    reg   [4:0] sum;
+    begin
+      base = decay ? {1'b0, count[3:1]} : count;
+      sum = {1'b0, base} + {3'b0, change[1:0]};
+      counter_apply = change[2] ? write_count : (sum[4] ? 4'hF : sum[3:0]);
+    end
+  endfunction
+
+  // Next line of a burst: {has line, region, lines left after it, line}. One adder serves both the
+  // step inside a region and the jump to the next region that has lines.
+  function [49:0] region_step;
+    input [127:0] desc;
+    input [41:0]  site;
+    input [41:0]  line;
+    input [3:0]   left;
+    input [2:0]   region;
+    input [7:0]   allowed;
+    reg   [7:0]   candidates;
+    reg   [7:0]   chosen;
+    reg   [11:0]  offset;
+    reg   [3:0]   length;
+    reg   [2:0]   index;
+    reg   [41:0]  base;
+    reg   [11:0]  addend;
+    integer r;
+    begin
+      for (r = 0; r < 8; r = r + 1)
+        candidates[r] = allowed[r] & (desc[16*r+12 +: 4] != 4'd0);
+      chosen = candidates & (~candidates + 1'b1);
+      offset = 12'd0;
+      length = 4'd0;
+      index = 3'd0;
+      for (r = 0; r < 8; r = r + 1)
+        if (chosen[r]) begin
+          offset = desc[16*r +: 12];
+          length = desc[16*r+12 +: 4];
+          index = r[2:0];
+        end
+      if (left != 4'd0) begin
+        base = line;
+        addend = 12'd1;
+        region_step[49] = 1'b1;
+        region_step[48:46] = region;
+        region_step[45:42] = left - 4'd1;
+      end else begin
+        base = site;
+        addend = offset;
+        region_step[49] = |candidates;
+        region_step[48:46] = index;
+        region_step[45:42] = length - 4'd1;
+      end
+      region_step[41:0] = base + {{30{addend[11]}}, addend};
+    end
+  endfunction
+
+  // ENTRY STATE
+  reg [T-1:0] valid;
+  reg [T-1:0] checked;                        // line passed the filter, entry may be granted
+  reg [T-1:0] written;                        // written at the end of the last cycle
+  reg [T-1:0] written_second;                 // written through port 1, the younger burst
+  reg [3:0]   count [0:T-1];                  // usefulness counter mirror
+  reg [3:0]   age [0:T-1];
+  reg [PAIRS-1:0] older;                      // pair (i, j), i < j: entry i was written first
+
+  wire [STATIC-1:0]  entry_static [0:T-1];
+  wire [DYNAMIC-1:0] entry_dynamic [0:T-1];
+  wire [9:0]   e_pointer [0:T-1];
+  wire [15:0]  e_asid [0:T-1];
+  wire [41:0]  e_site [0:T-1];
+  wire [127:0] e_desc [0:T-1];
+  wire [2:0]   e_region [0:T-1];
+  wire [3:0]   e_left [0:T-1];
+  wire [41:0]  e_pending [0:T-1];
+
+  genvar g;
+  generate
+    for (g = 0; g < T; g = g + 1) begin : entry_fields
+      assign e_pointer[g] = entry_static[g][195:186];
+      assign e_asid[g] = entry_static[g][185:170];
+      assign e_site[g] = entry_static[g][169:128];
+      assign e_desc[g] = entry_static[g][127:0];
+      assign e_region[g] = entry_dynamic[g][48:46];
+      assign e_left[g] = entry_dynamic[g][45:42];
+      assign e_pending[g] = entry_dynamic[g][41:0];
+      assign entry_pointer[10*g +: 10] = e_pointer[g];
+      assign entry_asid[16*g +: 16] = e_asid[g];
+      assign entry_line[42*g +: 42] = e_pending[g];
+    end
+  endgenerate
+
+  assign entry_eligible = checked;
+
+  // MIRROR FOLLOW AND LINE SUCCESSOR
+  reg [3:0]  count_follow [0:T-1];
+  reg [49:0] successor [0:T-1];
+  reg [T-1:0] last;
+  reg [7:0]  above;
+  integer i;
+  integer j;
+  integer r;
+
+  always @(*) begin
+    for (i = 0; i < T; i = i + 1) begin
+      count_follow[i] = counter_apply(count[i],
+                                      counter_event(e_pointer[i], update_hit_valid, update_hit_id, update_write, update_write_id),
+                                      update_decay, update_write_count);
+      for (r = 0; r < 8; r = r + 1)
+        above[r] = r > e_region[i];
+      successor[i] = region_step(e_desc[i], e_site[i], e_pending[i], e_left[i], e_region[i], above);
+      last[i] = ~successor[i][49];
+    end
+  end
+
+  // T2: DUPLICATE FILTER AND FREE ENTRIES
+  reg [1:0]   t3_valid;
+  reg [9:0]   t3_pointer [0:1];
+
+  wire [9:0]  pointer [0:1];
+  wire [49:0] first_step [0:1];
+
+  assign pointer[0] = slot_pointer[9:0];
+  assign pointer[1] = slot_pointer[19:10];
+  assign first_step[0] = region_step(slot_desc[127:0], slot_line[41:0], 42'b0, 4'd0, 3'd0, 8'hFF);
+  assign first_step[1] = region_step(slot_desc[255:128], slot_line[83:42], 42'b0, 4'd0, 3'd0, 8'hFF);
+  assign read_pointer = slot_pointer;
+
+  reg [1:0]   duplicate;
+  reg [1:0]   accept;
+  reg [1:0]   place;
+  reg [1:0]   to_t3;
+  reg [T-1:0] target [0:1];
+  reg [T-1:0] live_match;
+  integer s;
+  integer q;
+
+  wire [T-1:0] free = ~valid;
+  wire [1:0]   free_count = two_and_one(free);
+  wire [T-1:0] free_low = lowest_one(free);
+  wire [T-1:0] free_high = highest_one(free);
+  wire         fast = ~|valid & tags_all_free;
+  wire         t3_busy = |t3_valid;
+
+  always @(*) begin
+    for (s = 0; s < 2; s = s + 1) begin
+      for (i = 0; i < T; i = i + 1)
+        live_match[i] = valid[i] & (e_pointer[i] == pointer[s]);
+      duplicate[s] = slot_valid[s] & (|live_match);
+      for (q = 0; q < 2; q = q + 1)
+        if (t3_valid[q] && (t3_pointer[q] == pointer[s]))
+          duplicate[s] = slot_valid[s];
+    end
+    if (slot_valid[0] && first_step[0][49] && (pointer[0] == pointer[1]))
+      duplicate[1] = slot_valid[1];
+    accept[0] = slot_valid[0] & ~duplicate[0] & first_step[0][49];
+    accept[1] = slot_valid[1] & ~duplicate[1] & first_step[1][49];
+    place[0] = ~t3_busy & accept[0] & free_count[0];
+    place[1] = ~t3_busy & accept[1] & (accept[0] ? free_count[1] : free_count[0]);
+    to_t3 = accept & ~place;
+    target[0] = place[0] ? free_low : {T{1'b0}};
+    target[1] = place[1] ? (accept[0] ? free_high : free_low) : {T{1'b0}};
+  end
+
+  // T3 REGISTERS
+  // A burst that found no free entry waits here one cycle for its class and a victim. While T3
+  // holds bursts, T2 passes its own bursts on to T3, so at most two entries are written a cycle.
+  reg [3:0]   read_raw [0:1];
+  reg [2:0]   read_change [0:1];
+  reg         read_decay;
+  reg [3:0]   read_write_count;
+  reg [T-1:0] mirror_target [0:1];
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      t3_valid <= 2'b0;
+      mirror_target[0] <= {T{1'b0}};
+      mirror_target[1] <= {T{1'b0}};
+    end else begin
+      t3_valid <= to_t3;
+      mirror_target[0] <= target[0];
+      mirror_target[1] <= target[1];
+    end
+    t3_pointer[0] <= pointer[0];
+    t3_pointer[1] <= pointer[1];
+    read_raw[0] <= read_count[3:0];
+    read_raw[1] <= read_count[7:4];
+    read_change[0] <= counter_event(pointer[0], update_hit_valid, update_hit_id, update_write, update_write_id);
+    read_change[1] <= counter_event(pointer[1], update_hit_valid, update_hit_id, update_write, update_write_id);
+    read_decay <= update_decay;
+    read_write_count <= update_write_count;
+  end
+
+  wire [STATIC-1:0]  t3_static [0:1];
+  wire [DYNAMIC-1:0] t3_dynamic [0:1];
+
+  generate
+    for (g = 0; g < 2; g = g + 1) begin : t3_slot
+      wire t3_clk;
+      reg [STATIC+DYNAMIC-10-1:0] t3_burst;
+
+      ipf_clock_gate gate (
+        .clk       (clk),
+        .enable    (to_t3[g] | core_reset),
+        .scan_en   (scan_en),
+        .gated_clk (t3_clk)
+      );
+
+      always @(posedge t3_clk)
+        t3_burst <= {slot_asid[16*g +: 16], slot_line[42*g +: 42], slot_desc[128*g +: 128], first_step[g][48:0]};
+
+      assign t3_static[g] = {t3_pointer[g], t3_burst[234:49]};
+      assign t3_dynamic[g] = t3_burst[48:0];
+    end
+  endgenerate
+
+  // T3: CLASS, FREE ENTRIES AND VICTIMS
+  // A free entry is taken first. Victims are the oldest entries of a lower class, and when both
+  // bursts want the same one, the second takes the next oldest of its own set.
+  reg [3:0]   mirror_value [0:1];
+  reg [1:0]   burst_class [0:1];
+  reg [T-1:0] lower [0:1];
+  reg [T-1:0] oldest [0:1];
+  reg [T-1:0] next_oldest;
+  reg [T-1:0] victim [0:1];
+  reg [T-1:0] ahead_of;
+  reg [1:0]   ahead_count;
+  reg [1:0]   lower_count [0:1];
+  reg [1:0]   t3_free;
+  reg [1:0]   replace;
+  reg [1:0]   entry_drop;
+  reg         contested;
+
+  always @(*) begin
+    for (s = 0; s < 2; s = s + 1) begin
+      mirror_value[s] = counter_apply(counter_apply(read_raw[s], read_change[s], read_decay, read_write_count),
+                                      counter_event(t3_pointer[s], update_hit_valid, update_hit_id, update_write, update_write_id),
+                                      update_decay, update_write_count);
+      burst_class[s] = read_raw[s][3:2];
+      for (i = 0; i < T; i = i + 1)
+        lower[s][i] = t3_valid[s] & valid[i] & ~written[i] & (count[i][3:2] < burst_class[s]);
+      lower_count[s] = two_and_one(lower[s]);
+    end
+    next_oldest = {T{1'b0}};
+    for (s = 0; s < 2; s = s + 1)
+      for (i = 0; i < T; i = i + 1) begin
+        for (j = 0; j < T; j = j + 1) begin
+          if (j < i)
+            ahead_of[j] = lower[s][j] & older[pair_index(j, i)];
+          else if (j > i)
+            ahead_of[j] = lower[s][j] & ~older[pair_index(i, j)];
+          else
+            ahead_of[j] = 1'b0;
+        end
+        ahead_count = two_and_one(ahead_of);
+        oldest[s][i] = lower[s][i] & ~ahead_count[0];
+        if (s == 1)
+          next_oldest[i] = lower[s][i] & ahead_count[0] & ~ahead_count[1];
+      end
+    t3_free[0] = t3_valid[0] & free_count[0];
+    t3_free[1] = t3_valid[1] & (t3_valid[0] ? free_count[1] : free_count[0]);
+    contested = ~t3_free[0] & |(oldest[0] & oldest[1]);
+    replace[0] = ~t3_free[0] & lower_count[0][0];
+    replace[1] = ~t3_free[1] & (contested ? lower_count[1][1] : lower_count[1][0]);
+    victim[0] = t3_free[0] ? free_low : (replace[0] ? oldest[0] : {T{1'b0}});
+    if (t3_free[1])
+      victim[1] = t3_valid[0] ? free_high : free_low;
+    else if (replace[1])
+      victim[1] = contested ? next_oldest : oldest[1];
+    else
+      victim[1] = {T{1'b0}};
+    entry_drop = t3_valid & ~t3_free & ~replace;
+  end
+
+  // FILTER PORTS
+  // Stage 1 takes the line of an entry granted last cycle or of a waiting entry, and stage 2
+  // compares it with every checked entry's line and with the lines in flight. Ports 0 and 1 serve
+  // granted entries first and port 2 serves waiting entries only, so new bursts still get checked
+  // while two lines are granted every cycle.
+  reg [T-1:0]  granted_select [0:1];
+  reg [T-1:0]  waiting_low_q;
+  reg [T-1:1]  waiting_high_q;               // entry 0 is never the highest or the second lowest
+  reg [T-1:1]  waiting_next_q;
+  wire [T-1:0] waiting_select [0:2];
+  reg [2:0]    stage2_valid;
+  reg [T-1:0]  stage2_select [0:2];
+  reg [57:0]   stage2_line [0:2];
+
+  reg [T-1:0]  stage1_select [0:2];
+  reg [2:0]    stage1_valid;
+  reg [57:0]   stage1_line [0:2];
+  reg [1:0]    granted_any;
+  reg [2:0]    waiting_any;
+
+  always @(*) begin
+    for (s = 0; s < 2; s = s + 1)
+      granted_any[s] = |granted_select[s];
+    for (s = 0; s < 3; s = s + 1)
+      waiting_any[s] = |waiting_select[s];
+    stage1_valid[0] = granted_any[0] | granted_any[1] | waiting_any[0];
+    stage1_select[0] = granted_any[0] ? granted_select[0] : (granted_any[1] ? granted_select[1] : waiting_select[0]);
+    if (granted_any[0] & granted_any[1]) begin
+      stage1_valid[1] = 1'b1;
+      stage1_select[1] = granted_select[1];
+      stage1_valid[2] = waiting_any[0];
+      stage1_select[2] = waiting_select[0];
+    end else if (granted_any[0] | granted_any[1]) begin
+      stage1_valid[1] = waiting_any[0];
+      stage1_select[1] = waiting_select[0];
+      stage1_valid[2] = waiting_any[1];
+      stage1_select[2] = waiting_select[1];
+    end else begin
+      stage1_valid[1] = waiting_any[1];
+      stage1_select[1] = waiting_select[1];
+      stage1_valid[2] = waiting_any[2];
+      stage1_select[2] = waiting_select[2];
+    end
+    for (s = 0; s < 3; s = s + 1) begin
+      stage1_line[s] = 58'b0;
+      for (i = 0; i < T; i = i + 1)
+        if (stage1_select[s][i])
+          stage1_line[s] = stage1_line[s] | {e_asid[i], e_pending[i]};
+    end
+  end
+
+  assign check_line = {stage2_line[2], stage2_line[1], stage2_line[0]};
+
+  reg [2:0]   conflict;
+  reg [2:0]   still;
+  reg [2:0]   port_pass;
+  reg [2:0]   port_skip;
+  reg [T-1:0] entry_pass;
+  reg [T-1:0] entry_skip;
+
+  always @(*) begin
+    for (s = 0; s < 3; s = s + 1) begin
+      conflict[s] = check_in_flight[s];
+      for (i = 0; i < T; i = i + 1)
+        if (checked[i] && ({e_asid[i], e_pending[i]} == stage2_line[s]))
+          conflict[s] = 1'b1;
+      still[s] = stage2_valid[s] & |(stage2_select[s] & valid & ~written & ~checked);
+    end
+    if (still[0] && (stage2_line[0] == stage2_line[1]))
+      conflict[1] = 1'b1;
+    if ((still[0] && (stage2_line[0] == stage2_line[2])) || (still[1] && (stage2_line[1] == stage2_line[2])))
+      conflict[2] = 1'b1;
+    port_pass = still & ~conflict;
+    port_skip = still & conflict;
+    entry_pass = {T{1'b0}};
+    entry_skip = {T{1'b0}};
+    for (s = 0; s < 3; s = s + 1) begin
+      entry_pass = entry_pass | ({T{port_pass[s]}} & stage2_select[s]);
+      entry_skip = entry_skip | ({T{port_skip[s]}} & stage2_select[s]);
+    end
+  end
+
+  wire [T-1:0] waiting_pool = valid & ~checked & ~stage1_select[0] & ~stage1_select[1] & ~stage1_select[2] &
+                              ~stage2_select[0] & ~stage2_select[1] & ~stage2_select[2];
+  wire [T-1:0] waiting_low = lowest_one(waiting_pool);
+  wire [T-1:1] waiting_upper = waiting_pool[T-1:1] & ~waiting_low[T-1:1];
+  wire [T-1:1] waiting_high = upper_highest(waiting_upper);
+  wire [T-1:1] waiting_next = upper_lowest(waiting_upper) & ~waiting_high;
+
+  assign waiting_select[0] = waiting_low_q;
+  assign waiting_select[1] = {waiting_high_q, 1'b0};
+  assign waiting_select[2] = {waiting_next_q, 1'b0};
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      stage2_valid <= 3'b0;
+      granted_select[0] <= {T{1'b0}};
+      granted_select[1] <= {T{1'b0}};
+      waiting_low_q <= {T{1'b0}};
+      waiting_high_q <= {(T-1){1'b0}};
+      waiting_next_q <= {(T-1){1'b0}};
+      for (s = 0; s < 3; s = s + 1)
+        stage2_select[s] <= {T{1'b0}};
+    end else begin
+      stage2_valid <= stage1_valid;
+      granted_select[0] <= grant_first & ~last;
+      granted_select[1] <= grant_second & ~last;
+      for (s = 0; s < 3; s = s + 1)
+        stage2_select[s] <= stage1_select[s];
+      waiting_low_q <= waiting_low;
+      waiting_high_q <= waiting_high;
+      waiting_next_q <= waiting_next;
+    end
+    for (s = 0; s < 3; s = s + 1)
+      stage2_line[s] <= stage1_line[s];
+  end
+
+  // AGE TICKS
+  // Entry i ticks when the timer equals i, so at most one entry retires in a cycle.
+  localparam integer AGE_LAST_VALUE = AGE_PERIOD - 1;
+  localparam [AGE_BITS-1:0] AGE_LAST = AGE_LAST_VALUE[AGE_BITS-1:0];
+  reg  [AGE_BITS-1:0] age_timer;
+  wire [T-1:0]        age_tick;
+
+  generate
+    for (g = 0; g < T; g = g + 1) begin : age_slot
+      localparam integer SLOT_VALUE = g % AGE_PERIOD;
+      localparam [AGE_BITS-1:0] SLOT = SLOT_VALUE[AGE_BITS-1:0];
+      assign age_tick[g] = age_timer == SLOT;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (core_reset)
+      age_timer <= {AGE_BITS{1'b0}};
+    else if (age_timer == AGE_LAST)
+      age_timer <= {AGE_BITS{1'b0}};
+    else
+      age_timer <= age_timer + 1'b1;
+  end
+
+  // ENTRY WRITES AND UPDATES
+  // Write port 0 carries the older burst of the writing stage and port 1 the younger one.
+  reg [T-1:0] write_port [0:1];
+  reg [T-1:0] write;
+  reg [T-1:0] advance;
+  reg [T-1:0] retire;
+  reg [T-1:0] free_now;
+  reg [STATIC-1:0]  port_static [0:1];
+  reg [DYNAMIC-1:0] port_dynamic [0:1];
+  reg [STATIC-1:0]  static_next [0:T-1];
+  reg [DYNAMIC-1:0] dynamic_next [0:T-1];
+
+  always @(*) begin
+    for (s = 0; s < 2; s = s + 1) begin
+      write_port[s] = t3_busy ? victim[s] : target[s];
+      if (t3_busy) begin
+        port_static[s] = t3_static[s];
+        port_dynamic[s] = t3_dynamic[s];
+      end else begin
+        port_static[s] = {pointer[s], slot_asid[16*s +: 16], slot_line[42*s +: 42], slot_desc[128*s +: 128]};
+        port_dynamic[s] = first_step[s][48:0];
+      end
+    end
+    write = write_port[0] | write_port[1];
+    advance = grant_first | grant_second | entry_skip;
+    for (i = 0; i < T; i = i + 1) begin
+      retire[i] = valid[i] & ~write[i] & age_tick[i] & (age[i] == 4'hF);
+      free_now[i] = valid[i] & ~write[i] & (retire[i] | (advance[i] & last[i]));
+      static_next[i] = write_port[0][i] ? port_static[0] : port_static[1];
+      if (write_port[0][i])
+        dynamic_next[i] = port_dynamic[0];
+      else if (write_port[1][i])
+        dynamic_next[i] = port_dynamic[1];
+      else
+        dynamic_next[i] = successor[i][48:0];
+    end
+  end
+
+  generate
+    for (g = 0; g < T; g = g + 1) begin : entry
+      wire static_clk;
+      wire dynamic_clk;
+      reg [STATIC-1:0]  static_q;
+      reg [DYNAMIC-1:0] dynamic_q;
+
+      ipf_clock_gate static_gate (
+        .clk       (clk),
+        .enable    (write[g] | core_reset),
+        .scan_en   (scan_en),
+        .gated_clk (static_clk)
+      );
+
+      ipf_clock_gate dynamic_gate (
+        .clk       (clk),
+        .enable    (write[g] | advance[g] | core_reset),
+        .scan_en   (scan_en),
+        .gated_clk (dynamic_clk)
+      );
+
+      always @(posedge static_clk)
+        static_q <= static_next[g];
+
+      always @(posedge dynamic_clk)
+        dynamic_q <= dynamic_next[g];
+
+      assign entry_static[g] = static_q;
+      assign entry_dynamic[g] = dynamic_q;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    for (i = 0; i < T; i = i + 1) begin
+      if (core_reset) begin
+        valid[i] <= 1'b0;
+        checked[i] <= 1'b0;
+        written[i] <= 1'b0;
+      end else begin
+        valid[i] <= write[i] | (valid[i] & ~free_now[i]);
+        written[i] <= write[i];
+        if (write[i])
+          checked[i] <= fast & ~t3_busy & (target[0][i] | (target[1][i] & ~place[0]));
+        else if (free_now[i] | grant_first[i] | grant_second[i] | entry_skip[i])
+          checked[i] <= 1'b0;
+        else if (entry_pass[i])
+          checked[i] <= 1'b1;
+      end
+      written_second[i] <= write_port[1][i];
+      if (t3_busy & write_port[0][i])
+        count[i] <= mirror_value[0];
+      else if (t3_busy & write_port[1][i])
+        count[i] <= mirror_value[1];
+      else if (write[i])
+        count[i] <= 4'h0;
+      else if (mirror_target[0][i])
+        count[i] <= mirror_value[0];
+      else if (mirror_target[1][i])
+        count[i] <= mirror_value[1];
+      else
+        count[i] <= count_follow[i];
+      if (write[i])
+        age[i] <= 4'd0;
+      else if (age_tick[i])
+        age[i] <= age[i] + 4'd1;
+    end
+  end
+
+  // AGE ORDER
+  // Updated one cycle after a write from the registered write marks. Entries are kept out of the
+  // victim sets and the pick until then.
+  reg [PAIRS-1:0] older_next;
+
+  always @(*) begin
+    for (i = 0; i < T; i = i + 1)
+      for (j = i + 1; j < T; j = j + 1)
+        if (written[i] & written[j])
+          older_next[pair_index(i, j)] = written_second[j];
+        else if (written[j])
+          older_next[pair_index(i, j)] = 1'b1;
+        else if (written[i])
+          older_next[pair_index(i, j)] = 1'b0;
+        else
+          older_next[pair_index(i, j)] = older[pair_index(i, j)];
+  end
+
+  wire older_clk;
+
+  ipf_clock_gate older_gate (
+    .clk       (clk),
+    .enable    ((|written) | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (older_clk)
+  );
+
+  always @(posedge older_clk)
+    older <= older_next;
+
+  // ISSUE PRECEDENCE
+  // Class first, then age. Two bursts written together by T2 are ordered at once, because a burst
+  // into an empty tracker is eligible in the next cycle.
+  reg [1:0]       order_class [0:T-1];
+  reg [PAIRS-1:0] precedence_next;
+
+  always @(*) begin
+    for (i = 0; i < T; i = i + 1)
+      if (mirror_target[0][i])
+        order_class[i] = mirror_value[0][3:2];
+      else if (mirror_target[1][i])
+        order_class[i] = mirror_value[1][3:2];
+      else
+        order_class[i] = count_follow[i][3:2];
+    for (i = 0; i < T; i = i + 1)
+      for (j = i + 1; j < T; j = j + 1)
+        if (target[0][i] & target[1][j])
+          precedence_next[pair_index(i, j)] = 1'b1;
+        else if (target[1][i] & target[0][j])
+          precedence_next[pair_index(i, j)] = 1'b0;
+        else
+          precedence_next[pair_index(i, j)] = (order_class[i] > order_class[j]) |
+                                              ((order_class[i] == order_class[j]) & older_next[pair_index(i, j)]);
+  end
+
+  always @(posedge clk)
+    entry_precedence <= precedence_next;
+
+  // STATISTICS
+  // A skip is not counted when the entry is overwritten in the same cycle.
+  wire [2:0] skip_counted = port_skip & {~|(stage2_select[2] & write), ~|(stage2_select[1] & write),
+                                         ~|(stage2_select[0] & write)};
+
+  reg [1:0] entry_drop_count;
+  reg       retired;
+  reg [1:0] skip_count;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      stat_duplicate_drops <= 2'd0;
+      entry_drop_count <= 2'd0;
+      stat_replaced <= 2'd0;
+      retired <= 1'b0;
+      skip_count <= 2'd0;
+    end else begin
+      stat_duplicate_drops <= {duplicate[0] & duplicate[1], duplicate[0] ^ duplicate[1]};
+      entry_drop_count <= {entry_drop[0] & entry_drop[1], entry_drop[0] ^ entry_drop[1]};
+      stat_replaced <= {replace[0] & replace[1], replace[0] ^ replace[1]};
+      retired <= |retire;
+      skip_count <= {1'b0, skip_counted[0]} + {1'b0, skip_counted[1]} + {1'b0, skip_counted[2]};
+    end
+  end
+
+  assign stat_entry_drops = {1'b0, entry_drop_count};
+  assign stat_retired = {2'b0, retired};
+  assign stat_skipped = {1'b0, skip_count};
+
+endmodule
