@@ -1,6 +1,6 @@
 // Software-hinted instruction prefetch unit, top level.
 module doeskin_ipf #(
-  parameter TRACKER_ENTRIES = 40,
+  parameter TRACKER_ENTRIES = 16,
   parameter L2_CREDITS = 16,
   parameter BURST_QUEUE_DEPTH = 4,
   parameter TRACKER_MAX_AGE = 1024,
