@@ -29,8 +29,8 @@ run that covers it. Names in backquotes are testbench runs, selected with ``+tes
      - Bursts at T1 in cycles 6 and 7 both find one entry free, because the first is written only
        at the end of T2. The second overwrites the first and its lines are lost uncounted. The
        filter also misses the burst in T2.
-     - T1 reserves the entry with a busy bit, the T2 burst joins the T1 compares, and the two
-       bursts of a cycle take distinct entries.
+     - T2 chooses and writes the entry in one cycle, so the next burst finds it taken, and the
+       two bursts of a cycle take distinct entries.
      - ``tracker``
    * - DR-3
      - serious
@@ -162,7 +162,72 @@ run that covers it. Names in backquotes are testbench runs, selected with ``+tes
        queued bursts first and new ones in the rotating D1 lane order. A burst that finds it full
        counts in QUEUE_DROPS.
      - ``workload``, ``tracker``
+   * - R2-1
+     - serious
+     - Three hits on distinct banks in one cycle, into an empty tracker. The third is queued and
+       its first request is in cycle 10 at best, although the bound of 9 allowed other bursts
+       without naming them.
+     - The bound lists its conditions. The burst is first in T1 order, the tracker is empty with
+       all tags free, there is no wait for ``l2_idle``, and its banks are free of firmware and
+       lanes ahead of it.
+     - ``latency``
+   * - R2-2
+     - serious
+     - Comparing every pending line in every cycle costs about 110,000 cells at 40 entries and
+       29,000 at 16, against about 18,000 left under the 110,000 of sign-off.
+     - A pending line is compared once, when it becomes pending, on three check ports.
+       ``TRACKER_ENTRIES`` was set from the synthesized count, line check included.
+     - ``tracker``, ``credits``, and the cell count of the first synthesis
+   * - R2-3
+     - serious
+     - T1 holds the queue select, counter read, class compare, victim choice and busy bit, about
+       29 levels or 1.16 ns against 825 ps.
+     - T1 only selects the bursts. T2 reads the counters, filters duplicates and allocates, and
+       T3 chooses a victim for a burst that found no free entry.
+     - ``tracker``, and timing of the T1 and T2 paths in the first placed run
+   * - R2-4
+     - minor
+     - Comparing a new pending line with the grants of its cycle puts a 58-bit compare after a
+       pick that already takes 720 of 825 ps.
+     - The check compares with the registered pending lines of eligible entries, which hold the
+       lines granted in that cycle.
+     - ``tracker``
+   * - R2-5
+     - minor
+     - A tag returned in cycle n still marks its line in flight in cycle n + 1, so the line is
+       skipped there, while the interface took it out of flight in cycle n.
+     - The line stays in flight until the return is registered, and the tag is free from
+       n + 2. A skip close to a return is allowed.
+     - ``credits``
+   * - R2-6
+     - minor
+     - A hit report reaches the pick order two to three cycles later, and the interface gave no
+       window in port cycles for the class read or the pick.
+     - The interface gives the cycles. A report in cycle c reaches the counter, a class read at
+       T2 and the pick order from cycle c + 2.
+     - ``feedback``
+   * - R2-7
+     - minor
+     - A burst replaces the entry of pointer P while the second burst of its cycle has pointer P,
+       and entries free or retire in the cycle of a burst's allocation. No outcome was stated.
+     - T2 and T3 decide on the entries as they stand at the start of the cycle. The second burst
+       is a duplicate, and an entry freed in the T2 cycle is free at T3.
+     - ``tracker``
+   * - R2-8
+     - minor
+     - ``rst_n`` rising in an edge's window leaves reset one edge late, while cycle 0 was fixed at
+       the third edge. A cycle-0 hit report is then lost and the lane priority shifts.
+     - Cycle 0 ends at the third or the fourth edge, and which one is free. The block is ready
+       from the fourth edge.
+     - ``resets``
+   * - R2-9
+     - minor
+     - Two requests a cycle with 16 tags need each credit back within five cycles of the accept,
+       and nothing bounded how soon ``l2_idle`` falls after an accept.
+     - Both are requirements on L2 in the interface specification and the integration notes.
+     - ``workload``, ``resets``
 
 The fixes of SR-1 to SR-4, and the single slot of a lone entry in DR-4, are changes against the
 plan. They were made after a second reading of the plan, and they are reviewed in the same way as
-the first findings.
+the first findings. Rows R2-1 to R2-9 come from a review of the specification's changes, and their
+fixes follow the RTL as built.

@@ -93,15 +93,18 @@ Resets and L2
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and may be asserted in any order, alone
 or together, at any time. Each must stay low for at least 32 ns. The block synchronizes each in
-its own domain, and the chip needs no reset sequencing between the two clocks.
+its own domain, and the chip needs no reset sequencing between the two clocks. After ``rst_n``
+rises the block takes inputs from the fourth ``clk`` edge, and may ignore any input sampled
+before it.
 
 A core reset may come while L2 holds requests from the block. The block also keeps running for
 up to three cycles after ``rst_n`` falls, so L2 can accept a few more requests that the reset then
 forgets. After the reset the block grants nothing and discards credit returns until it samples
 ``l2_idle`` high, and then starts with all 16 tags free. L2 must therefore raise ``l2_idle`` only
 when it holds no request from the block and has no credit return left to send for one, including
-the requests it accepted as the reset began. An L2 that is reset together with the block may raise
-it as soon as it is out of reset.
+the requests it accepted as the reset began. ``l2_idle`` must fall in the cycle after L2 accepts a
+request from the block and stay low until that request's credit has been returned. An L2 that is
+reset together with the block may raise it as soon as it is out of reset.
 
 ``l2_idle`` must not be tied high. The block would then start with 16 free tags while L2 still
 holds old requests, and L2 could receive more requests than its 16 miss-status entries.
@@ -118,6 +121,11 @@ sets STATUS[0], which firmware can read as a sign of a fault between the block a
 L2 can also stall a channel with ``l2_req_ready`` low. The block then holds the request and its tag
 and sends on the other channel.
 
+The block can send two requests a cycle. To sustain that rate, L2 must keep both readies high and
+return each credit within about five cycles of accepting the request, because 16 tags at two a
+cycle come round every eight cycles and a returned tag is granted again two cycles after its
+return at the earliest. A slower L2 limits the rate to 16 requests per round trip of a tag.
+
 L1I
 ===
 
@@ -131,7 +139,8 @@ Register port
 The firmware side must keep the four-phase handshake, hold address and data stable until
 ``reg_ack`` rises, and start one access at a time. An acknowledge normally comes within a few
 ``reg_clk`` cycles, and 200 ``reg_clk`` cycles is the limit that the interface specification sets.
-A request raised during either reset is served once both are over.
+A request raised during either reset is served once both are over. The trigger table is unknown
+after power-up, so firmware must write every record before it enables lookups.
 
 Scan
 ====

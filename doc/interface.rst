@@ -14,12 +14,14 @@ Conventions
 - A cycle is a ``clk`` cycle. A signal is "in cycle n" when it is sampled at the rising edge that
   ends cycle n.
 - After a core reset, cycle 0 is the cycle that ends at the third rising edge of ``clk`` after
-  ``rst_n`` rises. Cycle counts after a reset (lane priority, decay) start there.
+  ``rst_n`` rises, or at the fourth when ``rst_n`` rises close enough to an edge to make the first
+  synchronizer flop metastable, and which one is free (see "After a reset"). Cycle counts after a
+  reset (lane priority, decay) start there.
 - Bit fields are written [high:low]. Field i of a vector port sits at [w*i+w-1:w*i], where w is the
   field's width.
 - Lines are 64 bytes and a line address is VA[47:6] (42 bits). Line arithmetic is modulo 2^42.
 - Stage names are those of the cycle table in the specification (Pipeline). L1 is one cycle
-  after the port, D1 four cycles, T1 six and I1 eight.
+  after the port, D1 four cycles, T1 six, T2 seven, and T3 and I1 eight.
 - "Free" means that the order or outcome is left to the design, and the testbench accepts any of
   the outcomes stated.
 
@@ -34,17 +36,17 @@ Parameters
      - Value
      - Meaning
    * - ``TRACKER_ENTRIES``
-     - see the specification (Sizing)
+     - 16
      - tracker entries
    * - ``L2_CREDITS``
      - 16
      - miss-status tags 0 to 15, 4 bits
    * - ``BURST_QUEUE_DEPTH``
      - 4
-     - bursts that can wait for T1
+     - bursts that can wait for T1, a power of two
    * - ``TRACKER_MAX_AGE``
      - 1,024 cycles
-     - age at which an entry retires
+     - age at which an entry retires at the latest
    * - ``DECAY_PERIOD``
      - 16,384 cycles
      - interval between halvings of the usefulness counters
@@ -255,6 +257,9 @@ A record is found only at the bank and set that its site hashes to, and firmware
 there. VA[12:2] is not stored, because the position and the stored fields give it back through the
 hash, so the match is exact.
 
+The trigger table is unknown after power-up. Firmware must write every record, with valid 0 where
+a way is unused, before it sets CONTROL.enable.
+
 Descriptor
 ----------
 
@@ -314,11 +319,11 @@ Operation
 Lookups
 -------
 
-Each lane with ``pred_valid[i]`` high in a cycle while CONTROL.enable is 1 is a lookup. Lanes are
-ignored while enable is 0, and are then neither looked up nor counted. A lookup that keeps its
-trigger bank is completed and counted in LOOKUPS, and one that hits is also counted in HITS. A
-lookup that loses its bank is dropped and counted in LOOKUP_DROPS, so every lookup counts in
-exactly one of LOOKUPS and LOOKUP_DROPS.
+A lane with ``pred_valid[i]`` high in cycle c is a lookup when CONTROL.enable is 1 in cycle c + 1,
+at L1. Lanes are ignored while enable is 0, and are then neither looked up nor counted. A lookup
+that keeps its trigger bank is completed and counted in LOOKUPS, and one that hits is also counted
+in HITS. A lookup that loses its bank is dropped and counted in LOOKUP_DROPS, so every lookup
+counts in exactly one of LOOKUPS and LOOKUP_DROPS.
 
 A hit reads its descriptor from descriptor bank pointer[2:0]. A hit that loses that bank is
 dropped and counted in DESC_DROPS, and the others become bursts. The predictor interface is never
@@ -328,9 +333,22 @@ Latency
 -------
 
 A site on ``pred_*`` in cycle 0 whose lookup hits, with no contention, has its first request on
-``l2_req_*`` (``l2_req_valid`` high) in cycle 9 at the latest. No contention means an empty
-tracker, free tags and channels, no firmware access and no other lane on its trigger or descriptor
-bank. The first request carries the first line of the first used region.
+``l2_req_*`` (``l2_req_valid`` high) in cycle 9 at the latest. The first request carries the first
+line of the first used region. No contention means that all of the following hold.
+
+- CONTROL.enable is 1 in cycle 1, and the block is not in the wait for ``l2_idle``.
+- The lookup keeps its trigger bank in cycle 1 and the hit keeps its descriptor bank in cycle 4.
+  No firmware access takes either bank in those cycles, and no lane ahead of it in priority wants
+  it.
+- The descriptor has at least one line.
+- The burst is the first in the T1 order of cycle 6, so the burst queue is empty and any other
+  burst of that cycle comes after it in lane order.
+- In cycle 7 the tracker holds no entry, no burst waits in T3, and all 16 tags are free. The
+  channels are then empty as well.
+
+A burst that misses one of these goes through the line check first. Its first request is then in
+cycle 12 at the earliest, or 13 when it found no free entry at T2. For example, the second of two
+bursts of one cycle into an empty tracker has its first request in cycle 12 at the earliest.
 
 Bursts
 ------
@@ -338,26 +356,30 @@ Bursts
 A burst is accepted into a tracker entry, or dropped as stated under "Where requests meet". An
 accepted burst gives each of its lines, in order, one L2 request, unless the line is skipped
 (see "Duplicate lines") or the entry retires or is replaced first. An entry frees itself once all
-its lines are granted or skipped. A burst whose descriptor has no line is either accepted and
-freed without a request or dropped at T1, and which one (and so which counters it reaches) is
-free.
+its lines are granted or skipped.
 
-An entry retires when it has been alive for ``TRACKER_MAX_AGE`` cycles, even with lines left, and
-is counted in RETIRED_AGE. The age is kept in ticks of 64 cycles, so an entry retires between 960
-and 1,024 cycles after it is allocated, and the exact cycle in that window is free.
+A burst whose descriptor has no line uses its place at T1 and is dropped at T2 without a count. It
+counts in DUPLICATE_DROPS only when its pointer also matches as a duplicate, which needs the
+descriptor to have been rewritten after an earlier burst read it.
+
+An entry retires with lines left 961 to 1,024 cycles after the cycle in which it is written, and is
+counted in RETIRED_AGE. The ages tick every 64 cycles at a different phase for each entry, so at
+most one entry retires in a cycle, and the exact cycle in the window is free. An entry whose last
+line is granted in its retire cycle counts in RETIRED_AGE as well.
 
 Each burst has a usefulness class, the upper two bits (counter[3:2]) of the usefulness counter of
-its pointer, read when the burst is at T1. An entry's class follows its counter afterwards.
+its pointer, read when the burst is at T2. An entry's class follows its counter afterwards. The
+cycles are given under "Reports, counters and classes".
 
 Issue
 -----
 
 In each cycle the block grants up to two lines, one to each of two distinct entries, the most
-useful entries first (higher class, then the older entry). Entries allocated in one cycle are
+useful entries first (higher class, then the older entry). Entries written in one cycle are
 ordered by T1 order. A grant needs a free tag and a free channel, and the grants of a cycle never
-exceed min(2, free tags, free channels, entries with a line to send). A lone entry with lines to
-send gets one grant a cycle. An entry granted in cycle n may be granted again in cycle n + 1 or
-later, and a gap of one cycle (n + 2) is acceptable.
+exceed min(2, free tags, free channels, entries with a checked line to send). An entry granted in
+cycle n is granted again in cycle n + 3 at the earliest, because its next line is checked first,
+so a lone entry with lines to send gets a grant every third cycle at most.
 
 Each grant takes the lowest free tag, and the second grant of a cycle the next lowest. The tag
 stays busy until L2 returns it on ``l2_credit_return[i]`` with ``l2_credit_tag[4i+3:4i]``. Both
@@ -370,6 +392,12 @@ cycle goes to channel 0 if it is free and to channel 1 otherwise, and a second g
 other channel. Requests on one channel leave in grant order. ``l2_req_valid[i]`` stays high, with
 ``l2_req_data`` unchanged, until ``l2_req_ready[i]`` is high, and a request is accepted in a cycle
 in which both are high. REQUESTS counts accepted requests.
+
+Two requests a cycle can be sustained only when L2 keeps both readies high, at least six entries
+have lines to send, and L2 returns each credit within about five cycles of accepting the request.
+At two grants a cycle the 16 tags come round every eight cycles. A tag granted in cycle g is
+accepted in cycle g + 1 at the earliest, and a return in cycle r frees it for grants from r + 2,
+so r + 2 must be at most g + 8, which puts the return at most five cycles after the accept.
 
 L1I notices
 -----------
@@ -386,8 +414,10 @@ Each ``l1i_hit_valid[i]`` high adds one to the usefulness counter of pointer
 the value of CONTROL.enable.
 
 Every ``DECAY_PERIOD`` cycles every counter halves (c becomes c >> 1). The decay cycles are cycles
-16,384 k (k = 1, 2, ...) counted from cycle 0. A report applied in a decay cycle is added after the
-halving. A report on the port within two cycles of a decay cycle may fall on either side of it.
+16,384 k - 1 (k = 1, 2, ...) counted from cycle 0, and the halved values hold from cycle 16,384 k.
+A report on the port in cycle c is applied in cycle c + 1, and a report applied in a decay cycle is
+added after the halving. A report in cycle 16,384 k - 3 or earlier is therefore halved, and one in
+cycle 16,384 k - 2 or later is not.
 
 Register port
 =============
@@ -508,7 +538,8 @@ Other bits of CONTROL and STATUS read 0 and ignore writes.
      - bursts dropped because the burst queue was full
    * - 0x3007
      - DUPLICATE_DROPS
-     - bursts dropped because their pointer matched a live or reserved entry
+     - bursts dropped because their pointer matched a live entry, a burst in T3 or the first
+       burst of the same cycle
    * - 0x3008
      - ENTRY_DROPS
      - bursts dropped because no entry was free or replaceable
@@ -523,7 +554,7 @@ Other bits of CONTROL and STATUS read 0 and ignore writes.
      - L2 requests accepted (valid and ready)
    * - 0x300C
      - SKIPPED
-     - lines skipped because they were in flight or held by another entry
+     - lines skipped at the line check because they were in flight or held by another entry
    * - 0x300D
      - HIT_REPORTS
      - L1I prefetch-hit reports counted
@@ -566,6 +597,9 @@ LOOKUP_DROPS or DESC_DROPS. The cycle of a firmware access cannot be seen at the
 lookup it meets is free. Every lookup still counts once in LOOKUPS or LOOKUP_DROPS. USE, CONTROL,
 STATUS and counter accesses and staged half-0 writes take no bank and drop nothing.
 
+A USE read takes one of the two places at T1 for one cycle, so T1 takes at most one burst in that
+cycle and the others queue. Which cycle that is cannot be seen at the ports.
+
 Rewriting a record or a descriptor
 ----------------------------------
 
@@ -581,11 +615,19 @@ Hit reports on one counter
 Two reports for one pointer in one cycle add two, saturating at 15, and both count in
 HIT_REPORTS.
 
-A counter read during its update
---------------------------------
+Reports, counters and classes
+-----------------------------
 
-A burst at T1 in the cycle of an update of its counter takes the old value as its class. The
-entry then applies the update to its own copy, so its class catches up with the counter.
+A report on ``l1i_hit_*`` in cycle c is applied in cycle c + 1 and is in the counter from cycle
+c + 2.
+
+- A burst reads its counter at T2. A burst whose T2 cycle is c + 2 or later reads the new value, and
+  one at T2 in cycle c + 1 or earlier reads the old one. For a site in cycle 0 that did not wait in
+  the queue, T2 is cycle 7, so its class includes the reports up to cycle 5.
+- A burst that finds no free entry chooses its victim at T3 with the class read at T2.
+- An entry's copy of the counter takes every update from its T2 cycle on, so the entry's class
+  follows the counter without a lag.
+- The pick orders every eligible entry of that pointer by the new class from cycle c + 2 on.
 
 A USE read returns the counter at one cycle between the rise of ``reg_req`` and the rise of
 ``reg_ack``. It includes every report that was on ``l1i_hit_*`` at least two cycles before
@@ -594,9 +636,10 @@ A USE read returns the counter at one cycle between the rise of ``reg_req`` and 
 Firmware writes, decay and reports on one counter
 -------------------------------------------------
 
-A USE write sets the counter, and the entries of that pointer follow it. When a USE write and a
-report or a decay fall in the same cycle for one counter, the result is either the written value
-or the written value with the report or decay applied, and which one is free.
+A USE write sets the counter, and the entries of that pointer follow it. A report or a decay
+applied in the cycle of the write is lost for that counter, and the counter takes the written
+value. The cycle of the write cannot be seen at the ports, so a report near the write may be added
+to the written value or lost, and which one is free.
 
 Bursts at T1 and the burst queue
 --------------------------------
@@ -604,45 +647,76 @@ Bursts at T1 and the burst queue
 Up to four new bursts reach T1 in a cycle, and the burst queue holds up to ``BURST_QUEUE_DEPTH``
 older ones. They are put in one order: queued bursts first, oldest first, then the new bursts,
 starting at the lane that had D1 priority for them and going up modulo 4. T1 takes the first two
-bursts of that order in every cycle. A taken burst is either accepted into an entry or dropped as
-a duplicate or for lack of an entry, and in both cases it uses its place at T1. The bursts not
-taken stay in the queue, or enter it in that order, while it has room. A burst that finds the
-queue holding ``BURST_QUEUE_DEPTH`` bursts after T1 has taken its two is dropped and counted in
-QUEUE_DROPS. When the queue is empty the new bursts reach T1 without delay.
+bursts of that order in every cycle, or the first one in the cycle of a USE read. A taken burst is
+accepted into an entry, or dropped as a duplicate, as empty or for lack of an entry, and in every
+case it uses its place at T1. The bursts not taken stay in the queue, or enter it in that order,
+while it has room. A burst that finds the queue holding ``BURST_QUEUE_DEPTH`` bursts after T1 has
+taken its bursts is dropped and counted in QUEUE_DROPS, so the youngest bursts of the order are the
+ones dropped. When the queue is empty the new bursts reach T1 without delay.
 
 Duplicate bursts
 ----------------
 
-A taken burst whose pointer equals that of a live entry, of the entry reserved in the cycle
-before (the burst in T2), or of the first burst taken in the same cycle, is dropped and counted in
-DUPLICATE_DROPS. Bursts with one pointer in consecutive cycles keep the first. The check is on the
-pointer alone, so one pointer fired from two sites is a duplicate. Once an entry has freed itself,
-retired or been replaced, its pointer is accepted again.
+At T2 a taken burst is dropped and counted in DUPLICATE_DROPS when its pointer equals that of a
+live entry, of a burst waiting in T3, or of the first burst taken in the same cycle (when that one
+has a line). Bursts with one pointer in consecutive cycles keep the first. The check is on the
+pointer alone, so one pointer fired from two sites is a duplicate.
+
+The check uses the entries as they stand at the start of the T2 cycle. An entry that frees itself,
+retires or is replaced in that cycle still counts, and its pointer is accepted again from the next
+cycle. A burst waiting in T3 counts even if it is then dropped. For example, when the first burst
+of a cycle goes on to replace the entry of pointer P at T3, a second burst of pointer P in that
+cycle is a duplicate, and no entry of P remains.
 
 A full tracker
 --------------
 
-When no entry is free, a taken burst replaces the oldest entry whose class is lower than its own,
-and the victim is counted in REPLACED. When no entry has a lower class, the burst is dropped and
-counted in ENTRY_DROPS. The victim's lines that were not yet granted are never sent, and its
-lines in flight keep their tags until L2 returns them. The two bursts of one cycle take distinct
-entries, and the first in T1 order chooses first.
+A taken burst that finds no free entry at the start of its T2 cycle waits one cycle in T3. There
+it takes an entry that has become free, or else replaces the oldest entry whose class is lower
+than its own, and the victim is counted in REPLACED. When no entry has a lower class, the burst is
+dropped and counted in ENTRY_DROPS.
+
+- The class of the burst is the one read at T2. The entries compete with their current class.
+- Entries written in the previous cycle are not victims.
+- The two bursts of one cycle take distinct entries, and the first in T1 order chooses first. When
+  both want the same victim, the second takes the next oldest entry of its own lower set, or is
+  dropped when there is none.
+- T3 uses the entries as they stand at the start of its cycle. An entry that frees itself or
+  retires in that cycle can still be the victim, and then counts in REPLACED and not in
+  RETIRED_AGE.
+- While a burst waits in T3, the bursts at T2 behind it go through T3 as well, even when an entry
+  is free, and their first requests come a cycle later.
+
+The victim's lines that were not yet granted are never sent, and its lines in flight keep their
+tags until L2 returns them.
 
 Duplicate lines
 ---------------
 
-A line is in flight from its grant until its tag returns. Lines are compared on ASID and line
+A line is in flight from the cycle of its grant until its tag return on the port has been
+registered, which is the end of the cycle after the return. Lines are compared on ASID and line
 address together.
+
+Each line an entry is to send next (its pending line) is checked once, when it becomes pending and
+before the entry can be granted. The check compares it with the lines in flight and with the
+pending lines of the entries that have passed their own check. It does not compare with the
+grants of its cycle, because a line granted in that cycle is the checked pending line of its entry
+until the end of the cycle. A line that passes is granted later without a further compare.
 
 - A line in flight is not granted. The entry skips it.
 - One line is never granted twice in one cycle.
-- A line that one entry holds as its next line to send is not granted by another entry. The entry
-  that held it first sends it, and the other skips it. When two entries take one line as their
-  next line in the same cycle, one of them keeps it and the other skips it, and which one is free.
+- A line that one entry holds as its checked next line is not granted by another entry, which skips
+  it. When two entries take one line as their next line close in time, the one checked first keeps
+  it and the other skips it. Which one is checked first cannot be seen at the ports, so which entry
+  sends the line is free.
 - A skipped line takes no tag and no credit, counts in SKIPPED and is not tried again, even if the
-  entry that kept it is replaced or retires before sending it.
+  entry that kept it is replaced or retires before sending it. A skip in the cycle in which its
+  entry is replaced is not counted.
 - The lines of one burst follow the same rules, so a line that repeats in a burst is skipped while
   it is in flight.
+- A line whose tag returns in cycle n is still in flight for a check in cycle n + 1, and is skipped
+  there. The check cycle cannot be seen at the ports, so when a line comes up again close to the
+  return of its tag, whether it is skipped or requested is free.
 
 At the ports this means that no request carries the ASID and line of another request whose tag
 has not come back. It holds for requests in the same cycle, in consecutive cycles and on either
@@ -654,8 +728,8 @@ Tags at zero and tag returns
 With no free tag nothing is granted, and the entries wait with their lines. No line is skipped or
 lost for lack of a tag.
 
-A tag returned in cycle n is free for every grant from cycle n + 2 on, and whether a grant in
-cycle n + 1 can take it is free. The grant's request is on the port one cycle after the grant.
+A tag returned in cycle n is free for grants from cycle n + 2 on and not before. The grant's
+request is on the port one cycle after the grant, so in cycle n + 3 at the earliest.
 
 A return for a tag that is free sets STATUS[0] and changes nothing else. L2 must not return one
 tag on both bits of one cycle, and the outcome of such a pair is not specified. Returns during a
@@ -677,9 +751,14 @@ The wait for l2_idle
 After a core reset the block waits for L2 to drain the requests that the reset forgot. During the
 wait the block grants nothing, ``l2_req_valid`` and ``l1i_req_valid`` stay low, credit returns are
 discarded and STATUS[1] reads 1. STATUS[15:8] has no defined value during the wait. The wait ends
-in the first cycle, from cycle 0 on, in which ``l2_idle`` is sampled high. All tags are then free,
-and grants may start in the next cycle. After that ``l2_idle`` is ignored until the next core
-reset. Lookups, bursts and hit reports go on during the wait, so bursts can wait in the tracker.
+in the first cycle k, from cycle 0 on, in which ``l2_idle`` is sampled high. Credit returns up to
+cycle k are discarded, all tags are then free, and grants start from cycle k + 2, so the first
+request is on the port in cycle k + 3 at the earliest. After that ``l2_idle`` is ignored until the
+next core reset. Lookups, bursts and hit reports go on during the wait, so bursts can wait in the
+tracker.
+
+L2 must drive ``l2_idle`` low from the cycle after it accepts a request from the block until it
+has returned that request's credit.
 
 Register accesses and counters
 ------------------------------
@@ -687,10 +766,11 @@ Register accesses and counters
 The four-phase handshake allows one access at a time, so register accesses never meet each other.
 
 A counter read returns the count at one cycle between the rise of ``reg_req`` and the rise of
-``reg_ack``, and includes every event at least two cycles before ``reg_req`` rose. An event in the
-cycle of a clearing write may be counted or lost. A write of CONTROL takes effect at one cycle
-between the rise of ``reg_req`` and the rise of ``reg_ack``, so lookups in that interval may be
-looked up or ignored.
+``reg_ack``, and includes every event at least two cycles before ``reg_req`` rose. Counts reach
+the statistic counters one to two cycles after their event, and STATUS[15:8] is one cycle late,
+which that margin covers. An event near a clearing write may be counted or lost. A write of
+CONTROL takes effect at one cycle between the rise of ``reg_req`` and the rise of ``reg_ack``, so
+lanes whose L1 cycle falls in that interval may be looked up or ignored.
 
 Resets
 ======
@@ -777,11 +857,19 @@ No port accepts a transfer while the logic behind it is in reset.
 After a reset
 -------------
 
-After a core reset, inputs are accepted from cycle 0, which ends at the third rising edge of
-``clk`` after ``rst_n`` rises. A transfer in cycle 0 is taken normally. CONTROL.enable is 0 after
-the reset, so ``pred_valid`` is ignored until firmware sets it. A hit report in cycle 0 is counted,
-and ``l2_idle`` is sampled from cycle 0. L2 sends no credit return while it signals idle.
+After a core reset, the block is ready from the fourth rising edge of ``clk`` after ``rst_n``
+rises, and inputs sampled at that edge and later are taken. Inputs sampled before the third edge
+are ignored. An input sampled at the third edge is taken when cycle 0 ends there and ignored when
+the synchronizer took one more edge, and which one is free. When ``rst_n`` rises within the setup
+or hold window of an edge, that edge counts as the first.
+
+A testbench that releases ``rst_n`` away from the ``clk`` edges knows that cycle 0 ends at the
+third edge. A transfer in cycle 0 is then taken normally, and the lane priority and decay count
+follow from that cycle. CONTROL.enable is 0 after the reset, so ``pred_valid`` is ignored until
+firmware sets it. A hit report in cycle 0 is counted, and ``l2_idle`` is sampled from cycle 0. L2
+sends no credit return while it signals idle.
 
 After a register-port reset, ``reg_req`` is acted on from the third rising edge of ``reg_clk``
-after ``reg_rst_n`` rises, once the core is also out of reset as seen from ``reg_clk``. A request
-raised earlier is held by the handshake and carried out then, within the 200-cycle bound.
+after ``reg_rst_n`` rises, or the fourth in the same way, once the core is also out of reset as
+seen from ``reg_clk``. A request raised earlier is held by the handshake and carried out then,
+within the 200-cycle bound.

@@ -15,9 +15,9 @@ release withdraws the 256x128 macro, so the trigger table is rebanked onto sixte
 ``fakeram_256x64`` and the descriptor table onto sixteen ``fakeram7_128x64``, at unchanged
 latency. The chip carries 96 copies of the block, and area is a first-order cost.
 
-The block is one flat level named ``doeskin_ipf``. The estimate is 85,000 synthesized cells and
-sign-off fits about 110,000 in one ASAP7 level, so we keep the RTL hierarchical and the layout
-flat with placement regions. There is no hardened partition.
+The block is one flat level named ``doeskin_ipf``. It synthesizes to 92,862 cells, and sign-off
+fits about 110,000 in one ASAP7 level, so we keep the RTL hierarchical and the layout flat with
+placement regions. There is no hardened partition.
 
 Units
 =====
@@ -48,13 +48,16 @@ given in the interface specification.
      - descriptor table
      - bank select, rotating lane priority and conflict drop, 8 banks of two half macros, 8:1
        bank mux
+   * - ``ipf_burst_queue``
+     - tracker
+     - burst queue and T1 slot selection
    * - ``ipf_tracker``
      - tracker
-     - burst queue, ``TRACKER_ENTRIES`` entries in flops, region expansion, duplicate and
-       pending-line checks, entry reservation, replacement and age retirement
+     - ``TRACKER_ENTRIES`` entries in flops, duplicate filter, allocation and T3 replacement, region
+       expansion, line check, age retirement, precedence matrix
    * - ``ipf_issue``
      - issue
-     - one-cycle two-entry pick, tag table and in-flight filter, two L2 channels with skid
+     - one-cycle two-entry pick, tag table and in-flight compare, two L2 channels with skid
        registers, wait for L2 after reset, L1I notice pipeline
    * - ``ipf_feedback``
      - feedback
@@ -73,25 +76,29 @@ given in the interface specification.
 
 Every functional input is captured in a flop before any logic, and every output comes straight
 from a flop, so no path runs combinationally from an input to an output. Two inputs are the
-exception. ``l2_req_ready`` moves the L2 channel registers in its own cycle, because a registered
-ready would repeat an accepted request, and ``scan_en`` drives the scan multiplexers and the clock
-gates' test enables.
+exception. ``l2_req_ready`` goes straight into the next-state logic of the L2 channel registers,
+because a registered ready would repeat an accepted request. ``scan_en`` drives the scan
+multiplexers and the clock gates' test enables.
 
 Sizing
 ======
 
-The number of tracker entries sets the size of the block. ``TRACKER_ENTRIES`` is 40 planned and 16
-to 48 accepted. It is a parameter of ``doeskin_ipf`` and is not overridden from outside. After the
-first synthesis we set it to the value whose cell count comes nearest 85,000. The block
-requirements allow a value below 16 if even that range gives more cells than sign-off fits. The
-first synthesis sets this value; see the run records.
+The number of tracker entries sets the size of the block. ``TRACKER_ENTRIES`` was 40 planned and
+16 to 48 accepted. It is a parameter of ``doeskin_ipf`` and is not overridden from outside. After
+the first synthesis we set it to the value whose cell count comes nearest 85,000. The block
+requirements allow a value below 16 if even that range gives more cells than sign-off fits.
+
+The first synthesis gave 142,150 cells (22,485 registers) at the planned 40 entries, and 92,862
+cells (15,124 registers, 12,711 um2 of cells) at 16. ``TRACKER_ENTRIES`` is therefore 16, the
+accepted value nearest the 85,000 estimate, and it fits under the 110,000 of sign-off. A tracker
+entry costs about 1,900 cells, and the 1,024 usefulness counters about 33,000.
 
 Pipeline
 ========
 
 A site presented in cycle 0 has its first L2 request on ``l2_req_*`` in cycle 9 when nothing
-contends. The bound leaves no spare cycle, so the wider descriptor bank mux must fit in the
-descriptor read cycle.
+contends, as the interface specification defines it (Latency). The bound leaves no spare cycle, so
+the wider descriptor bank mux must fit in the descriptor read cycle.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +114,8 @@ descriptor read cycle.
      - lane input register, at the west end of the band
    * - 1
      - L1
-     - hash to bank (3 bits) and set (8 bits), rotating lane priority per bank, request crossbar
+     - CONTROL.enable, hash to bank (3 bits) and set (8 bits), rotating lane priority per bank,
+       request crossbar
      - trigger SRAM input register, inside the macros
    * - 2
      - L2
@@ -127,12 +135,16 @@ descriptor read cycle.
      - burst register (pointer, ASID, site line, descriptor) into the tracker
    * - 6
      - T1
-     - burst queue, usefulness read, first line, duplicate and entry checks
-     - busy bit of the reserved entry
+     - burst queue, selection of up to two bursts in T1 order
+     - T2 slot registers
    * - 7
      - T2
-     - tracker entry written, pending line checked
+     - duplicate filter, usefulness read, first line, free-entry allocation and entry write
      - entry flops, eligible bit, precedence row
+   * - 8
+     - T3
+     - only for a burst that found no free entry at T2, free entry or victim and entry write
+     - entry flops
    * - 8
      - I1
      - pick of up to two entries, tag and channel gates
@@ -145,12 +157,17 @@ descriptor read cycle.
 The SRAM's own input register is the stage register at the end of cycles 1 and 4. No flop stands
 between the L1 or D1 logic and a macro's address, enable or write-enable pin, because such a flop
 would add a cycle at each table and move the first request to cycle 11. Each pin channel holds only
-the last crossbar mux and the hold buffers. Firmware write data is not on the lookup path, so it is
-registered in the channel.
+the last crossbar mux and the hold buffers. Firmware write data is not on the lookup path, so it
+comes straight from the register port's registers.
 
 The way compare sits in the bank, next to its two macros. The response crossbar then carries hit,
 way and pointer (about 12 bits a lane) and not a 128-bit row. The request crossbar carries the set
 index in cycle 1 and the compare tag in cycle 2, when the compare needs it.
+
+T1 only selects the bursts. The counter read, the class compare and the victim choice would not
+fit in the same cycle as the queue select, so T2 reads the counters and allocates, and the victim
+choice waits for T3. T2 writes an entry in the cycle it chooses it, so no entry is reserved
+between stages.
 
 Lane priority at L1 and D1 rotates every cycle from one free-running counter. A site that conflicts
 in a repeating fetch group is then not dropped on every iteration. A lookup that loses its trigger
@@ -168,37 +185,56 @@ pending line.
 Up to four bursts reach T1 in one cycle and T1 takes at most two. The others wait in a burst queue
 of ``BURST_QUEUE_DEPTH`` entries, which is bypassed when it is empty. Queued bursts go first, oldest
 first, and the new bursts follow in the lane order of their D1 cycle, starting at the lane that had
-D1 priority. A burst that finds the queue full is dropped and counted.
+D1 priority. The queue is judged full after T1 has taken its bursts, and the youngest bursts that
+find it full are dropped and counted. The depth must be a power of two.
 
-T1 reserves its entry with a busy bit at the end of cycle 6, so two bursts in consecutive cycles
-never take the same entry. The burst in T2 joins the T1 compares, and the two bursts of one cycle
-go into distinct entries.
+At T2 a burst whose pointer matches a live entry, a burst waiting in T3, or the first burst of the
+same cycle is dropped as a duplicate. The check is on the pointer alone, so one descriptor fired
+from two sites counts as a duplicate. A burst whose descriptor has no line uses its place at T1 and
+is dropped at T2 without a count. The others take free entries, the first burst of the cycle the
+lowest free entry and the second the highest, and are written at the end of T2.
 
-A burst whose pointer matches a live or reserved entry, or the other burst taken in the same
-cycle, is dropped as a duplicate. The check is on the pointer alone, so one descriptor fired from
-two sites counts as a duplicate.
+A burst that finds no free entry at T2 goes on to T3 in cycle 8. There it takes an entry that has
+become free, or replaces the oldest entry of a lower usefulness class, or is dropped if no entry is
+lower. The class is the upper two bits of the 4-bit counter, and a new burst takes its class from
+the counter read at T2.
 
-When no entry is free, a new burst replaces the oldest entry of a lower usefulness class, or is
-dropped if no entry is lower. The class is the upper two bits of the 4-bit counter, and a new burst
-takes its class from the counter read at T1.
+- Entries written in the previous cycle are not victims, because the age order learns of a write
+  one cycle late.
+- When both bursts in T3 want the same victim, the second takes the next oldest entry of its own
+  lower set.
+- While T3 holds bursts, T2 passes its own bursts on to T3, even when entries are free, so at most
+  two entries are written a cycle.
+
+T2 and T3 decide on the entries as they stand at the start of their cycle. An entry that frees
+itself, retires or is replaced in that cycle still counts as live for the duplicate check and is
+not free, and a burst that found no free entry at T2 can take it at T3.
 
 Regions are expanded in order 0 to 7, and lines in ascending order within a region. An entry frees
-itself once all its lines are granted or skipped. An entry that has been alive for
-``TRACKER_MAX_AGE`` cycles retires with lines left. The age is counted in ticks of 64 cycles and the
-entry retires at its sixteenth tick, so the exact retire cycle within one tick is free.
+itself once all its lines are granted or skipped. An entry retires with lines left at its
+sixteenth age tick. Entry i ticks every 64 cycles, in the cycle in which a free-running 6-bit timer
+equals i, so an entry retires 961 to 1,024 cycles after it is written and at most one entry
+retires in a cycle. The stagger needs ``TRACKER_ENTRIES`` of 64 or fewer.
 
 Issue
 =====
 
 The pick completes in one cycle. It grants up to two entries per cycle, one line each and to
 distinct entries, the most useful first (higher class, then older). Each entry keeps a registered
-eligible bit, and a registered pairwise precedence matrix (class first, then age) is updated one
-cycle behind usefulness changes. The pick is then an AND reduction over each row of the matrix and
-a one-hot line mux. Grants never exceed min(2, free tags, free channels, eligible entries).
+eligible bit, and a registered pairwise precedence matrix orders the entries (class first, then
+age). The matrix is computed from the classes of the next cycle, so it does not lag the usefulness
+changes. The pick is then an AND reduction over each row of the matrix and a one-hot line mux.
+Grants never exceed min(2, free tags, free channels, eligible entries).
 
-A lone eligible entry takes one slot a cycle and not both, which keeps a second line address of one
-entry out of the pick. We measure the throughput with many live entries, where another entry fills
-the second slot.
+An entry is eligible once its pending line has passed the line check below. After a grant the next
+line goes through the check again, so an entry granted in cycle n is eligible again in cycle n + 3
+at the earliest. A lone entry therefore takes one grant every third cycle, and two grants a cycle
+need at least six entries with lines to send. We measure the throughput with many live entries.
+
+A new entry skips the check and is eligible in the cycle after T2 only when it is the first burst
+written in that cycle, and the tracker held no entry, no burst waited in T3 and all tags were free.
+Nothing can then match its first line. Every other new entry waits for a check port, so the first
+request of its site is in cycle 12 at the earliest, or 13 after T3.
 
 Each L2 channel has an output register and a skid register. A channel is free for a grant when it
 held at most one request at the start of the cycle, so a channel whose ready stays low keeps every
@@ -210,18 +246,38 @@ and writes its ASID and line into that tag's slot in the tag table. The tag leav
 and L2 sends it back with the credit, which frees the slot. The free tags are the credits. A
 return for a tag that is already free sets a sticky status bit and changes nothing else.
 
-A line is in flight from its grant until its tag returns. Every pending line is compared with the
-valid tag slots, and a match is skipped without spending a credit. Because the tags name exactly
-the lines that L2 still holds, a line that has completed can be fetched again, and a line on a long
-miss stays filtered whatever the completion order.
+A line is in flight from its grant until its tag return is registered. A return on the port in
+cycle n frees the tag at the end of cycle n + 1, so the tag can be granted again from cycle n + 2.
+Because the tags name exactly the lines that L2 still holds, a line that has completed can be
+fetched again, and a line on a long miss stays filtered whatever the completion order.
 
-No two entries issue the same line. A new pending line is compared with the pending lines of the
-other entries and with the grants of the cycle. When another entry already holds it, that entry
-issues it and the later entry skips it. The comparisons are on ASID and line address together.
+Line check
+----------
+
+No two entries issue the same line, and no line is requested while it is in flight. Each pending
+line is checked once, when it becomes pending, before its entry is eligible. Stage 1 selects the
+line, and stage 2 compares it on ASID and line address with:
+
+- the lines in flight, which are the valid tag slots and the grants of the previous cycle (the tag
+  table learns a granted line one cycle late),
+- the pending lines of the eligible entries,
+- the lines on lower check ports in the same cycle.
+
+A line that matches is skipped without spending a credit, and the entry's next line is checked in
+its place. A line that passes is not compared again. The compare with the eligible entries also
+covers the grants of the same cycle, because a granted line is its entry's pending line at the
+start of that cycle, so no compare follows the pick.
+
+There are three check ports. Ports 0 and 1 serve the entries granted in the previous cycle, and the
+ports left over serve entries that wait for a check, which are new entries and entries after a
+skip. Each skip uses a port for one cycle.
+
+Reset and notices
+-----------------
 
 After a core reset, L2 may still hold requests that the block no longer knows. The block then
-grants nothing and discards credit returns until it samples ``l2_idle`` high, and starts from that
-cycle with all tags free.
+grants nothing and discards credit returns until it samples ``l2_idle`` high, and starts with all
+tags free.
 
 Every request that L2 accepts is announced to L1I two cycles later on the same channel index, with
 its line and descriptor pointer. The notice path runs back west through pipeline registers.
@@ -229,32 +285,48 @@ its line and descriptor pointer. The notice path runs back west through pipeline
 Feedback
 ========
 
-The feedback unit keeps 1,024 usefulness counters of 4 bits in flops, one per descriptor. Each
-L1I prefetch-hit report adds one to the counter it names, up to 15, and two reports for one counter
-in one cycle add two. Every ``DECAY_PERIOD`` cycles each counter halves. Counters that only rise
-would all saturate and stop ordering the bursts, which the decay prevents.
+The feedback unit keeps 1,024 usefulness counters of 4 bits in flops, one per descriptor. Hit
+reports are registered at the port and applied in the next cycle. Each adds one to the counter it
+names, up to 15, and two reports for one counter in one cycle add two. The counters halve at the
+end of cycle ``DECAY_PERIOD`` - 1 after a core reset and every ``DECAY_PERIOD`` cycles after that,
+and a report applied in a decay cycle adds after the halving. Counters that only rise would all
+saturate and stop ordering the bursts, which the decay prevents. A firmware write of a counter
+wins over a report or a decay in the same cycle.
 
-T1 reads the counters of its two bursts through two read ports straight from the counter flops,
+T2 reads the counters of its two bursts through two read ports straight from the counter flops,
 and a read in the cycle of an update returns the old value. The unit broadcasts every update (hit
-reports, decay and firmware writes) to the tracker, and each entry applies it to its own copy, so
-the entry's class follows its counter.
+reports, decay and firmware writes) to the tracker, and each entry applies it to its own copy. A
+new entry applies the updates of its T2 cycle and of the cycle after to the value read, so its copy
+is exact from the second cycle after T2.
+
+A firmware read of a counter borrows read port 1 in the cycle after its request. T1 takes only one
+burst in the cycle of the request, so T2 has a port free.
 
 Register port
 =============
 
 The register port runs on ``reg_clk`` and crosses into ``clk`` with a four-phase handshake. The
 request flag and the acknowledge flag each pass through ``ipf_sync``. Address, write data and read
-data are held stable while their flag is up (qualified crossings), and the held registers take no
-reset. Each domain's reset state also crosses to the other through its own ``ipf_sync``, and
-``reg_ack`` and the core's access sequencer are gated by the other side's synchronized reset. The
-core copies address and data into ``clk`` registers in the first cycle it sees the request, and
-its table access starts from those copies.
+data are held stable while their flag is up (qualified crossings). Each domain's reset state also
+crosses to the other through its own ``ipf_sync``, and ``reg_ack`` and the core's access sequencer
+are gated by the other side's synchronized reset. The core copies address and data into ``clk``
+registers in the first cycle it sees the request, and its table access starts from those copies.
+
+The held request registers follow ``reg_write``, ``reg_addr`` and ``reg_wdata`` while the port is
+idle, and freeze on the ``reg_clk`` edge that samples ``reg_req`` high until the access ends. A
+request raised and lowered within one ``reg_clk`` cycle while the address changes could otherwise
+write a record at an address never given. The held registers take no reset and stay frozen through
+one, because the core may still be copying them.
 
 A firmware access takes a bank cycle away from lookups. A lookup or descriptor read that meets a
 firmware access in its bank is dropped like a conflict. A descriptor is written whole. The register
-port stages half 0 and writes both halves in the cycle that half 1 arrives, so a lookup never reads
-a torn descriptor. The register port logic sits in the band under its pins, and its table access
-paths are spread over several cycles.
+port stages half 0, acknowledges it, and writes both halves in the cycle that half 1 arrives, so a
+lookup never reads a torn descriptor. CONTROL.enable acts at L1 on the registered lanes and not at
+the port. The register port logic sits in the band under its pins, and its table access paths are
+spread over several cycles.
+
+The statistic counters take their events from registered counts in the units, so a count reaches
+its counter one to two cycles after the event. The free-tag count in STATUS is one cycle late.
 
 Memories
 ========
@@ -278,8 +350,16 @@ Memories
 
 Macro instance names end in ``trig_b<bank>_w<way>`` and ``desc_b<bank>_h<half>``. The wrappers
 ``ipf_sram_256x64 #(BANK, WAY)`` and ``ipf_sram_128x64 #(BANK, HALF)`` build the names from their
-parameters, and floorplan scripts and the memory map find the macros by these patterns. The
-memory map of the hand-off gives each instance its table, bank, way or half, and bit slice.
+parameters, and floorplan scripts and the memory map find the macros by these patterns. The full
+instance paths under ``doeskin_ipf`` are:
+
+- ``trigger[b].bank_unit.way<w>.macro.trig_b<b>_w<w>`` for trigger bank b, way w,
+- ``desc_table.bank_macros[b].half_macro[h].half.macro.desc_b<b>_h<h>`` for descriptor bank b,
+  half h.
+
+The memory map of the hand-off gives each instance its table, bank, way or half, and bit slice.
+The SRAM contents are unknown after power-up, so firmware writes the trigger table before it
+enables lookups (interface specification, Trigger record).
 
 .. list-table::
    :header-rows: 1
@@ -351,14 +431,17 @@ hold check with ``scan_en`` at 0. The crossing exceptions between ``clk`` and ``
 both modes, because the two clocks are asynchronous in shift as well.
 
 The resets ``rst_n`` (core) and ``reg_rst_n`` (register port) are active low and asynchronous at the
-ports. Each passes through a two-flop synchronizer in its own domain, and every other flop takes a
-synchronous reset from the synchronized signal (``core_reset``, ``reg_reset``). The SRAM contents
-survive a reset. The effect of each reset, its minimum length and the first cycle after it are
-given in the interface specification.
+ports. Each passes through a two-flop synchronizer in its own domain. Valid and control bits,
+counters and outputs take a synchronous reset from the synchronized signal (``core_reset``,
+``reg_reset``), and data registers take none. The SRAM contents survive a reset. The effect of
+each reset, its minimum length and the first cycle after it are given in the interface
+specification.
 
 Every clock gate opens while the reset of its domain is active (enable OR reset), so gated flops
 see the synchronous reset. ``ipf_clock_gate`` wraps the kit's ``ICGx2_ASAP7_75t_L`` with its test
-enable on ``scan_en``.
+enable on ``scan_en``. Registers that must keep their value through a reset (the held request, the
+core's copies of it, the staged descriptor half and the read data hold) are load-enable flops
+without a gate, because a gate opened by reset would overwrite them.
 
 We use full scan with the kit's scan flops, swapped in after the floorplan and stitched by location
 after global placement. There are 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``). Chains 0 to 14
@@ -369,8 +452,9 @@ Floorplan
 =========
 
 The outline is a 3:2 rectangle sized for 66% starting utilization (synthesized cell area plus
-macro area, over core area). We size it from the estimate below, and the first synthesis replaces
-the estimate.
+macro area, over core area). We first sized it from an estimate of 12,850 um2 of cells, and the
+derivation below uses the first synthesis at 16 tracker entries instead. The macro areas come
+from the LEF sizes.
 
 .. list-table::
    :header-rows: 1
@@ -378,25 +462,26 @@ the estimate.
 
    * - Item
      - Area
-   * - 14,000 scan flops at 0.36 um2 (``SDFHx1``, 1.35 x 0.27 um)
-     - 5,040 um2
-   * - 71,000 other cells at 0.11 um2 on average
-     - 7,810 um2
-   * - cells (rounded to 13,000 in the first estimate)
-     - 12,850 um2
+   * - cells, first synthesis at 16 entries
+     - 12,711 um2
    * - 16 x ``fakeram_256x64`` at 702.24 um2
      - 11,236 um2
    * - 16 x ``fakeram7_128x64`` at 361.15 um2
      - 5,778 um2
    * - macros
      - 17,014 um2
-   * - core = (12,850 + 17,014) / 0.66
-     - 45,249 um2
+   * - core = (12,711 + 17,014) / 0.66
+     - 45,038 um2
 
-A 3:2 rectangle of 45,249 um2 is 260.5 x 173.7 um (width = sqrt(1.5 x area)). We round it to
-261 x 174 um, which is 45,414 um2 and gives 65.8% utilization. With the rounded 13,000 um2 of cells
-the core would be 45,476 um2, which the same outline holds within 0.2%. Outside the macros the
-cells fill 12,850 of 28,400 um2 (45%), which leaves room for the crossbars' wiring.
+A 3:2 rectangle of 45,038 um2 is 259.9 x 173.3 um (width = sqrt(1.5 x area)). We keep the
+261 x 174 um outline (45,414 um2) that the estimate gave, which starts the synthesized design at
+65.5% utilization. Outside the macros the cells fill 12,711 of 28,400 um2 (45%), which leaves room
+for the crossbars' wiring.
+
+Layout repair and scan add to the cell area. The scan swap alone turns the 15,124 registers from
+``DFFHQNx1`` (1.08 x 0.27 um, 0.29 um2) into ``SDFHx1`` (1.35 x 0.27 um, 0.36 um2), about
+1,100 um2 more, which brings the start to about 68%. Hold buffers and timing repair come on top,
+and we read the placed utilization from the first run.
 
 Macro rows
 ----------
@@ -414,10 +499,10 @@ height of a trigger macro.
 - A row then uses 248.6 um of 261 um. The 12.4 um left are shared between the gaps, so nothing
   else fits beside the descriptor banks.
 
-Each pin channel holds its bank's last crossbar mux, write data register and hold buffers. A
-trigger channel has 8 x 42 = 336 um2 for 64 write data flops (23 um2) and up to 444 hold buffers
-(32 um2 at 0.073 um2), about 20% full. A descriptor channel has 8 x 21.6 = 173 um2 for 128 write
-data flops (46 um2) and up to 438 hold buffers (32 um2), about 45% full.
+Each pin channel holds its bank's last crossbar mux and hold buffers. A trigger channel has
+8 x 42 = 336 um2 for up to 444 hold buffers (32 um2 at 0.073 um2), about 10% full. A descriptor
+channel has 8 x 21.6 = 173 um2 for up to 438 hold buffers (32 um2), about 18% full. Firmware write
+data runs to the banks from the register port's registers and needs no flops in the channels.
 
 Band and region
 ---------------
@@ -502,10 +587,10 @@ The cycle is 892.9 ps. Less 27 ps of uncertainty it leaves 865.9 ps, and 5% OCV 
      - 865.9 - 55 ps setup = 811 ps, or 772 ps nominal for clock to Q, hash or bank select,
        priority, crossbar and wire to the bank.
    * - one-cycle pick
-     - about 15 gate levels plus fanout to 40 to 48 rows and about 60 line bits, about 720 ps of
-       nominal delay. That leaves about 105 ps for clock to Q and setup, and an LVT NAND2 at SS is
-       about 40 ps with a real load, so the path takes SLVT. We time it at placement from the first
-       run.
+     - about 15 gate levels plus fanout to the entry rows (16, at most 48) and about 60 line bits,
+       about 720 ps of nominal delay at 48 rows. That leaves about 105 ps for clock to Q and
+       setup, and an LVT NAND2 at SS is about 40 ps with a real load, so the path takes SLVT. We
+       time it at placement from the first run.
 
 The port budgets count from the mean clock arrival at the registers. The time left in the block is
 the period less the uncertainty and the budget.
@@ -554,20 +639,19 @@ the period less the uncertainty and the budget.
      - 5,973 ps
      - 5,689 ps
 
-``l2_req_ready`` has the tightest input path, because it moves the channel registers in its own
-cycle. Its 358 ps cover a buffer tree to the enables and mux selects of about 130 flops a channel,
-so the L2 channel registers sit at the east edge.
+``l2_req_ready`` has the tightest input path, because it goes straight into the next-state logic
+of the channel registers. Its 358 ps cover a buffer tree to the enables and mux selects of about
+130 flops a channel, so the L2 channel registers sit at the east edge.
 
 Cells and hold
 --------------
 
-The synthesis estimate is 85,000 cells before the tag table and the line compares of the filter.
-The SRAM input pins number 16 x (8 + 64 + 1 + 1) + 16 x (7 + 64 + 2) = 1,184 + 1,168 = 2,352. Each
-needs 55 ps of hold plus 8 ps of uncertainty. At FF the shortest paths into them are too fast,
-and two or three hold buffers a pin make 4,704 to 7,056 cells, unless clock skew gives the hold.
-That leaves
-about 18,000 cells under the 110,000 for clock buffers, repair and the filter. We count the hold
-buffers at the first placed run.
+Synthesis gives 92,862 cells at 16 entries, with the tag table and the line check included. The
+SRAM input pins number 16 x (8 + 64 + 1 + 1) + 16 x (7 + 64 + 2) = 1,184 + 1,168 = 2,352. Each needs
+55 ps of hold plus 8 ps of uncertainty. At FF the shortest paths into them are too fast, and two or
+three hold buffers a pin make 4,704 to 7,056 cells, unless clock skew gives the hold. That leaves
+about 10,100 to 12,400 cells under the 110,000 for clock buffers and the rest of layout repair. We
+count the hold buffers at the first placed run.
 
 Power and IR drop
 -----------------
@@ -586,7 +670,9 @@ Verilator in at most twelve runs under 40 s together. Each run is selected by it
 
 - The sustained workload run reports the lookups completed per cycle (at least 4.0) and the L2
   requests per cycle (at least 2.0) over a steady window. Its four sites per cycle fall in distinct
-  banks, and its bursts mix region lengths, odd and single-line ones included.
+  banks, and its bursts mix region lengths, odd and single-line ones included. Its L2 keeps both
+  readies high and returns each credit four cycles after accepting the request, inside the five
+  cycles that the full rate needs (interface specification, Issue).
 - A run with random sites reports the conflict drop rate.
 - A directed latency run reports the largest number of cycles from a site to its first L2 request
   with no contention (at most 9).
