@@ -63,7 +63,8 @@
       "+test=reset_core",
       "+test=reset_transfer",
       "+test=reset_random"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ipf_model.sv",
