@@ -568,22 +568,29 @@ Where requests meet
 Lookups on one trigger bank
 ---------------------------
 
-Lookups of one cycle that hash to one trigger bank meet at L1, one cycle after the port. Lane
-priority rotates every cycle. The priority lane in cycle n is n mod 4, from a free-running 2-bit
-counter that is 0 in cycle 0. Among the lanes that want one bank, the first lane at or after the
-priority lane (in increasing lane order, modulo 4) is looked up and the others are dropped and
-counted in LOOKUP_DROPS. The lookups on ``pred_*`` in cycle c are arbitrated with lane
-(c + 1) mod 4 in priority.
+Lookups of one cycle that hash to one trigger bank meet at L1, one cycle after the port. The lane
+with priority changes every cycle, in a sequence that repeats only after 65,535 cycles, so a site
+that conflicts in a fetch group of any short period is not dropped on every iteration. The
+sequence comes from a 16-bit linear feedback shift register that holds 0xACE1 in cycle 0 and
+steps once a cycle as ``state <= {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]}``.
+The priority lane in cycle n is bits [1:0] of the state in cycle n. Among the lanes that want one
+bank, the first lane at or after the priority lane (in increasing lane order, modulo 4) is looked
+up, and the others are dropped and counted in LOOKUP_DROPS. The lookups on ``pred_*`` in cycle c
+are arbitrated with the priority lane of cycle c + 1.
 
-For example, lanes 0, 1 and 3 on one bank in cycle 6 meet in cycle 7, where lane 3 has priority.
-Lane 3 is looked up, and lanes 0 and 1 are dropped. Two lanes with the same site in one cycle
+The sequence bounds how long a lane can lose, but not to a few iterations. Over the whole
+sequence, for a group that repeats every two or four cycles, the longest run of losses is 16
+iterations for lanes 0 and 2, 37 for two adjacent lanes and 39 with all four lanes on one bank.
+
+For example, if lanes 0, 1 and 3 on one bank meet in a cycle where lane 3 has priority, lane 3 is
+looked up, and lanes 0 and 1 are dropped. Two lanes with the same site in one cycle
 always share a bank, so one of them is dropped. Lookups on distinct banks never affect each other.
 
 Hits on one descriptor bank
 ---------------------------
 
 Hits whose pointers share bits [2:0] meet at D1, four cycles after the port, with the same
-rotating rule. Hits of port cycle c are arbitrated with lane (c + 4) mod 4 = c mod 4 in priority,
+rule. Hits of port cycle c are arbitrated with the priority lane of cycle c + 4,
 and the losers are dropped and counted in DESC_DROPS. Two hits with one pointer in one cycle meet
 here, so the second counts as a descriptor drop and not as a duplicate.
 

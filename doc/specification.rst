@@ -169,8 +169,9 @@ fit in the same cycle as the queue select, so T2 reads the counters and allocate
 choice waits for T3. T2 writes an entry in the cycle it chooses it, so no entry is reserved
 between stages.
 
-Lane priority at L1 and D1 rotates every cycle from one free-running counter. A site that conflicts
-in a repeating fetch group is then not dropped on every iteration. A lookup that loses its trigger
+Lane priority at L1 and D1 changes every cycle. It follows a 16-bit linear feedback shift register
+and not a 2-bit counter, because with a counter a site that conflicts in a fetch group repeating
+every two or four cycles meets the same priority on every iteration and is never looked up. A lookup that loses its trigger
 bank, and a hit that loses its descriptor bank, are dropped and counted. Nothing stalls the
 predictor interface, which has no ready.
 

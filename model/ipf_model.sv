@@ -157,8 +157,8 @@ package ipf_model_pkg;
     return {6'b0, pointer, line, 6'b0};
   endfunction
 
-  // Rotating priority: among lanes that want one bank, the first lane at or after the
-  // priority lane wins. Lanes whose bank is taken by firmware lose.
+  // Among lanes that want one bank, the first lane at or after the priority lane wins.
+  // Lanes whose bank is taken by firmware lose.
   function automatic logic [3:0] arbitrate(input logic [3:0] want, input logic [2:0] bank [4],
                                            input int priority_lane, input logic [7:0] bank_taken);
     logic [3:0] won;
@@ -174,6 +174,78 @@ package ipf_model_pkg;
       end
     end
     return won;
+  endfunction
+
+  // LANE PRIORITY
+  localparam logic [15:0] PRIORITY_SEED = 16'hACE1;
+  localparam int PRIORITY_PERIOD = 65535;
+
+  function automatic logic [15:0] priority_step(input logic [15:0] state);
+    return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
+  endfunction
+
+  // One period of the sequence, filled on first use
+  logic [1:0] priority_lanes [PRIORITY_PERIOD];
+  bit priority_lanes_filled = 1'b0;
+
+  function automatic void fill_priority_lanes();
+    logic [15:0] state;
+    state = PRIORITY_SEED;
+    for (int n = 0; n < PRIORITY_PERIOD; n++) begin
+      priority_lanes[n] = state[1:0];
+      state = priority_step(state);
+    end
+    priority_lanes_filled = 1'b1;
+  endfunction
+
+  // Priority lane in cycle n counted from cycle 0 after a core reset
+  function automatic int priority_lane(input longint cycle);
+    longint index;
+    if (!priority_lanes_filled) begin
+      fill_priority_lanes();
+    end
+    index = cycle % PRIORITY_PERIOD;
+    if (index < 0) begin
+      index += PRIORITY_PERIOD;
+    end
+    return int'(priority_lanes[index]);
+  endfunction
+
+  // Lookups of port cycle c meet at L1 in cycle c + 1 and their hits at D1 in cycle c + 4
+  function automatic int lookup_priority(input longint port_cycle);
+    return priority_lane(port_cycle + 1);
+  endfunction
+
+  function automatic int hit_priority(input longint port_cycle);
+    return priority_lane(port_cycle + 4);
+  endfunction
+
+  // Longest run of cycles n, n + period, n + 2 period, ... over the whole sequence in which
+  // the lane never has priority. Every residue chain is walked twice to close the wrap.
+  function automatic int longest_priority_wait(input int lane, input int period);
+    int chains;
+    int length;
+    int run;
+    int longest;
+    longint cycle;
+    chains = period;
+    while (PRIORITY_PERIOD % chains != 0 || period % chains != 0) begin
+      chains--;
+    end
+    length = PRIORITY_PERIOD / chains;
+    longest = 0;
+    for (int start = 0; start < chains; start++) begin
+      run = 0;
+      cycle = start;
+      for (int step = 0; step < 2 * length; step++) begin
+        run = (priority_lane(cycle) == lane) ? 0 : run + 1;
+        if (run > longest) begin
+          longest = run;
+        end
+        cycle += period;
+      end
+    end
+    return longest;
   endfunction
 
   function automatic int popcount4(input logic [3:0] bits);

@@ -117,9 +117,9 @@ module doeskin_ipf_tb;
   longint first_seen;
 
   // Lookup model
-  bit phase_known;
-  int phase_offset;
-  int d1_phase_offset;
+  bit phase_known;             // cycle 0 of the last core reset was seen
+  bit cycle_zero_pending;
+  longint cycle_zero_tick;     // bench tick whose inputs are sampled in cycle 0
   logic [1023:0] desc_pending_valid;
   logic [127:0] desc_pending [int];
   typedef struct {
@@ -129,18 +129,12 @@ module doeskin_ipf_tb;
     logic [41:0] line;
   } recent_trigger_t;
   recent_trigger_t recent_triggers [$];
-  typedef struct {
-    longint cycle;
-    logic [9:0] pointer [4];
-    logic [3:0] arrive;
-    int first_lane;
-  } arrival_t;
-  arrival_t arrivals [$];
-  bit record_arrivals;
 
   // Expected counters
   longint exp_cnt [COUNTER_COUNT];
   bit exp_exact [COUNTER_COUNT];
+  longint exp_below [COUNTER_COUNT];   // room left by firmware bank accesses
+  longint exp_above [COUNTER_COUNT];
   longint requests_base;
 
   // Usefulness history for reads that overlap updates
@@ -292,17 +286,20 @@ module doeskin_ipf_tb;
     logic [3:0] won;
     logic [3:0] hits;
     logic [3:0] dwon;
-    logic [3:0] maybe_trigger;
-    longint lookups_by_phase [4];
-    longint hits_by_phase [4];
-    longint desc_drops_by_phase [4];
-    int phase_low;
-    int phase_high;
-    arrival_t arrival;
+    longint port_cycle;
 
     if (!tables.enable || group.valid == 4'b0) begin
       return;
     end
+    if (!phase_known) begin
+      fail("lookup driven before the bench saw cycle 0 of the core reset");
+      exp_exact[CNT_LOOKUPS] = 1'b0;
+      exp_exact[CNT_HITS] = 1'b0;
+      exp_exact[CNT_LOOKUP_DROPS] = 1'b0;
+      exp_exact[CNT_DESC_DROPS] = 1'b0;
+      return;
+    end
+    port_cycle = cycle - cycle_zero_tick;
     for (int l = 0; l < 4; l++) begin
       site[l] = group.sites[64*l +: 64];
       bank[l] = site_bank(site[l]);
@@ -310,50 +307,20 @@ module doeskin_ipf_tb;
       dbank[l] = pointer[l][2:0];
     end
 
-    maybe_trigger = '0;
-    phase_low = 0;
-    phase_high = phase_known ? 0 : 3;
-    for (int p = phase_low; p <= phase_high; p++) begin
-      int prio;
-      int dprio;
-      prio = phase_known ? int'((cycle + phase_offset) % 4) : p;
-      dprio = phase_known ? int'((cycle + d1_phase_offset) % 4) : (p + 3) % 4;
-      won = arbitrate(group.valid, bank, prio, 8'b0);
-      hits = '0;
-      for (int l = 0; l < 4; l++) begin
-        hits[l] = won[l] && hit[l];
-      end
-      dwon = arbitrate(hits, dbank, dprio, 8'b0);
-      maybe_trigger |= dwon;
-      lookups_by_phase[p] = popcount4(won);
-      hits_by_phase[p] = popcount4(hits);
-      desc_drops_by_phase[p] = popcount4(hits) - popcount4(dwon);
-      if (phase_known && record_arrivals && dwon != 4'b0) begin
-        arrival.cycle = cycle;
-        for (int l = 0; l < 4; l++) begin
-          arrival.pointer[l] = pointer[l];
-        end
-        arrival.arrive = dwon;
-        arrival.first_lane = dprio;
-        arrivals.push_back(arrival);
-      end
+    won = arbitrate(group.valid, bank, lookup_priority(port_cycle), 8'b0);
+    hits = '0;
+    for (int l = 0; l < 4; l++) begin
+      hits[l] = won[l] && hit[l];
     end
+    dwon = arbitrate(hits, dbank, hit_priority(port_cycle), 8'b0);
 
-    exp_cnt[CNT_LOOKUPS] += lookups_by_phase[phase_low];
-    exp_cnt[CNT_LOOKUP_DROPS] += popcount4(group.valid) - lookups_by_phase[phase_low];
-    exp_cnt[CNT_HITS] += hits_by_phase[phase_low];
-    exp_cnt[CNT_DESC_DROPS] += desc_drops_by_phase[phase_low];
-    for (int p = phase_low; p <= phase_high; p++) begin
-      if (hits_by_phase[p] != hits_by_phase[phase_low]) begin
-        exp_exact[CNT_HITS] = 1'b0;
-      end
-      if (desc_drops_by_phase[p] != desc_drops_by_phase[phase_low]) begin
-        exp_exact[CNT_DESC_DROPS] = 1'b0;
-      end
-    end
+    exp_cnt[CNT_LOOKUPS] += popcount4(won);
+    exp_cnt[CNT_LOOKUP_DROPS] += popcount4(group.valid) - popcount4(won);
+    exp_cnt[CNT_HITS] += popcount4(hits);
+    exp_cnt[CNT_DESC_DROPS] += popcount4(hits) - popcount4(dwon);
 
     for (int l = 0; l < 4; l++) begin
-      if (maybe_trigger[l]) begin
+      if (dwon[l]) begin
         trigger_candidates(cycle, pointer[l], site[l]);
       end
     end
@@ -438,10 +405,13 @@ module doeskin_ipf_tb;
         for (int i = 0; i < COUNTER_COUNT; i++) begin
           exp_cnt[i] = 0;
           exp_exact[i] = 1'b1;
+          exp_below[i] = 0;
+          exp_above[i] = 0;
         end
         requests_base = sb.accepted_total;
         quiet_expected = 1'b1;
         phase_known = 1'b0;
+        cycle_zero_pending = 1'b1;
         stim_q.delete();
       end
       if (rst_n && core_reset_seen) begin
@@ -451,6 +421,13 @@ module doeskin_ipf_tb;
       end
       if (rst_n && sb.suspended && core_high_edges >= 4) begin
         sb.resume();
+      end
+
+      // The bench releases rst_n away from the clk edges, so cycle 0 ends at the third edge
+      if (rst_n && cycle_zero_pending && core_high_edges == 2) begin
+        cycle_zero_tick = cyc;
+        cycle_zero_pending = 1'b0;
+        phase_known = 1'b1;
       end
 
       // Outputs during reset and before new traffic
@@ -639,6 +616,7 @@ module doeskin_ipf_tb;
     fw_request_t request;
     int wait_cycles;
     bit done;
+    longint start;
     fw_issued = 0;
     fw_completed = 0;
     forever begin
@@ -654,6 +632,7 @@ module doeskin_ipf_tb;
       reg_addr = request.addr;
       reg_wdata = request.wdata;
       reg_req = 1'b1;
+      start = cyc;
 
       wait_cycles = 0;
       while (1) begin
@@ -693,6 +672,7 @@ module doeskin_ipf_tb;
           end
         end
       end
+      firmware_bank_access(request.write, request.addr, start);
       fw_done_of[fw_completed] = done;
       fw_completed++;
     end
@@ -707,6 +687,22 @@ module doeskin_ipf_tb;
   endfunction
 
   localparam logic [COUNTER_COUNT-1:0] ALL_COUNTERS = '1;
+
+  // A firmware access that takes a bank meets a lookup of its own choosing, so each one
+  // near traffic can move the lookup counters by one
+  function automatic void firmware_bank_access(input bit write, input logic [15:0] addr, input longint start);
+    if (!tables.enable || last_stimulus_tick < start - 8) begin
+      return;
+    end
+    if (addr[15:12] == 4'h0) begin
+      exp_below[CNT_LOOKUPS]++;
+      exp_below[CNT_HITS]++;
+      exp_above[CNT_LOOKUP_DROPS]++;
+      exp_below[CNT_DESC_DROPS]++;
+    end else if (addr[15:11] == 5'b00010 && (!write || addr[0])) begin
+      exp_above[CNT_DESC_DROPS]++;
+    end
+  endfunction
 
   // Counters the lookup model follows under any traffic
   localparam logic [COUNTER_COUNT-1:0] FRONT_COUNTERS = (COUNTER_COUNT'(1) << CNT_LOOKUPS) | (COUNTER_COUNT'(1) << CNT_HITS)
@@ -934,6 +930,8 @@ module doeskin_ipf_tb;
       if (addr >= COUNTER_BASE && addr < COUNTER_BASE + COUNTER_COUNT) begin
         exp_cnt[addr - COUNTER_BASE] = 0;
         exp_exact[addr - COUNTER_BASE] = 1'b1;
+        exp_below[addr - COUNTER_BASE] = 0;
+        exp_above[addr - COUNTER_BASE] = 0;
         if (addr - COUNTER_BASE == CNT_REQUESTS) begin
           requests_base = sb.accepted_total;
         end
@@ -998,8 +996,14 @@ module doeskin_ipf_tb;
                         output longint values [COUNTER_COUNT]);
       read_counters(values);
       for (int i = 0; i < COUNTER_COUNT; i++) begin
-        if (mask[i] && (exp_exact[i] || i == CNT_REQUESTS) && values[i] != expected_counter(i)) begin
-          fail($sformatf("%s: %s is %0d, expected %0d", phase, counter_name(i), values[i], expected_counter(i)));
+        if (mask[i] && (exp_exact[i] || i == CNT_REQUESTS) && (values[i] < expected_counter(i) - exp_below[i]
+                                                                 || values[i] > expected_counter(i) + exp_above[i])) begin
+          if (exp_below[i] == 0 && exp_above[i] == 0) begin
+            fail($sformatf("%s: %s is %0d, expected %0d", phase, counter_name(i), values[i], expected_counter(i)));
+          end else begin
+            fail($sformatf("%s: %s is %0d, expected %0d to %0d", phase, counter_name(i), values[i],
+                           expected_counter(i) - exp_below[i], expected_counter(i) + exp_above[i]));
+          end
         end
       end
     endtask
@@ -1116,14 +1120,14 @@ module doeskin_ipf_tb;
       write_desc(burst.pointer, desc);
     endtask
 
-    // Finds the lane priority in force by letting four lanes meet in one bank, then the
-    // descriptor bank priority with four hits on one descriptor bank
-    task calibrate_priority();
+    // Four lanes meet in one trigger bank, then four hits in one descriptor bank, and the
+    // lane that issues must be the priority lane of the sequence
+    task check_priority_sample();
       burst_t lanes [4];
       burst_t dlanes [4];
-      burst_t expected [$];
       int mark;
       int winner;
+      int expected;
       longint applied;
       int base_bank;
 
@@ -1132,14 +1136,14 @@ module doeskin_ipf_tb;
         make_burst(base_bank, l, simple_desc(1, 0, 0), lanes[l]);
         make_burst(l, 4, simple_desc(1, 0, 0), dlanes[l]);
       end
-      wait_idle("calibration", 4000);
-      phase_known = 1'b0;
+      wait_idle("priority sample", 4000);
 
       mark = sb.log.size();
       @(posedge clk);
-      applied = cyc + 1;
+      applied = next_apply_tick();
       stim_q.push_back(group_of(4'b1111, lanes[0].site, lanes[1].site, lanes[2].site, lanes[3].site));
-      wait_idle("calibration", 4000);
+      wait_idle("priority sample", 4000);
+      expected = lookup_priority(applied - cycle_zero_tick);
       winner = -1;
       for (int l = 0; l < 4; l++) begin
         if (log_count_pointer(mark, lanes[l].pointer) > 0) begin
@@ -1150,16 +1154,18 @@ module doeskin_ipf_tb;
         end
       end
       if (winner < 0) begin
-        fail("no lane won the trigger bank");
-        winner = 0;
+        fail($sformatf("no lane won the trigger bank for port cycle %0d", applied - cycle_zero_tick));
+      end else if (winner != expected) begin
+        fail($sformatf("lane %0d won the trigger bank for port cycle %0d, the priority lane is %0d", winner,
+                       applied - cycle_zero_tick, expected));
       end
-      phase_offset = int'((winner - applied % 4 + 8) % 4);
 
       mark = sb.log.size();
       @(posedge clk);
-      applied = cyc + 1;
+      applied = next_apply_tick();
       stim_q.push_back(group_of(4'b1111, dlanes[0].site, dlanes[1].site, dlanes[2].site, dlanes[3].site));
-      wait_idle("calibration", 4000);
+      wait_idle("priority sample", 4000);
+      expected = hit_priority(applied - cycle_zero_tick);
       winner = -1;
       for (int l = 0; l < 4; l++) begin
         if (log_count_pointer(mark, dlanes[l].pointer) > 0) begin
@@ -1170,16 +1176,11 @@ module doeskin_ipf_tb;
         end
       end
       if (winner < 0) begin
-        fail("no lane won the descriptor bank");
-        winner = 0;
+        fail($sformatf("no lane won the descriptor bank for port cycle %0d", applied - cycle_zero_tick));
+      end else if (winner != expected) begin
+        fail($sformatf("lane %0d won the descriptor bank for port cycle %0d, the priority lane is %0d", winner,
+                       applied - cycle_zero_tick, expected));
       end
-      d1_phase_offset = int'((winner - applied % 4 + 8) % 4);
-      if (d1_phase_offset != (phase_offset + 3) % 4) begin
-        fail($sformatf("descriptor bank priority is lane offset %0d, trigger bank priority %0d: not one counter three cycles apart",
-                       d1_phase_offset, phase_offset));
-      end
-      phase_known = 1'b1;
-      $display("INFO: lane priority offset %0d, descriptor priority offset %0d", phase_offset, d1_phase_offset);
     endtask
 
     // RESET PULSES
@@ -1411,9 +1412,7 @@ module doeskin_ipf_tb;
         fail("a descriptor without lines gave a request");
       end
 
-      // Find the lane priority, needed for the queue order below
-      calibrate_priority();
-      wait_idle("calibration", 2000);
+      check_priority_sample();
       clear_counters();
 
       // Back-to-back hits in consecutive cycles
@@ -1484,7 +1483,7 @@ module doeskin_ipf_tb;
           check_log($sformatf("four hits in %0d cycles", cycles), mark, list, 1'b1);
         end else begin
           // The third cycle's last two bursts in descriptor-bank lane order find the queue full
-          dprio = int'((applied + 2 + d1_phase_offset) % 4);
+          dprio = hit_priority(applied + 2 - cycle_zero_tick);
           dropped_lane[0] = (dprio + 2) % 4;
           dropped_lane[1] = (dprio + 3) % 4;
           expected.delete();
@@ -1614,7 +1613,7 @@ module doeskin_ipf_tb;
       end
     endtask
 
-    // RANDOM SITES WITH BANK CONFLICTS AND ROTATING PRIORITY
+    // RANDOM SITES WITH BANK CONFLICTS AND LANE PRIORITY
     task test_conflicts();
       burst_t pool [$];
       burst_t burst;
@@ -1623,15 +1622,25 @@ module doeskin_ipf_tb;
       longint values [COUNTER_COUNT];
       longint presented;
       longint accepted_bursts;
-      int shadowed_before;
-      int predicted_wins;
-      longint first_tick;
       int cycles;
-      burst_t shadow_a;
-      burst_t shadow_b;
-      logic [63:0] miss_c;
-      logic [63:0] miss_d;
       int way;
+      int periods [5] = '{1, 2, 3, 4, 8};
+      int period;
+      int window;
+      int wait_here;
+      int longest;
+      longint earliest;
+      longint start;
+      longint hits_before;
+      longint hits_after;
+      longint model_before;
+      longint model_lookups;
+      int bursts_before;
+      int bursts;
+      burst_t shadowed;
+      logic [63:0] blocking_miss;
+      logic [63:0] miss_lane2;
+      logic [63:0] miss_lane3;
 
       default_l2();
       l2_latency = 5;
@@ -1644,8 +1653,7 @@ module doeskin_ipf_tb;
         misses.push_back(new_site(urand(8), -1, way));
         define_set(site_hash(misses[i][63:48], misses[i][47:0]));
       end
-      calibrate_priority();
-      wait_idle("conflict setup", 2000);
+      check_priority_sample();
       clear_counters();
 
       // Random sites on all four lanes
@@ -1677,41 +1685,73 @@ module doeskin_ipf_tb;
                values[CNT_LOOKUPS], values[CNT_HITS], values[CNT_DESC_DROPS], values[CNT_QUEUE_DROPS],
                values[CNT_DUPLICATE_DROPS]);
 
-      // A repeating fetch group in which site B shares a bank with site A on a lower lane
-      make_burst(3, 0, simple_desc(2, 0, 0), shadow_a);
-      make_burst(3, 1, simple_desc(2, 0, 0), shadow_b);
-      miss_c = new_site(4, -1, way);
-      miss_d = new_site(5, -1, way);
-      define_set(site_hash(miss_c[63:48], miss_c[47:0]));
-      define_set(site_hash(miss_d[63:48], miss_d[47:0]));
-      // Site B wins only when lane 1 has the priority. With an odd period it must get through,
-      // with an even one it wins exactly when the phase lets it.
-      for (int period = 1; period <= 4; period++) begin
-        wait_idle("fetch group setup", 2000);
-        clear_counters();
-        shadowed_before = sb.instances_of(shadow_b.pointer);
-        @(posedge clk);
-        first_tick = next_apply_tick();
-        predicted_wins = 0;
-        for (int r = 0; r < 12; r++) begin
-          stim_q.push_back(group_of(4'b1111, shadow_a.site, shadow_b.site, miss_c, miss_d));
-          push_idle(period - 1);
-          if ((first_tick + r * period + phase_offset) % 4 == 1) begin
-            predicted_wins++;
+      // Repeating fetch groups. The shadowed site on lane 1 shares its trigger bank with a miss
+      // on lane 0, so HITS counts exactly the iterations in which lane 1 had the priority.
+      blocking_miss = new_site(3, -1, way);
+      define_set(site_hash(blocking_miss[63:48], blocking_miss[47:0]));
+      make_burst(3, 1, simple_desc(2, 0, 0), shadowed);
+      miss_lane2 = new_site(4, -1, way);
+      miss_lane3 = new_site(5, -1, way);
+      define_set(site_hash(miss_lane2[63:48], miss_lane2[47:0]));
+      define_set(site_hash(miss_lane3[63:48], miss_lane3[47:0]));
+      foreach (periods[i]) begin
+        period = periods[i];
+        window = longest_priority_wait(1, period) + 1;
+        $display("INFO: fetch group period %0d: lane 1 has the priority at least once in every %0d iterations",
+                 period, window);
+
+        // One window from each start cycle modulo 4, so that a priority repeating every four
+        // cycles cannot hide the site. Each starts where lane 1 waits longest nearby.
+        for (int residue = 0; residue < 4; residue++) begin
+          wait_idle("fetch group setup", 2000);
+          read_counter(CNT_HITS, hits_before);
+          model_before = exp_cnt[CNT_HITS];
+          bursts_before = sb.instances_of(shadowed.pointer);
+          @(posedge clk);
+          earliest = next_apply_tick();
+          start = -1;
+          longest = -1;
+          for (longint tick = earliest; tick < earliest + 1024; tick++) begin
+            if ((tick - cycle_zero_tick) % 4 == residue) begin
+              wait_here = 0;
+              while (wait_here < window && lookup_priority(tick + wait_here * period - cycle_zero_tick) != 1) begin
+                wait_here++;
+              end
+              if (wait_here > longest) begin
+                longest = wait_here;
+                start = tick;
+              end
+            end
           end
+          push_idle(int'(start - earliest));
+          for (int r = 0; r < window; r++) begin
+            stim_q.push_back(group_of(4'b1111, blocking_miss, shadowed.site, miss_lane2, miss_lane3));
+            push_idle(period - 1);
+          end
+          wait_idle("fetch group", 4000);
+          read_counter(CNT_HITS, hits_after);
+          model_lookups = exp_cnt[CNT_HITS] - model_before;
+          bursts = sb.instances_of(shadowed.pointer) - bursts_before;
+          if (model_lookups == 0) begin
+            fail($sformatf("the model gives the site no lookup in %0d iterations of period %0d", window, period));
+          end
+          if (hits_after == hits_before) begin
+            fail($sformatf("site shadowed in a fetch group repeating every %0d cycles was not looked up in %0d iterations from port cycle %0d",
+                           period, window, start - cycle_zero_tick));
+          end
+          if (hits_after - hits_before != model_lookups) begin
+            fail($sformatf("fetch group period %0d from port cycle %0d: shadowed site looked up %0d times in %0d iterations, expected %0d",
+                           period, start - cycle_zero_tick, hits_after - hits_before, window, model_lookups));
+          end
+          if (model_lookups > 0 && bursts == 0) begin
+            fail($sformatf("fetch group period %0d from port cycle %0d: shadowed site issued no burst", period,
+                           start - cycle_zero_tick));
+          end
+          $display("INFO: fetch group period %0d from port cycle %0d: %0d lookups of the shadowed site (first after %0d iterations), %0d bursts",
+                   period, start - cycle_zero_tick, hits_after - hits_before, longest, bursts);
         end
-        wait_idle("fetch group", 4000);
-        check_counters($sformatf("fetch group period %0d", period), FRONT_COUNTERS, values);
-        if (period % 2 == 1 && predicted_wins == 0) begin
-          fail("bench fetch group model gives the shadowed site no lookup");
-        end
-        if ((predicted_wins > 0) != (sb.instances_of(shadow_b.pointer) != shadowed_before)) begin
-          fail($sformatf("site shadowed in a fetch group repeating every %0d cycles won %0d lookups by the model, issued %0d bursts",
-                         period, predicted_wins, sb.instances_of(shadow_b.pointer) - shadowed_before));
-        end
-        $display("INFO: fetch group period %0d: shadowed site issued %0d bursts", period,
-                 sb.instances_of(shadow_b.pointer) - shadowed_before);
       end
+      check_counters("fetch groups", FRONT_COUNTERS, values);
     endtask
 
     // REGISTER PORT LOAD AND READ-BACK
@@ -2927,13 +2967,14 @@ module doeskin_ipf_tb;
     last_request_tick = 0;
     last_stimulus_tick = 0;
     phase_known = 1'b0;
-    phase_offset = 0;
-    d1_phase_offset = 0;
+    cycle_zero_pending = 1'b0;
+    cycle_zero_tick = 0;
     desc_pending_valid = '0;
-    record_arrivals = 1'b0;
     for (int i = 0; i < COUNTER_COUNT; i++) begin
       exp_cnt[i] = 0;
       exp_exact[i] = 1'b1;
+      exp_below[i] = 0;
+      exp_above[i] = 0;
     end
     requests_base = 0;
     for (int i = 0; i < POINTER_COUNT; i++) begin
@@ -2967,6 +3008,7 @@ module doeskin_ipf_tb;
 
     // Power-on reset of both domains
     #(50.0);
+    runner.release_away_from_edges();
     rst_n = 1'b1;
     #(3.1);
     reg_rst_n = 1'b1;
