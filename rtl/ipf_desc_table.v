@@ -54,17 +54,17 @@ module ipf_desc_table (
   endfunction
 
   // LANE PRIORITY
-  // Counts in step with the lookup's counter, since both leave reset together.
-  reg [1:0] priority_count;
+  // Runs in step with the lookup's LFSR, since both leave reset together.
+  reg [15:0] priority_state;
 
   always @(posedge clk) begin
     if (core_reset)
-      priority_count <= 2'd0;
+      priority_state <= 16'hACE1;
     else
-      priority_count <= priority_count + 2'd1;
+      priority_state <= {priority_state[14:0], priority_state[15] ^ priority_state[13] ^ priority_state[12] ^ priority_state[10]};
   end
 
-  wire [3:0] priority_lane = 4'b0001 << priority_count;
+  wire [3:0] priority_lane = 4'b0001 << priority_state[1:0];
 
   // FIRMWARE BANK CLAIM
   // fw_addr settles a cycle before fw_valid rises, so the bank decode is registered ahead of the
@@ -150,7 +150,7 @@ module ipf_desc_table (
     end else begin
       read_valid <= lane_grant;
       read_wanted <= lane_hit;
-      read_first_lane <= priority_count;
+      read_first_lane <= priority_state[1:0];
     end
   end
 

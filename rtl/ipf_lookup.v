@@ -78,16 +78,18 @@ module ipf_lookup (
   end
 
   // LANE PRIORITY
-  reg [1:0] priority_count;
+  // An LFSR picks the priority lane instead of a counter, so a conflict in a fetch group that
+  // repeats every 2 or 4 cycles does not meet the same priority on every iteration.
+  reg [15:0] priority_state;
 
   always @(posedge clk) begin
     if (core_reset)
-      priority_count <= 2'd0;
+      priority_state <= 16'hACE1;
     else
-      priority_count <= priority_count + 2'd1;
+      priority_state <= {priority_state[14:0], priority_state[15] ^ priority_state[13] ^ priority_state[12] ^ priority_state[10]};
   end
 
-  wire [3:0] priority_lane = 4'b0001 << priority_count;
+  wire [3:0] priority_lane = 4'b0001 << priority_state[1:0];
 
   // Lookups are ignored while CONTROL.enable is 0.
   wire [3:0] lane_valid = lane_request & {4{control_enable}};
