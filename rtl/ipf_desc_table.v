@@ -30,7 +30,7 @@ module ipf_desc_table (
   output reg  [2:0]   stat_desc_drops
 );
 
-  function [2:0] count_ones;
+  function automatic [2:0] count_ones;
     input [3:0] bits;
     begin
       count_ones = {2'b0, bits[0]} + {2'b0, bits[1]} + {2'b0, bits[2]} + {2'b0, bits[3]};
@@ -38,7 +38,7 @@ module ipf_desc_table (
   endfunction
 
   // Grants the first requesting lane at or after the one-hot lane first, modulo 4.
-  function [3:0] rotate_grant;
+  function automatic [3:0] rotate_grant;
     input [3:0] request;
     input [3:0] first;
     integer index;

@@ -41,7 +41,7 @@ module ipf_feedback #(
   localparam [DECAY_BITS-1:0] DECAY_LAST = DECAY_LAST_VALUE[DECAY_BITS-1:0];
   localparam [DECAY_BITS-1:0] DECAY_EARLY = DECAY_EARLY_VALUE[DECAY_BITS-1:0];
 
-  function [3:0] next_count;
+  function automatic [3:0] next_count;
     input [3:0] count;
     input [1:0] add;
     input       decay;

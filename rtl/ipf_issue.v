@@ -42,7 +42,7 @@ module ipf_issue #(
   localparam TAGS = 16;
   localparam REQUEST = 68;                    // ASID, line, descriptor pointer
 
-  function integer pair_index;
+  function automatic integer pair_index;
     input integer first;
     input integer second;
     begin
@@ -51,7 +51,7 @@ module ipf_issue #(
   endfunction
 
   // Reduces a vector to "at least one" and "at least two" in a balanced tree.
-  function [1:0] two_and_one;
+  function automatic [1:0] two_and_one;
     input [T-1:0] bits;
     reg   [63:0]  one;
     reg   [63:0]  two;

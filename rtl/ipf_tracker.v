@@ -53,7 +53,7 @@ module ipf_tracker #(
   localparam DYNAMIC = 49;                    // region, lines left in it, pending line
 
   // FUNCTIONS
-  function integer pair_index;
+  function automatic integer pair_index;
     input integer first;
     input integer second;
     begin
@@ -61,7 +61,7 @@ module ipf_tracker #(
     end
   endfunction
 
-  function [1:0] two_and_one;
+  function automatic [1:0] two_and_one;
     input [T-1:0] bits;
     reg   [63:0]  one;
     reg   [63:0]  two;
@@ -80,14 +80,14 @@ module ipf_tracker #(
     end
   endfunction
 
-  function [T-1:0] lowest_one;
+  function automatic [T-1:0] lowest_one;
     input [T-1:0] bits;
     begin
       lowest_one = bits & (~bits + 1'b1);
     end
   endfunction
 
-  function [T-1:0] highest_one;
+  function automatic [T-1:0] highest_one;
     input [T-1:0] bits;
     reg   [T-1:0] reversed;
     reg   [T-1:0] picked;
@@ -101,14 +101,14 @@ module ipf_tracker #(
     end
   endfunction
 
-  function [T-1:1] upper_lowest;
+  function automatic [T-1:1] upper_lowest;
     input [T-1:1] bits;
     begin
       upper_lowest = bits & (~bits + 1'b1);
     end
   endfunction
 
-  function [T-1:1] upper_highest;
+  function automatic [T-1:1] upper_highest;
     input [T-1:1] bits;
     reg   [T-1:1] reversed;
     reg   [T-1:1] picked;
@@ -123,7 +123,7 @@ module ipf_tracker #(
   endfunction
 
   // Counter change for one pointer this cycle: {firmware write, hits added}.
-  function [2:0] counter_event;
+  function automatic [2:0] counter_event;
     input [9:0] pointer;
     input [1:0] hit_valid;
     input [19:0] hit_id;
@@ -136,7 +136,7 @@ module ipf_tracker #(
     end
   endfunction
 
-  function [3:0] counter_apply;
+  function automatic [3:0] counter_apply;
     input [3:0] count;
     input [2:0] change;
     input       decay;
@@ -152,7 +152,7 @@ module ipf_tracker #(
 
   // Next line of a burst: {has line, region, lines left after it, line}. One adder serves both the
   // step inside a region and the jump to the next region that has lines.
-  function [49:0] region_step;
+  function automatic [49:0] region_step;
     input [127:0] desc;
     input [41:0]  site;
     input [41:0]  line;
