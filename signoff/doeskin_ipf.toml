@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/doeskin_ipf.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,229 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/settings/cts.tcl
+
+load_stage $layout_dir/3_place.odb 0
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS OFF THE TREE
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers, which costs hold buffers at every macro input.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      error "cts: macro [$inst getName] has no clock"
+    }
+    lappend sram_pins [list $inst [$net getName]]
+    $pin disconnect
+  }
+}
+
+# TREE
+# The router's own bounds on skew and slew, where it has them, come from the
+# hook file (clock_tree_bounds); the port registers must stay near the mean.
+set clock_tree_bounds {}
+if {[env_or LAYOUT_HOOKS ""] ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size {*}$clock_tree_bounds
+
+# SRAM CLOCK PINS ON THE TREE
+# Leaf buffers are those that drive register clock pins, found from each
+# clock's port without passing a clock gate.
+proc leaf_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} {
+      continue
+    }
+    set drives_registers 0
+    foreach load [$out getITerms] {
+      if {[[$load getMTerm] getName] eq "CLK" && ![string match BUF* [[[$load getInst] getMaster] getName]]
+          && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
+        set drives_registers 1
+        break
+      }
+    }
+    if {$drives_registers} {
+      lappend found [list $inst $net]
+    }
+    lappend found {*}[leaf_buffers $out]
+  }
+  return $found
+}
+
+set leaves_by_net [dict create]
+foreach entry $sram_pins {
+  lassign $entry inst net_name
+  if {![dict exists $leaves_by_net $net_name]} {
+    dict set leaves_by_net $net_name [leaf_buffers [$block findNet $net_name]]
+  }
+  set leaves [dict get $leaves_by_net $net_name]
+  if {![llength $leaves]} {
+    error "cts: no leaf buffer on $net_name for [$inst getName]"
+  }
+  set pin [$inst findITerm clk]
+  set pin_box [$pin getBBox]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf buffer feed
+    set box [$buffer getBBox]
+    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $feed]
+    }
+  }
+  set name [string map {\\ {} . _ / _ [ _ ] _} [$inst getName]]
+  set net [odb::dbNet_create $block sram_clock_$name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$name]
+  [$buffer findITerm A] connect [lindex $best 1]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
+# TIMING WITH THE TREE
+read_constraints 1
+estimate_parasitics -placement
+report_clock_latency > $report_dir/cts_tree.rpt
+# The last steps of setup repair would bend the tree, which moves the port
+# registers away from the mean arrival that the port budgets count from.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+report_clock_latency >> $report_dir/cts_tree.rpt
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage 4_cts
+
+# REPORTS
+set report $report_dir/cts_timing.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_clock_skew > $report_dir/cts_clock.rpt
+report_clock_latency >> $report_dir/cts_clock.rpt
+
+proc pin_arrival {pin corner clock} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text - early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+# Registers that a port reaches through buffers, or that drive a port, by
+# the clock port that their clock pins trace back to.
+proc sta_pin {inst pin} {
+  return [sta::find_pin "[string map {\\\[ \[ \\\] \]} [$inst getName]]/$pin"]
+}
+proc repeated {net direction} {
+  set found {}
+  if {$direction eq "down"} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend found {*}[repeated $out down]
+        }
+      } elseif {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] in {D SI}} {
+        lappend found $inst
+      }
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set in [[$inst findITerm A] getNet]
+        if {$in ne "NULL"} {
+          lappend found {*}[repeated $in up]
+        }
+      } elseif {[$inst findITerm CLK] ne "NULL"} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+proc clock_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$inst findITerm $input]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$iterm getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk reg_clk scan_en}} {
+    continue
+  }
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "down" : "up"}]
+  foreach inst [repeated $net $direction] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    if {$clock ne ""} {
+      dict set port_registers $clock [$inst getName] [sta_pin $inst CLK]
+    }
+  }
+}
+
+set out [open $report_dir/cts_clock.rpt a]
+foreach corner $corners {
+  dict for {clock pins} $port_registers {
+    set mean [mean_clock_arrival $clock $corner]
+    set offsets {}
+    dict for {name pin} $pins {
+      set arrival [pin_arrival $pin $corner $clock]
+      if {$arrival ne ""} {
+        lappend offsets [expr {$arrival - $mean}]
+      }
+    }
+    set offsets [lsort -real $offsets]
+    puts $out [format "\n%s at %s: mean register arrival %.1f; %d port registers from %+.1f to %+.1f" \
+      $clock $corner $mean [llength $offsets] [lindex $offsets 0] [lindex $offsets end]]
+  }
+  set mean [mean_clock_arrival clk $corner]
+  puts $out "SRAM clock pins against the clk mean at $corner"
+  foreach entry $sram_pins {
+    set inst [lindex $entry 0]
+    set arrival [pin_arrival [sta_pin $inst clk] $corner clk]
+    puts $out [format "  %-48s %+7.1f" [$inst getName] [expr {$arrival eq "" ? "nan" : $arrival - $mean}]]
+  }
+}
+close $out

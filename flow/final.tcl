@@ -1,0 +1,43 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/settings/final.tcl
+source $flow_dir/settings/pdn.tcl
+
+load_stage $layout_dir/5_route.odb 1
+
+# FILL
+filler_placement $fill_masters
+global_connect
+check_placement
+
+# DATABASE AND VIEWS
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage 6_final
+write_def $layout_dir/6_final.def
+write_verilog -remove_cells $physical_only_masters $layout_dir/6_final.v
+write_verilog -include_pwr_gnd -remove_cells $physical_only_masters $layout_dir/6_final_power.v
+
+# PARASITICS
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $layout_dir/6_final.spef
+read_spef $layout_dir/6_final.spef
+
+# REPORTS
+set report $report_dir/final_timing.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_clock_skew >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+report_design_area > $report_dir/final_area.rpt
+
+# IR DROP
+foreach {layer resistance} $upper_layer_resistance {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+foreach net [list $supply_net $ground_net] {
+  analyze_power_grid -net $net -corner slow -voltage_file $report_dir/ir_$net.csv
+}

@@ -1,0 +1,102 @@
+# LAYOUT
+# Each stage reads the database of the stage before it and writes its own in
+# LAYOUT_DIR. PNR_RUN (tools/tools.mk) runs one Tcl script in the router.
+LAYOUT_DIR := $(BUILD_DIR)/layout
+LAYOUT_THREADS := 4
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+LAYOUT_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
+LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	SDC_FUNC=$(abspath $(SDC_FUNC)) THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS))
+LAYOUT_COMMON := flow/setup.tcl flow/settings/kit.tcl $(SDC_FUNC)
+
+define layout_stage
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set: tools/tools.mk names the router's command"; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_ENV) $(PNR_RUN) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/$(1).log; exit 1; }
+endef
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl \
+		flow/scan.tcl flow/settings/scan.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,floorplan)
+
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl flow/settings/pdn.tcl
+	$(call layout_stage,pdn)
+
+$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/scan_chains.tsv &: $(LAYOUT_DIR)/2_pdn.odb \
+		flow/place.tcl flow/settings/place.tcl flow/scan.tcl flow/settings/scan.tcl
+	$(call layout_stage,place)
+	$(CHECK_MACROS) $(LAYOUT_DIR)/3_place.def
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl flow/settings/cts.tcl $(LAYOUT_HOOKS)
+	$(call layout_stage,cts)
+
+# The route stage stops before detailed routing where global routing leaves
+# overflow, and then writes no database.
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl flow/settings/route.tcl
+	$(call layout_stage,route)
+
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef &: \
+		$(LAYOUT_DIR)/5_route.odb flow/final.tcl flow/settings/final.tcl
+	$(call layout_stage,final)
+	$(CHECK_MACROS) $(LAYOUT_DIR)/6_final.def
+
+# GDS
+# The kit's cell GDS replace the LEF views; the SRAM abstracts have no GDS.
+KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/gds_merge.py
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(abspath $<) -rd out_file=$(abspath $@) \
+		-rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+		-rd gds_files="$(KIT_GDS)" -rd abstract_cells="$(DESIGN_MACROS)" > $(LAYOUT_DIR)/gds.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	$(CHECK_MACROS) $@
+
+# ECO
+$(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_final.odb flow/eco.tcl flow/settings/eco.tcl
+	$(call layout_stage,eco)
+
+CHECK_FILES += $(wildcard $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds)
+
+.PHONY: floorplan pdn place cts route final gds eco layout
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn: $(LAYOUT_DIR)/2_pdn.odb
+place: $(LAYOUT_DIR)/3_place.odb layout-picture
+cts: $(LAYOUT_DIR)/4_cts.odb
+route: $(LAYOUT_DIR)/5_route.odb
+final: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
+eco: $(LAYOUT_DIR)/7_eco.odb
+layout: gds
+
+# PICTURE
+$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+.PHONY: layout-picture
+layout-picture: $(LAYOUT_DIR)/3_place.png
+
+# FLOORPLAN AND SCAN CHECK
+# The check holds the placed design and the flow's settings to the floorplan
+# and scan targets, and the case must make it fail.
+LAYOUT_CHECK = $(LAYOUT_ENV) $(PNR_RUN) flow/check_layout.tcl
+
+.PHONY: layout-check test-layout-check
+layout-check: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains.tsv flow/check_layout.tcl
+	$(LAYOUT_CHECK)
+
+test-layout-check: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains.tsv flow/check_layout.tcl
+	@if CHECK_OVERRIDE=$(abspath tests/cases/register_pins_north.tcl) $(LAYOUT_CHECK) > $(LAYOUT_DIR)/check_case.log 2>&1; then \
+		echo "FAIL: the layout check passed tests/cases/register_pins_north.tcl"; exit 1; \
+	else \
+		grep "CHECK FAILED" $(LAYOUT_DIR)/check_case.log; \
+		echo "PASS: the layout check refuses tests/cases/register_pins_north.tcl"; \
+	fi
+
+.PHONY: clean-layout
+clean-layout:
+	rm -rf $(LAYOUT_DIR)

@@ -1,0 +1,23 @@
+# SCAN CELLS
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_port_buffer BUFx2_ASAP7_75t_L
+
+# CHAINS
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_clocks {clk {0 14} reg_clk {15 15}}
+set scan_async_ports {rst_n reg_rst_n}
+set scan_cone_depth 3
+set scan_band 1.08              ;# row band walked east or west in turn
+
+# SCAN ENABLE TREE
+set scan_enable_bin 8.0
+set scan_enable_group 4         ;# leaf bins per trunk bin side
+set scan_enable_fanout 32
+set scan_enable_leaf BUFx4_ASAP7_75t_L
+set scan_enable_trunk BUFx12f_ASAP7_75t_L
