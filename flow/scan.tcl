@@ -420,8 +420,9 @@ proc scan_enable_level {loads master bin_um level} {
     set size [expr {([llength $members] + $groups - 1) / $groups}]
     for {set group 0} {$group < $groups} {incr group} {
       set part [lrange $members [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      # Buffer and net take distinct names, because a netlist reader refuses a cell named like a net.
       set name scan_enable_${level}_${key}_$group
-      set net [scan_new_net $name]
+      set net [scan_new_net ${name}_net]
       set sum_x 0
       set sum_y 0
       foreach load $part {
@@ -432,7 +433,7 @@ proc scan_enable_level {loads master bin_um level} {
       }
       set x [expr {$sum_x / [llength $part]}]
       set y [expr {$sum_y / [llength $part]}]
-      set buffer [odb::dbInst_create [ord::get_db_block] [scan_master $master] $name]
+      set buffer [odb::dbInst_create [ord::get_db_block] [scan_master $master] ${name}_buffer]
       [$buffer findITerm Y] connect $net
       scan_place_near $buffer $x $y
       lappend inputs [list [$buffer findITerm A] $x $y]
