@@ -1767,7 +1767,7 @@ module doeskin_ipf_tb;
       longint model_lookups;
       burst_t burst;
       int set;
-      logic [15:0] unmapped [10];
+      logic [15:0] unmapped [12];
 
       default_l2();
 
@@ -1828,6 +1828,29 @@ module doeskin_ipf_tb;
       fw_check(use_address(10'd0));
       fw_check(use_address(10'd1023));
 
+      // USE decodes 0x2000 to 0x23FF only, so table writes at the edges of the TRIG and DESC
+      // ranges leave the counters alone (CONTROL and counter writes are checked below)
+      for (int i = 0; i < 16; i++) begin
+        fw_write(use_address(10'(i)), 64'(1 + i % 15));
+      end
+      fw_write(use_address(10'h0FF), 64'd6);
+      fw_write(use_address(10'h3FF), 64'd9);
+      fw_write(use_address(10'h200), 64'd11);
+      slot_used[12'hFFF] = 1'b1;
+      fw_write(trig_address(1, 11'h7FF), rand64() & ~(64'b1 << 63));
+      fw_write(trig_address(0, 11'h000), tables.trig[12'h000]);
+      write_desc(10'd0, {rand64(), rand64()});
+      write_desc(10'd1023, {rand64(), rand64()});
+      for (int i = 0; i < 16; i++) begin
+        fw_check(use_address(10'(i)));
+      end
+      fw_check(use_address(10'h0FF));
+      fw_check(use_address(10'h3FF));
+      fw_check(use_address(10'h200));
+      fw_check(trig_address(1, 11'h7FF));
+      fw_check(desc_address(10'd0, 0));
+      fw_check(desc_address(10'd1023, 1));
+
       // Control and status
       fw_check(CONTROL_ADDR);
       fw_write(CONTROL_ADDR, '1);
@@ -1844,7 +1867,8 @@ module doeskin_ipf_tb;
       check_counters("after clear", ALL_COUNTERS, values);
 
       // Unmapped addresses read 0, ignore writes and alias nothing
-      unmapped = '{16'h1800, 16'h1FFF, 16'h2400, 16'h2FFF, 16'h300E, 16'h30FF, 16'h3FFF, 16'h4000, 16'h8000, 16'hFFFF};
+      unmapped = '{16'h1800, 16'h1FFF, 16'h2400, 16'h2FFF, 16'h300E, 16'h300F, 16'h30FF, 16'h33FF, 16'h3FFF, 16'h4000,
+                   16'h8000, 16'hFFFF};
       foreach (unmapped[i]) begin
         fw_write(unmapped[i], rand64());
       end
@@ -1858,7 +1882,11 @@ module doeskin_ipf_tb;
       fw_check(trig_address(1, 11'h7FF));
       fw_check(desc_address(pointers[0], 0));
       fw_check(desc_address(pointers[0], 1));
-      fw_check(use_address(10'd0));
+      for (int i = 0; i < 16; i++) begin
+        fw_check(use_address(10'(i)));
+      end
+      fw_check(use_address(10'h0FF));
+      fw_check(use_address(10'h200));
       fw_check(use_address(10'd1023));
       fw_check(CONTROL_ADDR);
       check_counters("after unmapped writes", ALL_COUNTERS, values);
@@ -2189,6 +2217,70 @@ module doeskin_ipf_tb;
       end else begin
         $display("INFO: decay seen %0d cycles from the bench estimate of the period end", switch_at - 10);
       end
+
+      // The model placed the halving at its own estimate, so it takes the values read
+      for (int i = 0; i < 20; i++) begin
+        tables.use_count[step_ids[i]] = step_value[i];
+        use_changed(int'(step_ids[i]));
+      end
+
+      // Every counter through both report lanes, one group of 32 at a time
+      for (int group = 0; group < 32; group++) begin
+        report_group(group);
+      end
+      check_counters("counter map", ALL_COUNTERS, values);
+    endtask
+
+    // Reports on both lanes to every member of one counter group, with equal pointers in one
+    // cycle and a saturating member, then every member read back. Lanes that carry no report
+    // still drive a pointer, which must be ignored.
+    task report_group(input int group);
+      logic [9:0] lane_ids [2][$];
+      logic [9:0] pointer;
+      hit_group_t cycle_hits;
+      int saturating;
+      int cycles;
+      longint resume;
+
+      // Each group is reported and read inside one decay period
+      if (cyc + 2500 > next_decay_tick - 40) begin
+        resume = next_decay_tick + 40;
+        while (cyc < resume) begin
+          @(posedge clk);
+        end
+      end
+
+      saturating = (7 * group + 3) % 32;
+      fw_write(use_address(10'(32 * group + saturating)), 64'd13);
+      for (int member = 0; member < 32; member++) begin
+        pointer = 10'(32 * group + member);
+        repeat ((member + group) % 3) lane_ids[0].push_back(pointer);
+        repeat (1 + (member + 2 * group) % 3) lane_ids[1].push_back(pointer);
+      end
+      cycles = (lane_ids[0].size() > lane_ids[1].size()) ? lane_ids[0].size() : lane_ids[1].size();
+      for (int k = 0; k < cycles; k++) begin
+        cycle_hits.valid = 2'b00;
+        cycle_hits.ids = {10'(urand(1024)), 10'(urand(1024))};
+        for (int lane = 0; lane < 2; lane++) begin
+          if (k < lane_ids[lane].size()) begin
+            cycle_hits.valid[lane] = 1'b1;
+            cycle_hits.ids[10*lane +: 10] = lane_ids[lane][k];
+          end
+        end
+        hit_q.push_back(cycle_hits);
+        if (k % 8 == group % 8) begin
+          pointer = 10'(32 * group + (k + 5 * group) % 32);
+          hit_q.push_back('{valid: 2'b11, ids: {pointer, pointer}});
+        end
+        if (k % 5 == 0) begin
+          hit_q.push_back('{valid: 2'b00, ids: {10'(urand(1024)), 10'(urand(1024))}});
+        end
+      end
+      wait_stimulus();
+      wait_cycles(20);
+      for (int member = 0; member < 32; member++) begin
+        fw_check(use_address(10'(32 * group + member)));
+      end
     endtask
 
     // DESCRIPTOR REWRITE WHILE LOOKUPS HIT IT
@@ -2424,6 +2516,11 @@ module doeskin_ipf_tb;
       int high_last;
       int favoured;
       longint allocated;
+      burst_t climbers [$];
+      burst_t middle;
+      burst_t bottom;
+      int ranks [$];
+      longint resume;
 
       default_l2();
       set_enable(1'b1);
@@ -2433,6 +2530,15 @@ module doeskin_ipf_tb;
         low.push_back(burst);
       end
       make_burst(3, 5, lengths_desc(2, 2, 0, 0, 0, 0, 0, 0, 9), high);
+
+      // Bursts that replace entries, in pairs of one cycle on distinct banks. Region 7 is
+      // reached from region 0, so the line after the jump comes from the stored descriptor.
+      for (int i = 0; i < 14; i++) begin
+        make_burst(i % 8, (i + 4) % 8, lengths_desc(2, 0, 0, 0, 0, 0, 0, 2, 16), burst);
+        climbers.push_back(burst);
+      end
+      make_burst(6, 1, lengths_desc(2, 0, 0, 0, 0, 0, 0, 2, 16), middle);
+      make_burst(7, 3, lengths_desc(2, 0, 0, 0, 0, 0, 0, 2, 16), bottom);
       wait_idle("usefulness setup", 4000);
       clear_counters();
 
@@ -2506,15 +2612,16 @@ module doeskin_ipf_tb;
       expect_counter(values, "tracker full", CNT_REQUESTS, 16 + 4 + 4 * (entries - 1));
       expect_counter(values, "tracker full", CNT_HIT_REPORTS, 12);
 
-      // Entries that wait too long retire at the age limit
+      // Entries that wait too long retire at the age limit, each entry once
       clear_counters();
+      check_counters("cleared after the replacement", ALL_COUNTERS, values);
       mark = sb.log.size();
       l2_hold = 1'b1;
       push_lane(0, filler.site);
       wait_requests_stop(30, 2000);
       @(posedge clk);
       allocated = next_apply_tick() + 7;
-      for (int i = 0; i < 10; i++) begin
+      for (int i = 0; i < 16; i++) begin
         push_lane(i % 4, low[20 + i].site);
       end
       while (cyc < allocated + TRACKER_MAX_AGE - AGE_TICK - 60) begin
@@ -2529,12 +2636,122 @@ module doeskin_ipf_tb;
         @(posedge clk);
       end
       read_counter(CNT_RETIRED_AGE, values[CNT_RETIRED_AGE]);
-      expect_counter(values, "after the age limit", CNT_RETIRED_AGE, 10);
+      expect_counter(values, "after the age limit", CNT_RETIRED_AGE, 16);
       l2_hold = 1'b0;
       wait_idle("age", 4000);
       expected.delete();
       expected.push_back(filler);
       check_log("age", mark, expected, 1'b1);
+
+      // Replacement by class with the tracker full. The classes must not halve during the phase.
+      if (cyc + 8000 > next_decay_tick) begin
+        resume = next_decay_tick + 40;
+        while (cyc < resume) begin
+          @(posedge clk);
+        end
+      end
+      for (int i = 0; i < 14; i++) begin
+        fw_write(use_address(low[36 + i].pointer), 64'(4 + urand(8)));
+        fw_write(use_address(climbers[i].pointer), 64'd15);
+      end
+      fw_write(use_address(low[50].pointer), 64'd9);
+      fw_write(use_address(low[51].pointer), 64'd5);
+      fw_write(use_address(middle.pointer), 64'd10);
+      fw_write(use_address(bottom.pointer), 64'd6);
+      clear_counters();
+      mark = sb.log.size();
+      l2_hold = 1'b1;
+      push_lane(0, filler.site);
+      wait_requests_stop(30, 2000);
+      for (int i = 0; i < 16; i++) begin
+        push_lane(i % 4, low[36 + i].site);
+      end
+      wait_stimulus();
+      wait_cycles(20);
+
+      // Reports for a pointer that no entry holds leave every class alone
+      for (int i = 0; i < 8; i++) begin
+        hit_q.push_back('{valid: 2'b11, ids: {high.pointer, high.pointer}});
+      end
+      wait_stimulus();
+      wait_cycles(20);
+
+      // Each class-3 pair takes the oldest entry and the next oldest one
+      for (int k = 0; k < 7; k++) begin
+        burst = climbers[2 * k];
+        stim_q.push_back(group_of(4'b0011 << (k % 3), (k % 3 == 0) ? burst.site : 64'b0,
+                                  (k % 3 == 0) ? climbers[2 * k + 1].site : (k % 3 == 1) ? burst.site : 64'b0,
+                                  (k % 3 == 1) ? climbers[2 * k + 1].site : (k % 3 == 2) ? burst.site : 64'b0,
+                                  (k % 3 == 2) ? climbers[2 * k + 1].site : 64'b0));
+        push_idle(8);
+      end
+
+      // Class 2 passes over the older class-2 entry for the class-1 one, and class 1 finds
+      // nothing lower
+      push_lane(1, middle.site);
+      push_idle(8);
+      push_lane(2, bottom.site);
+      wait_stimulus();
+      wait_cycles(30);
+      release_mark = sb.log.size();
+      l2_hold = 1'b0;
+      wait_idle("class replacement", 6000);
+      expected.delete();
+      expected.push_back(filler);
+      for (int i = 0; i < 14; i++) begin
+        expected.push_back(climbers[i]);
+      end
+      expected.push_back(middle);
+      expected.push_back(low[50]);
+      check_log("class replacement", mark, expected, 1'b1);
+      read_counters(values);
+      expect_counter(values, "class replacement", CNT_REPLACED, 15);
+      expect_counter(values, "class replacement", CNT_ENTRY_DROPS, 1);
+      expect_counter(values, "class replacement", CNT_QUEUE_DROPS, 0);
+      expect_counter(values, "class replacement", CNT_DUPLICATE_DROPS, 0);
+      expect_counter(values, "class replacement", CNT_RETIRED_AGE, 0);
+      expect_counter(values, "class replacement", CNT_SKIPPED, 0);
+      expect_counter(values, "class replacement", CNT_REQUESTS, 16 + 4 * 16);
+      expect_counter(values, "class replacement", CNT_HIT_REPORTS, 16);
+
+      // Entries that waited through the release start in class order, then age order. The two
+      // bursts of a pair share a rank.
+      expected.delete();
+      ranks.delete();
+      for (int i = 0; i < 14; i++) begin
+        expected.push_back(climbers[i]);
+        ranks.push_back(i / 2);
+      end
+      expected.push_back(low[50]);
+      ranks.push_back(7);
+      expected.push_back(middle);
+      ranks.push_back(8);
+      check_start_order("class replacement", release_mark, expected, ranks);
+
+      clear_counters();
+      check_counters("cleared after the class replacement", ALL_COUNTERS, values);
+    endtask
+
+    // Bursts that wait with checked lines start in pick order: none has its first request after
+    // a mark later than a burst of a higher rank (a lower number)
+    task check_start_order(input string phase, input int mark, input burst_t bursts [$], input int rank [$]);
+      longint first [$];
+      for (int b = 0; b < bursts.size(); b++) begin
+        first.push_back(-1);
+        for (int i = mark; i < sb.log.size() && first[b] < 0; i++) begin
+          if (sb.log[i].pointer == bursts[b].pointer) begin
+            first[b] = sb.log[i].cycle;
+          end
+        end
+      end
+      for (int a = 0; a < bursts.size(); a++) begin
+        for (int b = 0; b < bursts.size(); b++) begin
+          if (rank[a] < rank[b] && first[a] >= 0 && first[b] >= 0 && first[a] > first[b]) begin
+            fail($sformatf("%s: burst %0d started in cycle %0d, after burst %0d of a lower rank in cycle %0d", phase,
+                           bursts[a].pointer, first[a], bursts[b].pointer, first[b]));
+          end
+        end
+      end
     endtask
 
     // RESET RUNS
