@@ -55,16 +55,26 @@ module ipf_burst_queue #(
   reg [3:0] take_limit;
   reg [1:0] take_queue;                     // 0..2
   reg [3:0] taken;
-  reg [1:0] lane_index;
+  reg [1:0] lane_rank;
+  reg [1:0] other_rank;
+  reg [3:0] ahead;
   integer l;
   integer p;
 
+  // Each lane's place is counted from the lanes ahead of it, so every element is written in every
+  // pass and the array stays combinational for any reader.
   always @(*) begin
     new_count = 4'd0;
-    for (p = 0; p < 4; p = p + 1) begin
-      lane_index = p[1:0] + burst_first_lane;
-      lane_order[lane_index] = queued + new_count;
-      if (burst_valid[lane_index])
+    for (l = 0; l < 4; l = l + 1) begin
+      lane_rank = l[1:0] - burst_first_lane;
+      ahead = 4'd0;
+      for (p = 0; p < 4; p = p + 1) begin
+        other_rank = p[1:0] - burst_first_lane;
+        if (burst_valid[p] && (other_rank < lane_rank))
+          ahead = ahead + 4'd1;
+      end
+      lane_order[l] = queued + ahead;
+      if (burst_valid[l])
         new_count = new_count + 4'd1;
     end
     take_limit = t1_single ? 4'd1 : 4'd2;
