@@ -129,3 +129,16 @@ clean-synth:
 # LAYOUT
 include flow/layout.mk
 include tests/checks.mk
+
+# SIGN-OFF
+# The whole run from committed files: layout to GDS, the sign-off command, then the project's own checks.
+# Every own check runs even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS := layout-check check-routed check-vt check-cell-budget check-reset-x check-reset-x-layout check-scan-shift \
+	test-layout-check test-check-vt-fails test-reset-x-fails test-scan-shift-fails test-check-macros test-check-routed-fails
+
+.PHONY: signoff own-checks
+signoff: layout
+	signoff run signoff/$(DESIGN).toml -j 4; status=$$?; \
+	$(MAKE) -k own-checks || status=1; exit $$status
+
+own-checks: $(OWN_CHECKS)

@@ -77,8 +77,14 @@ $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl
 		$(OPENROAD) -gui -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
+# The routed picture is small, for the README and the run records.
+$(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_HEIGHT=800 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_final.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/picture_final.log; exit 1; }
+
 .PHONY: layout-picture
-layout-picture: $(LAYOUT_DIR)/3_place.png
+layout-picture: $(LAYOUT_DIR)/3_place.png $(LAYOUT_DIR)/6_final.png
 
 # FLOORPLAN AND SCAN CHECK
 # The check holds the placed design and the flow's settings to the floorplan
@@ -95,6 +101,49 @@ test-layout-check: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains.tsv flow/
 	else \
 		grep "CHECK FAILED" $(LAYOUT_DIR)/check_case.log; \
 		echo "PASS: the layout check refuses tests/cases/register_pins_north.tcl"; \
+	fi
+
+# ROUTED CHECK
+# The routed design in two sessions of the router: the functional SDC with the
+# placement, supply, wire and router checks, then the shift SDC and the sum of
+# both. Items that signoff/pending lists are open rather than failed.
+CHECK_ROUTED_DIR := $(LAYOUT_DIR)/check_routed
+CHECK_ROUTED_CASE := tests/cases/output_delay_unknown_port.tcl
+CHECK_ROUTED_INPUTS := $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/5_route.odb flow/check_routed.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+# $(call check_routed,DIR,CASE,PENDING) succeeds only when the check passes.
+check_routed = rm -rf $(1) && mkdir -p $(1) \
+	&& export $(LAYOUT_ENV) SDC_SHIFT=$(abspath $(SDC_SHIFT)) CHECK_DIR=$(abspath $(1)) \
+		CHECK_CASE=$(abspath $(2)) PENDING_FILE=$(abspath $(3)) \
+	&& { CHECK_MODE=func $(PNR_RUN) flow/check_routed.tcl > $(1)/func.log 2>&1; \
+		CHECK_MODE=shift $(PNR_RUN) flow/check_routed.tcl > $(1)/shift.log 2>&1; }
+
+# $(call check_routed_report,DIR) prints the items and the verdict.
+check_routed_report = cat $(1)/items.txt 2>/dev/null; \
+	grep -h "^CHECK " $(1)/shift.log 2>/dev/null || tail -n 20 $(1)/shift.log
+
+.PHONY: check-routed test-check-routed-fails
+check-routed: $(CHECK_ROUTED_INPUTS)
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set: tools/tools.mk names the router's command"; exit 1; }
+	@start=$$(date +%s); \
+	if $(call check_routed,$(CHECK_ROUTED_DIR),,signoff/pending); then status=0; else status=1; fi; \
+	$(call check_routed_report,$(CHECK_ROUTED_DIR)); \
+	echo "check-routed: $$(( $$(date +%s) - start )) s, logs in $(CHECK_ROUTED_DIR)"; exit $$status
+
+# The check sources the case just after the SDC in both sessions. It runs
+# without the pending list, so that no row can cover its fault.
+test-check-routed-fails: $(CHECK_ROUTED_INPUTS) $(CHECK_ROUTED_CASE)
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set: tools/tools.mk names the router's command"; exit 1; }
+	@start=$$(date +%s); \
+	if $(call check_routed,$(CHECK_ROUTED_DIR)_case,$(CHECK_ROUTED_CASE),/dev/null); then \
+		$(call check_routed_report,$(CHECK_ROUTED_DIR)_case); \
+		echo "FAIL: the routed check passes $(CHECK_ROUTED_CASE)"; exit 1; \
+	elif grep -q "^FAIL  $(DESIGN):constrained:func.sdc .*l2_req_vaild" $(CHECK_ROUTED_DIR)_case/items.txt; then \
+		grep -h "^FAIL" $(CHECK_ROUTED_DIR)_case/items.txt; grep -h "^CHECK " $(CHECK_ROUTED_DIR)_case/shift.log; \
+		echo "PASS: the routed check refuses $(CHECK_ROUTED_CASE), $$(( $$(date +%s) - start )) s"; \
+	else \
+		$(call check_routed_report,$(CHECK_ROUTED_DIR)_case); \
+		echo "FAIL: the routed check fails on $(CHECK_ROUTED_CASE), but not on its unmatched port"; exit 1; \
 	fi
 
 .PHONY: clean-layout

@@ -20,4 +20,8 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-save_image -area $area -resolution [expr {[lindex $area 3] / 800.0}] $::env(PICTURE_PNG)
+set height 800
+if {[info exists ::env(PICTURE_HEIGHT)]} {
+  set height $::env(PICTURE_HEIGHT)
+}
+save_image -area $area -resolution [expr {[lindex $area 3] / double($height)}] $::env(PICTURE_PNG)

@@ -132,3 +132,26 @@ test-scan-shift-fails: $(KIT_MODELS)
 .PHONY: clean-checks
 clean-checks:
 	rm -rf $(CHECKS_DIR)
+
+# VT MIX AND CELL BUDGET
+# The specification allows SLVT on at most 35% of the cells, and the plan keeps the final netlist under
+# 110,000 cells so that sign-off fits in one level.
+FINAL_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+VT_LIBS = $(SLOW_LIBS) $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_FAST)_SS_nldm_220123.lib $(MACRO_LIBS)
+SLVT_MOST := 35
+FINAL_CELLS_MOST := 110000
+
+.PHONY: check-vt test-check-vt-fails check-cell-budget
+check-vt:
+	$(PYTHON) scripts/netlist_summary.py $(FINAL_NETLIST) --liberty $(VT_LIBS) \
+		$(addprefix --macro ,$(DESIGN_MACROS)) --most SLVT:$(SLVT_MOST)
+
+test-check-vt-fails:
+	@if $(MAKE) -s check-vt FINAL_NETLIST=tests/cases/slvt_heavy.v > $(BUILD_DIR)/vt_bad.log 2>&1; then \
+		echo "the Vt check passed a netlist with two thirds SLVT"; exit 1; \
+	else grep -q "SLVT" $(BUILD_DIR)/vt_bad.log && echo "Vt check rejects tests/cases/slvt_heavy.v as it must"; fi
+
+check-cell-budget:
+	@cells=$$(grep -cE '^\s*[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+\s|^\s*fakeram' $(FINAL_NETLIST)); \
+	echo "final netlist: $$cells cells, budget $(FINAL_CELLS_MOST)"; \
+	test $$cells -le $(FINAL_CELLS_MOST)
