@@ -105,6 +105,7 @@ report_clock_latency > $report_dir/cts_tree.rpt
 # registers away from the mean arrival that the port budgets count from.
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 report_clock_latency >> $report_dir/cts_tree.rpt
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement

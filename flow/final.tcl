@@ -31,7 +31,6 @@ report_worst_slack -min >> $report
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_clock_skew >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
 report_design_area > $report_dir/final_area.rpt
 
 # IR DROP
@@ -40,4 +39,19 @@ foreach {layer resistance} $upper_layer_resistance {
 }
 foreach net [list $supply_net $ground_net] {
   analyze_power_grid -net $net -corner slow -voltage_file $report_dir/ir_$net.csv
+}
+
+# ELECTRICAL CHECK
+# Slew and load limits on the extracted wires at both corners. A failure
+# removes the stage's outputs, so that make does not take them as done.
+set report $report_dir/final_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $report
+set file [open $report]
+set violators [regexp -all {VIOLATED} [read $file]]
+close $file
+if {$violators} {
+  foreach name {6_final.odb 6_final.def 6_final.v 6_final_power.v 6_final.spef} {
+    file delete $layout_dir/$name
+  }
+  error "final: $violators slew or capacitance violations on the extracted wires, see $report"
 }

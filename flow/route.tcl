@@ -17,6 +17,9 @@ if {[catch {global_route -congestion_iterations $congestion_iterations \
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
+# Setup repair sizes drivers down on nets that then sit close to the slew
+# limit, and extraction adds to them; the margin covers that.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold
 detailed_placement
 check_placement
@@ -26,6 +29,7 @@ estimate_parasitics -global_routing
 report_tns > $report_dir/global_route_timing.rpt
 report_wns >> $report_dir/global_route_timing.rpt
 report_worst_slack -min >> $report_dir/global_route_timing.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/global_route_electrical.rpt
 
 # DETAILED ROUTE
 set_thread_count [env_or THREADS 4]

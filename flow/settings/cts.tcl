@@ -12,5 +12,7 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 
 # REPAIR
 set setup_margin 0
+set slew_margin 15              ;# percent of the Liberty limit
+set cap_margin 15
 set hold_margin 5               ;# ps
 set hold_buffer_percent 15

@@ -4,11 +4,15 @@ set ground_net VSS
 set rail_width 0.018
 set rail_pitch 0.54
 # layer width pitch offset
+# The M7 offset puts a strap of each net over every descriptor macro column,
+# the east one included, so that no macro feeds one net sideways along M6.
+# M8 carries no signals and runs at half the M9 pitch, so that both nets
+# reach the north and south macro rows within 5.4 um.
 set straps {
   M5 0.12  5.4  0.3
   M6 0.288 5.4  0.513
-  M7 0.544 21.6 2.0
-  M8 1.6   21.6 4.0
+  M7 0.544 21.6 8.14
+  M8 1.6   10.8 2.0
   M9 1.6   21.6 8.0
 }
 set pin_layer M9

@@ -1,6 +1,15 @@
 # GLOBAL PLACEMENT
 set place_density 0.62
 
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_L
+set port_buffer_exempt {clk reg_clk}
+
+# REPAIR
+set tie_separation 0.5          ;# um
+set slew_margin 10              ;# percent of the Liberty limit
+set cap_margin 10
+
 # REPORTS
 # Path groups by their endpoints: the issue pick registers, and the trigger
 # (L1) and descriptor (D1) SRAM input pins.
