@@ -31,7 +31,7 @@ run that covers it. Names in backquotes are testbench runs, selected with ``+tes
        filter also misses the burst in T2.
      - T2 chooses and writes the entry in one cycle, so the next burst finds it taken, and the
        two bursts of a cycle take distinct entries.
-     - ``tracker``
+     - ``latency``, ``filter``
    * - DR-3
      - serious
      - A filter window counted in cycles forgets lines that L2 still holds. A loop of 20 cycles
@@ -39,7 +39,7 @@ run that covers it. Names in backquotes are testbench runs, selected with ``+tes
        out as well.
      - Duplicate bursts are dropped by pointer. The in-flight rule first became a history of the
        last ``L2_CREDITS`` grants, which SR-1 replaced with the tag table.
-     - ``credits``
+     - ``filter``
    * - DR-4
      - serious
      - Sending line and line + 1 of one winner gives 1.0 request a cycle with single-line regions
@@ -51,7 +51,9 @@ run that covers it. Names in backquotes are testbench runs, selected with ``+tes
      - serious
      - Fixed lowest-lane priority completes 3.31 lookups a cycle on random sites, and a site that
        conflicts in a repeating fetch group is dropped on every pass.
-     - Lane priority rotates at L1 and D1. The lookup rate is measured on a conflict-free
+     - Lane priority changes every cycle at L1 and D1, from a 16-bit LFSR. A 2-bit counter was
+       tried first and left a site shadowed in a group of period 2 or 4 dropped on every pass,
+       which the ``conflicts`` run showed. The lookup rate is measured on a conflict-free
        workload, and the drop rate of random sites is reported beside it.
      - ``workload``, ``conflicts``
    * - DR-6
@@ -61,14 +63,14 @@ run that covers it. Names in backquotes are testbench runs, selected with ``+tes
        ordering anything.
      - A burst replaces the oldest entry of a lower class, entries retire at
        ``TRACKER_MAX_AGE``, and the counters halve every ``DECAY_PERIOD`` cycles.
-     - ``tracker``, ``feedback``
+     - ``usefulness``, ``feedback``
    * - DR-7
      - serious
      - A core reset that clears the credit count stops every request. One that sets it to the L2
        capacity in mid-traffic lets old credits come back on top and oversubscribes L2.
      - Credits are tags. After a core reset the block waits for ``l2_idle`` and discards late
        returns (SR-2). A return for a free tag sets a sticky status bit.
-     - ``resets``, ``credits``
+     - ``reset_core``, ``reset_transfer``, ``reset_random``, ``credits``
    * - DR-8
      - serious
      - A core reset just after the core raised its acknowledge clears the read data while the flag
@@ -77,14 +79,14 @@ run that covers it. Names in backquotes are testbench runs, selected with ``+tes
      - The held address and data registers take no reset. Each domain's reset crosses to the
        other and gates ``reg_ack`` and the sequencer. The core copies address and data in its
        first cycle. The minimum reset lengths are stated.
-     - ``resets``, ``regport``
+     - ``reset_core``, ``reset_transfer``, ``reset_random``, ``registers``
    * - DR-9
      - serious
      - A flop behind a clock gate whose enable stays low in reset keeps its old value. A valid
        tracker entry then issues after the reset, and a netlist started from random state leaves
        outputs unknown.
      - Every clock gate opens while the reset of its domain is active.
-     - ``resets`` on the RTL and netlists, and the four-state reset simulation
+     - ``reset_core``, ``reset_transfer``, ``reset_random`` on the RTL and netlists, and the four-state reset simulation
    * - DR-10
      - serious
      - Port delays cover only some ports in each mode. In shift the functional ports are
@@ -109,7 +111,7 @@ run that covers it. Names in backquotes are testbench runs, selected with ``+tes
      - minor
      - Descriptor halves written about 45 cycles apart let a hit read a torn descriptor.
      - Half 0 is staged, and both halves are written in one cycle.
-     - ``regport``
+     - ``registers``, ``rewrite``
    * - DR-14
      - minor
      - The pick estimate of 18 levels leaves out the age AND and three fanout trees, and at 30 ps
@@ -119,15 +121,16 @@ run that covers it. Names in backquotes are testbench runs, selected with ``+tes
    * - DR-15
      - minor
      - The tracker does not fit east of the descriptor banks, where 12 um of the row are left.
-     - The tracker and issue stage get a region in the band from about x = 150 um to the east
-       edge.
+     - The tracker and issue stage get a region in the band sized for their registers and the
+       logic that feeds only them, from x = 121 um to the east edge.
      - density and congestion of the first placed run
    * - DR-16
      - minor
      - The 2,352 SRAM input pins need two or three hold buffers each at FF, 4,700 to 7,000 cells.
-     - No change, because the buffers fit under the 110,000-cell capacity. They are counted in
-       the first placed run.
-     - hold buffer count of the first routed run
+     - No change. The routed layout has about 9,000 hold buffers, but only about 200 lead to SRAM
+       pins, because the SRAM clock pins sit near the mean arrival. Most are on scan shift
+       paths. The final netlist is 112,496 cells, over the 110,000 of the plan, which stays open.
+     - hold buffer count of the routed runs (run records)
    * - SR-1
      - serious
      - The last 16 granted lines are not the lines in flight. A burst that completed stays in the
@@ -144,7 +147,7 @@ run that covers it. Names in backquotes are testbench runs, selected with ``+tes
        receives more requests than it has entries.
      - After a core reset the block discards credit returns and grants nothing until ``l2_idle``
        is high, then starts with all tags free.
-     - ``resets``
+     - ``reset_core``, ``reset_transfer``, ``reset_random``
    * - SR-3
      - serious
      - Two entries with the same next line both get it, in one cycle as the two most useful
@@ -152,7 +155,7 @@ run that covers it. Names in backquotes are testbench runs, selected with ``+tes
        One line costs two tags.
      - A line that one entry holds as its next line is not granted to another, which skips it,
        and one line is never granted twice in a cycle.
-     - ``tracker``
+     - ``filter``
    * - SR-4
      - serious
      - Four hits in one cycle reach T1, which takes two, and the other two are lost uncounted even
@@ -161,7 +164,7 @@ run that covers it. Names in backquotes are testbench runs, selected with ``+tes
      - A burst queue of ``BURST_QUEUE_DEPTH`` entries before T1, bypassed when empty, serves
        queued bursts first and new ones in the rotating D1 lane order. A burst that finds it full
        counts in QUEUE_DROPS.
-     - ``workload``, ``tracker``
+     - ``workload``, ``filter``
    * - R2-1
      - serious
      - Three hits on distinct banks in one cycle, into an empty tracker. The third is queued and
@@ -177,21 +180,21 @@ run that covers it. Names in backquotes are testbench runs, selected with ``+tes
        29,000 at 16, against about 18,000 left under the 110,000 of sign-off.
      - A pending line is compared once, when it becomes pending, on three check ports.
        ``TRACKER_ENTRIES`` was set from the synthesized count, line check included.
-     - ``tracker``, ``credits``, and the cell count of the first synthesis
+     - ``filter``, ``credits``, and the cell count of the first synthesis
    * - R2-3
      - serious
      - T1 holds the queue select, counter read, class compare, victim choice and busy bit, about
        29 levels or 1.16 ns against 825 ps.
      - T1 only selects the bursts. T2 reads the counters, filters duplicates and allocates, and
        T3 chooses a victim for a burst that found no free entry.
-     - ``tracker``, and timing of the T1 and T2 paths in the first placed run
+     - ``filter``, and timing of the T1 and T2 paths in the first placed run
    * - R2-4
      - minor
      - Comparing a new pending line with the grants of its cycle puts a 58-bit compare after a
        pick that already takes 720 of 825 ps.
      - The check compares with the registered pending lines of eligible entries, which hold the
        lines granted in that cycle.
-     - ``tracker``
+     - ``filter``
    * - R2-5
      - minor
      - A tag returned in cycle n still marks its line in flight in cycle n + 1, so the line is
@@ -212,20 +215,20 @@ run that covers it. Names in backquotes are testbench runs, selected with ``+tes
        and entries free or retire in the cycle of a burst's allocation. No outcome was stated.
      - T2 and T3 decide on the entries as they stand at the start of the cycle. The second burst
        is a duplicate, and an entry freed in the T2 cycle is free at T3.
-     - ``tracker``
+     - ``filter``
    * - R2-8
      - minor
      - ``rst_n`` rising in an edge's window leaves reset one edge late, while cycle 0 was fixed at
        the third edge. A cycle-0 hit report is then lost and the lane priority shifts.
      - Cycle 0 ends at the third or the fourth edge, and which one is free. The block is ready
        from the fourth edge.
-     - ``resets``
+     - ``reset_core``, ``reset_transfer``, ``reset_random``
    * - R2-9
      - minor
      - Two requests a cycle with 16 tags need each credit back within five cycles of the accept,
        and nothing bounded how soon ``l2_idle`` falls after an accept.
      - Both are requirements on L2 in the interface specification and the integration notes.
-     - ``workload``, ``resets``
+     - ``workload``, ``reset_core``, ``reset_transfer``, ``reset_random``
 
 The fixes of SR-1 to SR-4, and the single slot of a lone entry in DR-4, are changes against the
 plan. They were made after a second reading of the plan, and they are reviewed in the same way as

@@ -1,0 +1,63 @@
+====
+Runs
+====
+
+Every run below is the full-size ``doeskin_ipf`` at 1.12 GHz. Slack figures are in ps at the
+slow corner for setup and the worst corner for hold. "Flow" figures come from the layout
+scripts' own timing with their extraction. "Sign-off" figures come from ``signoff run``.
+Area is the standard-cell area of the final netlist, macros aside (17,014 um2 of macros in
+every run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 1 place-40
+     - 1d4b01b
+     - placement
+     - -444 (flow)
+     - not kept
+     - not timed
+     - about 60% of the die
+     - not routed
+     - 19,634 at synthesis
+   * - 2 layout-16
+     - 859fd73
+     - GDS
+     - +40.8 (flow)
+     - 0
+     - +5.9 (flow)
+     - 0
+     - 0 router
+     - 15,684
+   * - 3 signoff-1
+     - 6fb2fcc
+     - sign-off, 23 checks pass, 6 fail
+     - +47.7 (sign-off)
+     - 0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0 router, 0 deck
+     - 15,684
+   * - 4 layout-fixes
+     - 6f1ee4f
+     - GDS, own checks pass
+     - +29.2 (flow)
+     - 0
+     - +6.4 (flow)
+     - 0
+     - 0 router
+     - about 15,650
+
+Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-full-pass.rst>`_.
+``runs/signoff.csv`` holds the figures of the last run made with ``--record``. ``layout.png`` is the
+routed picture of run 4, from ``make layout-picture``, reduced to half size with 32 colours by
+ImageMagick (``convert -resize 50% -colors 32``).
