@@ -57,6 +57,24 @@ every run).
      - 0 router
      - about 15,650
 
+RTL freeze
+==========
+
+The RTL is frozen at commit e4fbbdf, after the first full pass. Later RTL changes need a reason
+from a report, a review or a failing test, and get a run record.
+
+Paths of the review
+===================
+
+In run 2 at placement, the one-cycle pick (DR-14) had +15.2 ps of setup slack from
+``tracker.checked`` to ``issue.tags_all_free``. The L1 paths into the trigger SRAM pins had
++87.7 ps (``lookup.lane_site`` to ``trig_b6_w1``) and the D1 paths into the descriptor SRAM pins
++80.8 ps (DR-1). The worst placed path, -4.9 ps, ran from ``desc_table.burst_first_lane`` into
+the burst queue.
+
+Records
+=======
+
 Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-full-pass.rst>`_.
 ``runs/signoff.csv`` holds the figures of the last run made with ``--record``. ``layout.png`` is the
 routed picture of run 4, from ``make layout-picture``, reduced to half size with 32 colours by

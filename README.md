@@ -22,6 +22,9 @@ six. Their fixes have landed and the project's own checks pass on the new layout
 whole sign-off run has been made on it yet. `signoff/pending` lists the open items, and
 `runs/first-full-pass.rst` gives the failures, causes and fixes.
 
+The RTL is frozen at commit e4fbbdf; later changes need a reason from a report, a review or a
+failing test.
+
 ## Targets and results
 
 | target | specification | measured | run |
