@@ -56,6 +56,15 @@ every run).
      - 0
      - 0 router
      - about 15,650
+   * - 5 signoff-2
+     - 6f1ee4f
+     - SIGNOFF PASS, 28 checks
+     - +32.3 (sign-off)
+     - 0
+     - +1.9 (sign-off, FF)
+     - 0
+     - 0 router, 0 deck
+     - 15,630
 
 RTL freeze
 ==========
@@ -75,7 +84,8 @@ the burst queue.
 Records
 =======
 
-Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-full-pass.rst>`_.
+Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-full-pass.rst>`_,
+`Sign-off on 6f1ee4f <signoff-pass.rst>`_.
 ``runs/signoff.csv`` holds the figures of the last run made with ``--record``. ``layout.png`` is the
 routed picture of run 4, from ``make layout-picture``, reduced to half size with 32 colours by
 ImageMagick (``convert -resize 50% -colors 32``).

@@ -17,10 +17,11 @@ The picture shows the routed block (265 x 176 um): trigger banks in facing pairs
 thirds of both macro rows, descriptor banks stacked in the east third, and the logic in the band
 between them.
 
-**Status: not signed off.** The first whole sign-off run (run 3 in `runs/`) passed 23 checks and failed
-six. Their fixes have landed and the project's own checks pass on the new layout (run 4), but no
-whole sign-off run has been made on it yet. `signoff/pending` lists the open items, and
-`runs/first-full-pass.rst` gives the failures, causes and fixes.
+**Status: SIGNOFF PASS on commit 6f1ee4f (run 5), but not signed off as a whole.** The sign-off
+command passed all 28 checks that apply, and the project's own checks pass except one: the final
+netlist has 112,496 cells against the plan's 110,000 (`make check-cell-budget`). That item and
+a note on the locked planned size stand in `signoff/pending`. The run records in `runs/` give the
+failures of the first full pass, their causes and fixes.
 
 The RTL is frozen at commit e4fbbdf; later changes need a reason from a report, a review or a
 failing test.
@@ -29,24 +30,24 @@ failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.12 GHz at SS, 0.63 V, 100 C | setup slack +47.7 ps (sign-off), +29.2 ps (flow) | 3, 4 |
-| hold | met at SS and FF | +2.8 ps at FF (sign-off), +6.4 ps (flow) | 3, 4 |
-| uncertainty and derate | 27 ps setup, 8 ps hold, 5% OCV, 10% on macros | in the SDC, sdc check passes | 3 |
+| clock | 1.12 GHz at SS, 0.63 V, 100 C | setup slack +32.3 ps | 5 |
+| hold | met at SS and FF | +1.9 ps at FF | 5 |
+| uncertainty and derate | 27 ps setup, 8 ps hold, 5% OCV, 10% on macros | in the SDC, sdc check passes | 5 |
 | lookups per cycle | at least 4.0 | 4.000 | bench `workload` |
 | L2 requests per cycle | at least 2.0 | 2.000 | bench `workload` |
 | first L2 request | within 9 cycles | 9 | bench `latency` |
-| tracker entries | 16 to 48 | 16 (92,605 synthesized cells; 142,150 at 40) | 3 |
+| tracker entries | 16 to 48 | 16 (92,345 synthesized cells; 142,150 at 40) | 5 |
 | final cells | under 110,000 (plan) | 112,496 | 4, open |
 | starting utilization | 66% | 66.3% | 4 |
 | outline | 3:2 rectangle | die 265.2 x 176.0 um (1.507), core 260.9 x 171.7 um | 4 |
-| SLVT share | at most 35% of cells | 8.6% | 3 |
-| static IR drop | 3% per rail | VDD 1.57%, VSS 2.33% (sign-off ir on the new grid) | 4 |
-| router and deck DRC | none | 0 and 0 | 3 |
-| coverage | 90% lines and branches | 98.7% and 98.0% | 3 |
-| mutants | 85% all, 70% control | 93.3% and 100% | 3 |
+| SLVT share | at most 35% of cells | 8.6% | 4 |
+| static IR drop | 3% per rail | 2.33% on the worst rail (estimate, typical-only macro views) | 5 |
+| router and deck DRC | none | 0 and 0 | 5 |
+| coverage | 90% lines and branches | 98.7% and 98.0% | 5 |
+| mutants | 85% all, 70% control | 93.3% and 100% | 5 |
 | macros | 16 fakeram_256x64, 16 fakeram7_128x64, no fakeram_256x128 | as listed, checked in netlist, DEF and GDS | 4 |
 
-Run 3 is the whole sign-off run on commit 6fb2fcc; run 4 is the layout of commit 6f1ee4f. The
+Run 5 is the whole sign-off run on commit 6f1ee4f, and run 4 the flow's own figures of the same layout. The
 block is one level, so flat timing across a hierarchy does not apply.
 
 ## Building
