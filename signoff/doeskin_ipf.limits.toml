@@ -94,3 +94,9 @@ min = 2.0
 [[goal]]
 figure = "bench_max_first_request_cycles"
 max = 9
+
+# OUTLINE
+# Die of the 3:2 outline at 66% starting utilization, fixed at RTL freeze (265.248 x 176.040 um).
+[[goal]]
+figure = "die_area_um2"
+max = 46700

@@ -1,10 +1,14 @@
 include = "signoff/doeskin_ipf.limits.toml"
 design = "design.json"
 
+# Scratch layouts are judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/doeskin_ipf.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+synth = "$build/synth/doeskin_ipf.v"
+def = "$build/layout/6_final.def"
+gds = "$build/layout/6_final.gds"
 
 # MODES
 [[mode]]
