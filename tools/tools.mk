@@ -30,40 +30,50 @@ PNR_RUN = $(LAYPNR) -no_splash -exit
 # folder with its inputs one folder below.
 EQCHECK := eqcheck
 EQUIV_JOB_TEMPLATE := tools/eqcheck/job.yaml.in
-EQUIV_TOOL_FILES := $(EQUIV_JOB_TEMPLATE) tools/tools.mk
+EQUIV_REMOVE_PORTS := tools/eqcheck/remove_ports.py
+EQUIV_TOOL_FILES := $(EQUIV_JOB_TEMPLATE) $(EQUIV_REMOVE_PORTS) tools/tools.mk
 EQUIV_WALL_S := 3600
-EQUIV_REAL = $(or $(realpath $(EQUIV_DIR)),$(error $(EQUIV_DIR) is missing))
+equiv_real = $(or $(realpath $(1)),$(error $(1) is missing))
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
 quoted_list = '$(subst $(space),'$(comma) ',$(strip $(1)))'
 
-define EQUIV_PREPARE
-rm -rf $(EQUIV_REAL)/in $(EQUIV_REAL)/job.yaml $(EQUIV_REAL)/report.json
-mkdir -p $(EQUIV_REAL)/in
-$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
-	--findings $(EQUIV_REAL)/in/ref.findings -o $(EQUIV_REAL)/in/ref.v $(abspath $(RTL_FILES)) > $(EQUIV_REAL)/ref.log 2>&1 \
-	|| { tail -n 20 $(EQUIV_REAL)/ref.log; exit 1; }
-cp $(SYNTH_NETLIST) $(EQUIV_REAL)/in/net.v
-cp -r $(SYNTH_DIR)/hints $(EQUIV_REAL)/in/hints
+# $(call equiv_prepare,DIR,NETLIST,PORTS) fills DIR/in and the job. The output PORTS are taken off the reference
+# and off the copy of the netlist. The synthesis hints also guide the routed netlist, whose registers keep
+# their names; eqcheck believes nothing in them.
+define equiv_prepare
+rm -rf $(call equiv_real,$(1))/in $(call equiv_real,$(1))/job.yaml $(call equiv_real,$(1))/report.json
+mkdir -p $(call equiv_real,$(1))/in
+$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix --remove-port ,$(3)) \
+	--threads 4 --findings $(call equiv_real,$(1))/in/ref.findings -o $(call equiv_real,$(1))/in/ref.v \
+	$(abspath $(RTL_FILES)) > $(call equiv_real,$(1))/ref.log 2>&1 \
+	|| { tail -n 20 $(call equiv_real,$(1))/ref.log; exit 1; }
+$(if $(3),$(PYTHON) $(EQUIV_REMOVE_PORTS) $(2) --top $(DESIGN) $(addprefix --port ,$(3)) \
+	-o $(call equiv_real,$(1))/in/net.v,cp $(2) $(call equiv_real,$(1))/in/net.v)
+cp -r $(SYNTH_DIR)/hints $(call equiv_real,$(1))/in/hints
 sed -e "s|@TOP@|$(DESIGN)|g" \
 	-e "s|@LIBERTY@|$(call quoted_list,$(SLOW_LIBS) $(MACRO_LIBS))|" \
 	-e "s|@CLOCKS@|$(call quoted_list,$(CLOCK_PORTS))|" \
 	-e "s|@CONSTANTS@|$(SCAN_ENABLE_PORT): 0|" \
 	-e "s|@WALL@|$(EQUIV_WALL_S)|" \
-	$(EQUIV_JOB_TEMPLATE) > $(EQUIV_REAL)/job.yaml
+	$(EQUIV_JOB_TEMPLATE) > $(call equiv_real,$(1))/job.yaml
 endef
 
-# Only exit 0 is a proof: 1 is a difference, 2 no answer, 3 to 5 a refused input or job.
-define EQUIV_RUN
-cd $(EQUIV_REAL) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+# $(call equiv_run,DIR,EXIT) passes only when eqcheck ends with EXIT: 0 is a proof, 1 a difference, 2 no answer,
+# 3 to 5 a refused input or job. A difference is printed as the report explains it.
+define equiv_run
+cd $(call equiv_real,$(1)) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	grep -h "Verdict" run.log; \
-	if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status), see $(EQUIV_REAL)/run.log"; exit 1; fi; }
+	[ $$status -ne 1 ] || $(PYTHON) -c 'import json; print("difference:", json.load(open("report.json"))["why"])'; \
+	if [ $$status -ne $(2) ]; then \
+		echo "$(if $(filter 0,$(2)),equivalence not proved,no difference found) (exit $$status), see $(call equiv_real,$(1))/run.log"; \
+		exit 1; fi; }
 endef
 
-.PHONY: eqcheck
-eqcheck: equiv
+EQUIV_PREPARE = $(call equiv_prepare,$(EQUIV_DIR),$(SYNTH_NETLIST),)
+EQUIV_RUN = $(call equiv_run,$(EQUIV_DIR),0)
 
 # TOOL PRESENCE
 # CI runs this first, so that a missing tool fails loudly rather than skipping a step.
