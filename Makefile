@@ -105,6 +105,27 @@ $(EQUIV_RESULT): $(EQUIV_DIR)/inputs.sha256
 .PHONY: equiv
 equiv: $(EQUIV_RESULT)
 
+# The last netlist of the layout is proved as it stands, with the scan flops, clock tree and repair buffers.
+# scan_out carries the chains there but is tied low in the RTL, so it is left out of both designs.
+EQUIV_FINAL_DIR := $(BUILD_DIR)/eqcheck-final
+EQUIV_FINAL_RESULT := $(EQUIV_FINAL_DIR)/proved.txt
+EQUIV_FINAL_PORTS_LEFT_OUT := scan_out
+EQUIV_FINAL_INPUTS = $(FINAL_NETLIST) $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS) $(EQUIV_TOOL_FILES)
+EQUIV_FINAL_SETTINGS = DESIGN=$(DESIGN) CLOCK_PORTS=$(CLOCK_PORTS) SCAN_ENABLE_PORT=$(SCAN_ENABLE_PORT) \
+	LEFT_OUT=$(EQUIV_FINAL_PORTS_LEFT_OUT)
+
+$(EQUIV_FINAL_DIR)/inputs.sha256: FORCE
+	@$(call content_stamp,$@,$(EQUIV_FINAL_INPUTS),$(EQUIV_FINAL_SETTINGS))
+
+$(EQUIV_FINAL_RESULT): $(EQUIV_FINAL_DIR)/inputs.sha256
+	rm -f $@
+	$(call equiv_prepare,$(EQUIV_FINAL_DIR),$(FINAL_NETLIST),$(EQUIV_FINAL_PORTS_LEFT_OUT))
+	$(call equiv_run,$(EQUIV_FINAL_DIR),0)
+	cp $(EQUIV_FINAL_DIR)/run.log $@
+
+.PHONY: equiv-final
+equiv-final: $(EQUIV_FINAL_RESULT)
+
 # WITHDRAWN MACRO CHECK
 # CHECK_FILES takes the layout's DEF and GDS files as well.
 CHECK_FILES = $(SYNTH_NETLIST)
@@ -134,7 +155,8 @@ include tests/checks.mk
 # The whole run from committed files: layout to GDS, the sign-off command, then the project's own checks.
 # Every own check runs even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS := layout-check check-routed check-vt check-cell-budget check-reset-x check-reset-x-layout check-scan-shift \
-	test-layout-check test-check-vt-fails test-reset-x-fails test-scan-shift-fails test-check-macros test-check-routed-fails
+	equiv-final test-layout-check test-check-vt-fails test-reset-x-fails test-scan-shift-fails test-check-macros \
+	test-check-routed-fails test-equiv-final-fails
 
 .PHONY: signoff own-checks
 signoff: layout

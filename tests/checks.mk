@@ -136,7 +136,9 @@ clean-checks:
 # VT MIX AND CELL BUDGET
 # The specification allows SLVT on at most 35% of the cells, and the plan keeps the final netlist under
 # 110,000 cells so that sign-off fits in one level.
-FINAL_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+# The ECO stage gives the last netlist where it has run since the final stage.
+ECO_IS_LAST = $(shell test $(LAYOUT_DIR)/7_eco.v -nt $(LAYOUT_DIR)/6_final.v && echo yes)
+FINAL_NETLIST ?= $(LAYOUT_DIR)/$(if $(ECO_IS_LAST),7_eco.v,6_final.v)
 VT_LIBS = $(SLOW_LIBS) $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_FAST)_SS_nldm_220123.lib $(MACRO_LIBS)
 SLVT_MOST := 35
 FINAL_CELLS_MOST := 110000
@@ -155,3 +157,22 @@ check-cell-budget:
 	@cells=$$(grep -cE '^\s*[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+\s|^\s*fakeram' $(FINAL_NETLIST)); \
 	echo "final netlist: $$cells cells, budget $(FINAL_CELLS_MOST)"; \
 	test $$cells -le $(FINAL_CELLS_MOST)
+
+# FINAL NETLIST EQUIVALENCE CASE
+# The case must end as a difference. A proof, no answer or a refused input fails the test.
+EQUIV_FINAL_CASE := tests/cases/output_buffer_inverted.awk
+EQUIV_FINAL_CASE_DIR := $(BUILD_DIR)/eqcheck-final-case
+
+$(EQUIV_FINAL_CASE_DIR):
+	mkdir -p $@
+
+.PHONY: test-equiv-final-fails
+test-equiv-final-fails: | $(EQUIV_FINAL_CASE_DIR)
+	@test -f $(FINAL_NETLIST) || { echo "FAIL: $(FINAL_NETLIST) is missing"; exit 1; }
+	@awk -f $(EQUIV_FINAL_CASE) $(FINAL_NETLIST) > $(EQUIV_FINAL_CASE_DIR)/altered.v \
+		&& ! cmp -s $(FINAL_NETLIST) $(EQUIV_FINAL_CASE_DIR)/altered.v \
+		|| { echo "FAIL: $(EQUIV_FINAL_CASE) changes nothing in $(FINAL_NETLIST)"; exit 1; }
+	@diff $(FINAL_NETLIST) $(EQUIV_FINAL_CASE_DIR)/altered.v | grep "^[<>]"
+	$(call equiv_prepare,$(EQUIV_FINAL_CASE_DIR),$(EQUIV_FINAL_CASE_DIR)/altered.v,$(EQUIV_FINAL_PORTS_LEFT_OUT))
+	$(call equiv_run,$(EQUIV_FINAL_CASE_DIR),1)
+	@echo "PASS: the equivalence check refuses $(FINAL_NETLIST) altered by $(EQUIV_FINAL_CASE)"
