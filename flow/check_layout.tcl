@@ -486,22 +486,73 @@ proc clock_port {net} {
   return ""
 }
 
-set chain_file $layout_dir/scan_chains.tsv
-set listed [dict create]
-if {![file exists $chain_file]} {
-  fail "no chain list $chain_file"
-} else {
-  foreach line [split [read [open $chain_file]] \n] {
+# The last flop must not sample another clock or a reset port. Its D cone is
+# searched over a few levels of logic, where buffers and inverters count as no
+# level, for the clocks of the flops and the ports that it reaches.
+set end_cone_depth 3
+proc cone_sources {net depth} {
+  set sources {}
+  foreach bterm [$net getBTerms] {
+    lappend sources port:[$bterm getName]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return $sources
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set clock [$inst findITerm [expr {[$master isBlock] ? "clk" : "CLK"}]]
+  if {$clock ne "NULL" && ![string match ICG* [$master getName]]} {
+    return [list clock:[clock_port [net_of $clock]]]
+  }
+  if {$depth <= 0} {
+    return $sources
+  }
+  set level [expr {[regexp {^(BUF|HB|INV)} [$master getName]] ? $depth : $depth - 1}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [net_of $iterm]
+      if {$input ne ""} {
+        lappend sources {*}[cone_sources $input $level]
+      }
+    }
+  }
+  return [lsort -unique $sources]
+}
+proc end_sources {last_flop} {
+  global end_cone_depth
+  set d [net_of [$last_flop findITerm D]]
+  if {$d eq ""} {
+    return {}
+  }
+  return [cone_sources $d $end_cone_depth]
+}
+
+# The placed netlist follows the chain list of placement. The clock tree
+# stage walks each chain again, so its list must hold the same flops per chain.
+proc read_chain_list {file} {
+  global chain_count
+  set listed [dict create]
+  if {![file exists $file]} {
+    fail "no chain list $file"
+    return $listed
+  }
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
     lassign [split $line \t] chain position name clock
     dict lappend listed $chain $name
   }
+  close $channel
+  if {[dict size $listed] != $chain_count} {
+    fail "the chain list $file holds [dict size $listed] chains, $chain_count expected"
+  }
+  return $listed
 }
-if {[dict size $listed] != $chain_count} {
-  fail "the chain list holds [dict size $listed] chains, $chain_count expected"
-}
+set listed [read_chain_list $layout_dir/scan_chains_place.tsv]
+set walked [read_chain_list $layout_dir/scan_chains.tsv]
 
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
@@ -582,32 +633,25 @@ dict for {clock range} $chain_clocks {
       fail "chain $chain: $strangers flops not on $clock"
       incr chain_faults
     }
-    # The last flop must not sample another clock or a reset port.
-    set d [net_of [$last_flop findITerm D]]
-    set driver [expr {$d eq "" ? "NULL" : [$d getFirstOutput]}]
-    set sources {}
-    if {$d ne "" && [llength [$d getBTerms]]} {
-      lappend sources port:[[lindex [$d getBTerms] 0] getName]
-    }
-    if {$driver ne "NULL"} {
-      set source [$driver getInst]
-      foreach iterm [concat [list $driver] [$source getITerms]] {
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-          lappend sources clock:[clock_port [net_of $iterm]]
-        }
-      }
-      foreach iterm [$source getITerms] {
-        if {[$iterm isInputSignal]} {
-          set net [net_of $iterm]
-          if {$net ne "" && [llength [$net getBTerms]]} {
-            lappend sources port:[[lindex [$net getBTerms] 0] getName]
-          }
-        }
-      }
-    }
-    foreach source $sources {
+    foreach source [end_sources $last_flop] {
       if {$source in {port:rst_n port:reg_rst_n} || ([string match clock:* $source] && $source ne "clock:$clock")} {
         fail "chain $chain ends on [$last_flop getName], which samples $source"
+        incr chain_faults
+      }
+    }
+    if {![dict exists $walked $chain]} {
+      continue
+    }
+    set final [dict get $walked $chain]
+    if {[lsort $final] ne [lsort $names]} {
+      fail "chain $chain: the chain list after the clock tree holds other flops than the placed chain"
+      incr chain_faults
+      continue
+    }
+    set final_last [$block findInst [lindex $final end]]
+    foreach source [end_sources $final_last] {
+      if {$source in {port:rst_n port:reg_rst_n} || ([string match clock:* $source] && $source ne "clock:$clock")} {
+        fail "chain $chain ends on [$final_last getName] after the clock tree, which samples $source"
         incr chain_faults
       }
     }
@@ -619,7 +663,7 @@ if {$unchained} {
   incr chain_faults
 }
 if {$chain_faults == 0} {
-  pass "$chain_count chains hold all [dict size $scan_flops] scan flops, each on its own clock, from scan_in to scan_out"
+  pass "$chain_count chains hold all [dict size $scan_flops] scan flops, each on its own clock, from scan_in to scan_out, and keep their flops after the clock tree"
 }
 
 # SCAN ENABLE TREE

@@ -1,5 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/settings/cts.tcl
+source $flow_dir/scan.tcl
 
 load_stage $layout_dir/3_place.odb 0
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -99,6 +100,11 @@ detailed_placement
 
 # TIMING WITH THE TREE
 read_constraints 1
+estimate_parasitics -placement
+
+# SCAN CHAINS BY CLOCK GROUP
+# Before any hold repair, so that the shift paths need few hold buffers.
+scan_restitch_chains $layout_dir/scan_chains_place.tsv $layout_dir/scan_chains.tsv
 estimate_parasitics -placement
 report_clock_latency > $report_dir/cts_tree.rpt
 # The last steps of setup repair would bend the tree, which moves the port

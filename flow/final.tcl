@@ -18,9 +18,20 @@ write_verilog -remove_cells $physical_only_masters $layout_dir/6_final.v
 write_verilog -include_pwr_gnd -remove_cells $physical_only_masters $layout_dir/6_final_power.v
 
 # PARASITICS
+# The via resistances hold for extraction alone; the drop analysis below keeps
+# the grid model it was set up with.
+set tech [ord::get_db_tech]
+set kept_resistance {}
+foreach {layer resistance} $via_resistance {
+  lappend kept_resistance $layer [[$tech findLayer $layer] getResistance]
+  [$tech findLayer $layer] setResistance $resistance
+}
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $layout_dir/6_final.spef
 read_spef $layout_dir/6_final.spef
+foreach {layer resistance} $kept_resistance {
+  [$tech findLayer $layer] setResistance $resistance
+}
 
 # REPORTS
 set report $report_dir/final_timing.rpt

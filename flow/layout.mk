@@ -24,12 +24,15 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl flow/settings/pdn.tcl
 	$(call layout_stage,pdn)
 
-$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/scan_chains.tsv &: $(LAYOUT_DIR)/2_pdn.odb \
+$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/scan_chains_place.tsv &: $(LAYOUT_DIR)/2_pdn.odb \
 		flow/place.tcl flow/settings/place.tcl flow/scan.tcl flow/settings/scan.tcl
 	$(call layout_stage,place)
 	$(CHECK_MACROS) $(LAYOUT_DIR)/3_place.def
 
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl flow/settings/cts.tcl $(LAYOUT_HOOKS)
+# The clock tree stage walks the chains again by clock group and writes the
+# chain list that the scan checks read.
+$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/scan_chains.tsv &: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains_place.tsv \
+		flow/cts.tcl flow/settings/cts.tcl flow/scan.tcl flow/settings/scan.tcl $(LAYOUT_HOOKS)
 	$(call layout_stage,cts)
 
 # The route stage stops before detailed routing where global routing leaves
@@ -92,10 +95,10 @@ layout-picture: $(LAYOUT_DIR)/3_place.png $(LAYOUT_DIR)/6_final.png
 LAYOUT_CHECK = $(LAYOUT_ENV) $(PNR_RUN) flow/check_layout.tcl
 
 .PHONY: layout-check test-layout-check
-layout-check: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains.tsv flow/check_layout.tcl
+layout-check: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains_place.tsv $(LAYOUT_DIR)/scan_chains.tsv flow/check_layout.tcl
 	$(LAYOUT_CHECK)
 
-test-layout-check: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains.tsv flow/check_layout.tcl
+test-layout-check: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains_place.tsv $(LAYOUT_DIR)/scan_chains.tsv flow/check_layout.tcl
 	@if CHECK_OVERRIDE=$(abspath tests/cases/register_pins_north.tcl) $(LAYOUT_CHECK) > $(LAYOUT_DIR)/check_case.log 2>&1; then \
 		echo "FAIL: the layout check passed tests/cases/register_pins_north.tcl"; exit 1; \
 	else \

@@ -10,10 +10,11 @@ global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 # Stitched by the first placement's locations, then placed again from there
-# with the chains and the scan enable tree in view. The region is a fence for
-# every other cell, and repair buffers join no region, so the tracker and
-# issue cells are let go once they have their places in it.
-scan_stitch_chains $layout_dir/scan_chains.tsv
+# with the chains and the scan enable tree in view. The clock tree stage walks
+# each chain again by clock group and writes the final chain list. The region
+# is a fence for every other cell, and repair buffers join no region, so the
+# tracker and issue cells are let go once they have their places in it.
+scan_stitch_chains $layout_dir/scan_chains_place.tsv
 foreach region [[ord::get_db_block] getRegions] {
   foreach inst [$region getRegionInsts] {
     $region removeInst $inst

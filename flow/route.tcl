@@ -20,7 +20,7 @@ repair_timing -setup -skip_last_gasp
 # Setup repair sizes drivers down on nets that then sit close to the slew
 # limit, and extraction adds to them; the margin covers that.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -160,7 +160,8 @@ proc scan_flop_clock {inst} {
 
 # CROSSINGS
 # Sources of a D pin within a few levels of logic: flops by their clock, and
-# asynchronous ports.
+# asynchronous ports. Buffers and inverters count as no level, because
+# placement's repair puts them on the paths before the chains are stitched.
 proc scan_cone {net depth} {
   global scan_async_ports
   set found {}
@@ -181,11 +182,12 @@ proc scan_cone {net depth} {
   if {$clock ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
     lappend found clock:[scan_pin_clock $clock]
   } elseif {$depth > 0} {
+    set level [expr {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] ? $depth : $depth - 1}]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         set input [scan_net_of $iterm]
         if {$input ne ""} {
-          lappend found {*}[scan_cone $input [expr {$depth - 1}]]
+          lappend found {*}[scan_cone $input $level]
         }
       }
     }
@@ -229,6 +231,54 @@ proc scan_next_stage {inst} {
     set net [scan_net_of [$next findITerm Y]]
   }
   return ""
+}
+
+# UNITS
+# Synchronizer stages stay together as one unit, first stage ahead, and no
+# chain ends on a crossing. The crossing flops go to the named dict.
+proc scan_units {flops clock crossing_name} {
+  upvar $crossing_name crossing
+  set crossing [dict create]
+  set follower [dict create]
+  foreach inst $flops {
+    if {[scan_is_crossing $inst $clock]} {
+      dict set crossing $inst 1
+      set next [scan_next_stage $inst]
+      if {$next ne "" && [scan_flop_clock $next] eq $clock} {
+        dict set follower $inst $next
+      }
+    }
+  }
+  set taken [dict create]
+  dict for {inst next} $follower {
+    dict set taken $next 1
+  }
+  set units {}
+  foreach inst $flops {
+    if {[dict exists $taken $inst]} {
+      continue
+    }
+    set unit [list $inst]
+    set step $inst
+    while {[dict exists $follower $step]} {
+      set step [dict get $follower $step]
+      lappend unit $step
+    }
+    lappend units $unit
+  }
+  return $units
+}
+
+# The last unit that ends on no crossing flop moves to the end of the chain.
+proc scan_end_off_crossing {ordered crossing chain} {
+  set end [llength $ordered]
+  while {[incr end -1] > 0 && [dict exists $crossing [lindex $ordered $end end]]} {}
+  set ordered [concat [lreplace $ordered $end $end] [list [lindex $ordered $end]]]
+  set chain_flops [concat {*}$ordered]
+  if {[dict exists $crossing [lindex $chain_flops end]]} {
+    error "scan: chain $chain can only end on a crossing flop"
+  }
+  return $chain_flops
 }
 
 # ORDER BY LOCATION
@@ -517,46 +567,11 @@ proc scan_stitch_chains {chain_file} {
     }
     set flops [dict get $by_clock $clock]
 
-    # Synchronizer stages stay together, and no chain ends on a crossing.
-    set crossing [dict create]
-    set follower [dict create]
-    foreach inst $flops {
-      if {[scan_is_crossing $inst $clock]} {
-        dict set crossing $inst 1
-        set next [scan_next_stage $inst]
-        if {$next ne "" && [scan_flop_clock $next] eq $clock} {
-          dict set follower $inst $next
-        }
-      }
-    }
-    set taken [dict create]
-    dict for {inst next} $follower {
-      dict set taken $next 1
-    }
-    set units {}
-    foreach inst $flops {
-      if {[dict exists $taken $inst]} {
-        continue
-      }
-      set unit [list $inst]
-      set step $inst
-      while {[dict exists $follower $step]} {
-        set step [dict get $follower $step]
-        lappend unit $step
-      }
-      lappend units $unit
-    }
-
+    set units [scan_units $flops $clock crossing]
     set count [expr {$last - $first + 1}]
     set chain $first
     foreach ordered [scan_order $units $count] {
-      set end [llength $ordered]
-      while {[incr end -1] > 0 && [dict exists $crossing [lindex $ordered $end end]]} {}
-      set ordered [concat [lreplace $ordered $end $end] [list [lindex $ordered $end]]]
-      set chain_flops [concat {*}$ordered]
-      if {[dict exists $crossing [lindex $chain_flops end]]} {
-        error "scan: chain $chain can only end on a crossing flop"
-      }
+      set chain_flops [scan_end_off_crossing $ordered $crossing $chain]
       scan_connect_in "$scan_in_port\[$chain\]" [lindex $chain_flops 0]
       for {set i 1} {$i < [llength $chain_flops]} {incr i} {
         set from [lindex $chain_flops [expr {$i - 1}]]
@@ -579,4 +594,217 @@ proc scan_stitch_chains {chain_file} {
   }
   close $out
   scan_enable_tree
+}
+
+# RESTITCH BY CLOCK ARRIVAL
+# Run once the clock tree is built and timed. Each chain keeps its flops, its
+# ports and its rule on crossings, but is walked again one clock group at a
+# time (the flops that share a clock net), so that most shift paths start and
+# end under one leaf buffer, where the whole clock path is common. From one
+# group to the next the chain goes to the same or an earlier clock arrival,
+# never later than scan_arrival_window beyond the last group: a hold check
+# on SI gains what the capture clock comes early.
+proc scan_clock_arrival {inst} {
+  set pin [sta::find_pin "[string map {\\[ [ \\] ]} [$inst getName]]/CLK"]
+  return [get_property $pin arrival_min_rise]
+}
+
+proc scan_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Nearest unit first, from the given point.
+proc scan_nearest_walk {units point} {
+  set left [lmap unit $units {list [scan_center [lindex $unit 0]] $unit}]
+  set ordered {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $left {
+      set distance [scan_distance [lindex $item 0] $point]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend ordered [lindex $item 1]
+    set point [scan_center [lindex $item 1 end]]
+  }
+  return [list $ordered $point]
+}
+
+proc scan_arrival_order {units point} {
+  global scan_arrival_window
+  set groups [dict create]
+  set arrivals [dict create]
+  foreach unit $units {
+    set first [lindex $unit 0]
+    set net [[[$first findITerm CLK] getNet] getName]
+    dict lappend groups $net $unit
+    dict lappend arrivals $net [scan_clock_arrival $first]
+  }
+  set left {}
+  dict for {net members} $groups {
+    set times [dict get $arrivals $net]
+    lappend left [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $members]
+  }
+  set ordered {}
+  while {[llength $left]} {
+    set latest [tcl::mathfunc::max {*}[lmap item $left {lindex $item 0}]]
+    set best -1
+    set best_distance -1
+    set index 0
+    foreach item $left {
+      if {[lindex $item 0] >= $latest - $scan_arrival_window} {
+        foreach unit [lindex $item 1] {
+          set distance [scan_distance [scan_center [lindex $unit 0]] $point]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+      }
+      incr index
+    }
+    lassign [scan_nearest_walk [lindex $left $best 1] $point] walked point
+    lappend ordered {*}$walked
+    set left [lreplace $left $best $best]
+  }
+  return $ordered
+}
+
+# Net that the first SI hangs on, and the input of the buffer that drives
+# scan_out. Setup repair may have shared the path from the last QN to that
+# buffer with functional loads, so the chain is taken off at the buffer.
+proc scan_head_net {flop} {
+  return [scan_net_of [$flop findITerm SI]]
+}
+
+proc scan_tail_input {port} {
+  set net [[scan_port_net $port] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [[$driver getInst] findITerm A]
+}
+
+# Buffers and inverters left without loads once their SI pins moved away.
+proc scan_sweep_buffers {nets} {
+  set removed 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [scan_net_of [$inst findITerm A]]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      if {$input ne ""} {
+        lappend next $input
+      }
+    }
+    set nets $next
+  }
+  return $removed
+}
+
+proc scan_restitch_chains {old_file chain_file} {
+  global scan_chain_clocks scan_in_port scan_out_port
+  set block [ord::get_db_block]
+  set listed [dict create]
+  set clock_of [dict create]
+  set file [open $old_file]
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line \t] chain position name clock
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "scan: $old_file lists $name, which is not in the design"
+    }
+    dict lappend listed $chain $inst
+    dict set clock_of $chain $clock
+  }
+  close $file
+
+  set out [open $chain_file w]
+  puts $out "# chain\tposition\tinstance\tclock (every SDFH stage inverts: SI to QN)"
+  set hops 0
+  set shared 0
+  set swept 0
+  dict for {chain flops} $listed {
+    set clock [dict get $clock_of $chain]
+    set head [scan_head_net [lindex $flops 0]]
+    set tail [scan_tail_input "$scan_out_port\[$chain\]"]
+    if {$head eq "" || $tail eq ""} {
+      error "scan: chain $chain has lost its scan_in or scan_out connection"
+    }
+
+    # The SI pins come off first, so that a synchronizer's first stage
+    # again drives its second stage alone.
+    set loose {}
+    foreach inst $flops {
+      set si [$inst findITerm SI]
+      set net [scan_net_of $si]
+      if {$net ne ""} {
+        $si disconnect
+        lappend loose $net
+      }
+    }
+    set units [scan_units $flops $clock crossing]
+    set driver [$head getFirstOutput]
+    set start [scan_center [expr {$driver eq "NULL" ? [lindex $flops 0] : [$driver getInst]}]]
+    set chain_flops [scan_end_off_crossing [scan_arrival_order $units $start] $crossing $chain]
+    [[lindex $chain_flops 0] findITerm SI] connect $head
+    for {set i 1} {$i < [llength $chain_flops]} {incr i} {
+      set from [lindex $chain_flops [expr {$i - 1}]]
+      set to [lindex $chain_flops $i]
+      set qn [scan_net_of [$from findITerm QN]]
+      if {$qn eq ""} {
+        set qn [scan_new_net [$from getName]_qn]
+        [$from findITerm QN] connect $qn
+      }
+      [$to findITerm SI] connect $qn
+      incr hops
+      if {[[$from findITerm CLK] getNet] eq [[$to findITerm CLK] getNet]} {
+        incr shared
+      }
+    }
+    lappend loose [scan_net_of $tail]
+    $tail disconnect
+    set last_qn [scan_net_of [[lindex $chain_flops end] findITerm QN]]
+    if {$last_qn eq ""} {
+      set last_qn [scan_new_net [[lindex $chain_flops end] getName]_qn]
+      [[lindex $chain_flops end] findITerm QN] connect $last_qn
+    }
+    $tail connect $last_qn
+    incr swept [scan_sweep_buffers [lsort -unique $loose]]
+
+    set position 0
+    foreach inst $chain_flops {
+      puts $out "$chain\t$position\t[$inst getName]\t$clock"
+      incr position
+    }
+  }
+  close $out
+  puts "scan: chains walked again by clock group, $shared of $hops shift paths within one clock net, $swept buffers left idle taken out"
 }

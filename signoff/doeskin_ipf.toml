@@ -33,7 +33,7 @@ model = ["tb/models/fakeram7_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after the first global placement and walked again by clock group after the clock tree"
 
 # POWER
 [power]
