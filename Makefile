@@ -149,6 +149,7 @@ clean-synth:
 
 # LAYOUT
 include flow/layout.mk
+include flow/handoff.mk
 include tests/checks.mk
 
 # SIGN-OFF
@@ -156,7 +157,7 @@ include tests/checks.mk
 # Every own check runs even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS := layout-check check-routed check-vt check-cell-budget check-reset-x check-reset-x-layout check-scan-shift \
 	equiv-final test-layout-check test-check-vt-fails test-reset-x-fails test-scan-shift-fails test-check-macros \
-	test-check-routed-fails test-equiv-final-fails
+	test-check-routed-fails test-equiv-final-fails check-memory-map test-check-memory-map-fails
 
 .PHONY: signoff own-checks
 signoff: layout

@@ -3,56 +3,103 @@ Doeskin-IPF integration notes
 =============================
 
 Doeskin-IPF sits in each core's front end between the branch predictor, L1I and L2, one copy per
-core and 96 on the chip. It is one flat hard block of about 261 x 174 um with its pins on the edges
-that face its neighbours. The ports, formats and rules are in the interface specification, and
-these notes cover what the chip must provide around them.
+core and 96 on the chip. It is one flat hard block of 265.248 x 176.040 um in ASAP7, with 32 SRAM
+macros, 15,152 scan flops and its pins on the edges that face its neighbours. The ports, formats
+and rules are in the interface specification. These notes cover what the chip must provide around
+the block and what the hand-off contains.
 
-Pins and placement
-==================
+Unless a figure says otherwise, it comes from one of two runs:
 
-.. list-table::
+- the routed layout of the flow at commit c01e375, from which ``make handoff`` builds the views
+  (called "the routed layout" below),
+- the sign-off run on commit 6f1ee4f that ended with SIGNOFF PASS (run 5 in the run records,
+  "sign-off run 5" below). Its report names the routed layout's DEF by checksum, so both describe
+  the same layout.
+
+Figures that rest on the SRAM macros' views are estimates, because the kit gives those macros a
+typical Liberty view only. They are marked as such where they appear.
+
+Pins
+====
+
+Signal pins are 0.024 um wide and 0.084 um deep, on M4 on the west and east edges and on M5 on the
+north and south edges. The abstract LEF gives every position, and the hand-off checks it against
+the routed DEF pin by pin.
+
+.. list-table:: Pins of the routed layout
    :header-rows: 1
+   :widths: 10 8 8 44 30
 
    * - Edge
-     - Interface
-     - Pins
      - Layer
+     - Pins
+     - Interface
+     - Span along the edge (um)
    * - west
-     - predictor, L1I notices and hit reports
+     - M4
      - 412
-     - M4
+     - predictor (``pred_*``), L1I notices and hit reports (``l1i_*``)
+     - y 47.952 to 128.112
    * - east
-     - L2 requests, credits and ``l2_idle``
-     - 143
      - M4
+     - 143
+     - L2 requests, readies, credits and ``l2_idle``
+     - y 48.096 to 127.920
    * - south
-     - register port with ``reg_clk`` and ``reg_rst_n``
+     - M5
      - 149
-     - M5
+     - register port, ``reg_clk`` and ``reg_rst_n``
+     - x 68.832 to 196.416
    * - north
-     - ``clk``, ``rst_n``, ``scan_en``, scan chains
-     - 35
      - M5
+     - 35
+     - ``clk``, ``rst_n``, ``scan_en``, 16 scan inputs and 16 scan outputs
+     - x 7.824 to 257.376
+   * - top
+     - M9
+     - 2
+     - ``VDD`` and ``VSS``, 12 straps each
+     - whole height
 
-Each interface's pins are spread over its share of its edge, and the abstract LEF gives their
-positions. The east and west pins face the band between the macro rows. The block routes signals
-on M1 to M7 and uses M8 and M9 for its power mesh, so the chip routes no signals over it.
+The east and west pins face the band between the north and south macro rows. The block routes
+signals on M2 to M7 and its supply mesh on M5 to M9. The abstract obstructs all of M1 to M8 over
+the whole outline, leaving a window of 0.1 um around each signal pin on its own layer, so the
+chip routes no signal over the block and reaches each pin from outside the edge.
 
-Clocks
-======
+Clocks and port budgets
+=======================
 
-``clk`` runs at 1.12 GHz and ``reg_clk`` at 250 MHz. The two are asynchronous, and the only
-crossings are inside the register port, so the chip needs no phase relation between them. In scan
-shift both clocks run at 100 MHz (10 ns). They stay asynchronous in shift, and no chain crosses a
-clock, so both can shift at the same time.
+``clk`` runs at 1.12 GHz (892.857 ps) and ``reg_clk`` at 250 MHz (4 ns). The two are
+asynchronous, and the only crossings are inside the register port, so the chip needs no phase
+relation between them. In scan shift both clocks run at 100 MHz (10 ns). They stay asynchronous in
+shift and no chain crosses a clock, so both can shift at the same time. The constraints carry
+27 ps of setup and 8 ps of hold uncertainty on both clocks.
 
-The port budgets count from the mean clock arrival at the block's registers. The Liberty views give
-the insertion delay of each clock pin, and the chip balances its tree against it.
+The port budgets count from the mean clock arrival at the block's registers. The chip balances its
+tree so that its own registers see the clock when the block's registers do on average, and the
+budgets then hold as written.
 
-Budgets and drive
-=================
+.. list-table:: Mean clock arrival at the registers, routed layout
+   :header-rows: 1
 
-.. list-table::
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 308.7 ps
+     - 227.4 ps
+     - 182.6 ps
+   * - ``reg_clk``
+     - 141.8 ps
+     - 104.7 ps
+     - 84.2 ps
+
+The timing models also give each clock pin its insertion delay (``min_clock_tree_path`` and
+``max_clock_tree_path``). At SS these are 254.6 to 352.1 ps for ``clk`` and 98.7 to 123.6 ps for
+``reg_clk``, at zero input slew.
+
+.. list-table:: Port budgets
    :header-rows: 1
    :widths: 30 14 56
 
@@ -84,21 +131,31 @@ Budgets and drive
      - own clock
      - 4.0 ns each way
 
-Every input must be driven at least as strongly as a ``BUFx2_ASAP7_75t_L``, and every output sees
-at most 10 fF. ``l2_req_ready`` acts in its own cycle inside the block, so it has the shortest
-path inside and must arrive within its budget at every corner.
+Every input has a hold budget of 0 ps after the clock. ``rst_n`` and ``reg_rst_n`` are bounded to
+one ``reg_clk`` period (10 ns in shift) and have no hold check.
 
-Resets and L2
-=============
+Drive and load
+==============
+
+Every input must be driven at least as strongly as a ``BUFx2_ASAP7_75t_L``, and every output sees
+at most 10 fF. The block buffers each port right behind its pin, so an input presents about 0.7 fF
+and ``clk`` 6.2 fF at SS. ``l2_req_ready`` acts in its own cycle inside the block, so it has the
+shortest path inside and must arrive within its budget at every corner.
+
+The timing models are written without the driving cell, because the model would otherwise count it
+into every arc. The chip's own drivers then take its place.
+
+Resets and ``l2_idle``
+======================
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and may be asserted in any order, alone
 or together, at any time. Each must stay low for at least 32 ns. The block synchronizes each in
 its own domain, and the chip needs no reset sequencing between the two clocks. After ``rst_n``
-rises the block takes inputs from the fourth ``clk`` edge, and may ignore any input sampled
-before it.
+rises the block takes inputs from the fourth ``clk`` edge, and may ignore any input sampled before
+it.
 
-A core reset may come while L2 holds requests from the block. The block also keeps running for
-up to three cycles after ``rst_n`` falls, so L2 can accept a few more requests that the reset then
+A core reset may come while L2 holds requests from the block. The block also keeps running for up
+to three cycles after ``rst_n`` falls, so L2 can accept a few more requests that the reset then
 forgets. After the reset the block grants nothing and discards credit returns until it samples
 ``l2_idle`` high, and then starts with all 16 tags free. L2 must therefore raise ``l2_idle`` only
 when it holds no request from the block and has no credit return left to send for one, including
@@ -109,8 +166,8 @@ reset together with the block may raise it as soon as it is out of reset.
 ``l2_idle`` must not be tied high. The block would then start with 16 free tags while L2 still
 holds old requests, and L2 could receive more requests than its 16 miss-status entries.
 
-Credits
-=======
+L2 tag protocol
+===============
 
 The block owns 16 miss-status entries of L2, and each one is a tag (0 to 15). The tag goes out in
 bits [3:0] of every request. L2 returns it exactly once, after it has accepted the request, on
@@ -126,44 +183,212 @@ return each credit within about five cycles of accepting the request, because 16
 cycle come round every eight cycles and a returned tag is granted again two cycles after its
 return at the earliest. A slower L2 limits the rate to 16 requests per round trip of a tag.
 
-L1I
-===
+L1I and register port
+=====================
 
 L1I must take up to two notices a cycle, because ``l1i_req_valid`` has no ready. When a prefetched
 line hits, L1I sends back the descriptor pointer from bits [57:48] of its notice on
 ``l1i_hit_id``, up to two reports a cycle.
 
-Register port
-=============
-
-The firmware side must keep the four-phase handshake, hold address and data stable until
-``reg_ack`` rises, and start one access at a time. An acknowledge normally comes within a few
-``reg_clk`` cycles, and 200 ``reg_clk`` cycles is the limit that the interface specification sets.
-A request raised during either reset is served once both are over. The trigger table is unknown
-after power-up, so firmware must write every record before it enables lookups.
-
-Scan
-====
-
-The block has full scan in 16 chains. Chains 0 to 14 are on ``clk`` and use ``scan_in[14:0]`` and
-``scan_out[14:0]``, and chain 15 is on ``reg_clk`` and uses ``scan_in[15]`` and ``scan_out[15]``.
-The chain lengths come with the stitched netlist. ``scan_en`` must be 0 in functional mode, which
-the block's constraints assume, and 1 for shift. It also drives the test enable of every clock
-gate, so all gated clocks run during shift. The block buffers ``scan_en`` internally, and the chip
-drives one pin.
+The firmware side of the register port must keep the four-phase handshake, hold address and data
+stable until ``reg_ack`` rises, and start one access at a time. An acknowledge normally comes
+within a few ``reg_clk`` cycles, and 200 ``reg_clk`` cycles is the limit that the interface
+specification sets. A request raised during either reset is served once both are over. The
+trigger table is unknown after power-up, so firmware must write every record before it enables
+lookups. The memory map (``doc/memory_map.rst``) gives the register addresses that each macro
+holds.
 
 Power
 =====
 
-The supply pins are the M9 straps of the block's M8 and M9 mesh (VDD and VSS), and the chip's grid
-connects to them. The block draws about 84 mW at the workload (54.4 mW in the macros and about
-30 mW in the logic), about 134 mA at 0.63 V. Both figures are estimates. The block is one level and
-uses the whole static IR drop budget of 3% per rail from its M9 pins down, so any drop in the
-chip's grid above those pins must be covered at the chip level.
+The supply pins are the block's M9 straps. The chip's M9 grid must land on them, or its pads and
+bumps must feed them from above.
+
+.. list-table:: Supply grid of the routed layout
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - 0.12
+     - 5.4
+     - straps, also across the macros
+   * - M6
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - 0.544
+     - 21.6
+     - straps, one of each net over every descriptor macro column
+   * - M8
+     - 1.6
+     - 10.8
+     - straps, no signals
+   * - M9
+     - 1.6
+     - 21.6
+     - supply pins, VDD and VSS alternating every 10.8 um
+
+The 12 ``VDD`` straps stand at x = 20.16 + 21.6k um and the 12 ``VSS`` straps at x = 9.36 + 21.6k
+um (k = 0 to 11, left edges), each from y = 2.151 to 173.889 um.
+
+The static IR drop budget is 3% per rail (18.9 mV at 0.63 V). The block is one level and keeps the
+whole budget from its M9 pins down, so any drop in the chip's grid above those pins must be covered
+at the chip level. Sign-off run 5 measured 2.33% (16.3 mV) on the worst rail, and the flow's own
+analysis of the routed layout 1.94% on VDD and 2.51% on VSS at SS, both fed over every M9 strap.
+
+Sign-off run 5 put the block at 171.0 mW at the workload, of which 155.7 mW in the macros. That
+macro figure comes from the typical-only SRAM views and is an estimate. The specification's own
+estimate is 54.4 mW for the macros (2.0 mW per trigger and 1.4 mW per descriptor macro) and about
+30 mW for the logic. Until a characterized SRAM view exists, the chip should plan its grid for the
+larger figure, about 270 mA at 0.63 V.
+
+Scan
+====
+
+The block has full scan in 16 chains of ``SDFHx1_ASAP7_75t_L`` flops, each of which shifts from
+SI to its inverting output QN. ``scan_en`` must be 0 in functional mode, which the
+functional constraints assume, and 1 for shift. It also drives the test enable of every clock
+gate, so all gated clocks run during shift. The block buffers ``scan_en`` internally, and the chip
+drives one pin.
+
+.. list-table:: Scan chains of the routed layout
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Length (flops)
+   * - 0 and 7
+     - ``clk``
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 999 each
+   * - 1 to 6, 8 to 14
+     - ``clk``
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 1,000 each
+   * - 15
+     - ``reg_clk``
+     - ``scan_in[15]``, ``scan_out[15]``
+     - 154
+
+The chain list comes with the layout (``scan_chains.tsv`` in the layout folder). A full load takes
+1,000 shift cycles, 10 us at the shift clock.
 
 Hand-off
 ========
 
-The block is delivered as GDS, abstract LEF, Liberty at SS, TT and FF, the final netlist, SPEF,
-constraints for each mode, and a memory map that gives each macro instance its table, bank, way or
-half, and bit slice.
+``make handoff`` builds the views into ``build/handoff/`` from the routed layout, and runs the
+layout first where it is out of date. Nothing of it is committed but the memory map.
+
+.. list-table:: Contents of ``build/handoff/``
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``doeskin_ipf.gds``
+     - the block with the kit's cells merged, the same file that sign-off's DRC and LVS judge. The
+       SRAM macros are abstracts, because the kit has no GDS for them.
+   * - ``doeskin_ipf.lef``
+     - abstract: outline, signal pins on their layer and edge as placed, M9 supply pins,
+       obstructions on M1 to M8 with the pin windows open
+   * - ``doeskin_ipf_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models, one session a corner, from the routed database with its extracted
+       parasitics
+   * - ``doeskin_ipf.v``
+     - final netlist with scan, physical-only cells removed
+   * - ``doeskin_ipf.slow.spef``, ``.fast.spef``
+     - parasitics for the slow and fast corners
+   * - ``doeskin_ipf_func.sdc``, ``_shift.sdc``
+     - constraints of each mode, standalone
+   * - ``memory_map.rst``
+     - each macro instance with its table, bank, way or half, bit slice, contents and placement
+   * - ``pins.rpt``, ``liberty.rpt``, ``klayout.rpt``, ``contents.txt``
+     - the checks below, and sizes and checksums of the views
+
+Notes on the views:
+
+- The kit has one RC corner (one set of extraction rules), so the slow and fast SPEF are the same
+  extraction of the routed layout, written once and named for each corner. The routed layout's
+  extraction gives the vias no resistance, because the technology LEF has none, while sign-off's
+  own extraction sets the kit's values. A layout whose final stage sets them carries them into the
+  hand-off.
+- The constraints in ``constraints/`` take the mean clock arrival from a helper of the sign-off
+  set-up, which the chip's tools do not have. The hand-off SDC names instead, for each clock, the
+  register clock pin whose arrival lies nearest the mean at SS, TT and FF together
+  (``-reference_pin``), and lists the means and that pin's arrival in its header. In the routed
+  layout the two differ by at most 0.1 ps for ``clk`` and 0.8 ps for ``reg_clk``. The SDC serves
+  timing of the block with its netlist. At the chip level, where the block is a cell of the
+  timing model, the budgets count from the mean arrivals in the table above.
+- The timing models come from the functional constraints. They hold setup and hold of every input
+  against ``clk`` or ``reg_clk``, clock to output of every output, the clock pins with their
+  insertion delay and minimum period, and the die's area (46,694.258 um2). The clock uncertainty
+  is left to the chip's constraints. Figures of paths through the SRAM macros are estimates, as
+  the comment of each file says. No port's worst path runs through a macro in the routed layout.
+- The memory map is generated by ``scripts/memory_map.py`` from the routed netlist and DEF. The
+  committed copy ``doc/memory_map.rst`` is checked against a fresh one by ``make
+  check-memory-map``, which ``make handoff`` runs. After a layout change that moves a macro,
+  ``make memory-map`` rewrites it.
+
+Every view is read back in the target, so a view that can't be read fails the build:
+
+- The open static timer reads the netlist with the kit's cells, the SPEF of the corner, the
+  standalone SDC and the timing model, at slow with the functional SDC, at fast with the functional
+  SDC, and at slow with the shift SDC. A message other than the kit's known Liberty warnings fails
+  it. In shift mode the open timer passes no clock through a clock gate whose test enable is high,
+  so the registers behind the gates stay untimed there (16,268 endpoints in the routed layout) and
+  the read-back only counts them. Sign-off times them, and passed shift mode in run 5.
+- KLayout reads the GDS (one top cell, all 32 macros placed) and the abstract LEF (the macro, its
+  pins, and obstructions that overlap no pin).
+- The LEF's pins are compared with the routed DEF's by name, layer, edge and position, and the
+  outline with the die.
+- Each corner's model is compared with the block's own timing at the ports, in the same session
+  and with the same constraints. The build fails if a figure is missing or if any differs by more
+  than 40 ps.
+- ``make test-handoff-checks-fail`` moves the ``clk`` pin in a copy of the abstract and sets the
+  SS model against the FF port timing, and passes only if the pin comparison, the KLayout check
+  and the model comparison refuse them. ``make test-check-memory-map-fails`` does the same for the
+  memory map check with a macro given the wrong way.
+
+.. list-table:: Largest difference between model and block timing at the ports, routed layout
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Clock to output, late
+     - Clock to output, early
+   * - SS
+     - 0.01 ps
+     - 0.01 ps
+     - -31.8 ps (``l1i_req_data[107]``)
+     - +31.0 ps (``l1i_req_data[107]``)
+   * - TT
+     - 0.01 ps
+     - 0.01 ps
+     - -24.1 ps (``l1i_req_data[19]``)
+     - +23.0 ps (``l1i_req_data[19]``)
+   * - FF
+     - 0.01 ps
+     - 0.01 ps
+     - -20.0 ps (``l1i_req_data[19]``)
+     - +18.9 ps (``l1i_req_data[19]``)
+
+With the hand-off files of the routed layout, the open timer reads a worst setup slack of
++29.4 ps at SS and a worst hold slack of +4.8 ps at FF, against +32.3 and +1.9 ps in sign-off run
+5. We expect the difference from the via resistance above and the single reference pin per
+clock, but have not traced it further.
+Its 61 unannotated drivers are carry outputs of adder cells that drive no net.
+
+Setup and hold agree with the block's own timing. The clock-to-output arcs are about 5% short of
+the late and 5% over the early arrival, which is the constraints' timing derate (1.05 late, 0.95
+early). The model carries the derate on its checks but not on these arcs, so the chip must apply
+its own derate to them, as it does to its own cells.
