@@ -234,3 +234,86 @@ The fixes of SR-1 to SR-4, and the single slot of a lone entry in DR-4, are chan
 plan. They were made after a second reading of the plan, and they are reviewed in the same way as
 the first findings. Rows R2-1 to R2-9 come from a review of the specification's changes, and their
 fixes follow the RTL as built.
+
+Third review
+============
+
+A third reading covered the requirements, the specification and the interface specification as
+built. The reviewer confirmed each case in the RTL by reading and ran nothing. The tag table and
+the ``l2_idle`` wait held for every case worked. We first added a directed check for each case
+and ran it on the design as it stood (the failing figures below), then changed the specification,
+the interface, the reference model and the RTL. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - TR-1
+     - serious
+     - A new burst skipped the line check only with the tracker empty and every tag free. A site
+       presented while an eight-line burst was still sending, or two sites of one cycle while a
+       single line held its tag, had the first request in cycle 12 against the bound of 9.
+     - T2 compares the first line of every burst it places with the lines in flight, the checked
+       lines, the lines in stage 2 and the other slot, so an entry that matches nothing is
+       eligible in the next cycle. Its precedence row is set at T2 from the class read there.
+     - ``latency`` (eight trials with live entries and busy tags, both sites of a cycle, and the
+       channel order of a pair)
+   * - TR-2
+     - serious
+     - With every tag held and one returned a cycle, the class-3 entry was eligible only every
+       third cycle and took 3 of the first 8 credits, so two class-0 entries took the rest.
+     - Each entry keeps its next line and checks it ahead. The check ports 0 and 1 take the line
+       after next straight from the grant, so an entry can be granted in every cycle. The pick is
+       unchanged.
+     - ``credits`` (scarce credits, classes per credit against the model)
+   * - TR-3
+     - serious
+     - A class-3 burst skipped its first line X because a waiting class-0 entry held X checked.
+       That entry was then replaced, and X was requested 0 times, with SKIPPED at 1.
+     - A line is skipped only when it is in flight. A match with another entry's checked line or
+       a lower port makes the entry wait and be checked again once an entry is granted, freed or
+       written.
+     - ``filter`` (waiting holder replaced)
+   * - TR-4
+     - moderate
+     - Four live pointers repeated on every lane filled T1 and the burst queue with duplicates.
+       In 16 cycles QUEUE_DROPS reached 28 with 11 entries free, DUPLICATE_DROPS was 36, and the
+       new site on lane 2 was lost.
+     - D2 compares each burst's pointer with the live entries and drops a match before it takes a
+       queue place. The T2 check stays for bursts that met no live entry at D2.
+     - ``filter`` (hot loop, QUEUE_DROPS 0 and DUPLICATE_DROPS 63)
+
+The failing figures come from the bench built on commit c01e375 with the new checks added, and
+the passing figures from the same bench on the changed RTL.
+
+A trial layout of the changed RTL (synthesis 102,361 cells against 92,345 before, then the flow of
+commit c01e375 through routing, without sign-off) gave these setup slacks
+at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Placed
+     - Routed
+   * - T2 first-line check (slot register to ``checked``)
+     - -15.8 ps
+     - +14.6 ps
+   * - grant to check port 0 (entry line to stage 2)
+     - met
+     - +15.2 ps
+   * - pick (``checked`` to the L2 channel register)
+     - +32.2 ps
+     - above +16 ps
+   * - worst path of the block (``l2_req_ready`` to a clock gate)
+     -
+     - +11.1 ps
+
+The placed violation on the T2 check closed in repair after the clock tree. The margin is thin, and
+moving the first-line adder to T1 is the next step if a later run loses it. Mutation testing fell
+short (25 of 30 caught, limit 85%) and is listed in tb/pending.

@@ -341,14 +341,17 @@ line of the first used region. No contention means that all of the following hol
   No firmware access takes either bank in those cycles, and no lane ahead of it in priority wants
   it.
 - The descriptor has at least one line.
-- The burst is the first in the T1 order of cycle 6, so the burst queue is empty and any other
-  burst of that cycle comes after it in lane order.
-- In cycle 7 the tracker holds no entry, no burst waits in T3, and all 16 tags are free. The
-  channels are then empty as well.
+- The burst is taken by T1 in cycle 6, so the burst queue holds no burst ahead of it. Both
+  bursts of one cycle are taken.
+- In cycle 7 a tracker entry is free and no burst waits in T3, and no live entry has its pointer.
+- Its first line is not in flight and no other entry holds it as a checked line (see "Duplicate
+  lines").
+- In cycle 8 a tag and a channel are free for it, and at most one more useful eligible entry
+  (higher class, or the same class and older) is granted before it.
 
-A burst that misses one of these goes through the line check first. Its first request is then in
-cycle 12 at the earliest, or 13 when it found no free entry at T2. For example, the second of two
-bursts of one cycle into an empty tracker has its first request in cycle 12 at the earliest.
+Other entries may be live and other tags busy. A burst that misses one of these has its first
+line checked on a check port, and its first request is then in cycle 12 at the earliest, or 13
+when it found no free entry at T2.
 
 Bursts
 ------
@@ -377,9 +380,10 @@ Issue
 In each cycle the block grants up to two lines, one to each of two distinct entries, the most
 useful entries first (higher class, then the older entry). Entries written in one cycle are
 ordered by T1 order. A grant needs a free tag and a free channel, and the grants of a cycle never
-exceed min(2, free tags, free channels, entries with a checked line to send). An entry granted in
-cycle n is granted again in cycle n + 3 at the earliest, because its next line is checked first,
-so a lone entry with lines to send gets a grant every third cycle at most.
+exceed min(2, free tags, free channels, entries with a checked line to send). An entry whose next
+line has passed its check can be granted in consecutive cycles, so scarce credits go to the most
+useful entries in order. The first line of each region after the first is checked only once it
+is pending, so an entry waits two cycles at each region boundary.
 
 Each grant takes the lowest free tag, and the second grant of a cycle the next lowest. The tag
 stays busy until L2 returns it on ``l2_credit_return[i]`` with ``l2_credit_tag[4i+3:4i]``. Both
@@ -664,6 +668,10 @@ ones dropped. When the queue is empty the new bursts reach T1 without delay.
 Duplicate bursts
 ----------------
 
+In D2 (cycle 5 of its site) a burst whose pointer equals that of a live entry is dropped before it
+takes a place at T1 or in the burst queue, and is counted in DUPLICATE_DROPS. The entries are taken
+as they stand at the start of that cycle, so an entry that frees itself in it still counts.
+
 At T2 a taken burst is dropped and counted in DUPLICATE_DROPS when its pointer equals that of a
 live entry, of a burst waiting in T3, or of the first burst taken in the same cycle (when that one
 has a line). Bursts with one pointer in consecutive cycles keep the first. The check is on the
@@ -704,21 +712,23 @@ A line is in flight from the cycle of its grant until its tag return on the port
 registered, which is the end of the cycle after the return. Lines are compared on ASID and line
 address together.
 
-Each line an entry is to send next (its pending line) is checked once, when it becomes pending and
-before the entry can be granted. The check compares it with the lines in flight and with the
-pending lines of the entries that have passed their own check. It does not compare with the
-grants of its cycle, because a line granted in that cycle is the checked pending line of its entry
-until the end of the cycle. A line that passes is granted later without a further compare.
+Each line an entry is to send (its pending line) and, once that has passed, the line after it
+(its next line) are checked before the entry can send them. The check compares the line with the
+lines in flight and with the pending and next lines that other checks have passed (the checked
+lines). It does not compare with the grants of its cycle, because a line granted in that cycle is
+a checked line until the end of the cycle. A line that passes is granted later without a further
+compare.
 
 - A line in flight is not granted. The entry skips it.
 - One line is never granted twice in one cycle.
-- A line that one entry holds as its checked next line is not granted by another entry, which skips
-  it. When two entries take one line as their next line close in time, the one checked first keeps
-  it and the other skips it. Which one is checked first cannot be seen at the ports, so which entry
-  sends the line is free.
-- A skipped line takes no tag and no credit, counts in SKIPPED and is not tried again, even if the
-  entry that kept it is replaced or retires before sending it. A skip in the cycle in which its
-  entry is replaced is not counted.
+- A line that one entry holds as a checked line is not granted by another entry, which waits and
+  is checked again after an entry is granted, freed or written. It then skips the line if the
+  holder has sent it, or passes if the holder was replaced or retired first. Which of two entries
+  is checked first cannot be seen at the ports, so which entry sends the line is free.
+- A wait may also follow a line that only shares the low ASID and line bits with a checked line,
+  and then only delays the line.
+- A skipped line takes no tag and no credit, counts in SKIPPED and is not tried again. A skip in
+  the cycle in which its entry is replaced is not counted.
 - The lines of one burst follow the same rules, so a line that repeats in a burst is skipped while
   it is in flight.
 - A line whose tag returns in cycle n is still in flight for a check in cycle n + 1, and is skipped

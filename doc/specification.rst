@@ -139,7 +139,8 @@ the wider descriptor bank mux must fit in the descriptor read cycle.
      - T2 slot registers
    * - 7
      - T2
-     - duplicate filter, usefulness read, first line, free-entry allocation and entry write
+     - duplicate filter, usefulness read, first line and its check, free-entry allocation and entry
+       write
      - entry flops, eligible bit, precedence row
    * - 8
      - T3
@@ -189,8 +190,12 @@ first, and the new bursts follow in the lane order of their D1 cycle, starting a
 D1 priority. The queue is judged full after T1 has taken its bursts, and the youngest bursts that
 find it full are dropped and counted. The depth must be a power of two.
 
+In D2 each burst's pointer is compared with the live entries, and a match is dropped as a
+duplicate before it takes a place at T1 or in the queue, so a hot loop of live bursts cannot fill
+them. The pointer is known from the trigger read, and the compare runs beside the descriptor read.
 At T2 a burst whose pointer matches a live entry, a burst waiting in T3, or the first burst of the
-same cycle is dropped as a duplicate. The check is on the pointer alone, so one descriptor fired
+same cycle is dropped as a duplicate as well, which catches the bursts that reached the queue
+before their twin was written. The check is on the pointer alone, so one descriptor fired
 from two sites counts as a duplicate. A burst whose descriptor has no line uses its place at T1 and
 is dropped at T2 without a count. The others take free entries, the first burst of the cycle the
 lowest free entry and the second the highest, and are written at the end of T2.
@@ -227,15 +232,22 @@ age). The matrix is computed from the classes of the next cycle, so it does not 
 changes. The pick is then an AND reduction over each row of the matrix and a one-hot line mux.
 Grants never exceed min(2, free tags, free channels, eligible entries).
 
-An entry is eligible once its pending line has passed the line check below. After a grant the next
-line goes through the check again, so an entry granted in cycle n is eligible again in cycle n + 3
-at the earliest. A lone entry therefore takes one grant every third cycle, and two grants a cycle
-need at least six entries with lines to send. We measure the throughput with many live entries.
+An entry is eligible once its pending line has passed the line check below. Each entry also
+keeps its next line with that line's region and count, so one adder gives the line after next.
+Once the pending line has passed, the next line is checked ahead while the entry waits. A grant
+sends the line after next straight from the pick to a check port, so stage 2 compares it in the
+following cycle and an entry can be granted in every cycle while credits are scarce. We chose this
+over a credit reservation rule, because it adds no logic to the pick itself, only a second
+AND-OR mux beside the channel line mux on the grant lines, and it keeps credits in use. The first
+line of a region is not checked ahead, because it may repeat the pending line and would then wait
+on its own entry, so an entry waits two cycles at each region boundary.
 
-A new entry skips the check and is eligible in the cycle after T2 only when it is the first burst
-written in that cycle, and the tracker held no entry, no burst waited in T3 and all tags were free.
-Nothing can then match its first line. Every other new entry waits for a check port, so the first
-request of its site is in cycle 12 at the earliest, or 13 after T3.
+A burst placed at T2 has its first line compared there with the lines in flight, the checked
+lines, the lines in stage 2 and the other slot. An entry that matches nothing is eligible in the
+cycle after T2, and T2 sets its precedence row at once as the youngest entry with the class read
+at T2. Its class arrives late from the counter read, so every entry first forms "my class is at
+least c" for each c and the new class only selects among them. Every other new entry waits for a
+check port, so the first request of its site is in cycle 12 at the earliest, or 13 after T3.
 
 Each L2 channel has an output register and a skid register. A channel is free for a grant when it
 held at most one request at the start of the cycle, so a channel whose ready stays low keeps every
@@ -256,22 +268,33 @@ Line check
 ----------
 
 No two entries issue the same line, and no line is requested while it is in flight. Each pending
-line is checked once, when it becomes pending, before its entry is eligible. Stage 1 selects the
-line, and stage 2 compares it on ASID and line address with:
+line, and each next line checked ahead, is checked before its entry may send it. Stage 2 compares
+the line with:
 
 - the lines in flight, which are the valid tag slots and the grants of the previous cycle (the tag
-  table learns a granted line one cycle late),
-- the pending lines of the eligible entries,
+  table learns a granted line one cycle late), on ASID and line address,
+- the checked lines, which are the pending lines of the eligible entries and the next lines that
+  passed ahead,
 - the lines on lower check ports in the same cycle.
 
-A line that matches is skipped without spending a credit, and the entry's next line is checked in
-its place. A line that passes is not compared again. The compare with the eligible entries also
-covers the grants of the same cycle, because a granted line is its entry's pending line at the
-start of that cycle, so no compare follows the pick.
+A line in flight is skipped without spending a credit, and the entry's next line takes its place.
+A match with a checked line or a lower port only means that the line is not yet in flight, so the
+entry waits instead. It sits out until an entry is granted, freed or written, and is then checked
+again, so it skips the line once the holder has sent it, or sends it itself if the holder was
+replaced or retired. Waits compare a 24-bit key (ASID bits 3:0 and line bits 19:0) instead of all
+58 bits. Equal lines always have equal keys, so a false match only delays a line, and the exact
+in-flight compare still decides every skip. The key saves about 7,000 cells of comparators.
 
-There are three check ports. Ports 0 and 1 serve the entries granted in the previous cycle, and the
-ports left over serve entries that wait for a check, which are new entries and entries after a
-skip. Each skip uses a port for one cycle.
+A line that passes is not compared again. The compare with the checked lines also covers the
+grants of the same cycle, because a granted line is a checked line at the start of that cycle, so
+no compare follows the pick.
+
+There are three check ports. Ports 0 and 1 take the lines of the two grants of the previous cycle,
+the line after next when the next line has passed (or is in stage 2), else the new pending line.
+Port 2 serves one waiting entry a cycle through stage 1, the lowest and the highest in turn:
+entries after a skip, entries written at T3 or unchecked at T2, and checked entries whose next
+line is still to be checked ahead. T2 has two compares of its own for the first lines, whose
+in-flight compare also uses the key because a match there only sends the burst to port 2.
 
 Reset and notices
 -----------------
@@ -647,12 +670,15 @@ of the channel registers. Its 358 ps cover a buffer tree to the enables and mux 
 Cells and hold
 --------------
 
-Synthesis gives 92,862 cells at 16 entries, with the tag table and the line check included. The
+Synthesis gave 92,862 cells at 16 entries, with the tag table and the line check included. The
+first-line check at T2, the next line of every entry and its check ahead, and the D2 duplicate
+compare bring this to 102,361 cells (15,848 registers), which leaves 7,600 cells under the 110,000
+for the hold buffers and layout repair below, before any placed run confirms it. The
 SRAM input pins number 16 x (8 + 64 + 1 + 1) + 16 x (7 + 64 + 2) = 1,184 + 1,168 = 2,352. Each needs
 55 ps of hold plus 8 ps of uncertainty. At FF the shortest paths into them are too fast, and two or
-three hold buffers a pin make 4,704 to 7,056 cells, unless clock skew gives the hold. That leaves
-about 10,100 to 12,400 cells under the 110,000 for clock buffers and the rest of layout repair. We
-count the hold buffers at the first placed run.
+three hold buffers a pin make 4,704 to 7,056 cells, unless clock skew gives the hold. At 102,361
+cells that leaves only about 600 to 2,900 cells under the 110,000 for clock buffers and the rest of
+layout repair, so the hold buffers must be counted at the next routed run.
 
 Power and IR drop
 -----------------

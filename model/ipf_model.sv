@@ -148,6 +148,21 @@ package ipf_model_pkg;
     end
   endfunction
 
+  // Entries that wait for scarce credits, given oldest first, take them in class order and then
+  // age order, every line of an entry before the next entry. Returns the entry of each credit.
+  function automatic void scarce_credit_order(input int classes [$], input int lines [$], ref int order [$]);
+    order.delete();
+    for (int c = 3; c >= 0; c--) begin
+      foreach (classes[i]) begin
+        if (classes[i] == c) begin
+          for (int k = 0; k < lines[i]; k++) begin
+            order.push_back(i);
+          end
+        end
+      end
+    end
+  endfunction
+
   function automatic logic [63:0] l2_request_word(input logic [15:0] asid, input logic [41:0] line,
                                                   input logic [3:0] tag);
     return {asid, line, 2'b00, tag};

@@ -86,6 +86,8 @@ module doeskin_ipf #(
   wire [2:0]   stat_desc_drops;
   wire [2:0]   stat_queue_drops;
   wire [1:0]   stat_duplicate_drops;
+  wire [2:0]   stat_early_duplicates;
+  wire [2:0]   stat_all_duplicates = stat_early_duplicates + {1'b0, stat_duplicate_drops};
   wire [2:0]   stat_entry_drops;
   wire [1:0]   stat_replaced;
   wire [2:0]   stat_retired;
@@ -144,9 +146,10 @@ module doeskin_ipf #(
   wire [10 * TRACKER_ENTRIES - 1:0]                           entry_pointer;
   wire [TRACKER_ENTRIES - 1:0]                                grant_first;
   wire [TRACKER_ENTRIES - 1:0]                                grant_second;
-  wire [173:0]                                                check_line;
-  wire [2:0]                                                  check_in_flight;
-  wire                                                        tags_all_free;
+  wire [289:0]                                                check_line;
+  wire [4:0]                                                  check_in_flight;
+  wire [39:0]                                                 probe_pointer;
+  wire [3:0]                                                  probe_live;
 
   // REGISTER PORT
   ipf_regport regport (
@@ -180,7 +183,7 @@ module doeskin_ipf #(
     .stat_lookup_drops    (stat_lookup_drops),
     .stat_desc_drops      (stat_desc_drops),
     .stat_queue_drops     (stat_queue_drops),
-    .stat_duplicate_drops (stat_duplicate_drops),
+    .stat_duplicate_drops (stat_all_duplicates),
     .stat_entry_drops     (stat_entry_drops),
     .stat_replaced        (stat_replaced),
     .stat_retired         (stat_retired),
@@ -263,7 +266,10 @@ module doeskin_ipf #(
     .burst_line       (burst_line),
     .burst_desc       (burst_desc),
     .burst_first_lane (burst_first_lane),
-    .stat_desc_drops  (stat_desc_drops)
+    .probe_pointer    (probe_pointer),
+    .probe_live       (probe_live),
+    .stat_desc_drops  (stat_desc_drops),
+    .stat_duplicate_drops (stat_early_duplicates)
   );
 
   // BURST QUEUE
@@ -313,7 +319,8 @@ module doeskin_ipf #(
     .grant_second         (grant_second),
     .check_line           (check_line),
     .check_in_flight      (check_in_flight),
-    .tags_all_free        (tags_all_free),
+    .probe_pointer        (probe_pointer),
+    .probe_live           (probe_live),
     .stat_duplicate_drops (stat_duplicate_drops),
     .stat_entry_drops     (stat_entry_drops),
     .stat_replaced        (stat_replaced),
@@ -335,7 +342,6 @@ module doeskin_ipf #(
     .grant_second     (grant_second),
     .check_line       (check_line),
     .check_in_flight  (check_in_flight),
-    .tags_all_free    (tags_all_free),
     .l2_req_valid     (l2_req_valid),
     .l2_req_ready     (l2_req_ready),
     .l2_req_data      (l2_req_data),

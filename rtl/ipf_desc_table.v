@@ -26,8 +26,13 @@ module ipf_desc_table (
   output wire [511:0] burst_desc,
   output reg  [1:0]   burst_first_lane,
 
+  // DUPLICATE PROBE
+  output wire [39:0]  probe_pointer,
+  input  wire [3:0]   probe_live,
+
   // STATISTICS
-  output reg  [2:0]   stat_desc_drops
+  output reg  [2:0]   stat_desc_drops,
+  output reg  [2:0]   stat_duplicate_drops
 );
 
   function automatic [2:0] count_ones;
@@ -164,13 +169,16 @@ module ipf_desc_table (
 
   // D2 BANK MUX AND BURST REGISTER
   // The bank select is decoded from a register while the macros read, so only the AND-OR tree follows the read data.
+  // A burst whose pointer a live tracker entry holds is dropped here, before it takes a queue place.
   always @(posedge clk) begin
     if (core_reset) begin
       burst_valid <= 4'b0;
       burst_first_lane <= 2'd0;
+      stat_duplicate_drops <= 3'd0;
     end else begin
-      burst_valid <= read_valid;
+      burst_valid <= read_valid & ~probe_live;
       burst_first_lane <= read_first_lane;
+      stat_duplicate_drops <= count_ones(read_valid & probe_live);
     end
   end
 
@@ -195,7 +203,7 @@ module ipf_desc_table (
 
       ipf_clock_gate burst_gate (
         .clk       (clk),
-        .enable    (read_valid[lane_index] | core_reset),
+        .enable    ((read_valid[lane_index] & ~probe_live[lane_index]) | core_reset),
         .scan_en   (scan_en),
         .gated_clk (burst_clk)
       );
@@ -220,6 +228,7 @@ module ipf_desc_table (
         burst_desc_hold <= read_desc;
       end
 
+      assign probe_pointer[10 * lane_index +: 10] = read_pointer;
       assign burst_pointer[10 * lane_index +: 10] = burst_pointer_hold;
       assign burst_asid[16 * lane_index +: 16] = burst_site_hold[57:42];
       assign burst_line[42 * lane_index +: 42] = burst_site_hold[41:0];

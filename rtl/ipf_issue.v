@@ -15,9 +15,8 @@ module ipf_issue #(
   input  wire [10*TRACKER_ENTRIES-1:0]                  entry_pointer,
   output wire [TRACKER_ENTRIES-1:0]                     grant_first,
   output wire [TRACKER_ENTRIES-1:0]                     grant_second,
-  input  wire [173:0]                                   check_line,
-  output wire [2:0]                                     check_in_flight,
-  output reg                                            tags_all_free,
+  input  wire [289:0]                                   check_line,
+  output wire [4:0]                                     check_in_flight,
 
   // L2
   output wire [1:0]                                     l2_req_valid,
@@ -280,12 +279,10 @@ module ipf_issue #(
     if (core_reset) begin
       tag_busy <= {TAGS{1'b0}};
       tag_known <= {TAGS{1'b0}};
-      tags_all_free <= 1'b1;
       free_tags <= 5'd0;
       credit_error <= 1'b0;
     end else begin
       tag_busy <= tag_busy_next;
-      tags_all_free <= ~|tag_busy_next;
       free_tags <= free_count;
       credit_error <= return_error;
       for (t = 0; t < TAGS; t = t + 1)
@@ -319,7 +316,10 @@ module ipf_issue #(
   endgenerate
 
   // IN-FLIGHT CHECK
-  reg [2:0] in_flight;
+  // Ports 0 to 2 serve the filter stage 2 and compare whole lines, because a match skips the line.
+  // Ports 3 and 4 serve the first lines at T2, where a match only sends the burst to a check
+  // port, so they compare the low ASID and line bits.
+  reg [4:0] in_flight;
   integer port;
 
   always @(*) begin
@@ -330,6 +330,17 @@ module ipf_issue #(
           in_flight[port] = 1'b1;
       for (j = 0; j < 2; j = j + 1)
         if (recent_valid[j] && (recent_line[j] == check_line[58*port +: 58]))
+          in_flight[port] = 1'b1;
+    end
+    for (port = 3; port < 5; port = port + 1) begin
+      in_flight[port] = 1'b0;
+      for (t = 0; t < TAGS; t = t + 1)
+        if (tag_busy[t] && tag_known[t] && ({tag_line[t][45:42], tag_line[t][19:0]} ==
+                                            {check_line[58*port+42 +: 4], check_line[58*port +: 20]}))
+          in_flight[port] = 1'b1;
+      for (j = 0; j < 2; j = j + 1)
+        if (recent_valid[j] && ({recent_line[j][45:42], recent_line[j][19:0]} ==
+                                {check_line[58*port+42 +: 4], check_line[58*port +: 20]}))
           in_flight[port] = 1'b1;
     end
   end

@@ -32,9 +32,12 @@ module ipf_tracker #(
   output wire [10*TRACKER_ENTRIES-1:0]                  entry_pointer,
   input  wire [TRACKER_ENTRIES-1:0]                     grant_first,
   input  wire [TRACKER_ENTRIES-1:0]                     grant_second,
-  output wire [173:0]                                   check_line,
-  input  wire [2:0]                                     check_in_flight,
-  input  wire                                           tags_all_free,
+  output wire [289:0]                                   check_line,
+  input  wire [4:0]                                     check_in_flight,
+
+  // DUPLICATE PROBE AT D2
+  input  wire [39:0]                                    probe_pointer,
+  output reg  [3:0]                                     probe_live,
 
   // STATISTICS
   output reg  [1:0]                                     stat_duplicate_drops,
@@ -50,9 +53,18 @@ module ipf_tracker #(
   localparam AGE_PERIOD = TRACKER_MAX_AGE / AGE_TICKS;
   localparam AGE_BITS = (AGE_PERIOD > 1) ? $clog2(AGE_PERIOD) : 1;
   localparam STATIC = 196;                    // pointer, ASID, site line, descriptor
-  localparam DYNAMIC = 49;                    // region, lines left in it, pending line
+  localparam DYNAMIC = 94;                    // stale, next line and its place, pending line
 
   // FUNCTIONS
+  // Waits compare a key of the low ASID and line bits only. Equal lines always have equal keys,
+  // and a false match only delays a line, while skips use the exact in-flight compare.
+  function automatic [23:0] line_key;
+    input [57:0] line;
+    begin
+      line_key = {line[45:42], line[19:0]};
+    end
+  endfunction
+
   function automatic integer pair_index;
     input integer first;
     input integer second;
@@ -200,6 +212,7 @@ module ipf_tracker #(
   // ENTRY STATE
   reg [T-1:0] valid;
   reg [T-1:0] checked;                        // line passed the filter, entry may be granted
+  reg [T-1:0] ahead;                          // next line passed the filter as well
   reg [T-1:0] written;                        // written at the end of the last cycle
   reg [T-1:0] written_second;                 // written through port 1, the younger burst
   reg [3:0]   count [0:T-1];                  // usefulness counter mirror
@@ -212,9 +225,13 @@ module ipf_tracker #(
   wire [15:0]  e_asid [0:T-1];
   wire [41:0]  e_site [0:T-1];
   wire [127:0] e_desc [0:T-1];
-  wire [2:0]   e_region [0:T-1];
-  wire [3:0]   e_left [0:T-1];
   wire [41:0]  e_pending [0:T-1];
+  wire [41:0]  e_next [0:T-1];
+  wire [3:0]   e_next_left [0:T-1];
+  wire [2:0]   e_next_region [0:T-1];
+  wire [T-1:0] e_next_has;
+  wire [T-1:0] e_next_jump;                   // next line starts a region
+  wire [T-1:0] e_stale;                       // next fields still describe the pending line
 
   genvar g;
   generate
@@ -223,9 +240,13 @@ module ipf_tracker #(
       assign e_asid[g] = entry_static[g][185:170];
       assign e_site[g] = entry_static[g][169:128];
       assign e_desc[g] = entry_static[g][127:0];
-      assign e_region[g] = entry_dynamic[g][48:46];
-      assign e_left[g] = entry_dynamic[g][45:42];
       assign e_pending[g] = entry_dynamic[g][41:0];
+      assign e_next[g] = entry_dynamic[g][83:42];
+      assign e_next_left[g] = entry_dynamic[g][87:84];
+      assign e_next_region[g] = entry_dynamic[g][90:88];
+      assign e_next_has[g] = entry_dynamic[g][91];
+      assign e_next_jump[g] = entry_dynamic[g][92];
+      assign e_stale[g] = entry_dynamic[g][93];
       assign entry_pointer[10*g +: 10] = e_pointer[g];
       assign entry_asid[16*g +: 16] = e_asid[g];
       assign entry_line[42*g +: 42] = e_pending[g];
@@ -234,9 +255,12 @@ module ipf_tracker #(
 
   assign entry_eligible = checked;
 
-  // MIRROR FOLLOW AND LINE SUCCESSOR
+  // MIRROR FOLLOW AND LINE AFTER NEXT
+  // Each entry keeps its pending line and the next line with its place in the burst, so one adder
+  // gives the line after next. A new entry holds its first line in both until the next cycle.
   reg [3:0]  count_follow [0:T-1];
   reg [49:0] successor [0:T-1];
+  reg [49:0] true_next [0:T-1];
   reg [T-1:0] last;
   reg [7:0]  above;
   integer i;
@@ -249,9 +273,10 @@ module ipf_tracker #(
                                       counter_event(e_pointer[i], update_hit_valid, update_hit_id, update_write, update_write_id),
                                       update_decay, update_write_count);
       for (r = 0; r < 8; r = r + 1)
-        above[r] = r > e_region[i];
-      successor[i] = region_step(e_desc[i], e_site[i], e_pending[i], e_left[i], e_region[i], above);
-      last[i] = ~successor[i][49];
+        above[r] = r > e_next_region[i];
+      successor[i] = region_step(e_desc[i], e_site[i], e_next[i], e_next_left[i], e_next_region[i], above);
+      true_next[i] = e_stale[i] ? successor[i] : {e_next_has[i], e_next_region[i], e_next_left[i], e_next[i]};
+      last[i] = ~true_next[i][49];
     end
   end
 
@@ -281,7 +306,6 @@ module ipf_tracker #(
   wire [1:0]   free_count = two_and_one(free);
   wire [T-1:0] free_low = lowest_one(free);
   wire [T-1:0] free_high = highest_one(free);
-  wire         fast = ~|valid & tags_all_free;
   wire         t3_busy = |t3_valid;
 
   always @(*) begin
@@ -304,6 +328,48 @@ module ipf_tracker #(
     target[1] = place[1] ? (accept[0] ? free_high : free_low) : {T{1'b0}};
   end
 
+  // D2 DUPLICATE PROBE
+  integer lane;
+
+  always @(*) begin
+    for (lane = 0; lane < 4; lane = lane + 1) begin
+      probe_live[lane] = 1'b0;
+      for (i = 0; i < T; i = i + 1)
+        if (valid[i] && (e_pointer[i] == probe_pointer[10*lane +: 10]))
+          probe_live[lane] = 1'b1;
+    end
+  end
+
+  // T2 LINE CHECK
+  // The first line of a burst placed at T2 is compared with the lines in flight (ports 3 and 4 of
+  // the in-flight check), the checked lines, the lines in stage 2 and the other slot. A burst that
+  // matches nothing is eligible in the next cycle, and any other waits for a check port.
+  reg  [57:0] first_line [0:1];
+  reg  [1:0]  first_held;
+  reg  [1:0]  first_pass;
+
+  integer slot;
+
+  always @(*)
+    for (slot = 0; slot < 2; slot = slot + 1)
+      first_line[slot] = {slot_asid[16*slot +: 16], first_step[slot][41:0]};
+
+  always @(*) begin
+    for (s = 0; s < 2; s = s + 1) begin
+      first_held[s] = check_in_flight[3 + s];
+      for (i = 0; i < T; i = i + 1)
+        if ((checked[i] && (line_key({e_asid[i], e_pending[i]}) == line_key(first_line[s]))) ||
+            (ahead[i] && (line_key({e_asid[i], e_next[i]}) == line_key(first_line[s]))))
+          first_held[s] = 1'b1;
+      for (j = 0; j < 3; j = j + 1)
+        if (stage2_valid[j] && (line_key(stage2_line[j]) == line_key(first_line[s])))
+          first_held[s] = 1'b1;
+    end
+    if (line_key(first_line[1]) == line_key(first_line[0]))
+      first_held[1] = 1'b1;
+    first_pass = place & ~first_held;
+  end
+
   // T3 REGISTERS
   // A burst that found no free entry waits here one cycle for its class and a victim. While T3
   // holds bursts, T2 passes its own bursts on to T3, so at most two entries are written a cycle.
@@ -312,6 +378,7 @@ module ipf_tracker #(
   reg         read_decay;
   reg [3:0]   read_write_count;
   reg [T-1:0] mirror_target [0:1];
+  reg [3:0]   mirror_fresh [0:1];
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -334,12 +401,12 @@ module ipf_tracker #(
   end
 
   wire [STATIC-1:0]  t3_static [0:1];
-  wire [DYNAMIC-1:0] t3_dynamic [0:1];
+  wire [48:0]        t3_dynamic [0:1];
 
   generate
     for (g = 0; g < 2; g = g + 1) begin : t3_slot
       wire t3_clk;
-      reg [STATIC+DYNAMIC-10-1:0] t3_burst;
+      reg [234:0] t3_burst;                  // ASID, site line, descriptor, first step
 
       ipf_clock_gate gate (
         .clk       (clk),
@@ -415,120 +482,142 @@ module ipf_tracker #(
   end
 
   // FILTER PORTS
-  // Stage 1 takes the line of an entry granted last cycle or of a waiting entry, and stage 2
-  // compares it with every checked entry's line and with the lines in flight. Ports 0 and 1 serve
-  // granted entries first and port 2 serves waiting entries only, so new bursts still get checked
-  // while two lines are granted every cycle.
-  reg [T-1:0]  granted_select [0:1];
-  reg [T-1:0]  waiting_low_q;
-  reg [T-1:1]  waiting_high_q;               // entry 0 is never the highest or the second lowest
-  reg [T-1:1]  waiting_next_q;
-  wire [T-1:0] waiting_select [0:2];
-  reg [2:0]    stage2_valid;
-  reg [T-1:0]  stage2_select [0:2];
-  reg [57:0]   stage2_line [0:2];
-
-  reg [T-1:0]  stage1_select [0:2];
-  reg [2:0]    stage1_valid;
-  reg [57:0]   stage1_line [0:2];
-  reg [1:0]    granted_any;
-  reg [2:0]    waiting_any;
+  // Ports 0 and 1 take the lines of the two grants straight from the pick, so stage 2 compares
+  // them in the next cycle. A granted entry whose next line has passed sends the line after next,
+  // and can then be granted again in every cycle. Port 2 serves one waiting entry a cycle through
+  // stage 1, either its pending line or, once that has passed, its next line.
+  reg [T-1:0] launch_ahead;
+  reg [T-1:0] launch_ok;
+  reg [57:0]  launch_line [0:T-1];
+  reg [T-1:0] ahead_in_check;
+  reg [2:0]   stage2_valid;
+  reg [2:0]   stage2_ahead;
+  reg [T-1:0] stage2_select [0:2];
+  reg [57:0]  stage2_line [0:2];
 
   always @(*) begin
-    for (s = 0; s < 2; s = s + 1)
-      granted_any[s] = |granted_select[s];
+    ahead_in_check = {T{1'b0}};
     for (s = 0; s < 3; s = s + 1)
-      waiting_any[s] = |waiting_select[s];
-    stage1_valid[0] = granted_any[0] | granted_any[1] | waiting_any[0];
-    stage1_select[0] = granted_any[0] ? granted_select[0] : (granted_any[1] ? granted_select[1] : waiting_select[0]);
-    if (granted_any[0] & granted_any[1]) begin
-      stage1_valid[1] = 1'b1;
-      stage1_select[1] = granted_select[1];
-      stage1_valid[2] = waiting_any[0];
-      stage1_select[2] = waiting_select[0];
-    end else if (granted_any[0] | granted_any[1]) begin
-      stage1_valid[1] = waiting_any[0];
-      stage1_select[1] = waiting_select[0];
-      stage1_valid[2] = waiting_any[1];
-      stage1_select[2] = waiting_select[1];
-    end else begin
-      stage1_valid[1] = waiting_any[1];
-      stage1_select[1] = waiting_select[1];
-      stage1_valid[2] = waiting_any[2];
-      stage1_select[2] = waiting_select[2];
-    end
-    for (s = 0; s < 3; s = s + 1) begin
-      stage1_line[s] = 58'b0;
-      for (i = 0; i < T; i = i + 1)
-        if (stage1_select[s][i])
-          stage1_line[s] = stage1_line[s] | {e_asid[i], e_pending[i]};
+      ahead_in_check = ahead_in_check | ({T{stage2_valid[s] & stage2_ahead[s]}} & stage2_select[s]);
+    for (i = 0; i < T; i = i + 1) begin
+      launch_ahead[i] = (ahead[i] | ahead_in_check[i]) & ~e_stale[i];
+      launch_ok[i] = launch_ahead[i] ? (successor[i][49] & (e_next_left[i] != 4'd0)) : true_next[i][49];
+      launch_line[i] = {e_asid[i], (launch_ahead[i] | e_stale[i]) ? successor[i][41:0] : e_next[i]};
     end
   end
 
-  assign check_line = {stage2_line[2], stage2_line[1], stage2_line[0]};
+  reg [1:0]   grant_valid;
+  reg [1:0]   grant_ahead;
+  reg [57:0]  grant_line [0:1];
+  reg [T-1:0] grant_select [0:1];
 
-  reg [2:0]   conflict;
+  always @(*) begin
+    grant_select[0] = grant_first & launch_ok;
+    grant_select[1] = grant_second & launch_ok;
+    for (s = 0; s < 2; s = s + 1) begin
+      grant_valid[s] = |grant_select[s];
+      grant_ahead[s] = |(grant_select[s] & launch_ahead);
+      grant_line[s] = 58'b0;
+      for (i = 0; i < T; i = i + 1)
+        if (grant_select[s][i])
+          grant_line[s] = grant_line[s] | launch_line[i];
+    end
+  end
+
+  reg [T-1:0] waiting_q;
+  reg         waiting_high;
+  reg         stage1_valid;
+  reg         stage1_ahead;
+  reg [57:0]  stage1_line;
+
+  always @(*) begin
+    stage1_ahead = |(waiting_q & checked);
+    stage1_valid = |waiting_q & ~|(waiting_q & (grant_first | grant_second | stage2_select[0] | stage2_select[1] |
+                                                stage2_select[2]));
+    stage1_line = 58'b0;
+    for (i = 0; i < T; i = i + 1)
+      if (waiting_q[i])
+        stage1_line = stage1_line | {e_asid[i], checked[i] ? e_next[i] : e_pending[i]};
+  end
+
+  assign check_line = {first_line[1], first_line[0], stage2_line[2], stage2_line[1], stage2_line[0]};
+
+  // A line in flight is skipped. A line that another entry holds checked, or that a lower port
+  // checks in the same cycle, is never in flight yet, so its entry waits and is checked again.
+  reg [2:0]   in_flight;
+  reg [2:0]   held;
   reg [2:0]   still;
   reg [2:0]   port_pass;
   reg [2:0]   port_skip;
-  reg [T-1:0] entry_pass;
-  reg [T-1:0] entry_skip;
+  reg [2:0]   port_hold;
+  reg [T-1:0] pass_pending;
+  reg [T-1:0] skip_pending;
+  reg [T-1:0] hold_pending;
+  reg [T-1:0] pass_next;
+  reg [T-1:0] skip_next;
+  reg [T-1:0] hold_next;
 
   always @(*) begin
     for (s = 0; s < 3; s = s + 1) begin
-      conflict[s] = check_in_flight[s];
+      in_flight[s] = check_in_flight[s];
+      held[s] = 1'b0;
       for (i = 0; i < T; i = i + 1)
-        if (checked[i] && ({e_asid[i], e_pending[i]} == stage2_line[s]))
-          conflict[s] = 1'b1;
-      still[s] = stage2_valid[s] & |(stage2_select[s] & valid & ~written & ~checked);
+        if ((checked[i] && (line_key({e_asid[i], e_pending[i]}) == line_key(stage2_line[s]))) ||
+            (ahead[i] && (line_key({e_asid[i], e_next[i]}) == line_key(stage2_line[s]))))
+          held[s] = 1'b1;
+      still[s] = stage2_valid[s] & |(stage2_select[s] & valid & ~written & (stage2_ahead[s] ? {T{1'b1}} : ~checked));
     end
-    if (still[0] && (stage2_line[0] == stage2_line[1]))
-      conflict[1] = 1'b1;
-    if ((still[0] && (stage2_line[0] == stage2_line[2])) || (still[1] && (stage2_line[1] == stage2_line[2])))
-      conflict[2] = 1'b1;
-    port_pass = still & ~conflict;
-    port_skip = still & conflict;
-    entry_pass = {T{1'b0}};
-    entry_skip = {T{1'b0}};
+    if (still[0] && (line_key(stage2_line[0]) == line_key(stage2_line[1])))
+      held[1] = 1'b1;
+    if ((still[0] && (line_key(stage2_line[0]) == line_key(stage2_line[2]))) ||
+        (still[1] && (line_key(stage2_line[1]) == line_key(stage2_line[2]))))
+      held[2] = 1'b1;
+    port_skip = still & in_flight;
+    port_hold = still & ~in_flight & held;
+    port_pass = still & ~in_flight & ~held;
+    pass_pending = {T{1'b0}};
+    skip_pending = {T{1'b0}};
+    hold_pending = {T{1'b0}};
+    pass_next = {T{1'b0}};
+    skip_next = {T{1'b0}};
+    hold_next = {T{1'b0}};
     for (s = 0; s < 3; s = s + 1) begin
-      entry_pass = entry_pass | ({T{port_pass[s]}} & stage2_select[s]);
-      entry_skip = entry_skip | ({T{port_skip[s]}} & stage2_select[s]);
+      pass_pending = pass_pending | ({T{port_pass[s] & ~stage2_ahead[s]}} & stage2_select[s]);
+      skip_pending = skip_pending | ({T{port_skip[s] & ~stage2_ahead[s]}} & stage2_select[s]);
+      hold_pending = hold_pending | ({T{port_hold[s] & ~stage2_ahead[s]}} & stage2_select[s]);
+      pass_next = pass_next | ({T{port_pass[s] & stage2_ahead[s]}} & stage2_select[s]);
+      skip_next = skip_next | ({T{port_skip[s] & stage2_ahead[s]}} & stage2_select[s]);
+      hold_next = hold_next | ({T{port_hold[s] & stage2_ahead[s]}} & stage2_select[s]);
     end
   end
 
-  wire [T-1:0] waiting_pool = valid & ~checked & ~stage1_select[0] & ~stage1_select[1] & ~stage1_select[2] &
-                              ~stage2_select[0] & ~stage2_select[1] & ~stage2_select[2];
-  wire [T-1:0] waiting_low = lowest_one(waiting_pool);
-  wire [T-1:1] waiting_upper = waiting_pool[T-1:1] & ~waiting_low[T-1:1];
-  wire [T-1:1] waiting_high = upper_highest(waiting_upper);
-  wire [T-1:1] waiting_next = upper_lowest(waiting_upper) & ~waiting_high;
-
-  assign waiting_select[0] = waiting_low_q;
-  assign waiting_select[1] = {waiting_high_q, 1'b0};
-  assign waiting_select[2] = {waiting_next_q, 1'b0};
+  // WAITING ENTRIES
+  // An entry needs a check for its pending line, or for its next line once the pending line has
+  // passed. Port 2 takes the lowest and the highest such entry in turn.
+  reg  [T-1:0] parked;
+  wire [T-1:0] in_check = waiting_q | stage2_select[0] | stage2_select[1] | stage2_select[2];
+  wire [T-1:0] needs_check = ~checked | (~ahead & ~e_stale & e_next_has & ~e_next_jump);
+  wire [T-1:0] waiting_pool = valid & ~written & ~parked & ~in_check & needs_check;
 
   always @(posedge clk) begin
     if (core_reset) begin
       stage2_valid <= 3'b0;
-      granted_select[0] <= {T{1'b0}};
-      granted_select[1] <= {T{1'b0}};
-      waiting_low_q <= {T{1'b0}};
-      waiting_high_q <= {(T-1){1'b0}};
-      waiting_next_q <= {(T-1){1'b0}};
+      waiting_q <= {T{1'b0}};
+      waiting_high <= 1'b0;
       for (s = 0; s < 3; s = s + 1)
         stage2_select[s] <= {T{1'b0}};
     end else begin
-      stage2_valid <= stage1_valid;
-      granted_select[0] <= grant_first & ~last;
-      granted_select[1] <= grant_second & ~last;
-      for (s = 0; s < 3; s = s + 1)
-        stage2_select[s] <= stage1_select[s];
-      waiting_low_q <= waiting_low;
-      waiting_high_q <= waiting_high;
-      waiting_next_q <= waiting_next;
+      stage2_valid <= {stage1_valid, grant_valid};
+      stage2_select[0] <= grant_select[0];
+      stage2_select[1] <= grant_select[1];
+      stage2_select[2] <= stage1_valid ? waiting_q : {T{1'b0}};
+      waiting_q <= waiting_high ? highest_one(waiting_pool) : lowest_one(waiting_pool);
+      waiting_high <= ~waiting_high;
     end
-    for (s = 0; s < 3; s = s + 1)
-      stage2_line[s] <= stage1_line[s];
+    stage2_ahead <= {stage1_ahead, grant_ahead};
+    stage2_line[0] <= grant_line[0];
+    stage2_line[1] <= grant_line[1];
+    stage2_line[2] <= stage1_line;
   end
 
   // AGE TICKS
@@ -560,6 +649,7 @@ module ipf_tracker #(
   reg [T-1:0] write_port [0:1];
   reg [T-1:0] write;
   reg [T-1:0] advance;
+  reg [T-1:0] step;                           // next line moves on
   reg [T-1:0] retire;
   reg [T-1:0] free_now;
   reg [STATIC-1:0]  port_static [0:1];
@@ -572,14 +662,15 @@ module ipf_tracker #(
       write_port[s] = t3_busy ? victim[s] : target[s];
       if (t3_busy) begin
         port_static[s] = t3_static[s];
-        port_dynamic[s] = t3_dynamic[s];
+        port_dynamic[s] = {3'b111, t3_dynamic[s][48:42], t3_dynamic[s][41:0], t3_dynamic[s][41:0]};
       end else begin
         port_static[s] = {pointer[s], slot_asid[16*s +: 16], slot_line[42*s +: 42], slot_desc[128*s +: 128]};
-        port_dynamic[s] = first_step[s][48:0];
+        port_dynamic[s] = {3'b111, first_step[s][48:42], first_step[s][41:0], first_step[s][41:0]};
       end
     end
     write = write_port[0] | write_port[1];
-    advance = grant_first | grant_second | entry_skip;
+    advance = grant_first | grant_second | skip_pending;
+    step = advance | e_stale | skip_next;
     for (i = 0; i < T; i = i + 1) begin
       retire[i] = valid[i] & ~write[i] & age_tick[i] & (age[i] == 4'hF);
       free_now[i] = valid[i] & ~write[i] & (retire[i] | (advance[i] & last[i]));
@@ -589,7 +680,8 @@ module ipf_tracker #(
       else if (write_port[1][i])
         dynamic_next[i] = port_dynamic[1];
       else
-        dynamic_next[i] = successor[i][48:0];
+        dynamic_next[i] = {e_stale[i] & advance[i], e_next_left[i] == 4'd0, successor[i][49:0],
+                           advance[i] ? true_next[i][41:0] : e_pending[i]};
     end
   end
 
@@ -609,7 +701,7 @@ module ipf_tracker #(
 
       ipf_clock_gate dynamic_gate (
         .clk       (clk),
-        .enable    (write[g] | advance[g] | core_reset),
+        .enable    (write[g] | step[g] | core_reset),
         .scan_en   (scan_en),
         .gated_clk (dynamic_clk)
       );
@@ -630,16 +722,23 @@ module ipf_tracker #(
       if (core_reset) begin
         valid[i] <= 1'b0;
         checked[i] <= 1'b0;
+        ahead[i] <= 1'b0;
         written[i] <= 1'b0;
       end else begin
         valid[i] <= write[i] | (valid[i] & ~free_now[i]);
         written[i] <= write[i];
         if (write[i])
-          checked[i] <= fast & ~t3_busy & (target[0][i] | (target[1][i] & ~place[0]));
-        else if (free_now[i] | grant_first[i] | grant_second[i] | entry_skip[i])
+          checked[i] <= ~t3_busy & ((target[0][i] & first_pass[0]) | (target[1][i] & first_pass[1]));
+        else if (free_now[i])
           checked[i] <= 1'b0;
-        else if (entry_pass[i])
+        else if (advance[i])
+          checked[i] <= ~e_stale[i] & (ahead[i] | pass_next[i]);
+        else if (pass_pending[i])
           checked[i] <= 1'b1;
+        if (write[i] | free_now[i] | step[i])
+          ahead[i] <= 1'b0;
+        else if (pass_next[i])
+          ahead[i] <= 1'b1;
       end
       written_second[i] <= write_port[1][i];
       if (t3_busy & write_port[0][i])
@@ -659,6 +758,18 @@ module ipf_tracker #(
       else if (age_tick[i])
         age[i] <= age[i] + 4'd1;
     end
+  end
+
+  // PARKED ENTRIES
+  // An entry that waits on a held line sits out until an entry is granted, freed or written,
+  // because only then can the holder have moved on.
+  wire        holder_moved = |(grant_first | grant_second | write | free_now);
+
+  always @(posedge clk) begin
+    if (core_reset)
+      parked <= {T{1'b0}};
+    else
+      parked <= (parked | hold_pending | (hold_next & ~advance)) & ~write & {T{~holder_moved}};
   end
 
   // AGE ORDER
@@ -692,25 +803,48 @@ module ipf_tracker #(
     older <= older_next;
 
   // ISSUE PRECEDENCE
-  // Class first, then age. Two bursts written together by T2 are ordered at once, because a burst
-  // into an empty tracker is eligible in the next cycle.
+  // Class first, then age. A burst written by T2 can be eligible in the next cycle, so its row is
+  // set at once, as the youngest entry, and the first burst of a cycle is older than the second.
+  // The second burst always takes the higher entry, so a pair is only ever seen in that order.
+  // Its class comes late from the counter read, so each entry first forms "my class is at least
+  // c" for every c, and the new class only selects among them.
   reg [1:0]       order_class [0:T-1];
+  reg [1:0]       fresh_class [0:1];
+  reg [3:0]       at_least [0:T-1];
+  reg [T-1:0]     not_below [0:1];            // entry class at least the new burst's class
+  reg [T-1:0]     fresh [0:1];
+  reg             pair_first;
   reg [PAIRS-1:0] precedence_next;
 
   always @(*) begin
-    for (i = 0; i < T; i = i + 1)
+    for (s = 0; s < 2; s = s + 1) begin
+      mirror_fresh[s] = counter_apply(read_count[4*s +: 4],
+                                      counter_event(pointer[s], update_hit_valid, update_hit_id, update_write, update_write_id),
+                                      update_decay, update_write_count);
+      fresh_class[s] = mirror_fresh[s][3:2];
+      fresh[s] = target[s];
+    end
+    pair_first = fresh_class[0] >= fresh_class[1];
+    for (i = 0; i < T; i = i + 1) begin
       if (mirror_target[0][i])
         order_class[i] = mirror_value[0][3:2];
       else if (mirror_target[1][i])
         order_class[i] = mirror_value[1][3:2];
       else
         order_class[i] = count_follow[i][3:2];
+      for (r = 0; r < 4; r = r + 1)
+        at_least[i][r] = order_class[i] >= r[1:0];
+      for (s = 0; s < 2; s = s + 1)
+        not_below[s][i] = at_least[i][fresh_class[s]];
+    end
     for (i = 0; i < T; i = i + 1)
       for (j = i + 1; j < T; j = j + 1)
-        if (target[0][i] & target[1][j])
-          precedence_next[pair_index(i, j)] = 1'b1;
-        else if (target[1][i] & target[0][j])
-          precedence_next[pair_index(i, j)] = 1'b0;
+        if (fresh[0][i] & fresh[1][j])
+          precedence_next[pair_index(i, j)] = pair_first;
+        else if (fresh[0][j] | fresh[1][j])
+          precedence_next[pair_index(i, j)] = fresh[0][j] ? not_below[0][i] : not_below[1][i];
+        else if (fresh[0][i] | fresh[1][i])
+          precedence_next[pair_index(i, j)] = fresh[0][i] ? ~not_below[0][j] : ~not_below[1][j];
         else
           precedence_next[pair_index(i, j)] = (order_class[i] > order_class[j]) |
                                               ((order_class[i] == order_class[j]) & older_next[pair_index(i, j)]);
@@ -721,8 +855,13 @@ module ipf_tracker #(
 
   // STATISTICS
   // A skip is not counted when the entry is overwritten in the same cycle.
-  wire [2:0] skip_counted = port_skip & {~|(stage2_select[2] & write), ~|(stage2_select[1] & write),
-                                         ~|(stage2_select[0] & write)};
+  // A next line found in flight while its entry is granted is counted later, as a pending skip.
+  reg [2:0] skip_counted;
+
+  always @(*)
+    for (s = 0; s < 3; s = s + 1)
+      skip_counted[s] = port_skip[s] & ~|(stage2_select[s] & write) &
+                        ~(stage2_ahead[s] & |(stage2_select[s] & (grant_first | grant_second)));
 
   reg [1:0] entry_drop_count;
   reg       retired;

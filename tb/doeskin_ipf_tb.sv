@@ -835,6 +835,27 @@ module doeskin_ipf_tb;
     return count;
   endfunction
 
+  // Cycle of the first request of a burst logged since a mark, or -1
+  function automatic longint first_request_of(input int mark, input logic [9:0] pointer);
+    for (int i = mark; i < sb.log.size(); i++) begin
+      if (sb.log[i].pointer == pointer) begin
+        return sb.log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int log_count_line(input int mark, input logic [41:0] line);
+    int count;
+    count = 0;
+    for (int i = mark; i < sb.log.size(); i++) begin
+      if (sb.log[i].asid == bench_asid && sb.log[i].line == line) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // TEST STEP FUNCTIONS
 
   initial begin
@@ -1274,6 +1295,7 @@ module doeskin_ipf_tb;
     task test_latency();
       burst_t burst;
       burst_t second;
+      burst_t busy;
       burst_t list [$];
       burst_t expected [$];
       longint values [COUNTER_COUNT];
@@ -1316,6 +1338,69 @@ module doeskin_ipf_tb;
                    way, lane, burst.pointer[2:0], latency);
           if (latency > worst) begin
             worst = latency;
+          end
+        end
+      end
+      // The same bound while other entries are live and tags are busy. Even trials present the
+      // site while an eight-line burst still sends, odd trials present two sites in one cycle
+      // while a single line of the previous burst holds its tag.
+      for (int trial = 0; trial < 8; trial++) begin
+        int pair_latency [2];
+        make_burst(trial, trial, lengths_desc((trial % 2 == 0) ? 8 : 1, 0, 0, 0, 0, 0, 0, 0, 40), busy);
+        make_burst((trial + 3) % 8, (trial + 5) % 8, lengths_desc(1 + urand(3), 0, 2, 0, 0, 0, 0, 0, -90), burst);
+        make_burst((trial + 5) % 8, (trial + 2) % 8, lengths_desc(2, 1, 0, 0, 0, 0, 0, 0, 70), second);
+        wait_idle("busy setup", 2000);
+        l2_latency = (trial % 2 == 0) ? 5 : 40;
+        mark = sb.log.size();
+        @(posedge clk);
+        push_lane(trial % 4, busy.site);
+        list.delete();
+        list.push_back(busy);
+        list.push_back(burst);
+        if (trial % 2 == 0) begin
+          push_idle(3 + urand(4));
+          applied = next_apply_tick();
+          push_lane((trial + 1) % 4, burst.site);
+        end else begin
+          push_idle(10);
+          applied = next_apply_tick();
+          lane = (trial / 2) % 3;
+          stim_q.push_back(group_of(4'b0101 << (lane % 2), (lane % 2 == 0) ? burst.site : 64'b0,
+                                    (lane % 2 == 1) ? burst.site : 64'b0, (lane % 2 == 0) ? second.site : 64'b0,
+                                    (lane % 2 == 1) ? second.site : 64'b0));
+          list.push_back(second);
+        end
+        wait_idle("busy latency", 2000);
+        l2_latency = 5;
+        check_log($sformatf("latency with a live burst, trial %0d", trial), mark, list, 1'b1);
+        pair_latency[0] = int'(first_request_of(mark, burst.pointer) - applied);
+        pair_latency[1] = (trial % 2 == 0) ? 0 : int'(first_request_of(mark, second.pointer) - applied);
+
+        // Two bursts of one class and one cycle leave together, the first in D1 lane order on
+        // channel 0
+        if (trial % 2 == 1 && pair_latency[0] == pair_latency[1]) begin
+          dprio = hit_priority(applied - cycle_zero_tick);
+          for (int i = mark; i < sb.log.size(); i++) begin
+            if (sb.log[i].cycle == applied + pair_latency[0] && (sb.log[i].pointer == burst.pointer
+                                                                  || sb.log[i].pointer == second.pointer)) begin
+              bit burst_first;
+              burst_first = ((4 + (lane % 2) - dprio) % 4) < ((4 + (lane % 2) + 2 - dprio) % 4);
+              if ((sb.log[i].pointer == burst.pointer) != (burst_first == (sb.log[i].channel == 0))) begin
+                fail($sformatf("trial %0d: burst %0d left on channel %0d against the D1 lane order", trial,
+                               sb.log[i].pointer, sb.log[i].channel));
+              end
+            end
+          end
+        end
+        if (trial % 2 == 0) begin
+          $display("INFO: trial %0d, an eight-line burst live: first request after %0d cycles", trial, pair_latency[0]);
+        end else begin
+          $display("INFO: trial %0d, a tag busy, two sites in one cycle: first requests after %0d and %0d cycles", trial,
+                   pair_latency[0], pair_latency[1]);
+        end
+        for (int k = 0; k < 2; k++) begin
+          if (pair_latency[k] > worst) begin
+            worst = pair_latency[k];
           end
         end
       end
@@ -1972,14 +2057,81 @@ module doeskin_ipf_tb;
     task test_credits();
       burst_t list [$];
       burst_t burst;
+      burst_t filler;
+      burst_t ranked [$];
+      int ranked_class [$];
+      int ranked_lines [$];
+      int order [$];
+      int class_grants [4];
+      int expected_grants [4];
+      int window;
       longint values [COUNTER_COUNT];
       longint accepted_before;
       int mark;
 
       default_l2();
-      l2_latency = 6;
       set_enable(1'b1);
+
+      // Scarce credits in usefulness order. Every tag is held, three entries wait (two of class
+      // 0, then one of class 3), and L2 then returns one tag a cycle.
+      make_burst(0, 0, lengths_desc(15, 1, 0, 0, 0, 0, 0, 0, 3), filler);
+      for (int i = 0; i < 3; i++) begin
+        make_burst(i + 1, i + 1, lengths_desc(8, (i < 2) ? 4 : 0, 0, 0, 0, 0, 0, 0, 11 + 40 * i), burst);
+        ranked.push_back(burst);
+        ranked_class.push_back((i < 2) ? 0 : 3);
+        ranked_lines.push_back(descriptor_lines(burst.desc));
+      end
+      fw_write(use_address(ranked[2].pointer), 64'd12);
+      wait_idle("scarce credit setup", 2000);
+      mark = sb.log.size();
+      l2_hold = 1'b1;
+      release_budget = 0;
+      push_lane(0, filler.site);
+      wait_requests_stop(30, 2000);
+      foreach (ranked[i]) begin
+        push_lane(i + 1, ranked[i].site);
+      end
+      wait_stimulus();
+      wait_cycles(30);
+      mark = sb.log.size();
+      release_budget = 1000;
+      wait_requests_stop(40, 4000);
+      release_budget = 0;
+      l2_hold = 1'b0;
+      wait_idle("scarce credits", 4000);
+      check_log("scarce credits", mark, ranked, 1'b1);
+      scarce_credit_order(ranked_class, ranked_lines, order);
+      window = ranked_lines[2];
+      for (int c = 0; c < 4; c++) begin
+        class_grants[c] = 0;
+        expected_grants[c] = 0;
+      end
+      for (int k = 0; k < order.size() && mark + k < sb.log.size(); k++) begin
+        int granted_class;
+        granted_class = -1;
+        foreach (ranked[i]) begin
+          if (sb.log[mark + k].pointer == ranked[i].pointer) begin
+            granted_class = ranked_class[i];
+          end
+        end
+        if (k < window) begin
+          if (granted_class >= 0) begin
+            class_grants[granted_class]++;
+          end
+          expected_grants[ranked_class[order[k]]]++;
+        end
+        if (granted_class != ranked_class[order[k]]) begin
+          fail($sformatf("scarce credits: credit %0d went to class %0d, the model gives class %0d", k, granted_class,
+                         ranked_class[order[k]]));
+        end
+      end
+      $display("INFO: first %0d scarce credits: class 3 took %0d, class 0 took %0d (model %0d and %0d)", window,
+               class_grants[3], class_grants[0], expected_grants[3], expected_grants[0]);
+      $display("INFO: the class-3 lines left in cycles %0d to %0d", sb.log[mark].cycle, sb.log[mark + window - 1].cycle);
+
+      l2_latency = 6;
       clear_counters();
+      list.delete();
       for (int i = 0; i < 30; i++) begin
         make_burst(i % 8, (i + 3) % 8, simple_desc(2, 2, 0), burst);
         list.push_back(burst);
@@ -2355,6 +2507,9 @@ module doeskin_ipf_tb;
 
     // IN-FLIGHT FILTER AND SHARED LINES
     task test_filter();
+      burst_t fillers [$];
+      burst_t hot [4];
+      burst_t newcomer;
       burst_t burst;
       burst_t looping;
       burst_t filler;
@@ -2382,7 +2537,7 @@ module doeskin_ipf_tb;
       push_lane(0, burst.site);
       wait_requests_stop(30, 2000);
       for (int i = 0; i < 5; i++) begin
-        push_idle(24);
+        push_idle(30);
         push_lane(i % 4, burst.site);
       end
       wait_requests_stop(40, 2000);
@@ -2499,6 +2654,178 @@ module doeskin_ipf_tb;
         expect_counter(values, $sformatf("shared line variant %0d", variant), CNT_REQUESTS,
                        descriptor_lines(pair[0].desc) + descriptor_lines(pair[1].desc) - 1);
       end
+
+      // A line that only a waiting entry holds is not skipped. With every credit held, sixteen
+      // class-0 bursts fill the tracker, and the second holds line X. A class-3 burst whose first
+      // line is X replaces the oldest, and a second class-3 burst then replaces the holder of X.
+      make_burst(3, 3, lengths_desc(8, 8, 0, 0, 0, 0, 0, 0, 5), filler);
+      fillers.delete();
+      for (int i = 0; i < 16; i++) begin
+        make_burst(i % 8, i % 8, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 40), burst);
+        fillers.push_back(burst);
+      end
+      shared_line = site_line(fillers[1].site) + 42'(40);
+      site = fillers[1].site;
+      pair[0].pointer = new_pointer(5);
+      pair[0].site = make_site(bench_asid, site[47:13], 2'b11, {8'(urand(256)), 3'd5});
+      pair[0].way = slot_used[{1'b0, site_hash(pair[0].site[63:48], pair[0].site[47:0])}] ? 1 : 0;
+      slot_used[{pair[0].way[0], site_hash(pair[0].site[63:48], pair[0].site[47:0])}] = 1'b1;
+      pair[0].desc = '0;
+      pair[0].desc[15:0] = region(1, int'($signed(12'(shared_line - site_line(pair[0].site)))));
+      pair[0].desc[31:16] = region(2, 1500);
+      fw_write(trig_address(pair[0].way, site_hash(pair[0].site[63:48], pair[0].site[47:0])),
+               trigger_record(1'b1, pair[0].site, pair[0].pointer));
+      define_set(site_hash(pair[0].site[63:48], pair[0].site[47:0]));
+      write_desc(pair[0].pointer, pair[0].desc);
+      make_burst(6, 6, lengths_desc(3, 0, 0, 0, 0, 0, 0, 0, 700), pair[1]);
+      fw_write(use_address(pair[0].pointer), 64'd12);
+      fw_write(use_address(pair[1].pointer), 64'd12);
+      wait_idle("waiting holder setup", 2000);
+      l2_hold = 1'b1;
+      push_lane(0, filler.site);
+      wait_requests_stop(30, 2000);
+      clear_counters();
+      mark = sb.log.size();
+      foreach (fillers[i]) begin
+        push_lane(i % 4, fillers[i].site);
+      end
+      push_idle(30);
+      push_lane(1, pair[0].site);
+      push_idle(30);
+      push_lane(2, pair[1].site);
+      push_idle(30);
+      wait_stimulus();
+      l2_hold = 1'b0;
+      wait_idle("waiting holder", 4000);
+      list.delete();
+      list.push_back(pair[0]);
+      list.push_back(pair[1]);
+      for (int i = 2; i < 16; i++) begin
+        list.push_back(fillers[i]);
+      end
+      check_log("waiting holder", mark, list, 1'b1);
+      $display("INFO: line X held by a replaced entry was requested %0d times", log_count_line(mark, shared_line));
+      read_counters(values);
+      expect_counter(values, "waiting holder", CNT_REPLACED, 2);
+      expect_counter(values, "waiting holder", CNT_SKIPPED, 0);
+      expect_counter(values, "waiting holder", CNT_ENTRY_DROPS, 0);
+
+      // A line held as another entry's next line is waited for, not sent twice. Entry A waits at
+      // zero credits with lines X0 and X1, and X1 passes ahead. Burst B1 alone, then B2 as the
+      // second burst of a cycle, start with X1. The site keeps line bits 10:7 at 0, bit 11 at 1
+      // and bit 15 at 0, so the first lines need no carry.
+      begin
+        burst_t holder;
+        burst_t takers [3];
+        logic [34:0] va_high;
+        logic [41:0] line_x1;
+        int dlane;
+        va_high = {7'(urand(128)), 19'(site_serial + 4096), 9'b0_0001_0000};
+        site_serial++;
+        holder.site = make_site(bench_asid, va_high, 2'b00, {8'(urand(256)), 3'd1});
+        holder.way = slot_used[{1'b0, site_hash(holder.site[63:48], holder.site[47:0])}] ? 1 : 0;
+        slot_used[{holder.way[0], site_hash(holder.site[63:48], holder.site[47:0])}] = 1'b1;
+        holder.pointer = new_pointer(1);
+        holder.desc = lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 8);
+        fw_write(trig_address(holder.way, site_hash(holder.site[63:48], holder.site[47:0])),
+                 trigger_record(1'b1, holder.site, holder.pointer));
+        define_set(site_hash(holder.site[63:48], holder.site[47:0]));
+        write_desc(holder.pointer, holder.desc);
+        line_x1 = site_line(holder.site) + 42'(9);
+        for (int k = 0; k < 2; k++) begin
+          takers[k].pointer = new_pointer(2 + k);
+          takers[k].site = make_site(bench_asid, va_high, 2'b11, {8'(urand(256)), 3'(2 + k)});
+          takers[k].way = slot_used[{1'b0, site_hash(takers[k].site[63:48], takers[k].site[47:0])}] ? 1 : 0;
+          slot_used[{takers[k].way[0], site_hash(takers[k].site[63:48], takers[k].site[47:0])}] = 1'b1;
+          takers[k].desc = '0;
+          takers[k].desc[15:0] = region(1, int'($signed(12'(line_x1 - site_line(takers[k].site)))));
+          takers[k].desc[31:16] = region(2, 1500 + 100 * k);
+          fw_write(trig_address(takers[k].way, site_hash(takers[k].site[63:48], takers[k].site[47:0])),
+                   trigger_record(1'b1, takers[k].site, takers[k].pointer));
+          define_set(site_hash(takers[k].site[63:48], takers[k].site[47:0]));
+          write_desc(takers[k].pointer, takers[k].desc);
+        end
+        make_burst(5, 5, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 300), takers[2]);
+        wait_idle("next line holder setup", 2000);
+        l2_hold = 1'b1;
+        push_lane(0, filler.site);
+        wait_requests_stop(30, 2000);
+        clear_counters();
+        mark = sb.log.size();
+        push_lane(1, holder.site);
+        push_idle(30);
+        push_lane(2, takers[0].site);
+        push_idle(30);
+        @(posedge clk);
+        dlane = hit_priority(next_apply_tick() - cycle_zero_tick);
+        begin
+          lane_group_t group;
+          int first_lane;
+          int second_lane;
+          // Bank 5 for the other burst and bank 3 for B2, on the lanes in D1 order
+          first_lane = dlane;
+          second_lane = (dlane + 1) % 4;
+          group.valid = (4'b1 << first_lane) | (4'b1 << second_lane);
+          group.sites = '0;
+          group.sites[64*first_lane +: 64] = takers[2].site;
+          group.sites[64*second_lane +: 64] = takers[1].site;
+          stim_q.push_back(group);
+        end
+        push_idle(30);
+        wait_stimulus();
+        l2_hold = 1'b0;
+        wait_idle("next line holder", 4000);
+        list.delete();
+        list.push_back(holder);
+        list.push_back(takers[0]);
+        list.push_back(takers[1]);
+        list.push_back(takers[2]);
+        check_log("next line holder", mark, list, 1'b0);
+        $display("INFO: line X1 held as a next line was requested %0d times", log_count_line(mark, line_x1));
+        if (log_count_line(mark, line_x1) != 1) begin
+          fail($sformatf("next line holder: line X1 requested %0d times", log_count_line(mark, line_x1)));
+        end
+        read_counters(values);
+        expect_counter(values, "next line holder", CNT_SKIPPED, 2);
+        expect_counter(values, "next line holder", CNT_REQUESTS, 8);
+      end
+
+      // Duplicates of live entries take no queue place. Four long bursts stay live with every
+      // credit held, their sites repeat on all four lanes, and one cycle brings a new site on
+      // lane 2.
+      for (int i = 0; i < 4; i++) begin
+        make_burst(i, i, lengths_desc(8, 8, 0, 0, 0, 0, 0, 0, 60 + 20 * i), burst);
+        hot[i] = burst;
+      end
+      make_burst(6, 6, lengths_desc(3, 2, 0, 0, 0, 0, 0, 0, 90), newcomer);
+      wait_idle("hot loop setup", 2000);
+      l2_hold = 1'b1;
+      push_lane(0, filler.site);
+      wait_requests_stop(30, 2000);
+      mark = sb.log.size();
+      stim_q.push_back(group_of(4'b1111, hot[0].site, hot[1].site, hot[2].site, hot[3].site));
+      push_idle(20);
+      wait_stimulus();
+      clear_counters();
+      for (int c = 0; c < 16; c++) begin
+        stim_q.push_back(group_of(4'b1111, hot[0].site, hot[1].site, (c == 8) ? newcomer.site : hot[2].site,
+                                  hot[3].site));
+      end
+      push_idle(30);
+      wait_stimulus();
+      read_counters(values);
+      $display("INFO: hot loop: QUEUE_DROPS %0d, DUPLICATE_DROPS %0d with %0d entries free", values[CNT_QUEUE_DROPS],
+               values[CNT_DUPLICATE_DROPS], 16 - 5);
+      expect_counter(values, "hot loop", CNT_QUEUE_DROPS, 0);
+      expect_counter(values, "hot loop", CNT_DUPLICATE_DROPS, 63);
+      l2_hold = 1'b0;
+      wait_idle("hot loop", 4000);
+      list.delete();
+      for (int i = 0; i < 4; i++) begin
+        list.push_back(hot[i]);
+      end
+      list.push_back(newcomer);
+      check_log("hot loop", mark, list, 1'b1);
     endtask
 
     // MIXED USEFULNESS WITH THE TRACKER FULL, REPLACEMENT AND AGE
