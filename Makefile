@@ -160,8 +160,11 @@ OWN_CHECKS := layout-check check-routed check-vt check-cell-budget check-reset-x
 	test-check-routed-fails test-equiv-final-fails check-memory-map test-check-memory-map-fails
 
 .PHONY: signoff own-checks
+# SIGNOFF_FLAGS takes --record on the run whose figures runs/signoff.csv keeps.
+SIGNOFF_FLAGS ?=
+
 signoff: layout
-	signoff run signoff/$(DESIGN).toml -j 4; status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k own-checks || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)

@@ -64,6 +64,9 @@ foreach height_steps [list [expr {$steps - 1}] $steps [expr {$steps + 1}] [expr 
   }
 }
 lassign $best - core_width core_height
+if {[llength $frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_margin + $core_width}]
@@ -379,7 +382,7 @@ foreach inst [$block getInsts] {
 set design_density [expr {$cell_area_now / $free_area}]
 set region_south [expr {$band_south + $macro_halo}]
 set region_north [expr {$band_north - $macro_halo}]
-set region_width [expr {$member_area / ($design_density * ($region_north - $region_south))}]
+set region_width [expr {$member_area / ($region_fill * $design_density * ($region_north - $region_south))}]
 set region_west [snap_up [expr {$core_ux - $region_width}] $site_width]
 set region [odb::dbRegion_create $block $region_name]
 $region setRegionType INCLUSIVE

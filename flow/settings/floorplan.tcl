@@ -6,6 +6,9 @@ set core_margin 2.16            ;# die to core, on every side
 set outline_step_x 0.432        ;# sites and M5 tracks
 set outline_step_y 2.16         ;# rows and M4 tracks
 set outline_offset_y 1.08
+# The outline was frozen with the RTL, at 66% of the cells of that netlist. Later
+# RTL changes keep it, so the starting utilization follows the cells.
+set frozen_core {260.928 171.720}
 
 # MACRO ROWS
 set trigger_pattern *trig_b%d_w%d
@@ -23,6 +26,9 @@ set south_orient {mirrored MY upright R0}
 # TRACKER AND ISSUE REGION
 set region_name tracker_issue
 set region_instances {tracker[./]* issue[./]*}
+# The members fill the region to this share of the design's density, so that
+# the buffers that placement adds among them leave the registers inside.
+set region_fill 0.9
 
 # PINS
 # Interface, edge, ports in order, span as a share of the usable edge. West and
