@@ -2713,9 +2713,13 @@ module doeskin_ipf_tb;
       // A line held as another entry's next line is waited for, not sent twice. Entry A waits at
       // zero credits with lines X0 and X1, and X1 passes ahead. Burst B1 alone, then B2 as the
       // second burst of a cycle, start with X1. The site keeps line bits 10:7 at 0, bit 11 at 1
-      // and bit 15 at 0, so the first lines need no carry.
+      // and bit 15 at 0, so the first lines need no carry. The phase runs twice to vary the
+      // entry that holds X1, because the wait compare is made per entry. In the first round A
+      // is the second burst of its own cycle and takes the highest entry, and in the second it
+      // follows eight waiting bursts and takes entry 8.
       begin
         burst_t holder;
+        burst_t partner;
         burst_t takers [3];
         logic [34:0] va_high;
         logic [41:0] line_x1;
@@ -2746,48 +2750,79 @@ module doeskin_ipf_tb;
           write_desc(takers[k].pointer, takers[k].desc);
         end
         make_burst(5, 5, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 300), takers[2]);
-        wait_idle("next line holder setup", 2000);
-        l2_hold = 1'b1;
-        push_lane(0, filler.site);
-        wait_requests_stop(30, 2000);
-        clear_counters();
-        mark = sb.log.size();
-        push_lane(1, holder.site);
-        push_idle(30);
-        push_lane(2, takers[0].site);
-        push_idle(30);
-        @(posedge clk);
-        dlane = hit_priority(next_apply_tick() - cycle_zero_tick);
-        begin
-          lane_group_t group;
-          int first_lane;
-          int second_lane;
-          // Bank 5 for the other burst and bank 3 for B2, on the lanes in D1 order
-          first_lane = dlane;
-          second_lane = (dlane + 1) % 4;
-          group.valid = (4'b1 << first_lane) | (4'b1 << second_lane);
-          group.sites = '0;
-          group.sites[64*first_lane +: 64] = takers[2].site;
-          group.sites[64*second_lane +: 64] = takers[1].site;
-          stim_q.push_back(group);
+        make_burst(4, 4, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 400), partner);
+        for (int round = 0; round < 2; round++) begin
+          string phase;
+
+          phase = $sformatf("next line holder %0d", round);
+          wait_idle({phase, " setup"}, 2000);
+          l2_hold = 1'b1;
+          push_lane(0, filler.site);
+          wait_requests_stop(30, 2000);
+          clear_counters();
+          mark = sb.log.size();
+          if (round == 0) begin
+            lane_group_t group;
+
+            // Bank 4 for the partner, then A, on the lanes in D1 order
+            @(posedge clk);
+            dlane = hit_priority(next_apply_tick() - cycle_zero_tick);
+            group.valid = (4'b1 << dlane) | (4'b1 << ((dlane + 1) % 4));
+            group.sites = '0;
+            group.sites[64*dlane +: 64] = partner.site;
+            group.sites[64*((dlane + 1) % 4) +: 64] = holder.site;
+            stim_q.push_back(group);
+          end else begin
+            // Entries 0 to 7
+            for (int i = 0; i < 8; i++) begin
+              push_lane(i % 4, fillers[i].site);
+            end
+            push_idle(2);
+            push_lane(1, holder.site);
+          end
+          push_idle(30);
+          push_lane(2, takers[0].site);
+          push_idle(30);
+          @(posedge clk);
+          dlane = hit_priority(next_apply_tick() - cycle_zero_tick);
+          begin
+            lane_group_t group;
+            int first_lane;
+            int second_lane;
+            // Bank 5 for the other burst and bank 3 for B2, on the lanes in D1 order
+            first_lane = dlane;
+            second_lane = (dlane + 1) % 4;
+            group.valid = (4'b1 << first_lane) | (4'b1 << second_lane);
+            group.sites = '0;
+            group.sites[64*first_lane +: 64] = takers[2].site;
+            group.sites[64*second_lane +: 64] = takers[1].site;
+            stim_q.push_back(group);
+          end
+          push_idle(30);
+          wait_stimulus();
+          l2_hold = 1'b0;
+          wait_idle(phase, 4000);
+          list.delete();
+          if (round == 0) begin
+            list.push_back(partner);
+          end else begin
+            for (int i = 0; i < 8; i++) begin
+              list.push_back(fillers[i]);
+            end
+          end
+          list.push_back(holder);
+          list.push_back(takers[0]);
+          list.push_back(takers[1]);
+          list.push_back(takers[2]);
+          check_log(phase, mark, list, 1'b0);
+          $display("INFO: line X1 held as a next line was requested %0d times", log_count_line(mark, line_x1));
+          if (log_count_line(mark, line_x1) != 1) begin
+            fail($sformatf("%s: line X1 requested %0d times", phase, log_count_line(mark, line_x1)));
+          end
+          read_counters(values);
+          expect_counter(values, phase, CNT_SKIPPED, 2);
+          expect_counter(values, phase, CNT_REQUESTS, (round == 0) ? 10 : 24);
         end
-        push_idle(30);
-        wait_stimulus();
-        l2_hold = 1'b0;
-        wait_idle("next line holder", 4000);
-        list.delete();
-        list.push_back(holder);
-        list.push_back(takers[0]);
-        list.push_back(takers[1]);
-        list.push_back(takers[2]);
-        check_log("next line holder", mark, list, 1'b0);
-        $display("INFO: line X1 held as a next line was requested %0d times", log_count_line(mark, line_x1));
-        if (log_count_line(mark, line_x1) != 1) begin
-          fail($sformatf("next line holder: line X1 requested %0d times", log_count_line(mark, line_x1)));
-        end
-        read_counters(values);
-        expect_counter(values, "next line holder", CNT_SKIPPED, 2);
-        expect_counter(values, "next line holder", CNT_REQUESTS, 8);
       end
 
       // Duplicates of live entries take no queue place. Four long bursts stay live with every
