@@ -91,7 +91,11 @@ requirements allow a value below 16 if even that range gives more cells than sig
 The first synthesis gave 142,150 cells (22,485 registers) at the planned 40 entries, and 92,862
 cells (15,124 registers, 12,711 um2 of cells) at 16. ``TRACKER_ENTRIES`` is therefore 16, the
 accepted value nearest the 85,000 estimate, and it fits under the 110,000 of sign-off. A tracker
-entry costs about 1,900 cells, and the 1,024 usefulness counters about 33,000.
+entry costs about 1,900 cells, and the 1,024 usefulness counters about 33,000. The 85,000 cells of
+the block requirements stay an estimate, and the specification's limits bound the synthesized
+count at twice that, since synthesis settings alone move it by about half. The planned size is
+therefore 16 entries, about 92,500 synthesized cells at the outline freeze. The third review's
+fixes (TR-1 to TR-4 in the design review) bring it to 102,361 cells with 15,848 registers.
 
 Pipeline
 ========
@@ -672,13 +676,18 @@ Cells and hold
 
 Synthesis gave 92,862 cells at 16 entries, with the tag table and the line check included. The
 first-line check at T2, the next line of every entry and its check ahead, and the D2 duplicate
-compare bring this to 102,361 cells (15,848 registers), which leaves 7,600 cells under the 110,000
-for the hold buffers and layout repair below, before any placed run confirms it. The
-SRAM input pins number 16 x (8 + 64 + 1 + 1) + 16 x (7 + 64 + 2) = 1,184 + 1,168 = 2,352. Each needs
-55 ps of hold plus 8 ps of uncertainty. At FF the shortest paths into them are too fast, and two or
-three hold buffers a pin make 4,704 to 7,056 cells, unless clock skew gives the hold. At 102,361
-cells that leaves only about 600 to 2,900 cells under the 110,000 for clock buffers and the rest of
-layout repair, so the hold buffers must be counted at the next routed run.
+compare bring this to 102,361 cells (15,848 registers). The SRAM input pins number
+16 x (8 + 64 + 1 + 1) + 16 x (7 + 64 + 2) = 1,184 + 1,168 = 2,352. Each needs 55 ps of hold plus
+8 ps of uncertainty. At FF the shortest paths into them are too fast, and two or three hold
+buffers a pin make 4,704 to 7,056 cells, unless clock skew gives the hold.
+
+The plan keeps the final netlist under 110,000 cells, so that sign-off fits in one level. The
+routed netlist of the RTL before the third review's fixes had 108,607 cells once the scan chains
+were walked by clock group after the tree (run 6 in runs/). With the fixes, in the frozen outline,
+it has 129,081 (run 7): 17,634 buffers from timing-driven placement, 6,752 hold buffers, 1,915
+clock tree buffers, 692 port buffers, 474 scan enable buffers and the cells that setup repair
+rebuilt. The new T2 check and next-line paths are placed with negative slack, and placement buffers
+them. The budget is missed, and the miss is listed among the open items.
 
 Power and IR drop
 -----------------

@@ -65,6 +65,15 @@ every run).
      - 0
      - 0 router, 0 deck
      - 15,630
+   * - 6 scan-hold
+     - 04686e3 (netlist of c01e375)
+     - GDS, sign-off slack and electrical
+     - +31.9 (sign-off)
+     - 0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0 router
+     - not kept
 
 RTL freeze
 ==========
@@ -85,7 +94,7 @@ Records
 =======
 
 Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-full-pass.rst>`_,
-`Sign-off on 6f1ee4f <signoff-pass.rst>`_.
+`Sign-off on 6f1ee4f <signoff-pass.rst>`_, `Scan hold buffers and the hold target <scan-hold.rst>`_.
 ``runs/signoff.csv`` holds the figures of the last run made with ``--record``. ``layout.png`` is the
 routed picture of run 4, from ``make layout-picture``, reduced to half size with 32 colours by
 ImageMagick (``convert -resize 50% -colors 32``).
