@@ -291,9 +291,9 @@ the interface, the reference model and the RTL. No requirement was eased.
 The failing figures come from the bench built on commit c01e375 with the new checks added, and
 the passing figures from the same bench on the changed RTL.
 
-A trial layout of the changed RTL (synthesis 102,361 cells against 92,345 before, then the flow of
-commit c01e375 through routing, without sign-off) gave these setup slacks
-at the slow corner:
+Run 7 laid out the changed RTL (102,361 synthesized cells against 92,345 before) with the flow of
+commit bcf19d7 in the frozen outline. Its setup slacks at the slow corner, from the flow's own
+timing, are:
 
 .. list-table::
    :header-rows: 1
@@ -301,19 +301,20 @@ at the slow corner:
    * - Path
      - Placed
      - Routed
-   * - T2 first-line check (slot register to ``checked``)
-     - -15.8 ps
-     - +14.6 ps
-   * - grant to check port 0 (entry line to stage 2)
+   * - T2 first-line check (burst queue slot to ``tracker.checked``)
+     - -43.3 ps
+     - +27.3 ps
+   * - grant to check port (entry line to ``tracker.stage2_line``)
      - met
-     - +15.2 ps
-   * - pick (``checked`` to the L2 channel register)
-     - +32.2 ps
-     - above +16 ps
-   * - worst path of the block (``l2_req_ready`` to a clock gate)
-     -
-     - +11.1 ps
+     - +22.4 ps
+   * - pick (``tracker.checked`` to the L2 channel register)
+     - +46.0 ps
+     - above +29.6 ps
+   * - worst path of the block
+     - -43.3 ps
+     - +22.4 ps
 
-The placed violation on the T2 check closed in repair after the clock tree. The margin is thin, and
-moving the first-line adder to T1 is the next step if a later run loses it. Mutation testing fell
-short (25 of 30 caught, limit 85%) and is listed in tb/pending.
+The placed violation on the T2 check closes in repair after the clock tree, and sign-off reads
++31.6 ps of setup slack for the block. Moving the first-line adder to T1 would give the check more
+margin. The mutation check catches 27 of 30 after the next-line holder case was run with the
+holder in a high entry.

@@ -4,17 +4,19 @@ Doeskin-IPF integration notes
 
 Doeskin-IPF sits in each core's front end between the branch predictor, L1I and L2, one copy per
 core and 96 on the chip. It is one flat hard block of 265.248 x 176.040 um in ASAP7, with 32 SRAM
-macros, 15,152 scan flops and its pins on the edges that face its neighbours. The ports, formats
-and rules are in the interface specification. These notes cover what the chip must provide around
-the block and what the hand-off contains.
+macros, 15,848 scan flops and its pins on the edges that face its neighbours. The outline was
+frozen with the RTL, and the cells (13,939.9 um2) and macros (17,014.3 um2) fill 69.08% of its
+core at the start of placement. The ports, formats and rules are in the interface specification.
+These notes cover what the chip must provide around the block and what the hand-off contains.
 
-Unless a figure says otherwise, it comes from one of two runs:
+Unless a figure says otherwise, it comes from the routed layout of commit 08db3bd (runs 7 and 8
+in the run records), called "the routed layout" below:
 
-- the routed layout of the flow at commit c01e375, from which ``make handoff`` builds the views
-  (called "the routed layout" below),
-- the sign-off run on commit 6f1ee4f that ended with SIGNOFF PASS (run 5 in the run records,
-  "sign-off run 5" below). Its report names the routed layout's DEF by checksum, so both describe
-  the same layout.
+- run 7 built the layout, from which ``make handoff`` builds the views, and judged it with
+  sign-off's slack, electrical, routing and IR checks ("sign-off run 7" below),
+- run 8 is the whole sign-off run on a clean checkout of 08db3bd. Its layout's DEF is
+  byte-identical to that of run 7, so both describe the same layout. Its figures will be added
+  when it ends.
 
 Figures that rest on the SRAM macros' views are estimates, because the kit gives those macros a
 typical Liberty view only. They are marked as such where they appear.
@@ -87,17 +89,17 @@ budgets then hold as written.
      - TT
      - FF
    * - ``clk``
-     - 308.7 ps
-     - 227.4 ps
-     - 182.6 ps
+     - 325.2 ps
+     - 240.8 ps
+     - 193.4 ps
    * - ``reg_clk``
-     - 141.8 ps
-     - 104.7 ps
-     - 84.2 ps
+     - 151.8 ps
+     - 111.7 ps
+     - 88.9 ps
 
 The timing models also give each clock pin its insertion delay (``min_clock_tree_path`` and
-``max_clock_tree_path``). At SS these are 254.6 to 352.1 ps for ``clk`` and 98.7 to 123.6 ps for
-``reg_clk``, at zero input slew.
+``max_clock_tree_path``). At SS these are 284.4 to 373.1 ps for ``clk`` and 124.0 to 140.4 ps for
+``reg_clk``, rising, at zero input slew.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -138,8 +140,9 @@ Drive and load
 ==============
 
 Every input must be driven at least as strongly as a ``BUFx2_ASAP7_75t_L``, and every output sees
-at most 10 fF. The block buffers each port right behind its pin, so an input presents about 0.7 fF
-and ``clk`` 6.2 fF at SS. ``l2_req_ready`` acts in its own cycle inside the block, so it has the
+at most 10 fF. The block buffers each port right behind its pin, so a typical input presents about
+0.8 fF and ``clk`` 4.2 fF at SS. The register port and scan inputs present more, up to 10.6 fF
+(``scan_in[12]``). ``l2_req_ready`` acts in its own cycle inside the block, so it has the
 shortest path inside and must arrive within its budget at every corner.
 
 The timing models are written without the driving cell, because the model would otherwise count it
@@ -241,21 +244,25 @@ um (k = 0 to 11, left edges), each from y = 2.151 to 173.889 um.
 
 The static IR drop budget is 3% per rail (18.9 mV at 0.63 V). The block is one level and keeps the
 whole budget from its M9 pins down, so any drop in the chip's grid above those pins must be covered
-at the chip level. Sign-off run 5 measured 2.33% (16.3 mV) on the worst rail, and the flow's own
-analysis of the routed layout 1.94% on VDD and 2.51% on VSS at SS, both fed over every M9 strap.
+at the chip level. Sign-off run 7 measured 2.35% (16.4 mV) on the worst rail (VSS) and 1.58% on
+VDD, both fed over every M9 strap. That figure is an estimate, because the macros' share of the
+power comes from their typical-only views. The flow's own analysis of the routed layout, with its
+own power estimate of 261 mW at SS, gives 2.86% on VDD and 3.00% on VSS, which is the whole
+budget on VSS.
 
-Sign-off run 5 put the block at 171.0 mW at the workload, of which 155.7 mW in the macros. That
-macro figure comes from the typical-only SRAM views and is an estimate. The specification's own
-estimate is 54.4 mW for the macros (2.0 mW per trigger and 1.4 mW per descriptor macro) and about
-30 mW for the logic. Until a characterized SRAM view exists, the chip should plan its grid for the
-larger figure, about 270 mA at 0.63 V.
+Sign-off run 8 put the block at 173.4 mW at the workload, of which 155.8 mW in the
+macros. That macro figure comes from the typical-only SRAM views and is an estimate. The
+specification's own estimate is 54.4 mW for the macros (2.0 mW per trigger and 1.4 mW per
+descriptor macro) and about 30 mW for the logic. Until a characterized SRAM view exists, the chip
+should plan its grid for the larger figure, about 275 mA at 0.63 V (run 8).
 
 Scan
 ====
 
-The block has full scan in 16 chains of ``SDFHx1_ASAP7_75t_L`` flops, each of which shifts from
-SI to its inverting output QN. ``scan_en`` must be 0 in functional mode, which the
-functional constraints assume, and 1 for shift. It also drives the test enable of every clock
+The block has full scan in 16 chains of ``SDFH`` flops (15,744 ``SDFHx1_ASAP7_75t_L``, and 92
+``x2`` and 12 ``x3`` where the flow sized them up), each of which shifts from SI to its inverting
+output QN. ``scan_en`` must be 0 in functional mode, which the functional constraints assume, and
+1 for shift. It also drives the test enable of every clock
 gate, so all gated clocks run during shift. The block buffers ``scan_en`` internally, and the chip
 drives one pin.
 
@@ -266,21 +273,22 @@ drives one pin.
      - Clock
      - Ports
      - Length (flops)
-   * - 0 and 7
+   * - 0 to 2, 4 to 6, 8 to 10, 12 and 13
      - ``clk``
      - ``scan_in[i]``, ``scan_out[i]``
-     - 999 each
-   * - 1 to 6, 8 to 14
+     - 1,046 each
+   * - 3, 7, 11 and 14
      - ``clk``
      - ``scan_in[i]``, ``scan_out[i]``
-     - 1,000 each
+     - 1,047 each
    * - 15
      - ``reg_clk``
      - ``scan_in[15]``, ``scan_out[15]``
      - 154
 
-The chain list comes with the layout (``scan_chains.tsv`` in the layout folder). A full load takes
-1,000 shift cycles, 10 us at the shift clock.
+The chains are walked again by clock group after the clock tree is built, and the chain list comes
+with the layout (``scan_chains.tsv`` in the layout folder). A full load takes 1,047 shift cycles,
+10.47 us at the shift clock.
 
 Hand-off
 ========
@@ -317,17 +325,18 @@ layout first where it is out of date. Nothing of it is committed but the memory 
 Notes on the views:
 
 - The kit has one RC corner (one set of extraction rules), so the slow and fast SPEF are the same
-  extraction of the routed layout, written once and named for each corner. The routed layout's
-  extraction gives the vias no resistance, because the technology LEF has none, while sign-off's
-  own extraction sets the kit's values. A layout whose final stage sets them carries them into the
-  hand-off.
+  extraction of the routed layout, written once and named for each corner. The technology LEF
+  gives the vias no resistance, so the flow's final stage sets the kit's values for extraction,
+  as sign-off's own extraction does, and the SPEF carries them.
 - The constraints in ``constraints/`` take the mean clock arrival from a helper of the sign-off
   set-up, which the chip's tools do not have. The hand-off SDC names instead, for each clock, the
   register clock pin whose arrival lies nearest the mean at SS, TT and FF together
   (``-reference_pin``), and lists the means and that pin's arrival in its header. In the routed
-  layout the two differ by at most 0.1 ps for ``clk`` and 0.8 ps for ``reg_clk``. The SDC serves
-  timing of the block with its netlist. At the chip level, where the block is a cell of the
-  timing model, the budgets count from the mean arrivals in the table above.
+  layout these pins are ``desc_table.lane_stage[0].burst_desc_hold[52]$_DFF_P_/CLK`` for ``clk``
+  and ``regport.reg_rdata[37]$_SDFFE_PP0P_/CLK`` for ``reg_clk``, and each differs from the mean
+  by at most 0.1 ps for ``clk`` and 0.3 ps for ``reg_clk``. The SDC serves timing of the block
+  with its netlist. At the chip level, where the block is a cell of the timing model, the budgets
+  count from the mean arrivals in the table above.
 - The timing models come from the functional constraints. They hold setup and hold of every input
   against ``clk`` or ``reg_clk``, clock to output of every output, the clock pins with their
   insertion delay and minimum period, and the die's area (46,694.258 um2). The clock uncertainty
@@ -344,8 +353,9 @@ Every view is read back in the target, so a view that can't be read fails the bu
   standalone SDC and the timing model, at slow with the functional SDC, at fast with the functional
   SDC, and at slow with the shift SDC. A message other than the kit's known Liberty warnings fails
   it. In shift mode the open timer passes no clock through a clock gate whose test enable is high,
-  so the registers behind the gates stay untimed there (16,268 endpoints in the routed layout) and
-  the read-back only counts them. Sign-off times them, and passed shift mode in run 5.
+  so the registers behind the gates stay untimed there (16,988 endpoints in the routed layout) and
+  the read-back only counts them. Sign-off times them, and passed shift mode in run 7 with a worst
+  setup slack of +5.55 ns at SS and a worst hold slack of +7.5 ps at FF.
 - KLayout reads the GDS (one top cell, all 32 macros placed) and the abstract LEF (the macro, its
   pins, and obstructions that overlap no pin).
 - The LEF's pins are compared with the routed DEF's by name, layer, edge and position, and the
@@ -369,26 +379,32 @@ Every view is read back in the target, so a view that can't be read fails the bu
    * - SS
      - 0.01 ps
      - 0.01 ps
-     - -31.8 ps (``l1i_req_data[107]``)
-     - +31.0 ps (``l1i_req_data[107]``)
+     - -31.72 ps (``l1i_req_data[117]``)
+     - +30.59 ps (``l1i_req_data[32]``)
    * - TT
      - 0.01 ps
      - 0.01 ps
-     - -24.1 ps (``l1i_req_data[19]``)
-     - +23.0 ps (``l1i_req_data[19]``)
+     - -22.64 ps (``l1i_req_data[32]``)
+     - +22.07 ps (``l1i_req_data[25]``)
    * - FF
      - 0.01 ps
      - 0.01 ps
-     - -20.0 ps (``l1i_req_data[19]``)
-     - +18.9 ps (``l1i_req_data[19]``)
-
-With the hand-off files of the routed layout, the open timer reads a worst setup slack of
-+29.4 ps at SS and a worst hold slack of +4.8 ps at FF, against +32.3 and +1.9 ps in sign-off run
-5. We expect the difference from the via resistance above and the single reference pin per
-clock, but have not traced it further.
-Its 61 unannotated drivers are carry outputs of adder cells that drive no net.
+     - -18.45 ps (``l1i_req_data[26]``)
+     - +17.70 ps (``l1i_req_data[16]``)
 
 Setup and hold agree with the block's own timing. The clock-to-output arcs are about 5% short of
 the late and 5% over the early arrival, which is the constraints' timing derate (1.05 late, 0.95
 early). The model carries the derate on its checks but not on these arcs, so the chip must apply
 its own derate to them, as it does to its own cells.
+
+With the hand-off files of the routed layout, the open timer reads a worst setup slack of
++23.0 ps at SS and a worst hold slack of +7.9 ps at FF in functional mode. The flow's own timing of
+the routed layout gives +22.4 and +7.9 ps, and sign-off run 7 gives +31.6 ps at SS and +7.5 ps at
+FF. Both extractions now carry the via resistance, so the 8.6 ps of setup between the read-back
+and sign-off has another cause. Sign-off's worst setup path runs between two tracker registers,
+away from the ports, so the reference pins do not explain it either. We have not traced it further.
+
+Each read-back finds 70 drivers without parasitics. In the earlier layout (run 5, commit 6f1ee4f)
+all 61 such drivers were carry outputs of adder cells that drive no net. The routed layout's DEF
+has 51 such nets (unrouted, each the carry output of an adder cell with no load), and the other 19
+drivers have not been identified.

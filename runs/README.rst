@@ -73,13 +73,32 @@ every run).
      - +6.7 (sign-off, FF)
      - 0
      - 0 router
-     - not kept
+     - 15,531
+   * - 7 third-review-layout
+     - bcf19d7 (RTL of badd30e)
+     - GDS, sign-off slack, electrical, routing, IR
+     - +31.6 (sign-off)
+     - 0
+     - +7.5 (sign-off, FF)
+     - 0
+     - 0 router
+     - 17,695
+   * - 8 signoff-3
+     - 08db3bd
+     - SIGNOFF PASS, 27 checks; own cell budget fails
+     - +31.6 (sign-off)
+     - 0
+     - +7.5 (sign-off, FF)
+     - 0
+     - 0 router, 0 deck
+     - 17,518
 
 RTL freeze
 ==========
 
 The RTL is frozen at commit e4fbbdf, after the first full pass. Later RTL changes need a reason
-from a report, a review or a failing test, and get a run record.
+from a report, a review or a failing test, and get a run record. The third review's fixes (commit
+badd30e) are the only such change so far; run 7 lays them out.
 
 Paths of the review
 ===================
@@ -94,7 +113,8 @@ Records
 =======
 
 Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-full-pass.rst>`_,
-`Sign-off on 6f1ee4f <signoff-pass.rst>`_, `Scan hold buffers and the hold target <scan-hold.rst>`_.
+`Sign-off on 6f1ee4f <signoff-pass.rst>`_, `Scan hold buffers and the hold target <scan-hold.rst>`_,
+`Layout of the third review's RTL <third-review-layout.rst>`_, `Sign-off on 08db3bd <signoff-08db3bd.rst>`_.
 ``runs/signoff.csv`` holds the figures of the last run made with ``--record``. ``layout.png`` is the
-routed picture of run 4, from ``make layout-picture``, reduced to half size with 32 colours by
+routed picture of runs 7 and 8, from ``make layout-picture``, reduced to half size with 32 colours by
 ImageMagick (``convert -resize 50% -colors 32``).

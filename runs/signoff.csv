@@ -1,5 +1,5 @@
 name,figure,value
-doeskin_ipf,bench_cycles,16037
+doeskin_ipf,bench_cycles,16042
 doeskin_ipf,bench_first_request_cycles,9
 doeskin_ipf,bench_l2_requests_per_cycle,2
 doeskin_ipf,bench_lookup_drop_rate,0.1959
@@ -7,16 +7,16 @@ doeskin_ipf,bench_lookups_per_cycle,4
 doeskin_ipf,bench_random_lookups_per_cycle,3.216
 doeskin_ipf,bench_steady_end_ns,13766.1
 doeskin_ipf,bench_steady_start_ns,9837.5
-doeskin_ipf,cell_area_um2,15630.4
+doeskin_ipf,cell_area_um2,17517.7
 doeskin_ipf,core_area_um2,44806.6
 doeskin_ipf,die_area_um2,46694.3
 doeskin_ipf,excepted_endpoints,604
 doeskin_ipf,exceptions,18
-doeskin_ipf,hold_slack_ns,0.001908
+doeskin_ipf,hold_slack_ns,0.007528
 doeskin_ipf,max_delays_ns,14.8929
 doeskin_ipf,period_ns,0.892857
-doeskin_ipf,power_mw,170.976
-doeskin_ipf,setup_slack_ns,0.032272
-doeskin_ipf,synth_cells,92345
-doeskin_ipf,timed_endpoints,66278
-doeskin_ipf,wire_length_um,1.26188e+06
+doeskin_ipf,power_mw,173.415
+doeskin_ipf,setup_slack_ns,0.031569
+doeskin_ipf,synth_cells,102361
+doeskin_ipf,timed_endpoints,69160
+doeskin_ipf,wire_length_um,1.48546e+06

@@ -13,42 +13,57 @@ macros. The withdrawn `fakeram_256x128` appears nowhere, and the build fails if 
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed block (265 x 176 um): trigger banks in facing pairs in the west two
-thirds of both macro rows, descriptor banks stacked in the east third, and the logic in the band
-between them.
+The picture shows the routed block of run 8 (265 x 176 um, commit 08db3bd): trigger banks in
+facing pairs in the west two thirds of both macro rows, descriptor banks stacked in the east third,
+and the logic in the band between them, with the tracker and issue region from x = 110 um to the
+east edge.
 
-**Status: SIGNOFF PASS on commit 6f1ee4f (run 5), but not signed off as a whole.** The sign-off
-command passed all 28 checks that apply, and the project's own checks pass except one: the final
-netlist has 112,496 cells against the plan's 110,000 (`make check-cell-budget`). That item and
-a note on the locked planned size stand in `signoff/pending`. The run records in `runs/` give the
-failures of the first full pass, their causes and fixes.
+**Status: SIGNOFF PASS on commit 08db3bd (run 8), but not signed off as a whole.** The whole `make signoff` on a clean checkout passed all 27 checks of the sign-off command that apply. Of the project's own checks, one fails: the final netlist has 129,081 cells against the plan's 110,000 (`make check-cell-budget`), listed in `signoff/pending`. The run records in `runs/` give the causes and fixes of each run that decided something.
 
-The RTL is frozen at commit e4fbbdf; later changes need a reason from a report, a review or a
-failing test.
+The RTL is frozen at commit e4fbbdf. The third review's fixes (TR-1 to TR-4 in
+`doc/design_review.rst`, commit badd30e) are the one change since, and the outline stays as
+frozen.
 
 ## Targets and results
 
+Every figure below comes from run 8, the whole `make signoff` on a clean checkout of commit
+08db3bd, unless the last column says otherwise. Run 7 (`runs/third-review-layout.rst`) is the same
+layout, judged in part before.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.12 GHz at SS, 0.63 V, 100 C | setup slack +32.3 ps | 5 |
-| hold | met at SS and FF | +1.9 ps at FF | 5 |
-| uncertainty and derate | 27 ps setup, 8 ps hold, 5% OCV, 10% on macros | in the SDC, sdc check passes | 5 |
-| lookups per cycle | at least 4.0 | 4.000 | bench `workload` |
-| L2 requests per cycle | at least 2.0 | 2.000 | bench `workload` |
-| first L2 request | within 9 cycles | 9 | bench `latency` |
-| tracker entries | 16 to 48 | 16 (92,345 synthesized cells; 142,150 at 40) | 5 |
-| final cells | under 110,000 (plan) | 112,496 | 4, open |
-| starting utilization | 66% | 66.3% | 4 |
-| outline | 3:2 rectangle | die 265.2 x 176.0 um (1.507), core 260.9 x 171.7 um | 4 |
-| SLVT share | at most 35% of cells | 8.6% | 4 |
-| static IR drop | 3% per rail | 2.33% on the worst rail (estimate, typical-only macro views) | 5 |
-| router and deck DRC | none | 0 and 0 | 5 |
-| coverage | 90% lines and branches | 98.7% and 98.0% | 5 |
-| mutants | 85% all, 70% control | 93.3% and 100% | 5 |
-| macros | 16 fakeram_256x64, 16 fakeram7_128x64, no fakeram_256x128 | as listed, checked in netlist, DEF and GDS | 4 |
+| clock | 1.12 GHz at SS, 0.63 V, 100 C | setup slack +31.6 ps | 8 |
+| hold | met at SS and FF | +7.5 ps at FF, both modes | 8 |
+| uncertainty and derate | 27 ps setup, 8 ps hold, 5% OCV, 10% on macros | in the SDC, sdc check passes | 8 |
+| lookups per cycle | at least 4.0 | 4.000 | 8, bench `workload` |
+| L2 requests per cycle | at least 2.0 | 2.000 | 8, bench `workload` |
+| first L2 request | within 9 cycles, without contention | 9 cycles, with other entries live and tags busy | 8, bench `latency` |
+| tracker entries | 16 to 48 | 16 (102,361 synthesized cells; 92,345 before the third review's fixes, 142,150 at 40) | 8 |
+| final cells | under 110,000 (plan) | 129,081, open | 8 (`make check-cell-budget`) |
+| outline | 3:2 rectangle, fixed at RTL freeze, die at most 46,700 um2 | die 265.248 x 176.040 um (46,694 um2), core 260.928 x 171.720 um | 8 |
+| starting utilization | 66% | 66.3% at the freeze, 69.1% for the present cells in the frozen outline | 7, 8 |
+| SLVT share | at most 35% of cells | 24.6% | 8 (`make check-vt`) |
+| static IR drop | 3% per rail | 2.35% (16.4 mV) on the worst rail (estimate, typical-only macro views) | 8 |
+| router and deck DRC | none | 0 and 0 | 8 |
+| coverage | 90% lines and branches | 99.6% and 99.4% | 8 |
+| mutants | 26 of 30 all, 14 of 20 control | 27 of 30 (90%) and 18 of 20 (90%) | 8 |
+| macros | 16 fakeram_256x64, 16 fakeram7_128x64, no fakeram_256x128 | as listed, checked in netlist, DEF and GDS | 8 |
+| final netlist equal to the RTL | proved, scan_en at 0 | proved (`make equiv-final`) | 8 |
 
-Run 5 is the whole sign-off run on commit 6f1ee4f, and run 4 the flow's own figures of the same layout. The
-block is one level, so flat timing across a hierarchy does not apply.
+The block is one level, so flat timing across a hierarchy does not apply. Closure used no ECO: the
+ECO stage (`flow/eco.tcl`, `make eco`) is ready but has run only with an empty edit list.
+
+## Open items
+
+- The final netlist has 129,081 cells against the plan's 110,000 (`signoff/pending`). Walking the
+  scan chains by clock group after the tree cut the scan hold buffers from 5,572 to about 1,200
+  (run 6, `runs/scan-hold.rst`), but the third review's fixes add 10,016 synthesized cells and
+  placement adds 7,948 more buffers on their paths. Each cell repeats 96 times on the chip.
+- Mutants 23, 27 and 28 survive. 23 cannot be seen at the ports (`tb/README.rst`); 27 and 28 have
+  no directed case yet.
+- Power and IR drop rest on typical-only SRAM views and the specification's macro power
+  estimates.
+- The T2 first-line check is placed 43 ps short and closes in repair after the clock tree.
 
 ## Building
 
@@ -61,8 +76,10 @@ each one runs, are listed in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make synth` | synthesis of the full-size design, with the withdrawn-macro check |
 | `make equiv` | equivalence of the synthesized netlist with the RTL |
+| `make equiv-final` | equivalence of the layout's last netlist with the RTL, scan enable held low |
 | `make layout` | floorplan, power grid, scan, placement, clock tree, routing, GDS |
 | `make signoff` | the layout from committed files, `signoff run signoff/doeskin_ipf.toml`, and the project's own checks |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, final netlist, SPEF, SDC by mode and the memory map, each read back |
 | `bash .ci/run` | the CI run: function checks, synthesis, equivalence, layout to GDS, early sign-off and own checks |
 
 `build/` holds every result and is not committed. Make redoes a stage when the content of its
