@@ -65,6 +65,24 @@ ECO stage (`flow/eco.tcl`, `make eco`) is ready but has run only with an empty e
   estimates.
 - The T2 first-line check is placed 43 ps short and closes in repair after the clock tree.
 
+## Release 1.0
+
+Release 1.0 is commit f4cc869, tagged `v1.0`. Its design files are those of 08db3bd, and it adds
+the figures of run 8 (`runs/signoff.csv`) and the run records.
+
+- Signed off by the sign-off command: run 8, the whole `make signoff` on a clean checkout of
+  08db3bd, gave SIGNOFF PASS with 27 checks.
+- Hand-off: `make handoff` on a clean checkout of f4cc869 built and read back every view (GDS, LEF,
+  Liberty at SS, TT and FF, netlist, SPEF, SDC and the memory map); the GDS is the one sign-off
+  judged. The record is `runs/release-1.0.rst`.
+- Not signed off as a whole: the final netlist has 129,081 cells against the plan's 110,000, the
+  one own check that fails. It stands in `signoff/pending` with its cause.
+- Estimates: power, IR drop and every path through the SRAM macros rest on their typical-only
+  views.
+
+Every figure in this README comes from run 8 on 08db3bd, whose layout is that of f4cc869, unless
+its row names another run.
+
 ## Building
 
 The project needs the `signoff` command (the project's sign-off), the ASAP7 platform of
