@@ -22,6 +22,9 @@ run records. Every step below ran on clean checkouts at 4 threads.
    * - ``make test-handoff-checks-fail``
      - f4cc869
      - the pin, KLayout and model checks refuse their failing cases
+   * - ``signoff run signoff/doeskin_ipf.toml -j 4 --release``
+     - f4cc869
+     - SIGNOFF PASS, 28 checks with the record check (figures within 2% of run 8's), 76 minutes
    * - ``bash .ci/run`` with an empty HOME
      - f4cc869
      - 22 passed, 0 failed, 1,280 s of steps

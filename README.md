@@ -71,7 +71,8 @@ Release 1.0 is commit f4cc869, tagged `v1.0`. Its design files are those of 08db
 the figures of run 8 (`runs/signoff.csv`) and the run records.
 
 - Signed off by the sign-off command: run 8, the whole `make signoff` on a clean checkout of
-  08db3bd, gave SIGNOFF PASS with 27 checks.
+  08db3bd, gave SIGNOFF PASS with 27 checks, and `signoff run --release` on a clean checkout of
+  f4cc869 gave SIGNOFF PASS with 28, the record check included.
 - Hand-off: `make handoff` on a clean checkout of f4cc869 built and read back every view (GDS, LEF,
   Liberty at SS, TT and FF, netlist, SPEF, SDC and the memory map); the GDS is the one sign-off
   judged. The record is `runs/release-1.0.rst`.
