@@ -89,7 +89,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 synth: $(SYNTH_NETLIST)
 
 # EQUIVALENCE
-EQUIV_DIR := $(BUILD_DIR)/eqcheck
+EQUIV_DIR := $(BUILD_DIR)/equiv
 EQUIV_RESULT := $(EQUIV_DIR)/proved.txt
 EQUIV_INPUTS = $(SYNTH_NETLIST) $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS) $(EQUIV_TOOL_FILES)
 
@@ -107,7 +107,7 @@ equiv: $(EQUIV_RESULT)
 
 # The last netlist of the layout is proved as it stands, with the scan flops, clock tree and repair buffers.
 # scan_out carries the chains there but is tied low in the RTL, so it is left out of both designs.
-EQUIV_FINAL_DIR := $(BUILD_DIR)/eqcheck-final
+EQUIV_FINAL_DIR := $(BUILD_DIR)/equiv-final
 EQUIV_FINAL_RESULT := $(EQUIV_FINAL_DIR)/proved.txt
 EQUIV_FINAL_PORTS_LEFT_OUT := scan_out
 EQUIV_FINAL_INPUTS = $(FINAL_NETLIST) $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS) $(EQUIV_TOOL_FILES)

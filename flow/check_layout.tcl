@@ -123,15 +123,22 @@ if {[llength $unknown]} {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$start_area / $core_area}]
 # Once the outline is frozen, the core must be that outline and the starting
-# utilization is reported beside the target it was frozen at.
+# utilization may not pass the figure of the freeze. It is compared at the two
+# decimals that the figure was given with.
 if {[llength $frozen_core]} {
   lassign $frozen_core frozen_width frozen_height
   if {abs([um [$core dx]] - $frozen_width) > 1e-3 || abs([um [$core dy]] - $frozen_height) > 1e-3} {
     fail [format "core %.3f x %.3f um, the frozen outline is %.3f x %.3f um" [um [$core dx]] [um [$core dy]] \
       $frozen_width $frozen_height]
   } else {
-    pass [format "core %.3f x %.3f um as frozen, start utilization %.2f %% against %.0f %% at the freeze (%.1f um2 over %.1f um2)" \
-      [um [$core dx]] [um [$core dy]] [expr {100 * $utilization}] [expr {100 * $target_utilization}] $start_area $core_area]
+    pass [format "core %.3f x %.3f um as frozen" [um [$core dx]] [um [$core dy]]]
+  }
+  if {round(10000 * $utilization) > round(10000 * $frozen_utilization)} {
+    fail [format "start utilization %.2f %% in the frozen outline, over the %.2f %% of the freeze (%.1f um2 over %.1f um2)" \
+      [expr {100 * $utilization}] [expr {100 * $frozen_utilization}] $start_area $core_area]
+  } else {
+    pass [format "start utilization %.2f %% in the frozen outline, the freeze gave %.2f %% (%.1f um2 over %.1f um2)" \
+      [expr {100 * $utilization}] [expr {100 * $frozen_utilization}] $start_area $core_area]
   }
 } elseif {abs($utilization - $target_utilization) > $utilization_tolerance} {
   fail [format "start utilization %.2f %%, target %.0f %% within %.0f points" [expr {100 * $utilization}] \

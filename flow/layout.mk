@@ -98,13 +98,17 @@ LAYOUT_CHECK = $(LAYOUT_ENV) $(PNR_RUN) flow/check_layout.tcl
 layout-check: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains_place.tsv $(LAYOUT_DIR)/scan_chains.tsv flow/check_layout.tcl
 	$(LAYOUT_CHECK)
 
-test-layout-check: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains_place.tsv $(LAYOUT_DIR)/scan_chains.tsv flow/check_layout.tcl
-	@if CHECK_OVERRIDE=$(abspath tests/cases/register_pins_north.tcl) $(LAYOUT_CHECK) > $(LAYOUT_DIR)/check_case.log 2>&1; then \
-		echo "FAIL: the layout check passed tests/cases/register_pins_north.tcl"; exit 1; \
-	else \
+LAYOUT_CHECK_CASES := tests/cases/register_pins_north.tcl tests/cases/frozen_utilization_low.tcl
+
+test-layout-check: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains_place.tsv $(LAYOUT_DIR)/scan_chains.tsv flow/check_layout.tcl \
+		$(LAYOUT_CHECK_CASES)
+	@for case in $(LAYOUT_CHECK_CASES); do \
+		if CHECK_OVERRIDE=$(abspath .)/$$case $(LAYOUT_CHECK) > $(LAYOUT_DIR)/check_case.log 2>&1; then \
+			echo "FAIL: the layout check passed $$case"; exit 1; \
+		fi; \
 		grep "CHECK FAILED" $(LAYOUT_DIR)/check_case.log; \
-		echo "PASS: the layout check refuses tests/cases/register_pins_north.tcl"; \
-	fi
+		echo "PASS: the layout check refuses $$case"; \
+	done
 
 # ROUTED CHECK
 # The routed design in two sessions of the router: the functional SDC with the

@@ -161,7 +161,7 @@ check-cell-budget:
 # FINAL NETLIST EQUIVALENCE CASE
 # The case must end as a difference. A proof, no answer or a refused input fails the test.
 EQUIV_FINAL_CASE := tests/cases/output_buffer_inverted.awk
-EQUIV_FINAL_CASE_DIR := $(BUILD_DIR)/eqcheck-final-case
+EQUIV_FINAL_CASE_DIR := $(BUILD_DIR)/equiv-final-case
 
 $(EQUIV_FINAL_CASE_DIR):
 	mkdir -p $@

@@ -7,8 +7,10 @@ set outline_step_x 0.432        ;# sites and M5 tracks
 set outline_step_y 2.16         ;# rows and M4 tracks
 set outline_offset_y 1.08
 # The outline was frozen with the RTL, at 66% of the cells of that netlist. Later
-# RTL changes keep it, so the starting utilization follows the cells.
+# RTL changes keep it, and the starting utilization may not pass the 66.31% that
+# the netlist of the freeze gave in it.
 set frozen_core {260.928 171.720}
+set frozen_utilization 0.6631
 
 # MACRO ROWS
 set trigger_pattern *trig_b%d_w%d
