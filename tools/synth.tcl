@@ -45,7 +45,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_clock_latency 0 [all_clocks]
 
 # SYNTHESIS
-synthesize -stages $out/stages
+# High effort also builds at medium and keeps the better. On the release 1.0 RTL it gave 13,643.4 um2 and
+# 95,777 cells against 13,939.9 um2 and 102,361 at medium, with the clock met by the layout estimate, and
+# the equivalence check proved it. Maximum effort gave 13,630.9 um2 and the area goal 13,751.3 um2.
+synthesize -effort high -stages $out/stages
 write_hints $out/hints
 write_netlist $out/$top.v
 
