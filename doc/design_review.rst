@@ -315,6 +315,58 @@ timing, are:
      - +22.4 ps
 
 The placed violation on the T2 check closes in repair after the clock tree, and sign-off reads
-+31.6 ps of setup slack for the block. Moving the first-line adder to T1 would give the check more
-margin. The mutation check catches 27 of 30 after the next-line holder case was run with the
-holder in a high entry.
++31.6 ps of setup slack for the block. The mutation check catches 27 of 30 after the next-line
+holder case was run with the holder in a high entry.
+
+Area review
+===========
+
+To recover area, we proposed forming the first line of each burst at T1, behind the slot select,
+and holding it in the slot registers, so that the T2 check starts from a register. A reviewer who
+had no part in the change worked cases through the changed specification and then read the RTL
+against it, and ran nothing. Every case gave the same port behaviour as before: latency 9 on an
+idle block and in the TR-1 cases, both bursts of a cycle, the queue bypass and queued bursts, a
+descriptor without lines, ``t1_single``, bursts that go on to T3, duplicates at D2 and T2, core
+reset, unused regions and negative offsets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - AR-1
+     - moderate
+     - The adder is moved, not removed. T1 then runs the slot select, the region pick and a 42-bit
+       add in one cycle, about as deep as the T2 check it relieves, and nothing timed T1.
+     - The change was not kept. At medium effort synthesis saved 49 um2 with it. At high effort
+       it saved nothing (13,643.8 against 13,643.4 um2), and the worst path moved to the burst
+       register into the slot register, as the finding predicted.
+     - synthesis estimate of both builds (runs/area-recovery.rst)
+   * - AR-2
+     - serious
+     - The T2 compare of the second slot's first line with the first slot's was not gated. A
+       first burst without lines, or one dropped as a duplicate, held the second burst's equal
+       first line, so the second burst waited for port 2 and sent its first request in cycle 12
+       or later against the bound of 9. The fault dates from TR-1.
+     - The compare counts only when the first burst is placed.
+     - open: needs a ``latency`` case with an empty burst first in a pair and a ``filter`` case
+       with a duplicate first. The bench is held as released for 1.1, and every run passes on
+       the fixed RTL.
+   * - AR-3
+     - minor
+     - Cell counts, the unit table and the closing remark of the third review were out of date
+       for the change.
+     - Restated with the change withdrawn.
+     - none (documents)
+   * - AR-4
+     - minor
+     - The specification said the slot register holds the first region's line count, where it
+       would hold the lines left after the first line and a has-line bit.
+     - Withdrawn with the change.
+     - none (documents)
+
+With AR-2 fixed, the mutation check still catches 27 of 30 and 18 of 20 (runs/area-recovery.rst).

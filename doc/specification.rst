@@ -247,7 +247,8 @@ line of a region is not checked ahead, because it may repeat the pending line an
 on its own entry, so an entry waits two cycles at each region boundary.
 
 A burst placed at T2 has its first line compared there with the lines in flight, the checked
-lines, the lines in stage 2 and the other slot. An entry that matches nothing is eligible in the
+lines, the lines in stage 2 and the first line of the other slot when that burst is placed. A burst
+of the other slot that is dropped as a duplicate or has no line holds nothing. An entry that matches nothing is eligible in the
 cycle after T2, and T2 sets its precedence row at once as the youngest entry with the class read
 at T2. Its class arrives late from the counter read, so every entry first forms "my class is at
 least c" for each c and the new class only selects among them. Every other new entry waits for a

@@ -342,8 +342,9 @@ module ipf_tracker #(
 
   // T2 LINE CHECK
   // The first line of a burst placed at T2 is compared with the lines in flight (ports 3 and 4 of
-  // the in-flight check), the checked lines, the lines in stage 2 and the other slot. A burst that
-  // matches nothing is eligible in the next cycle, and any other waits for a check port.
+  // the in-flight check), the checked lines, the lines in stage 2 and the first line of the other
+  // slot when that burst is placed. A burst that matches nothing is eligible in the next cycle, and
+  // any other waits for a check port.
   reg  [57:0] first_line [0:1];
   reg  [1:0]  first_held;
   reg  [1:0]  first_pass;
@@ -365,7 +366,7 @@ module ipf_tracker #(
         if (stage2_valid[j] && (line_key(stage2_line[j]) == line_key(first_line[s])))
           first_held[s] = 1'b1;
     end
-    if (line_key(first_line[1]) == line_key(first_line[0]))
+    if (place[0] && (line_key(first_line[1]) == line_key(first_line[0])))
       first_held[1] = 1'b1;
     first_pass = place & ~first_held;
   end
