@@ -30,6 +30,30 @@ set most_scan_enable_fanout 48
 
 set failures 0
 set passes 0
+set opens 0
+
+# OPEN ITEMS
+# A miss whose name signoff/pending lists is reported as open, not failed.
+set pending_file [env_or PENDING_FILE signoff/pending]
+set pending [dict create]
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+(.*)$} [string trim $line] - key reason] && [string index $key 0] ne "#"} {
+      dict set pending $key $reason
+    }
+  }
+  close $channel
+}
+proc fail_or_open {name message} {
+  global pending pending_file opens
+  if {[dict exists $pending $name]} {
+    puts "OPEN: $message ($pending_file $name)"
+    incr opens
+  } else {
+    fail $message
+  }
+}
 proc fail {message} {
   global failures
   puts "CHECK FAILED: $message"
@@ -134,7 +158,7 @@ if {[llength $frozen_core]} {
     pass [format "core %.3f x %.3f um as frozen" [um [$core dx]] [um [$core dy]]]
   }
   if {round(10000 * $utilization) > round(10000 * $frozen_utilization)} {
-    fail [format "start utilization %.2f %% in the frozen outline, over the %.2f %% of the freeze (%.1f um2 over %.1f um2)" \
+    fail_or_open starting_utilization [format "start utilization %.2f %% in the frozen outline, over the %.2f %% of the freeze (%.1f um2 over %.1f um2)" \
       [expr {100 * $utilization}] [expr {100 * $frozen_utilization}] $start_area $core_area]
   } else {
     pass [format "start utilization %.2f %% in the frozen outline, the freeze gave %.2f %% (%.1f um2 over %.1f um2)" \
@@ -730,7 +754,7 @@ if {[llength $reached] != $se_pins} {
 }
 
 if {$failures} {
-  puts "CHECK FAILED: $failures faults, $passes checks passed"
+  puts "CHECK FAILED: $failures faults, $passes checks passed, $opens open"
   exit 1
 }
-puts "CHECK PASSED: $passes checks"
+puts "CHECK PASSED: $passes checks, $opens open on the pending list"

@@ -6,7 +6,7 @@ set check_dir [file normalize [env_or CHECK_DIR $layout_dir/check_routed]]
 set pending_file [env_or PENDING_FILE signoff/pending]
 set sdc_shift [env_or SDC_SHIFT constraints/${top}_shift.sdc]
 set check_case [env_or CHECK_CASE ""]
-set spef $check_dir/6_final.spef
+set spef $check_dir/final.spef
 set drc_report $report_dir/route_drc.rpt
 file mkdir $check_dir
 
@@ -92,7 +92,7 @@ proc finish {} {
   if {$mode ne "shift"} {
     exit 0
   }
-  file delete $check_dir/6_final.spef
+  file delete $check_dir/final.spef
   set channel [open $check_dir/items.txt]
   set lines [split [string trim [read $channel]] \n]
   close $channel
@@ -123,7 +123,7 @@ proc finish {} {
 # nothing is only a warning, so every warning of the read fails the item.
 lassign [captured {
   read_views
-  read_db $layout_dir/6_final.odb
+  read_db $layout_dir/$final_stage.odb
 }] failed message
 if {$failed} {
   broken design $mode $message

@@ -4,7 +4,9 @@ source $flow_dir/settings/route.tcl
 source $flow_dir/settings/final.tcl
 
 load_stage $layout_dir/6_final.odb 1
-read_spef $layout_dir/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $layout_dir/6_final.spef
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -36,13 +38,48 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $detail_iter
   -via_in_pin_bottom_layer $via_in_pin_bottom -via_in_pin_top_layer $via_in_pin_top
 filler_placement $fill_masters
 global_connect
+check_placement
 
 save_stage 7_eco
 write_def $layout_dir/7_eco.def
 write_verilog -remove_cells $physical_only_masters $layout_dir/7_eco.v
+
+# PARASITICS
+# As in the final stage, with the via resistances for extraction alone.
+set tech [ord::get_db_tech]
+set kept_resistance {}
+foreach {layer resistance} $via_resistance {
+  lappend kept_resistance $layer [[$tech findLayer $layer] getResistance]
+  [$tech findLayer $layer] setResistance $resistance
+}
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $layout_dir/7_eco.spef
-read_spef $layout_dir/7_eco.spef
-report_tns > $report_dir/eco_timing.rpt
-report_wns >> $report_dir/eco_timing.rpt
-report_worst_slack -min >> $report_dir/eco_timing.rpt
+foreach corner $corners {
+  read_spef -corner $corner $layout_dir/7_eco.spef
+}
+foreach {layer resistance} $kept_resistance {
+  [$tech findLayer $layer] setResistance $resistance
+}
+
+# REPORTS
+set report $report_dir/eco_timing.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_design_area > $report_dir/eco_area.rpt
+
+# ELECTRICAL CHECK
+set report $report_dir/eco_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $report
+set file [open $report]
+set violators [regexp -all {VIOLATED} [read $file]]
+close $file
+if {$violators} {
+  foreach name {7_eco.odb 7_eco.def 7_eco.v 7_eco.spef} {
+    file delete $layout_dir/$name
+  }
+  error "eco: $violators slew or capacitance violations on the extracted wires, see $report"
+}

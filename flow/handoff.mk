@@ -20,7 +20,7 @@ HANDOFF_PIN_CLEARANCE := 0.1
 HANDOFF_OUTPUT_LOAD := $(shell sed -n 's/^set_load \([0-9.]*\) .*/\1/p' $(SDC_FUNC))
 HANDOFF_MODEL_LIMIT_PS := 40
 
-HANDOFF_LAYOUT := $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef
+HANDOFF_LAYOUT := $(FINAL).odb $(FINAL).spef
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 handoff_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
@@ -34,15 +34,15 @@ endef
 
 # COPIES
 # The GDS is the file that sign-off's DRC and LVS judge ([files] gds in the sign-off configuration).
-$(HANDOFF_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/6_final.gds
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/6_final.v
+$(HANDOFF_DIR)/$(DESIGN).v: $(FINAL).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN).%.spef: $(LAYOUT_DIR)/6_final.spef
+$(HANDOFF_DIR)/$(DESIGN).%.spef: $(FINAL).spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -64,18 +64,18 @@ $(HANDOFF_DIR)/liberty.rpt: $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_DIR)/$(DESIG
 		--report $@.new && mv $@.new $@
 
 # ABSTRACT
-$(HANDOFF_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/6_final.odb flow/handoff_lef.tcl scripts/handoff_lef.py $(LAYOUT_COMMON)
+$(HANDOFF_DIR)/$(DESIGN).lef: $(FINAL).odb flow/handoff_lef.tcl scripts/handoff_lef.py $(LAYOUT_COMMON)
 	$(call handoff_session,handoff_lef,lef)
 	$(PYTHON) scripts/handoff_lef.py --abstract $(HANDOFF_WORK)/$(DESIGN).abstract.lef --out $@ \
 		--layers "$(HANDOFF_OBSTRUCTED)" --clearance $(HANDOFF_PIN_CLEARANCE)
 
-$(HANDOFF_DIR)/pins.rpt: $(HANDOFF_DIR)/$(DESIGN).lef $(LAYOUT_DIR)/6_final.def scripts/handoff_compare.py
-	$(PYTHON) scripts/handoff_compare.py pins --lef $< --def $(LAYOUT_DIR)/6_final.def \
+$(HANDOFF_DIR)/pins.rpt: $(HANDOFF_DIR)/$(DESIGN).lef $(FINAL).def scripts/handoff_compare.py
+	$(PYTHON) scripts/handoff_compare.py pins --lef $< --def $(FINAL).def \
 		--covered "$(HANDOFF_OBSTRUCTED)" --report $@.new && mv $@.new $@
 
 # MEMORY MAP
-MEMORY_MAP_INPUTS := $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.def
-MEMORY_MAP = $(PYTHON) scripts/memory_map.py --netlist $(LAYOUT_DIR)/6_final.v --def $(LAYOUT_DIR)/6_final.def
+MEMORY_MAP_INPUTS := $(FINAL).v $(FINAL).def
+MEMORY_MAP = $(PYTHON) scripts/memory_map.py --netlist $(FINAL).v --def $(FINAL).def
 MEMORY_MAP_CASE := tests/cases/memory_map_wrong_way.awk
 
 $(HANDOFF_DIR)/memory_map.rst: $(MEMORY_MAP_INPUTS) scripts/memory_map.py
@@ -143,7 +143,7 @@ test-handoff-checks-fail: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).
 		$(HANDOFF_WORK)/port_timing_FF.tsv $(HANDOFF_PIN_CASE) scripts/handoff_compare.py scripts/handoff_readback.py
 	@rm -rf $(HANDOFF_CASE_DIR) && mkdir -p $(HANDOFF_CASE_DIR)
 	@awk -f $(HANDOFF_PIN_CASE) $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_CASE_DIR)/$(DESIGN).lef
-	@if $(PYTHON) scripts/handoff_compare.py pins --lef $(HANDOFF_CASE_DIR)/$(DESIGN).lef --def $(LAYOUT_DIR)/6_final.def \
+	@if $(PYTHON) scripts/handoff_compare.py pins --lef $(HANDOFF_CASE_DIR)/$(DESIGN).lef --def $(FINAL).def \
 		--covered "$(HANDOFF_OBSTRUCTED)" --report $(HANDOFF_CASE_DIR)/pins.rpt > /dev/null; then \
 		echo "FAIL: the pin comparison passes $(HANDOFF_PIN_CASE)"; exit 1; fi
 	@grep "FAIL: clk:" $(HANDOFF_CASE_DIR)/pins.rpt
@@ -169,7 +169,7 @@ HANDOFF_REPORTS := $(HANDOFF_DIR)/pins.rpt $(HANDOFF_DIR)/liberty.rpt $(HANDOFF_
 $(HANDOFF_DIR)/contents.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	@cd $(HANDOFF_DIR) && { \
 		echo "Hand-off of $(DESIGN) from $(abspath $(LAYOUT_DIR))"; \
-		echo "GDS as judged by sign-off: $$(sha256sum < $(abspath $(LAYOUT_DIR))/6_final.gds | cut -c1-16)"; \
+		echo "GDS as judged by sign-off: $$(sha256sum < $(abspath $(FINAL)).gds | cut -c1-16)"; \
 		echo; ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{printf "%12d  %s\n", $$5, $$9}'; \
 		echo; sha256sum $(notdir $(HANDOFF_VIEWS)); \
 		echo; for run in $(HANDOFF_READBACKS); do echo "timer read-back $$run:"; \

@@ -11,8 +11,8 @@ file mkdir $handoff_dir/work
 set corners [list $corner]
 set corner_tag [list $corner $tag]
 read_views
-read_db $layout_dir/6_final.odb
-read_spef $layout_dir/6_final.spef
+read_db $layout_dir/$final_stage.odb
+read_spef $layout_dir/$final_stage.spef
 read_sdc $model_sdc
 
 # MODEL

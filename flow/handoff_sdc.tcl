@@ -10,8 +10,8 @@ file mkdir $handoff_dir/work
 set corners {slow typical fast}
 set corner_tag {slow SS typical TT fast FF}
 read_views
-read_db $layout_dir/6_final.odb
-read_spef $layout_dir/6_final.spef
+read_db $layout_dir/$final_stage.odb
+read_spef $layout_dir/$final_stage.spef
 set ::clock_tree_built 1
 read_sdc $source_sdc
 set_propagated_clock [all_clocks]

@@ -2,13 +2,17 @@
 # Each stage reads the database of the stage before it and writes its own in
 # LAYOUT_DIR. PNR_RUN (tools/tools.mk) runs one Tcl script in the router.
 LAYOUT_DIR := $(BUILD_DIR)/layout
+# The ECO stage is the last one. Sign-off, the own checks and the hand-off read its outputs.
+FINAL_STAGE := 7_eco
+FINAL := $(LAYOUT_DIR)/$(FINAL_STAGE)
 LAYOUT_THREADS := 4
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
 LAYOUT_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
 LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(SYNTH_NETLIST)) \
-	SDC_FUNC=$(abspath $(SDC_FUNC)) THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS))
+	SDC_FUNC=$(abspath $(SDC_FUNC)) THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) \
+	FINAL_STAGE=$(FINAL_STAGE)
 LAYOUT_COMMON := flow/setup.tcl flow/settings/kit.tcl $(SDC_FUNC)
 
 define layout_stage
@@ -50,7 +54,7 @@ $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LA
 KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/gds_merge.py
+$(FINAL).gds: $(FINAL).def flow/gds_merge.py
 	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(abspath $<) -rd out_file=$(abspath $@) \
 		-rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 		-rd gds_files="$(KIT_GDS)" -rd abstract_cells="$(DESIGN_MACROS)" > $(LAYOUT_DIR)/gds.log 2>&1 \
@@ -58,10 +62,13 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/gds_merge.py
 	$(CHECK_MACROS) $@
 
 # ECO
-$(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_final.odb flow/eco.tcl flow/settings/eco.tcl
+# Edits on the routed database, with the nets that they touch routed again.
+$(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/7_eco.v $(LAYOUT_DIR)/7_eco.spef &: \
+		$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/eco.tcl flow/eco_hold.tcl flow/settings/eco.tcl
 	$(call layout_stage,eco)
+	$(CHECK_MACROS) $(LAYOUT_DIR)/7_eco.def
 
-CHECK_FILES += $(wildcard $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds)
+CHECK_FILES += $(wildcard $(LAYOUT_DIR)/3_place.def $(FINAL).def $(FINAL).gds)
 
 .PHONY: floorplan pdn place cts route final gds eco layout
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -70,8 +77,8 @@ place: $(LAYOUT_DIR)/3_place.odb layout-picture
 cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_route.odb
 final: $(LAYOUT_DIR)/6_final.odb
-gds: $(LAYOUT_DIR)/6_final.gds
 eco: $(LAYOUT_DIR)/7_eco.odb
+gds: $(FINAL).gds
 layout: gds
 
 # PICTURE
@@ -81,17 +88,18 @@ $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl
 		|| { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # The routed picture is small, for the README and the run records.
-$(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.def flow/picture.tcl
+$(FINAL).png: $(FINAL).def flow/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_HEIGHT=800 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -gui -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_final.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/picture_final.log; exit 1; }
 
 .PHONY: layout-picture
-layout-picture: $(LAYOUT_DIR)/3_place.png $(LAYOUT_DIR)/6_final.png
+layout-picture: $(LAYOUT_DIR)/3_place.png $(FINAL).png
 
 # FLOORPLAN AND SCAN CHECK
 # The check holds the placed design and the flow's settings to the floorplan
-# and scan targets, and the case must make it fail.
+# and scan targets, and each case must make it fail. The cases run without the
+# pending list, so that no row can cover their fault.
 LAYOUT_CHECK = $(LAYOUT_ENV) $(PNR_RUN) flow/check_layout.tcl
 
 .PHONY: layout-check test-layout-check
@@ -103,7 +111,7 @@ LAYOUT_CHECK_CASES := tests/cases/register_pins_north.tcl tests/cases/frozen_uti
 test-layout-check: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains_place.tsv $(LAYOUT_DIR)/scan_chains.tsv flow/check_layout.tcl \
 		$(LAYOUT_CHECK_CASES)
 	@for case in $(LAYOUT_CHECK_CASES); do \
-		if CHECK_OVERRIDE=$(abspath .)/$$case $(LAYOUT_CHECK) > $(LAYOUT_DIR)/check_case.log 2>&1; then \
+		if CHECK_OVERRIDE=$(abspath .)/$$case PENDING_FILE=/dev/null $(LAYOUT_CHECK) > $(LAYOUT_DIR)/check_case.log 2>&1; then \
 			echo "FAIL: the layout check passed $$case"; exit 1; \
 		fi; \
 		grep "CHECK FAILED" $(LAYOUT_DIR)/check_case.log; \
@@ -116,7 +124,7 @@ test-layout-check: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains_place.tsv
 # both. Items that signoff/pending lists are open rather than failed.
 CHECK_ROUTED_DIR := $(LAYOUT_DIR)/check_routed
 CHECK_ROUTED_CASE := tests/cases/output_delay_unknown_port.tcl
-CHECK_ROUTED_INPUTS := $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/5_route.odb flow/check_routed.tcl $(SDC_FUNC) $(SDC_SHIFT)
+CHECK_ROUTED_INPUTS := $(FINAL).odb $(LAYOUT_DIR)/5_route.odb flow/check_routed.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 # $(call check_routed,DIR,CASE,PENDING) succeeds only when the check passes.
 check_routed = rm -rf $(1) && mkdir -p $(1) \

@@ -12,6 +12,7 @@ set layout_dir [file normalize [env_or LAYOUT_DIR build/layout]]
 set report_dir $layout_dir/reports
 file mkdir $report_dir
 set netlist [env_or NETLIST build/synth/$top.v]
+set final_stage [env_or FINAL_STAGE 7_eco]
 set sdc_func [env_or SDC_FUNC constraints/${top}_func.sdc]
 set_thread_count [env_or THREADS 4]
 

@@ -12,7 +12,7 @@ BANKS = 8
 TRIGGER_BASE = 0x0000
 DESCRIPTOR_BASE = 0x1000
 
-COMMAND = "python3 scripts/memory_map.py --netlist build/layout/6_final.v --def build/layout/6_final.def --out doc/memory_map.rst"
+COMMAND = "python3 scripts/memory_map.py --netlist build/layout/7_eco.v --def build/layout/7_eco.def --out doc/memory_map.rst"
 
 
 def netlist_macros(path):

@@ -7,8 +7,8 @@ build = "build"
 
 [files]
 synth = "$build/synth/doeskin_ipf.v"
-def = "$build/layout/6_final.def"
-gds = "$build/layout/6_final.gds"
+def = "$build/layout/7_eco.def"
+gds = "$build/layout/7_eco.gds"
 
 # MODES
 [[mode]]

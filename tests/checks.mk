@@ -5,7 +5,7 @@ SIM_SEED := 1
 
 # The layout is not rerun for these checks. They read its stitched netlist and chain list as they
 # stand, and either can be named on the command line.
-STITCHED_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+STITCHED_NETLIST ?= $(FINAL).v
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.tsv
 
 # CELL MODELS
@@ -137,8 +137,7 @@ clean-checks:
 # The specification allows SLVT on at most 35% of the cells, and the plan keeps the final netlist under
 # 110,000 cells so that sign-off fits in one level.
 # The ECO stage gives the last netlist where it has run since the final stage.
-ECO_IS_LAST = $(shell test $(LAYOUT_DIR)/7_eco.v -nt $(LAYOUT_DIR)/6_final.v && echo yes)
-FINAL_NETLIST ?= $(LAYOUT_DIR)/$(if $(ECO_IS_LAST),7_eco.v,6_final.v)
+FINAL_NETLIST ?= $(FINAL).v
 VT_LIBS = $(SLOW_LIBS) $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_FAST)_SS_nldm_220123.lib $(MACRO_LIBS)
 SLVT_MOST := 35
 FINAL_CELLS_MOST := 110000
