@@ -539,6 +539,14 @@ proc scan_enable_tree {} {
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $root
   scan_place_near $buffer [$pin xMin] [$pin yMin]
+
+  # Setup repair times scan_en held low, so it would take the tree's buffers
+  # out as needless and leave its leaves over the slew limit.
+  foreach inst [$block getInsts] {
+    if {[string match scan_enable_*_buffer [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
   puts "scan: scan enable tree over [llength $sinks] pins, buffers by level from the leaves: $counts"
 }
 
