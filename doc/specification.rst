@@ -95,7 +95,8 @@ entry costs about 1,900 cells, and the 1,024 usefulness counters about 33,000. T
 the block requirements stay an estimate, and the specification's limits bound the synthesized
 count at twice that, since synthesis settings alone move it by about half. The planned size is
 therefore 16 entries, about 92,500 synthesized cells at the outline freeze. The third review's
-fixes (TR-1 to TR-4 in the design review) bring it to 102,361 cells with 15,848 registers.
+fixes (TR-1 to TR-4 in the design review) bring it to 102,361 cells with 15,848 registers, and
+97,607 at high synthesis effort.
 
 Pipeline
 ========
@@ -677,7 +678,8 @@ Cells and hold
 
 Synthesis gave 92,862 cells at 16 entries, with the tag table and the line check included. The
 first-line check at T2, the next line of every entry and its check ahead, and the D2 duplicate
-compare bring this to 102,361 cells (15,848 registers). The SRAM input pins number
+compare bring this to 102,361 cells (15,848 registers) at medium effort and 97,607 cells at the
+high effort that the flow now uses. The SRAM input pins number
 16 x (8 + 64 + 1 + 1) + 16 x (7 + 64 + 2) = 1,184 + 1,168 = 2,352. Each needs 55 ps of hold plus
 8 ps of uncertainty. At FF the shortest paths into them are too fast, and two or three hold
 buffers a pin make 4,704 to 7,056 cells, unless clock skew gives the hold.
@@ -685,10 +687,14 @@ buffers a pin make 4,704 to 7,056 cells, unless clock skew gives the hold.
 The plan keeps the final netlist under 110,000 cells, so that sign-off fits in one level. The
 routed netlist of the RTL before the third review's fixes had 108,607 cells once the scan chains
 were walked by clock group after the tree (run 6 in runs/). With the fixes, in the frozen outline,
-it has 129,081 (run 7): 17,634 buffers from timing-driven placement, 6,752 hold buffers, 1,915
-clock tree buffers, 692 port buffers, 474 scan enable buffers and the cells that setup repair
-rebuilt. The new T2 check and next-line paths are placed with negative slack, and placement buffers
-them. The budget is missed, and the miss is listed among the open items.
+it had 129,081 in release 1.0. Synthesis at high effort (97,607 cells with AR-2 fixed), the scan
+enable tree kept through repair and hold repair on the extracted wires bring it to 122,056:
+14,699 buffers from timing-driven placement, 6,388 hold buffers, 1,748 clock tree buffers, 692
+port buffers, 820 scan enable buffers and 4,535 cells that setup repair rebuilt. The budget is
+still missed, and the miss is listed among the open items with its causes (runs/area-recovery.rst).
+
+The outline was frozen at 66.31% starting utilization. The synthesized cells now take 13,767.6
+um2, so the frozen core starts at 68.70%, and the layout check lists that miss as open too.
 
 Power and IR drop
 -----------------
