@@ -93,12 +93,77 @@ every run).
      - 0 router, 0 deck
      - 17,518
 
+   * - 9 t1-first-line
+     - 169b223 with the change (not kept)
+     - synthesis
+     - 9.6 (synthesis estimate)
+     - not kept
+     - not timed
+     - not placed
+     - not routed
+     - 13,890.7 at synthesis
+   * - 10 counter-hits
+     - 169b223 with the change (not kept)
+     - synthesis
+     - 14 (synthesis estimate)
+     - not kept
+     - not timed
+     - not placed
+     - not routed
+     - 14,572.9 at synthesis
+   * - 11 synth-effort
+     - 169b223 with high effort, as e40c0f6
+     - GDS
+     - +29.4 (flow)
+     - 0
+     - +8.1 (flow)
+     - not kept
+     - not checked
+     - 17,191 (flow report, taps included)
+   * - 12 placement-untimed
+     - e1ebaf8 with the ECO and the change (not kept)
+     - ECO stage
+     - +9.2 (flow)
+     - 0
+     - +10.9 (flow)
+     - not kept
+     - 0 router
+     - 17,160 (flow report, taps included)
+   * - 13 early-port-registers
+     - b9d7162 with the change (not kept)
+     - GDS, sign-off slack and electrical of a first version
+     - +20.2 (flow)
+     - 0
+     - +0.7 (flow)
+     - not kept
+     - not checked
+     - 17,717 (flow report, taps included)
+   * - 14 candidate
+     - 86ce2b3
+     - ECO stage, sign-off slack and electrical
+     - +33.8 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router
+     - 17,107 (as run 15)
+   * - 15 signoff-4
+     - 37e41bd
+     - SIGNOFF PASS, 28 checks; own cell budget fails
+     - +33.8 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck
+     - 17,107
+
 RTL freeze
 ==========
 
 The RTL is frozen at commit e4fbbdf, after the first full pass. Later RTL changes need a reason
 from a report, a review or a failing test, and get a run record. The third review's fixes (commit
-badd30e) are the only such change so far; run 7 lays them out.
+badd30e) and the AR-2 fix of the area review (commit e1ebaf8) are the only such changes so far;
+runs 7 and 15 lay them out.
 
 Paths of the review
 ===================
@@ -114,7 +179,8 @@ Records
 
 Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-full-pass.rst>`_,
 `Sign-off on 6f1ee4f <signoff-pass.rst>`_, `Scan hold buffers and the hold target <scan-hold.rst>`_,
-`Layout of the third review's RTL <third-review-layout.rst>`_, `Sign-off on 08db3bd <signoff-08db3bd.rst>`_.
-``runs/signoff.csv`` holds the figures of the last run made with ``--record``. ``layout.png`` is the
-routed picture of runs 7 and 8, from ``make layout-picture``, reduced to half size with 32 colours by
-ImageMagick (``convert -resize 50% -colors 32``).
+`Layout of the third review's RTL <third-review-layout.rst>`_, `Sign-off on 08db3bd <signoff-08db3bd.rst>`_,
+`Area recovery <area-recovery.rst>`_ (runs 9 to 15), `Release 1.1 <release-1.1.rst>`_.
+``runs/signoff.csv`` holds the figures of run 15, the last run made with ``--record``. ``layout.png``
+is the routed picture of run 15 (``7_eco.png`` from ``make layout-picture``), reduced to half size
+with 32 colours by ImageMagick (``convert -resize 50% -colors 32``).

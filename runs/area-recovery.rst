@@ -207,3 +207,74 @@ slew against 320 ps), because setup repair had taken buffers out of the scan ena
 times with ``scan_en`` held low. The tree's buffers are now kept through repair. A hold target of
 5 ps on global routes, with the ECO behind it, gave 46 more hold buffers in all than 10 ps on the
 same placement, so 10 ps stays.
+
+Before and after
+================
+
+Release 1.0 is run 8 on 08db3bd; release 1.1 is run 15, the whole ``make signoff`` on a clean
+checkout of 37e41bd, whose layout equals candidate run 14 cell for cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 8)
+     - Release 1.1 (run 15)
+   * - Synthesized cells
+     - 102,361
+     - 97,607
+   * - Synthesized cell area, macros aside
+     - 13,939.9 um2
+     - 13,767.6 um2 (goal 12,697)
+   * - Starting utilization in the frozen outline
+     - 69.08%
+     - 68.70% (goal 66.31%)
+   * - Final cells
+     - 129,081
+     - 122,056 (goal 110,000)
+   * - placement repair buffers
+     - 17,634
+     - 14,699
+   * - hold buffers
+     - 6,752
+     - 6,388, 377 of them in the ECO stage
+   * - clock tree and SRAM clock buffers
+     - 1,915 and 32
+     - 1,748 and 32
+   * - cells rebuilt by setup repair
+     - 4,828
+     - 4,535
+   * - scan enable tree
+     - 459
+     - 820, kept through repair
+   * - port buffers
+     - 692
+     - 690
+   * - Final cell area, macros aside
+     - 17,517.7 um2
+     - 17,107.2 um2
+   * - SLVT share of the final cells
+     - 24.6%
+     - 19.0%
+   * - Sign-off setup at SS, hold at FF (both modes)
+     - +31.6 ps, +7.5 ps
+     - +33.8 ps, +10.0 ps
+   * - Power (typical, estimate)
+     - 173.4 mW
+     - 172.8 mW
+   * - Mutants caught, all and control
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+
+Open
+====
+
+- Starting utilization 68.70% and 122,056 final cells stay in ``signoff/pending``. What limits
+  both is the tracker logic that the third review added. High synthesis effort recovered 296 of
+  the 1,242 um2 on the same RTL (172 once AR-2 was fixed), and the kept changes removed 7,025 of the
+  19,081 cells over the budget; the two RTL attempts gained nothing.
+- A one-gate RTL change (AR-2) moved synthesis by +124 um2 and +1,830 cells at high effort, so
+  figures below about 150 um2 are within the build's own spread.
+- The AR-2 bench cases, and cases for the surviving mutants, wait for the next release of the
+  bench.
+- Runs 5 and 6 were not rebuilt, so the cause of the D-pin hold rise between them is inferred.

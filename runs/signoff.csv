@@ -7,16 +7,16 @@ doeskin_ipf,bench_lookups_per_cycle,4
 doeskin_ipf,bench_random_lookups_per_cycle,3.216
 doeskin_ipf,bench_steady_end_ns,13766.1
 doeskin_ipf,bench_steady_start_ns,9837.5
-doeskin_ipf,cell_area_um2,17517.7
+doeskin_ipf,cell_area_um2,17107.2
 doeskin_ipf,core_area_um2,44806.6
 doeskin_ipf,die_area_um2,46694.3
 doeskin_ipf,excepted_endpoints,604
 doeskin_ipf,exceptions,18
-doeskin_ipf,hold_slack_ns,0.007528
+doeskin_ipf,hold_slack_ns,0.009975
 doeskin_ipf,max_delays_ns,14.8929
 doeskin_ipf,period_ns,0.892857
-doeskin_ipf,power_mw,173.415
-doeskin_ipf,setup_slack_ns,0.031569
-doeskin_ipf,synth_cells,102361
+doeskin_ipf,power_mw,172.766
+doeskin_ipf,setup_slack_ns,0.033838
+doeskin_ipf,synth_cells,97607
 doeskin_ipf,timed_endpoints,69160
-doeskin_ipf,wire_length_um,1.48546e+06
+doeskin_ipf,wire_length_um,1.43169e+06
