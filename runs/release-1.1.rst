@@ -59,6 +59,69 @@ Key figures: setup +33.8 ps at SS, hold +10.0 ps at FF in both modes, power 172.
 estimate), IR drop 2.35%, 0 router and 0 deck violations, coverage 99.6% of lines and 99.4% of
 branches, 27 of 30 and 18 of 20 mutants, 97,607 synthesized cells, 17,107.2 um2 of final cells.
 
+Release run and hand-off
+========================
+
+On a clean checkout of the tagged commit, beside the lock, ``make layout`` rebuilt the layout:
+the synthesized netlist, ``7_eco.def`` and ``7_eco.v`` equal run 15's byte for byte, and the GDS
+differs only in its time stamps (checksum ``18f24c07...``).
+
+``make handoff`` then built and read back every view in 8 minutes, and
+``make test-handoff-checks-fail`` passed: the pin, KLayout and model checks refuse their failing
+cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read back
+   * - GDS, 202 MB
+     - KLayout: top ``doeskin_ipf``, 265.248 x 176.040 um, 16 ``fakeram7_128x64`` and 16
+       ``fakeram_256x64``; the checksum of the file that sign-off judges in that checkout
+   * - Abstract LEF
+     - KLayout: M1 to M8 obstructed but for the pin windows; 741 pins, equal to the routed DEF's
+       (412 west M4, 143 east M4, 149 south M5, 35 north M5, 2 supply pins on M9)
+   * - Liberty SS, TT, FF
+     - static timer: setup and hold within 0.01 ps of the block's own port timing; clock to
+       output within 32.3 ps (SS), 23.6 ps (TT) and 19.0 ps (FF), the 5% derate that the models
+       leave to the top
+   * - Netlist, SPEF, SDC
+     - static timer: worst setup +24.7 ps at SS, hold at least +11.4 ps
+   * - Memory map
+     - equal to ``doc/memory_map.rst``
+
+The read-back's setup is 9.1 ps below sign-off's, as in release 1.0; the cause is not traced.
+
+``signoff run signoff/doeskin_ipf.toml -j 4 --release`` on the same checkout, with an empty HOME,
+took 73 minutes and ended with ``SIGNOFF PASS doeskin_ipf: 29 passed``, the lock, the goals and
+the record check (23 figures within 2% of run 15's) included::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 4186 s
+  PASS  clocks       16 of 16 items passed, 4342 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS doeskin_ipf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Verdict
+   * - ``make signoff SIGNOFF_FLAGS=--record`` (run 15)
+     - 37e41bd
+     - SIGNOFF PASS, 28 checks; own checks pass but ``check-cell-budget``
+   * - ``make handoff`` and ``make test-handoff-checks-fail``
+     - 9f38956 (``v1.1``)
+     - every view built and read back; the checks refuse their failing cases
+   * - ``signoff run signoff/doeskin_ipf.toml -j 4 --release``
+     - 9f38956 (``v1.1``)
+     - SIGNOFF PASS, 29 checks
+   * - ``bash .ci/run`` with an empty HOME
+     - 37e41bd
+     - 22 passed, 0 failed
+
 CI
 ==
 

@@ -80,7 +80,7 @@ run 15 (`runs/signoff.csv`) and the records. Against release 1.0:
 - Sign-off setup +31.6 to +33.8 ps, hold +7.5 to +10.0 ps, with hold repaired on extracted wires
   in the ECO stage, which is now the last stage.
 - AR-2, a latency fault of the T2 check found by the area review, is fixed.
-- Signed off by the sign-off command: run 15 (SIGNOFF PASS, 28 checks). The release run and the
+- Signed off by the sign-off command: run 15 (SIGNOFF PASS, 28 checks). The release run (SIGNOFF PASS, 29 checks) and the
   hand-off are recorded in `runs/release-1.1.rst`. Not signed off as a whole: the cell budget and
   the starting utilization, both open in `signoff/pending`.
 
