@@ -329,6 +329,9 @@ A hit reads its descriptor from descriptor bank pointer[2:0]. A hit that loses t
 dropped and counted in DESC_DROPS, and the others become bursts. The predictor interface is never
 stalled.
 
+Clearing CONTROL.enable stops new lookups only. Lookups already past L1, bursts and tracker entries
+go on, and their lines are sent.
+
 Latency
 -------
 
@@ -386,16 +389,19 @@ useful entries in order. The first line of each region after the first is checke
 is pending, so an entry waits two cycles at each region boundary.
 
 Each grant takes the lowest free tag, and the second grant of a cycle the next lowest. The tag
-stays busy until L2 returns it on ``l2_credit_return[i]`` with ``l2_credit_tag[4i+3:4i]``. Both
-returns of a cycle may be used, with distinct tags. After a reset all ``L2_CREDITS`` tags are
+stays busy until L2 returns it on ``l2_credit_return[i]`` with ``l2_credit_tag[4i+3:4i]``. L2
+returns only a tag whose request it has accepted; the outcome of a return for a tag whose request
+still waits in a channel queue is not specified. Both returns of a cycle may be used, with distinct
+tags. After a reset all ``L2_CREDITS`` tags are
 free once the wait for ``l2_idle`` ends.
 
 Each channel has a two-deep queue (output register and skid register). A channel is free for a
 grant when its queue held at most one request at the start of the cycle. The first grant of a
-cycle goes to channel 0 if it is free and to channel 1 otherwise, and a second grant goes to the
-other channel. Requests on one channel leave in grant order. ``l2_req_valid[i]`` stays high, with
-``l2_req_data`` unchanged, until ``l2_req_ready[i]`` is high, and a request is accepted in a cycle
-in which both are high. REQUESTS counts accepted requests.
+cycle, which is the more useful of the two, goes to channel 0 if it is free and to channel 1
+otherwise, and a second grant goes to the other channel. Requests on one channel leave in grant
+order. ``l2_req_valid[i]`` stays high, with ``l2_req_data`` unchanged, until ``l2_req_ready[i]`` is
+high, and a request is accepted in a cycle in which both are high. REQUESTS counts accepted
+requests.
 
 Two requests a cycle can be sustained only when L2 keeps both readies high, at least six entries
 have lines to send, and L2 returns each credit within about five cycles of accepting the request.
@@ -414,8 +420,8 @@ Feedback
 --------
 
 Each ``l1i_hit_valid[i]`` high adds one to the usefulness counter of pointer
-``l1i_hit_id[10i+9:10i]``, saturating at 15, and counts in HIT_REPORTS. Reports are taken whatever
-the value of CONTROL.enable.
+``l1i_hit_id[10i+9:10i]``, saturating at 15, and counts in HIT_REPORTS. Reports are taken, and the
+counters decay, whatever the value of CONTROL.enable.
 
 Every ``DECAY_PERIOD`` cycles every counter halves (c becomes c >> 1). The decay cycles are cycles
 16,384 k - 1 (k = 1, 2, ...) counted from cycle 0, and the halved values hold from cycle 16,384 k.
@@ -437,9 +443,10 @@ The port uses a four-phase handshake on ``reg_clk``.
 3. Firmware lowers ``reg_req``.
 4. The block lowers ``reg_ack``.
 
-The inputs must stay stable from the rise of ``reg_req`` until ``reg_ack`` rises. Firmware raises
-``reg_req`` again only after it sees ``reg_ack`` low. The latency is not fixed and is a few
-``reg_clk`` cycles. An acknowledge later than 200 ``reg_clk`` cycles after the later of the rise of
+The inputs must stay stable from the rise of ``reg_req`` until ``reg_ack`` rises, and ``reg_req``
+must stay high until then. The outcome of an access whose ``reg_req`` falls before ``reg_ack``
+rises is not specified. Firmware raises ``reg_req`` again only after it sees ``reg_ack`` low.
+The latency is not fixed and is a few ``reg_clk`` cycles. An acknowledge later than 200 ``reg_clk`` cycles after the later of the rise of
 ``reg_req`` and the end of both resets is an error.
 
 An access to an address that the map does not list reads 0, ignores the write, and is
@@ -489,7 +496,8 @@ Addresses are 16-bit word addresses of 64-bit data.
 A DESC write of half 0 is staged and writes no table. A DESC write of half 1 writes both halves of
 its pointer in one cycle, the staged half 0 and its own data. The staged half keeps no address, so
 firmware writes half 0 and then half 1 of the same descriptor. A DESC read returns the stored half
-and never the staged one. The staged half takes no reset.
+and never the staged one. The staged half takes no reset and is unknown after power-up, so a half-1
+write before any half-0 write leaves bits 63:0 of that descriptor unknown.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +617,8 @@ lookup it meets is free. Every lookup still counts once in LOOKUPS or LOOKUP_DRO
 STATUS and counter accesses and staged half-0 writes take no bank and drop nothing.
 
 A USE read takes one of the two places at T1 for one cycle, so T1 takes at most one burst in that
-cycle and the others queue. Which cycle that is cannot be seen at the ports.
+cycle and the others queue. Which cycle that is cannot be seen at the ports. A USE write takes no
+place at T1.
 
 Rewriting a record or a descriptor
 ----------------------------------
@@ -761,6 +770,9 @@ While ``l2_req_ready[i]`` is low, channel i holds its request on ``l2_req_valid[
 a cycle, so it fills after two grants. All grants then go to the other channel, one a cycle. The
 requests held keep their tags, so no credit is lost, and when ready rises they leave in grant
 order, one a cycle. Ready high without valid has no effect.
+
+The lines of one entry are granted in order, but a line held on channel i can be accepted after a
+later line of the same entry that was granted to the other channel.
 
 The wait for l2_idle
 --------------------

@@ -199,7 +199,7 @@ In D2 each burst's pointer is compared with the live entries, and a match is dro
 duplicate before it takes a place at T1 or in the queue, so a hot loop of live bursts cannot fill
 them. The pointer is known from the trigger read, and the compare runs beside the descriptor read.
 At T2 a burst whose pointer matches a live entry, a burst waiting in T3, or the first burst of the
-same cycle is dropped as a duplicate as well, which catches the bursts that reached the queue
+same cycle when that one has a line is dropped as a duplicate as well, which catches the bursts that reached the queue
 before their twin was written. The check is on the pointer alone, so one descriptor fired
 from two sites counts as a duplicate. A burst whose descriptor has no line uses its place at T1 and
 is dropped at T2 without a count. The others take free entries, the first burst of the cycle the
