@@ -2240,6 +2240,185 @@ module doeskin_ipf_tb;
       end
       exp_cnt[CNT_SKIPPED] = 0;
       check_counters("credits", ALL_COUNTERS & ~counter_bit(CNT_DUPLICATE_DROPS) & ~counter_bit(CNT_SKIPPED), values);
+
+      scarce_credits_by_entry();
+    endtask
+
+    // Scarce credits shared by several entries of each class. With one return a cycle every
+    // credit goes to the entry of the model's order, and with two a cycle the two most useful
+    // entries with lines left take one line each in every cycle.
+    task scarce_credit_trial(input string phase, input int classes [$], input int lengths [$], input bit two_a_cycle);
+      burst_t filler;
+      burst_t burst;
+      burst_t ranked [$];
+      burst_t list [$];
+      int order [$];
+      int first [$];
+      int second [$];
+      int start;
+      int mark;
+      int position;
+      longint values [COUNTER_COUNT];
+      longint cycle;
+      int seen [$];
+      int wanted [$];
+      int total;
+
+      default_l2();
+      make_burst(0, 0, lengths_desc(15, 1, 0, 0, 0, 0, 0, 0, 3), filler);
+      total = 0;
+      foreach (classes[i]) begin
+        make_burst((i + 1) % 8, (i + 1) % 8, lengths_desc(lengths[i], 0, 0, 0, 0, 0, 0, 0, 11 + 20 * i), burst);
+        fw_write(use_address(burst.pointer), 64'(4 * classes[i] + urand(4)));
+        ranked.push_back(burst);
+        total += lengths[i];
+      end
+      wait_idle({phase, " setup"}, 2000);
+      clear_counters();
+
+      // Every tag held, then the entries in age order
+      mark = sb.log.size();
+      l2_hold = 1'b1;
+      release_budget = 0;
+      push_lane(0, filler.site);
+      wait_requests_stop(30, 2000);
+      foreach (ranked[i]) begin
+        push_lane(i % 4, ranked[i].site);
+      end
+      wait_stimulus();
+      wait_cycles(30);
+      start = sb.log.size();
+      if (start != mark + L2_CREDITS) begin
+        fail($sformatf("%s: %0d requests before the release, expected %0d", phase, start - mark, L2_CREDITS));
+      end
+
+      // All held tags are due at once, so L2 returns two a cycle and then each tag four cycles
+      // after it accepts the request
+      if (two_a_cycle) begin
+        l2_hold = 1'b0;
+      end else begin
+        release_budget = 1000;
+      end
+      wait_requests_stop(40, 4000);
+      release_budget = 0;
+      l2_hold = 1'b0;
+      wait_idle(phase, 4000);
+      list = ranked;
+      list.push_back(filler);
+      check_log(phase, mark, list, 1'b1);
+      read_counters(values);
+      expect_counter(values, phase, CNT_SKIPPED, 0);
+      expect_counter(values, phase, CNT_REQUESTS, L2_CREDITS + total);
+      if (sb.log.size() - start != total) begin
+        fail($sformatf("%s: %0d requests after the release for %0d lines, order not compared", phase,
+                       sb.log.size() - start, total));
+        return;
+      end
+
+      if (!two_a_cycle) begin
+        scarce_credit_order(classes, lengths, order);
+        foreach (order[k]) begin
+          position = -1;
+          foreach (ranked[i]) begin
+            if (sb.log[start + k].pointer == ranked[i].pointer) begin
+              position = i;
+            end
+          end
+          if (position != order[k]) begin
+            fail($sformatf("%s: credit %0d went to entry %0d of class %0d, the model gives entry %0d of class %0d",
+                           phase, k, position, (position >= 0) ? classes[position] : -1, order[k], classes[order[k]]));
+            return;
+          end
+        end
+        return;
+      end
+
+      paired_credit_order(classes, lengths, first, second);
+      cycle = sb.log[start].cycle;
+      position = start;
+      foreach (first[c]) begin
+        seen.delete();
+        while (position < sb.log.size() && sb.log[position].cycle == cycle + c) begin
+          foreach (ranked[i]) begin
+            if (sb.log[position].pointer == ranked[i].pointer) begin
+              seen.push_back(i);
+            end
+          end
+          position++;
+        end
+        wanted.delete();
+        wanted.push_back(first[c]);
+        if (second[c] >= 0) begin
+          wanted.push_back(second[c]);
+        end
+        seen.sort();
+        wanted.sort();
+        if (seen != wanted) begin
+          string seen_text;
+          string wanted_text;
+          seen_text = "";
+          wanted_text = "";
+          foreach (seen[i]) begin
+            seen_text = {seen_text, $sformatf(" %0d", seen[i])};
+          end
+          foreach (wanted[i]) begin
+            wanted_text = {wanted_text, $sformatf(" %0d", wanted[i])};
+          end
+          fail($sformatf("%s: release cycle %0d accepted lines of entries%s, the model gives entries%s", phase, c,
+                         seen_text, wanted_text));
+          return;
+        end
+      end
+    endtask
+
+    // Entries of every cycle with two credits a cycle, from entries given oldest first
+    function automatic void paired_credit_order(input int classes [$], input int lengths [$], ref int first [$],
+                                                ref int second [$]);
+      int rank [$];
+      int left [$];
+      int picked [2];
+      int count;
+      first.delete();
+      second.delete();
+      for (int c = 3; c >= 0; c--) begin
+        foreach (classes[i]) begin
+          if (classes[i] == c) begin
+            rank.push_back(i);
+          end
+        end
+      end
+      left = lengths;
+      while (1) begin
+        count = 0;
+        picked = '{-1, -1};
+        foreach (rank[r]) begin
+          if (count < 2 && left[rank[r]] > 0) begin
+            picked[count] = rank[r];
+            count++;
+          end
+        end
+        if (count == 0) begin
+          break;
+        end
+        foreach (picked[p]) begin
+          if (picked[p] >= 0) begin
+            left[picked[p]]--;
+          end
+        end
+        first.push_back(picked[0]);
+        second.push_back(picked[1]);
+      end
+    endfunction
+
+    task scarce_credits_by_entry();
+      // The classes must not halve during these trials
+      if (cyc + 3000 > next_decay_tick) begin
+        while (cyc < next_decay_tick + 40) begin
+          @(posedge clk);
+        end
+      end
+      scarce_credit_trial("scarce credits, classes 2 and 1", '{1, 2, 1, 2, 2}, '{6, 5, 6, 4, 6}, 1'b0);
+      scarce_credit_trial("scarce credits, two returns a cycle", '{0, 3, 1, 3, 2, 0}, '{5, 6, 4, 7, 5, 3}, 1'b1);
     endtask
 
     // USEFULNESS FEEDBACK
@@ -3092,6 +3271,165 @@ module doeskin_ipf_tb;
 
       clear_counters();
       check_counters("cleared after the class replacement", ALL_COUNTERS, values);
+
+      retired_holder(filler);
+      pair_at_t3(filler, 0);
+      pair_at_t3(filler, 1);
+    endtask
+
+    // A burst on a fresh set next to the given site, whose first region is the one given line,
+    // followed by two far lines
+    task make_taker(input logic [63:0] near, input logic [41:0] line, input int dbank, input int far,
+                    output burst_t taker);
+      logic [10:0] hash;
+      do begin
+        taker.site = make_site(bench_asid, near[47:13], 2'b11, 11'(urand(2048)));
+        hash = site_hash(taker.site[63:48], taker.site[47:0]);
+      end while (slot_used[{1'b0, hash}] || slot_used[{1'b1, hash}]);
+      taker.way = 0;
+      slot_used[{1'b0, hash}] = 1'b1;
+      taker.pointer = new_pointer(dbank);
+      taker.desc = '0;
+      taker.desc[15:0] = region(1, int'($signed(12'(line - site_line(taker.site)))));
+      taker.desc[31:16] = region(2, far);
+      fw_write(trig_address(0, hash), trigger_record(1'b1, taker.site, taker.pointer));
+      define_set(hash);
+      write_desc(taker.pointer, taker.desc);
+    endtask
+
+    // A waiting entry W holds its pending line X0 and its next line X1, both checked, with every
+    // credit held. Bursts N0 and N1 start with X0 and X1 and wait. W then retires at the age
+    // limit, and when the credits return X0 and X1 must each be requested once and never skipped.
+    task retired_holder(input burst_t filler);
+      burst_t holder;
+      burst_t takers [2];
+      burst_t list [$];
+      logic [41:0] held [2];
+      longint values [COUNTER_COUNT];
+      longint allocated;
+      int mark;
+      string phase;
+
+      phase = "retired holder";
+      make_burst(2, 2, lengths_desc(3, 0, 0, 0, 0, 0, 0, 0, 40), holder);
+      for (int k = 0; k < 2; k++) begin
+        held[k] = site_line(holder.site) + 42'(40 + k);
+        make_taker(holder.site, held[k], 3 + k, 1500 + 100 * k, takers[k]);
+      end
+      wait_idle({phase, " setup"}, 2000);
+      clear_counters();
+      mark = sb.log.size();
+      l2_hold = 1'b1;
+      release_budget = 0;
+      push_lane(0, filler.site);
+      wait_requests_stop(30, 2000);
+      @(posedge clk);
+      allocated = next_apply_tick() + 7;
+      push_lane(1, holder.site);
+      push_idle(200);
+      push_lane(2, takers[0].site);
+      push_idle(20);
+      push_lane(3, takers[1].site);
+
+      // The holder is gone and both takers are still young
+      while (cyc < allocated + TRACKER_MAX_AGE + 30) begin
+        @(posedge clk);
+      end
+      read_counter(CNT_RETIRED_AGE, values[CNT_RETIRED_AGE]);
+      expect_counter(values, phase, CNT_RETIRED_AGE, 1);
+      l2_hold = 1'b0;
+      wait_idle(phase, 4000);
+      list.push_back(filler);
+      list.push_back(takers[0]);
+      list.push_back(takers[1]);
+      check_log(phase, mark, list, 1'b1);
+      for (int k = 0; k < 2; k++) begin
+        if (log_count_line(mark, held[k]) != 1) begin
+          fail($sformatf("%s: line X%0d requested %0d times", phase, k, log_count_line(mark, held[k])));
+        end
+      end
+      read_counters(values);
+      expect_counter(values, phase, CNT_SKIPPED, 0);
+      expect_counter(values, phase, CNT_RETIRED_AGE, 1);
+      expect_counter(values, phase, CNT_REPLACED, 0);
+      expect_counter(values, phase, CNT_ENTRY_DROPS, 0);
+      expect_counter(values, phase, CNT_REQUESTS, L2_CREDITS + 6);
+    endtask
+
+    // Two bursts reach T3 in one cycle and both find free entries. Sixteen one-line class-0
+    // bursts fill entries 0 to 15 in age order with every credit held. L2 then returns two tags
+    // in cycle r and two in r + 1, so entries 0 and 1 are granted in r + 2 and free from r + 3,
+    // and entries 2 and 3 free from r + 4. In the first trial a class-3 pair is at T2 in r + 2
+    // and takes entries 0 and 1 at T3. In the second a lone class-3 burst is at T2 in r + 2 and
+    // takes entry 0 at T3, so the pair behind it at T2 in r + 3 passes through T3 and takes
+    // entries 1 and 3. Entries 4 to 15 must keep their lines in both trials.
+    task pair_at_t3(input burst_t filler, input int trial);
+      burst_t waiting [$];
+      burst_t lone;
+      burst_t pair [2];
+      burst_t burst;
+      burst_t list [$];
+      longint values [COUNTER_COUNT];
+      longint start;
+      longint returns;
+      int mark;
+      string phase;
+
+      phase = $sformatf("pair at T3, trial %0d", trial);
+      for (int i = 0; i < 16; i++) begin
+        make_burst(i % 8, i % 8, lengths_desc(1, 0, 0, 0, 0, 0, 0, 0, 30 + i), burst);
+        waiting.push_back(burst);
+      end
+      make_burst(1, 1, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 60), lone);
+      make_burst(2, 2, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 70), pair[0]);
+      make_burst(5, 6, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 80), pair[1]);
+      fw_write(use_address(lone.pointer), 64'd12);
+      fw_write(use_address(pair[0].pointer), 64'd13);
+      fw_write(use_address(pair[1].pointer), 64'd14);
+      wait_idle({phase, " setup"}, 2000);
+      clear_counters();
+      mark = sb.log.size();
+      l2_hold = 1'b1;
+      release_budget = 0;
+      push_lane(0, filler.site);
+      wait_requests_stop(30, 2000);
+      foreach (waiting[i]) begin
+        push_lane(i % 4, waiting[i].site);
+      end
+      wait_stimulus();
+      wait_cycles(30);
+
+      @(posedge clk);
+      start = next_apply_tick();
+      if (trial == 1) begin
+        push_lane(3, lone.site);
+      end
+      stim_q.push_back(group_of(4'b0011, pair[0].site, pair[1].site, 64'b0, 64'b0));
+      returns = start + 5;
+      foreach (l2_pending[i]) begin
+        l2_pending[i].due = (i < 4) ? returns + i / 2 : 64'd1 << 40;
+      end
+      l2_hold = 1'b0;
+      wait_cycles(40);
+      foreach (l2_pending[i]) begin
+        l2_pending[i].due = cyc;
+      end
+      wait_idle(phase, 4000);
+
+      list = waiting;
+      list.push_back(filler);
+      list.push_back(pair[0]);
+      list.push_back(pair[1]);
+      if (trial == 1) begin
+        list.push_back(lone);
+      end
+      check_log(phase, mark, list, 1'b1);
+      read_counters(values);
+      expect_counter(values, phase, CNT_REPLACED, 0);
+      expect_counter(values, phase, CNT_ENTRY_DROPS, 0);
+      expect_counter(values, phase, CNT_DUPLICATE_DROPS, 0);
+      expect_counter(values, phase, CNT_SKIPPED, 0);
+      expect_counter(values, phase, CNT_REQUESTS, L2_CREDITS + 16 + 4 + 2 * trial);
     endtask
 
     // Bursts that wait with checked lines start in pick order: none has its first request after
