@@ -1404,10 +1404,6 @@ module doeskin_ipf_tb;
           end
         end
       end
-      $display("FIGURE first_request_cycles %0d", worst);
-      if (worst > FIRST_REQUEST_BOUND) begin
-        fail($sformatf("first request after %0d cycles, bound %0d", worst, FIRST_REQUEST_BOUND));
-      end
       sb.check_instances_complete("latency");
 
       // Descriptor formats: an unused leading region, wrap below line 0, wrap above the top
@@ -1582,8 +1578,208 @@ module doeskin_ipf_tb;
         end
       end
       check_counters("burst queue", ALL_COUNTERS, values);
+
+      // The bound after an empty burst and behind traffic
+      latency_after_empty_burst(worst);
+      latency_behind_traffic(worst);
+      check_counters("bound cases", ALL_COUNTERS, values);
+      $display("FIGURE first_request_cycles %0d", worst);
+      if (worst > FIRST_REQUEST_BOUND) begin
+        fail($sformatf("first request after %0d cycles, bound %0d", worst, FIRST_REQUEST_BOUND));
+      end
       sb.check_instances_complete("pipeline");
       sb.strict_bursts = 1'b0;
+    endtask
+
+    // PAIRS IN D1 ORDER
+    // Lane with the given rank in the D1 order of a port cycle, the priority lane first
+    function automatic int d1_lane(input longint tick, input int rank);
+      return (hit_priority(tick - cycle_zero_tick) + rank) % 4;
+    endfunction
+
+    function automatic lane_group_t with_lane(input lane_group_t group, input int lane, input logic [63:0] site);
+      group.valid[lane] = 1'b1;
+      group.sites[64*lane +: 64] = site;
+      return group;
+    endfunction
+
+    // Two sites of one port cycle, the first ahead in D1 order
+    function automatic lane_group_t ordered_pair(input longint tick, input logic [63:0] first,
+                                                 input logic [63:0] second);
+      lane_group_t group;
+      group = '0;
+      group = with_lane(group, d1_lane(tick, 0), first);
+      return with_lane(group, d1_lane(tick, 1), second);
+    endfunction
+
+    // A site with the given VA[47:13] in an unused set of the given trigger bank, with a record
+    // for the given pointer. Sites with one VA[47:13] have lines at most 127 apart.
+    task make_site_near(input logic [34:0] va_high, input int bank, input logic [9:0] pointer,
+                        output burst_t burst);
+      logic [10:0] hash;
+      for (int tries = 0; tries < 1000; tries++) begin
+        hash = {8'(urand(256)), 3'(bank)};
+        if (!slot_used[{1'b0, hash}] && !slot_used[{1'b1, hash}]) begin
+          break;
+        end
+      end
+      if (slot_used[{1'b0, hash}] || slot_used[{1'b1, hash}]) begin
+        fail("no free trigger set for a site nearby");
+      end
+      slot_used[{1'b0, hash}] = 1'b1;
+      burst.site = make_site(bench_asid, va_high, 2'(urand(4)), hash);
+      burst.way = 0;
+      burst.pointer = pointer;
+      burst.desc = '0;
+      fw_write(trig_address(0, hash), trigger_record(1'b1, burst.site, pointer));
+      define_set(hash);
+    endtask
+
+    // Cycles from a port cycle to the first request of a burst logged since a mark
+    function automatic int latency_since(input int mark, input logic [9:0] pointer, input longint applied);
+      longint first;
+      first = first_request_of(mark, pointer);
+      return (first < 0) ? 1000 : int'(first - applied);
+    endfunction
+
+    // Offset of a region that starts at the given line, from the site line of a burst
+    function automatic int offset_to(input burst_t burst, input logic [41:0] line);
+      return int'($signed(12'(line - site_line(burst.site))));
+    endfunction
+
+    // EMPTY FIRST BURST OF A PAIR
+    // The first burst of a cycle has no line, and the second starts at the line that the first
+    // would have started at (site line plus the offset, equal in every region). The empty burst
+    // holds no line, so the second keeps the bound.
+    task latency_after_empty_burst(inout int worst);
+      burst_t empty;
+      burst_t taker;
+      burst_t list [$];
+      logic [127:0] desc;
+      logic [41:0] first_line;
+      longint applied;
+      int ranks [4][2];
+      int offsets [4];
+      int mark;
+      int latency;
+      lane_group_t group;
+
+      ranks = '{'{0, 1}, '{0, 3}, '{1, 2}, '{2, 3}};
+      offsets = '{0, 0, -45, 300};
+      for (int trial = 0; trial < 4; trial++) begin
+        desc = '0;
+        for (int r = 0; r < 8; r++) begin
+          desc[16*r +: 16] = region(0, offsets[trial]);
+        end
+        make_burst(trial, trial, desc, empty);
+        first_line = site_line(empty.site) + 42'($signed(12'(offsets[trial])));
+        make_site_near(empty.site[47:13], trial + 4, new_pointer(trial + 4), taker);
+        taker.desc[15:0] = region(3, offset_to(taker, first_line));
+        taker.desc[31:16] = region(1, 1500);
+        write_desc(taker.pointer, taker.desc);
+        wait_idle("empty first setup", 2000);
+
+        mark = sb.log.size();
+        @(posedge clk);
+        applied = next_apply_tick();
+        group = '0;
+        group = with_lane(group, d1_lane(applied, ranks[trial][0]), empty.site);
+        group = with_lane(group, d1_lane(applied, ranks[trial][1]), taker.site);
+        stim_q.push_back(group);
+        wait_idle("empty first", 2000);
+        list.delete();
+        list.push_back(taker);
+        check_log($sformatf("empty first burst, trial %0d", trial), mark, list, 1'b1);
+        latency = latency_since(mark, taker.pointer, applied);
+        $display("INFO: empty first burst, trial %0d: the second burst's first request after %0d cycles", trial,
+                 latency);
+        if (latency > FIRST_REQUEST_BOUND) begin
+          fail($sformatf("empty first burst, trial %0d: second burst's first request after %0d cycles, bound %0d",
+                         trial, latency, FIRST_REQUEST_BOUND));
+        end
+        if (latency > worst) begin
+          worst = latency;
+        end
+      end
+    endtask
+
+    // BOUND BEHIND TRAFFIC
+    // Four class-0 bursts of 120 lines keep both channels busy, and with L2 returning each
+    // credit four cycles after the accept about 14 tags are held. A class-3 site, and then a
+    // class-3 pair whose first burst is as long, must still send within the bound, because
+    // they are the most useful entries and two tags are free in every cycle.
+    task latency_behind_traffic(inout int worst);
+      burst_t background [4];
+      burst_t lone;
+      burst_t leader;
+      burst_t trailer;
+      burst_t list [$];
+      longint applied [2];
+      int held [2];
+      int latency [3];
+      string which [3];
+      int mark;
+
+      for (int i = 0; i < 4; i++) begin
+        make_burst(i, i, lengths_desc(15, 15, 15, 15, 15, 15, 15, 15, -900 + 300 * i), background[i]);
+      end
+      make_burst(4, 4, lengths_desc(2, 0, 3, 0, 0, 0, 0, 0, 700), lone);
+      make_burst(5, 5, lengths_desc(15, 15, 15, 15, 15, 15, 15, 15, 400), leader);
+      make_burst(6, 6, lengths_desc(1, 2, 0, 0, 0, 0, 0, 0, -500), trailer);
+      fw_write(use_address(lone.pointer), 64'd12);
+      fw_write(use_address(leader.pointer), 64'd12);
+      fw_write(use_address(trailer.pointer), 64'd12);
+      wait_idle("behind traffic setup", 2000);
+      l2_latency = 4;
+
+      mark = sb.log.size();
+      @(posedge clk);
+      stim_q.push_back(group_of(4'b0011, background[0].site, background[1].site, 64'b0, 64'b0));
+      push_idle(1);
+      stim_q.push_back(group_of(4'b1100, 64'b0, 64'b0, background[2].site, background[3].site));
+      push_idle(30);
+      applied[0] = next_apply_tick();
+      push_lane(urand(4), lone.site);
+      push_idle(25);
+      applied[1] = next_apply_tick();
+      stim_q.push_back(ordered_pair(applied[1], leader.site, trailer.site));
+      for (int k = 0; k < 2; k++) begin
+        while (cyc < applied[k]) begin
+          @(posedge clk);
+        end
+        held[k] = sb.outstanding;
+      end
+      wait_idle("behind traffic", 4000);
+      l2_latency = 5;
+
+      list.delete();
+      for (int i = 0; i < 4; i++) begin
+        list.push_back(background[i]);
+      end
+      list.push_back(lone);
+      list.push_back(leader);
+      list.push_back(trailer);
+      check_log("behind traffic", mark, list, 1'b1);
+      latency[0] = latency_since(mark, lone.pointer, applied[0]);
+      latency[1] = latency_since(mark, leader.pointer, applied[1]);
+      latency[2] = latency_since(mark, trailer.pointer, applied[1]);
+      which = '{"lone site's", "long first burst's", "second burst's"};
+      $display("INFO: behind traffic: lone site after %0d cycles with %0d requests at L2, pair after %0d and %0d with %0d",
+               latency[0], held[0], latency[1], latency[2], held[1]);
+      for (int k = 0; k < 2; k++) begin
+        if (held[k] < 6) begin
+          fail($sformatf("behind traffic: only %0d requests held by L2 when site %0d was presented", held[k], k));
+        end
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (latency[k] > FIRST_REQUEST_BOUND) begin
+          fail($sformatf("behind traffic: %s first request after %0d cycles, bound %0d", which[k], latency[k],
+                         FIRST_REQUEST_BOUND));
+        end
+        if (latency[k] > worst) begin
+          worst = latency[k];
+        end
+      end
     endtask
 
     // SUSTAINED WORKLOAD
@@ -2861,6 +3057,257 @@ module doeskin_ipf_tb;
       end
       list.push_back(newcomer);
       check_log("hot loop", mark, list, 1'b1);
+
+      filter_duplicate_first();
+      filter_hot_rotation();
+      filter_next_line_holder();
+    endtask
+
+    // DUPLICATE FIRST IN A PAIR
+    // Site A starts a burst of pointer P. In the next cycle another site of P comes first in D1
+    // order. D2 passes it, because A's entry is written only at the end of A's T2 cycle, and T2
+    // drops it as a duplicate. The second burst of that cycle starts at the line the duplicate
+    // would have started at, which no entry holds, so it keeps the bound.
+    task filter_duplicate_first();
+      burst_t live;
+      burst_t twin;
+      burst_t taker;
+      burst_t list [$];
+      longint values [COUNTER_COUNT];
+      logic [41:0] shared_line;
+      longint applied;
+      int mark;
+      int latency;
+
+      wait_idle("duplicate first setup", 2000);
+      clear_counters();
+      for (int trial = 0; trial < 2; trial++) begin
+        make_burst(trial, trial, lengths_desc((trial == 0) ? 3 : 1, 0, 2, 0, 0, 0, 0, 0, 40), live);
+        twin.site = new_site(trial + 2, -1, twin.way);
+        twin.pointer = live.pointer;
+        twin.desc = live.desc;
+        fw_write(trig_address(twin.way, site_hash(twin.site[63:48], twin.site[47:0])),
+                 trigger_record(1'b1, twin.site, twin.pointer));
+        define_set(site_hash(twin.site[63:48], twin.site[47:0]));
+        shared_line = site_line(twin.site) + 42'(40);
+        make_site_near(twin.site[47:13], trial + 5, new_pointer(trial + 5), taker);
+        taker.desc[15:0] = region(2, offset_to(taker, shared_line));
+        taker.desc[31:16] = region(1, 1500);
+        write_desc(taker.pointer, taker.desc);
+        wait_idle("duplicate first setup", 2000);
+
+        mark = sb.log.size();
+        @(posedge clk);
+        applied = next_apply_tick();
+        push_lane(urand(4), live.site);
+        stim_q.push_back(ordered_pair(applied + 1, twin.site, taker.site));
+        wait_idle("duplicate first", 2000);
+        exp_cnt[CNT_DUPLICATE_DROPS]++;
+        list.delete();
+        list.push_back(live);
+        list.push_back(taker);
+        check_log($sformatf("duplicate first, trial %0d", trial), mark, list, 1'b1);
+        latency = latency_since(mark, taker.pointer, applied + 1);
+        $display("INFO: duplicate first in a pair, trial %0d: the second burst's first request after %0d cycles", trial,
+                 latency);
+        if (latency > FIRST_REQUEST_BOUND) begin
+          fail($sformatf("duplicate first, trial %0d: second burst's first request after %0d cycles, bound %0d", trial,
+                         latency, FIRST_REQUEST_BOUND));
+        end
+        if (log_count_line(mark, shared_line) != 1) begin
+          fail($sformatf("duplicate first, trial %0d: shared line requested %0d times", trial,
+                         log_count_line(mark, shared_line)));
+        end
+      end
+      check_counters("duplicate first", ALL_COUNTERS, values);
+    endtask
+
+    // HOT LOOP ROTATED OVER THE LANES
+    // Two pairs of one cycle put the live bursts in entries 0 and 15, then 1 and 14. Their
+    // pointers then rotate over the lanes, so each entry meets the D2 compare of every lane.
+    // Four cycles follow with new sites on lanes 0 to 2 and the pointers of entries 14 and 15
+    // in turn on lane 3. With the duplicates dropped at D2, the new bursts fill the queue
+    // exactly, so any duplicate let through to T1 drops a new burst.
+    task filter_hot_rotation();
+      burst_t hot [4];
+      burst_t fresh [$];
+      burst_t burst;
+      burst_t credit;
+      burst_t list [$];
+      longint values [COUNTER_COUNT];
+      longint applied;
+      lane_group_t group;
+      int mark;
+      int duplicates;
+
+      for (int i = 0; i < 4; i++) begin
+        make_burst(i, i, lengths_desc(8, 8, 0, 0, 0, 0, 0, 0, -200 + 30 * i), hot[i]);
+      end
+      fresh.delete();
+      for (int i = 0; i < 12; i++) begin
+        make_burst(4 + i % 3, 4 + i % 3, lengths_desc(1 + i % 2, 0, 0, 0, 0, 0, 0, 0, 70), burst);
+        fresh.push_back(burst);
+      end
+      make_burst(3, 3, lengths_desc(8, 8, 0, 0, 0, 0, 0, 0, 5), credit);
+      wait_idle("hot rotation setup", 2000);
+      l2_hold = 1'b1;
+      push_lane(0, credit.site);
+      wait_requests_stop(30, 2000);
+
+      // Entries 0 and 15, then 1 and 14
+      mark = sb.log.size();
+      @(posedge clk);
+      applied = next_apply_tick();
+      stim_q.push_back(ordered_pair(applied, hot[0].site, hot[1].site));
+      push_idle(3);
+      applied = next_apply_tick();
+      stim_q.push_back(ordered_pair(applied, hot[2].site, hot[3].site));
+      push_idle(20);
+      wait_stimulus();
+      clear_counters();
+
+      duplicates = 0;
+      for (int c = 0; c < 16; c++) begin
+        group = '0;
+        for (int l = 0; l < 4; l++) begin
+          group = with_lane(group, l, hot[(l + c) % 4].site);
+        end
+        stim_q.push_back(group);
+        duplicates += 4;
+      end
+      push_idle(2);
+      for (int c = 0; c < 4; c++) begin
+        group = '0;
+        for (int l = 0; l < 3; l++) begin
+          group = with_lane(group, l, fresh[3 * c + l].site);
+        end
+        group = with_lane(group, 3, (c % 2 == 0) ? hot[3].site : hot[1].site);
+        duplicates++;
+        stim_q.push_back(group);
+      end
+      push_idle(30);
+      wait_stimulus();
+      read_counters(values);
+      $display("INFO: rotated hot loop: QUEUE_DROPS %0d, DUPLICATE_DROPS %0d, ENTRY_DROPS %0d", values[CNT_QUEUE_DROPS],
+               values[CNT_DUPLICATE_DROPS], values[CNT_ENTRY_DROPS]);
+      expect_counter(values, "rotated hot loop", CNT_QUEUE_DROPS, 0);
+      expect_counter(values, "rotated hot loop", CNT_DUPLICATE_DROPS, duplicates);
+      expect_counter(values, "rotated hot loop", CNT_ENTRY_DROPS, 0);
+      l2_hold = 1'b0;
+      wait_idle("rotated hot loop", 4000);
+      list.delete();
+      for (int i = 0; i < 4; i++) begin
+        list.push_back(hot[i]);
+      end
+      foreach (fresh[i]) begin
+        list.push_back(fresh[i]);
+      end
+      check_log("rotated hot loop", mark, list, 1'b1);
+    endtask
+
+    // NEXT LINE HELD IN EACH ENTRY
+    // With every credit held, the holder waits with lines P and Y, and Y passes ahead as its
+    // next line. A class-3 burst that starts at Y then comes second in a pair. It must wait at
+    // T2 and skip Y once the holder has sent it. The holder is placed in each entry in turn,
+    // behind lone bursts for entries 0 to 8 and as the second of a pair behind pairs for the
+    // others, because the T2 compare is made for each entry. Y has line bit 11 set, and L2
+    // holds the lines long enough that a second Y would be in flight.
+    task filter_next_line_holder();
+      burst_t holder;
+      burst_t partner;
+      burst_t taker;
+      burst_t credit;
+      burst_t burst;
+      burst_t fillers [$];
+      burst_t list [$];
+      logic [34:0] va_high;
+      logic [41:0] line_y;
+      longint applied;
+      longint skipped;
+      longint requests;
+      int pairs;
+      int used;
+      int mark;
+      string phase;
+
+      va_high = {7'(urand(128)), 19'(site_serial + 8192), 9'b0_0001_0000};
+      site_serial++;
+      make_site_near(va_high, 0, new_pointer(0), holder);
+      holder.desc = lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 8);
+      write_desc(holder.pointer, holder.desc);
+      line_y = site_line(holder.site) + 42'(9);
+      if (line_y[11] !== 1'b1) begin
+        fail($sformatf("next line holder: line %h has bit 11 clear", line_y));
+      end
+      make_site_near(va_high, 2, new_pointer(2), taker);
+      taker.desc[15:0] = region(1, offset_to(taker, line_y));
+      taker.desc[31:16] = region(2, 1500);
+      write_desc(taker.pointer, taker.desc);
+      fw_write(use_address(taker.pointer), 64'd12);
+      make_burst(1, 1, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 500), partner);
+      make_burst(3, 3, lengths_desc(8, 8, 0, 0, 0, 0, 0, 0, 5), credit);
+      fillers.delete();
+      for (int j = 0; j < 13; j++) begin
+        make_burst(3 + j % 5, 3 + j % 5, lengths_desc(1, 0, 0, 0, 0, 0, 0, 0, 60), burst);
+        fillers.push_back(burst);
+      end
+
+      for (int entry = 0; entry < 16; entry++) begin
+        phase = $sformatf("next line held in entry %0d", entry);
+        wait_idle({phase, " setup"}, 4000);
+        l2_hold = 1'b1;
+        push_lane(0, credit.site);
+        wait_requests_stop(30, 2000);
+        fw_write(counter_address(CNT_SKIPPED), 64'b0);
+        fw_write(counter_address(CNT_REQUESTS), 64'b0);
+
+        mark = sb.log.size();
+        @(posedge clk);
+        if (entry <= 8) begin
+          for (int j = 0; j < entry; j++) begin
+            push_lane(j % 4, fillers[j].site);
+            push_idle(1);
+          end
+          push_lane(1, holder.site);
+          used = entry;
+        end else begin
+          pairs = 15 - entry;
+          for (int m = 0; m < pairs; m++) begin
+            applied = next_apply_tick();
+            stim_q.push_back(ordered_pair(applied, fillers[2 * m].site, fillers[2 * m + 1].site));
+            push_idle(1);
+          end
+          applied = next_apply_tick();
+          stim_q.push_back(ordered_pair(applied, fillers[2 * pairs].site, holder.site));
+          used = 2 * pairs + 1;
+        end
+        push_idle(20);
+        applied = next_apply_tick();
+        stim_q.push_back(ordered_pair(applied, partner.site, taker.site));
+        push_idle(20);
+        wait_stimulus();
+        l2_latency = 60;
+        l2_hold = 1'b0;
+        wait_idle(phase, 4000);
+        l2_latency = 4;
+
+        list.delete();
+        for (int j = 0; j < used; j++) begin
+          list.push_back(fillers[j]);
+        end
+        list.push_back(holder);
+        list.push_back(partner);
+        list.push_back(taker);
+        check_log(phase, mark, list, 1'b0);
+        if (log_count_line(mark, line_y) != 1) begin
+          fail($sformatf("%s: line Y requested %0d times", phase, log_count_line(mark, line_y)));
+        end
+        read_counter(CNT_SKIPPED, skipped);
+        read_counter(CNT_REQUESTS, requests);
+        if (skipped != 1 || requests != used + 6) begin
+          fail($sformatf("%s: SKIPPED %0d and REQUESTS %0d, expected 1 and %0d", phase, skipped, requests, used + 6));
+        end
+      end
     endtask
 
     // MIXED USEFULNESS WITH THE TRACKER FULL, REPLACEMENT AND AGE
