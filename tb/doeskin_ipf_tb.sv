@@ -143,7 +143,7 @@ module doeskin_ipf_tb;
     int value;
   } use_event_t;
   use_event_t use_history [int][$];
-  int use_before_decay [POINTER_COUNT];
+  int use_base [int];                  // value before the oldest event kept
   longint next_decay_tick;
   longint last_decay_tick;
   bit allow_decay_hits;
@@ -158,6 +158,16 @@ module doeskin_ipf_tb;
   int core_low_reg_edges;
   bit core_reset_seen;
   bit quiet_expected;
+
+  // Inputs driven while the core is in reset
+  bit reset_stimulus;
+  logic [63:0] reset_site;
+  logic [9:0] reset_report;
+  int reset_stimulus_ticks;
+
+  // Return cycles for the reuse bound
+  longint tag_returned [TAG_COUNT];
+  longint line_returned [logic [57:0]];
 
   // Allocation of sites, pointers and lines
   bit slot_used [TRIGGER_WORDS];
@@ -241,9 +251,10 @@ module doeskin_ipf_tb;
     return rst_n && core_high_edges >= 2;
   endfunction
 
-  // Input sampled at the next posedge is surely ignored
+  // Input sampled at the next posedge is surely ignored: the core is in reset, or the edge is the
+  // first or second after the release
   function automatic bit input_ignored();
-    return !rst_n && core_low_edges >= 4;
+    return (!rst_n && core_low_edges >= 4) || (rst_n && core_high_edges < 2);
   endfunction
 
   // LOOKUP MODEL
@@ -333,7 +344,21 @@ module doeskin_ipf_tb;
     event_record.value = tables.use_count[pointer];
     use_history[pointer].push_back(event_record);
     while (use_history[pointer].size() > 32) begin
-      void'(use_history[pointer].pop_front());
+      use_base[pointer] = use_history[pointer].pop_front().value;
+    end
+  endfunction
+
+  // The halving of decay cycle D is in the counter from D + 1, as a report of the cycle after the
+  // bench tick would be
+  function automatic void use_decayed();
+    use_event_t event_record;
+    event_record.cycle = cyc + 1;
+    for (int pointer = 0; pointer < POINTER_COUNT; pointer++) begin
+      event_record.value = tables.use_count[pointer];
+      use_history[pointer].push_back(event_record);
+      while (use_history[pointer].size() > 32) begin
+        use_base[pointer] = use_history[pointer].pop_front().value;
+      end
     end
   endfunction
 
@@ -352,30 +377,52 @@ module doeskin_ipf_tb;
            || (tick >= last_decay_tick - margin && tick <= last_decay_tick + margin);
   endfunction
 
-  // A read of a usefulness counter between two cycles may return any value the counter
-  // held in that window
-  function automatic bit use_value_possible(input int pointer, input int value, input longint start,
-                                            input longint finish);
-    if (value == tables.use_count[pointer]) begin
-      return 1'b1;
-    end
-    if (last_decay_tick >= start - 16 && last_decay_tick <= finish + 16) begin
-      if (value == use_before_decay[pointer] || value == (use_before_decay[pointer] >> 1)) begin
-        return 1'b1;
-      end
-    end
+  // A USE read returns the counter at one cycle between the rise of reg_req in cycle R and the
+  // rise of reg_ack. A report on the port in cycle R - 2 or earlier is in it, and a later event
+  // up to the acknowledge may or may not be.
+  function automatic bit use_value_possible(input int pointer, input int value, input longint request,
+                                            input longint acknowledge);
+    int settled;
+    settled = use_base.exists(pointer) ? use_base[pointer] : 0;
     if (use_history.exists(pointer)) begin
-      for (int i = 0; i < use_history[pointer].size(); i++) begin
-        if (use_history[pointer][i].cycle >= start - 8 && use_history[pointer][i].cycle <= finish
-            && use_history[pointer][i].value == value) begin
-          return 1'b1;
-        end
-        if (use_history[pointer][i].cycle >= start - 8 && i > 0 && use_history[pointer][i - 1].value == value) begin
+      foreach (use_history[pointer][i]) begin
+        if (use_history[pointer][i].cycle <= request - 2) begin
+          settled = use_history[pointer][i].value;
+        end else if (use_history[pointer][i].cycle <= acknowledge && use_history[pointer][i].value == value) begin
           return 1'b1;
         end
       end
     end
-    return 1'b0;
+    return value == settled;
+  endfunction
+
+  // The tag and the line of a request come back into use from cycle n + 3 after a return in n
+  function automatic void return_credit(input logic [3:0] tag);
+    if (sb.tag_busy[tag]) begin
+      tag_returned[tag] = cyc;
+      line_returned[sb.tag_key[tag]] = cyc;
+    end
+    sb.credit_return(cyc, tag);
+  endfunction
+
+  function automatic void check_reuse(input logic [1:0] valid, input logic [127:0] data);
+    logic [63:0] word;
+    logic [57:0] key;
+    for (int i = 0; i < 2; i++) begin
+      word = data[64*i +: 64];
+      if (sb.suspended || valid[i] !== 1'b1 || (sb.previous_valid[i] && !sb.previous_accept[i]) || $isunknown(word)) begin
+        continue;
+      end
+      key = {word[63:48], word[47:6]};
+      if (cyc < tag_returned[word[3:0]] + 3) begin
+        fail($sformatf("tag %0d on channel %0d in cycle n + %0d after its return in cycle n, expected n + 3 or later",
+                       word[3:0], i, cyc - tag_returned[word[3:0]]));
+      end
+      if (line_returned.exists(key) && cyc < line_returned[key] + 3) begin
+        fail($sformatf("line asid %h va %h on channel %0d in cycle n + %0d after its return in cycle n, expected n + 3 or later",
+                       word[63:48], {word[47:6], 6'b0}, i, cyc - line_returned[key]));
+      end
+    end
   endfunction
 
   // CORE CLOCK TICK
@@ -402,6 +449,8 @@ module doeskin_ipf_tb;
         for (int i = 0; i < POINTER_COUNT; i++) begin
           use_history.delete(i);
         end
+        use_base.delete();
+        next_decay_tick = 1000000000;
         for (int i = 0; i < COUNTER_COUNT; i++) begin
           exp_cnt[i] = 0;
           exp_exact[i] = 1'b1;
@@ -416,7 +465,6 @@ module doeskin_ipf_tb;
       end
       if (rst_n && core_reset_seen) begin
         core_reset_seen = 1'b0;
-        next_decay_tick = cyc + DECAY_PERIOD - 1;
         last_decay_tick = -1000000;
       end
       if (rst_n && sb.suspended && core_high_edges >= 4) begin
@@ -428,6 +476,9 @@ module doeskin_ipf_tb;
         cycle_zero_tick = cyc;
         cycle_zero_pending = 1'b0;
         phase_known = 1'b1;
+
+        // Decay in cycle 16,384 k - 1 takes the reports of cycle 16,384 k - 3 and earlier
+        next_decay_tick = cyc + DECAY_PERIOD - 3;
       end
 
       // Outputs during reset and before new traffic
@@ -453,13 +504,13 @@ module doeskin_ipf_tb;
       if (inject_q.size() > 0) begin
         return_tags[3:0] = inject_q.pop_front();
         returns[0] = 1'b1;
-        sb.credit_return(cyc, return_tags[3:0]);
+        return_credit(return_tags[3:0]);
         taken = 1;
       end
       if (l2_hold && release_budget > 0 && l2_pending.size() > 0 && taken < 2) begin
         return_tags[4*taken +: 4] = l2_pending[0].tag;
         returns[taken] = 1'b1;
-        sb.credit_return(cyc, l2_pending[0].tag);
+        return_credit(l2_pending[0].tag);
         l2_pending.delete(0);
         release_budget--;
         taken++;
@@ -469,7 +520,7 @@ module doeskin_ipf_tb;
           if (l2_pending[i].due <= cyc) begin
             return_tags[4*taken +: 4] = l2_pending[i].tag;
             returns[taken] = 1'b1;
-            sb.credit_return(cyc, l2_pending[i].tag);
+            return_credit(l2_pending[i].tag);
             l2_pending.delete(i);
             i--;
             taken++;
@@ -486,11 +537,12 @@ module doeskin_ipf_tb;
           1: ready[i] = 1'b0;
           default: ready[i] = urand(100) < ready_percent;
         endcase
-        if (!rst_n) begin
+        if (!rst_n && !reset_stimulus) begin
           ready[i] = 1'b0;
         end
       end
       l2_req_ready = ready;
+      check_reuse(l2_req_valid, l2_req_data);
       sb.observe(cyc, l2_req_valid, l2_req_data, ready, l1i_req_valid, l1i_req_data, accepted_now, accepted_tag);
       if (l2_req_valid != 2'b00) begin
         last_request_tick = cyc;
@@ -530,12 +582,21 @@ module doeskin_ipf_tb;
           end
           register_group(cyc, group);
         end
+      end else if (reset_stimulus && input_ignored()) begin
+        pred_valid = 4'b1111;
+        pred_site = {4{reset_site}};
       end else begin
         pred_valid = 4'b0;
       end
 
       // Prefetch-hit reports
       l1i_hit_valid = 2'b0;
+      if (reset_stimulus && input_ignored()) begin
+        l1i_hit_valid = 2'b11;
+        l1i_hit_id = {reset_report, reset_report};
+        hit_reports_ignored += 2;
+        reset_stimulus_ticks++;
+      end
       if (hit_q.size() > 0 && (allow_decay_hits || !near_decay(cyc, 12))) begin
         hits = hit_q.pop_front();
         l1i_hit_valid = hits.valid;
@@ -554,13 +615,41 @@ module doeskin_ipf_tb;
 
       // Usefulness decay
       if (cyc == next_decay_tick) begin
-        for (int i = 0; i < POINTER_COUNT; i++) begin
-          use_before_decay[i] = tables.use_count[i];
-        end
         tables.decay();
+        use_decayed();
         last_decay_tick = cyc;
         next_decay_tick = cyc + DECAY_PERIOD;
       end
+    end
+  end
+
+  // OUTPUTS FROM FLOPS
+  // The bench changes inputs at the falling edge, so an output that moves between a falling edge
+  // and the next rising edge follows an input through logic.
+  logic [259:0] core_outputs_risen;
+  logic [64:0] reg_outputs_risen;
+
+  always @(posedge clk) begin
+    #(0.1);
+    core_outputs_risen = {l2_req_valid, l2_req_data, l1i_req_valid, l1i_req_data};
+  end
+
+  always @(negedge clk) begin
+    #(0.1);
+    if (bench_ready && {l2_req_valid, l2_req_data, l1i_req_valid, l1i_req_data} !== core_outputs_risen) begin
+      fail("an L2 or L1I output changed after the falling edge of clk, with the inputs");
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    #(0.1);
+    reg_outputs_risen = {reg_ack, reg_rdata};
+  end
+
+  always @(negedge reg_clk) begin
+    #(0.1);
+    if (bench_ready && {reg_ack, reg_rdata} !== reg_outputs_risen) begin
+      fail("reg_ack or reg_rdata changed after the falling edge of reg_clk, with the inputs");
     end
   end
 
@@ -609,6 +698,10 @@ module doeskin_ipf_tb;
   fw_request_t fw_requests [$];
   logic [63:0] fw_rdata_of [int];
   bit fw_done_of [int];
+  longint fw_request_cycle_of [int];
+  longint fw_ack_cycle_of [int];
+  longint fw_last_request_cycle;
+  longint fw_last_ack_cycle;
   int fw_issued;
   int fw_completed;
 
@@ -632,7 +725,11 @@ module doeskin_ipf_tb;
       reg_addr = request.addr;
       reg_wdata = request.wdata;
       reg_req = 1'b1;
-      start = cyc;
+
+      // With clk high the cycle that holds this moment is the one after the last tick
+      start = cyc + (clk ? 1 : 0);
+      fw_request_cycle_of[fw_completed] = start;
+      fw_ack_cycle_of[fw_completed] = cyc;
 
       wait_cycles = 0;
       while (1) begin
@@ -643,6 +740,7 @@ module doeskin_ipf_tb;
         end
         if (reg_ack === 1'b1) begin
           done = 1'b1;
+          fw_ack_cycle_of[fw_completed] = cyc + 1;
           break;
         end
         wait_cycles++;
@@ -925,8 +1023,12 @@ module doeskin_ipf_tb;
       wait (fw_completed > ticket);
       rdata = fw_rdata_of[ticket];
       done = fw_done_of[ticket];
+      fw_last_request_cycle = fw_request_cycle_of[ticket];
+      fw_last_ack_cycle = fw_ack_cycle_of[ticket];
       fw_rdata_of.delete(ticket);
       fw_done_of.delete(ticket);
+      fw_request_cycle_of.delete(ticket);
+      fw_ack_cycle_of.delete(ticket);
     endtask
 
     task fw_write(input logic [15:0] addr, input logic [63:0] data);
@@ -971,17 +1073,13 @@ module doeskin_ipf_tb;
     task fw_check(input logic [15:0] addr);
       logic [63:0] value;
       logic [63:0] expected;
-      longint start;
-      start = cyc;
       fw_read(addr, value);
       if (addr[15:10] == 6'b001000) begin
-        if (value[63:4] !== 60'b0 || !use_value_possible(int'(addr[9:0]), int'(value[3:0]), start, cyc)) begin
+        if (value[63:4] !== 60'b0 || !use_value_possible(int'(addr[9:0]), int'(value[3:0]), fw_last_request_cycle,
+                                                         fw_last_ack_cycle)) begin
           fail($sformatf("USE[%0d] reads %h, expected %0d", addr[9:0], value, tables.use_count[addr[9:0]]));
         end
       end else if (tables.expected_read(addr, expected)) begin
-        if (addr == CONTROL_ADDR) begin
-          value = value & 64'h1;
-        end
         if (value !== expected) begin
           fail($sformatf("register %h reads %h, expected %h", addr, value, expected));
         end
@@ -1040,6 +1138,9 @@ module doeskin_ipf_tb;
     task read_status(output bit sticky, output bit waiting, output int free_tags);
       logic [63:0] value;
       fw_read(STATUS_ADDR, value);
+      if (value[63:16] !== 48'b0 || value[7:2] !== 6'b0) begin
+        fail($sformatf("STATUS reads %h, bits other than 0, 1 and 15:8 are set", value));
+      end
       sticky = value[0];
       waiting = value[1];
       free_tags = int'(value[15:8]);
@@ -2051,6 +2152,129 @@ module doeskin_ipf_tb;
         fw_check(desc_address(pointers[i], 0));
         fw_check(desc_address(pointers[i], 1));
       end
+
+      status_bits();
+      quiet_accesses(burst);
+      enable_cleared();
+    endtask
+
+    // Undefined bits of CONTROL and STATUS read 0, and a STATUS write with bit 0 at 0 keeps the
+    // sticky bit
+    task status_bits();
+      logic [63:0] value;
+      fw_write(CONTROL_ADDR, '1);
+      fw_read(CONTROL_ADDR, value);
+      if (value !== 64'h1) begin
+        fail($sformatf("CONTROL reads %h after a write of all ones, expected 1", value));
+      end
+      fw_write(CONTROL_ADDR, 64'hFFFF_FFFF_FFFF_FFFE);
+      fw_read(CONTROL_ADDR, value);
+      if (value !== 64'h0) begin
+        fail($sformatf("CONTROL reads %h after a write with bit 0 at 0, expected 0", value));
+      end
+      fw_write(STATUS_ADDR, '1);
+      fw_read(STATUS_ADDR, value);
+      if (value !== 64'h1000) begin
+        fail($sformatf("STATUS reads %h with every tag free, expected 1000", value));
+      end
+      @(posedge clk);
+      inject_q.push_back(4'd9);
+      wait_cycles(10);
+      fw_read(STATUS_ADDR, value);
+      if (value !== 64'h1001) begin
+        fail($sformatf("STATUS reads %h after a free-tag return, expected 1001", value));
+      end
+      fw_write(STATUS_ADDR, 64'hFFFF_FFFF_FFFF_FFFE);
+      fw_read(STATUS_ADDR, value);
+      if (value !== 64'h1001) begin
+        fail($sformatf("STATUS reads %h after a write with bit 0 at 0, expected 1001", value));
+      end
+      fw_write(STATUS_ADDR, 64'h1);
+      fw_read(STATUS_ADDR, value);
+      if (value !== 64'h1000) begin
+        fail($sformatf("STATUS reads %h after the sticky bit was cleared, expected 1000", value));
+      end
+    endtask
+
+    // CONTROL, STATUS, counter and USE accesses, a staged half-0 write and an unmapped read
+    // among lookups take no bank
+    task quiet_accesses(input burst_t burst);
+      logic [63:0] value;
+      longint values [COUNTER_COUNT];
+      longint model_lookups;
+      bit sticky;
+      bit waiting;
+      int free_tags;
+
+      set_enable(1'b1);
+      wait_idle("quiet access setup", 2000);
+      clear_counters();
+      for (int i = 0; i < 3000; i++) begin
+        push_lane(2, burst.site);
+      end
+      wait_cycles(100);
+      fw_read(CONTROL_ADDR, value);
+      fw_write(CONTROL_ADDR, 64'h1);
+      read_status(sticky, waiting, free_tags);
+      fw_write(STATUS_ADDR, 64'h1);
+      for (int i = 0; i < COUNTER_COUNT; i++) begin
+        fw_read(counter_address(i), value);
+      end
+      fw_write(counter_address(CNT_SKIPPED), 64'h0);
+      fw_write(use_address(10'd77), 64'd3);
+      fw_check(use_address(10'd77));
+      fw_write(desc_address(10'd5, 0), rand64());
+      fw_read(16'h4000, value);
+      stim_q.delete();
+      wait_idle("quiet accesses", 4000);
+      model_lookups = exp_cnt[CNT_LOOKUPS];
+      read_counters(values);
+      expect_counter(values, "quiet accesses", CNT_LOOKUP_DROPS, 0);
+      expect_counter(values, "quiet accesses", CNT_DESC_DROPS, 0);
+      expect_counter(values, "quiet accesses", CNT_LOOKUPS, model_lookups);
+      expect_counter(values, "quiet accesses", CNT_HITS, model_lookups);
+    endtask
+
+    // Clearing enable stops new lookups only. A burst waiting at zero credits sends every line,
+    // and sites presented after the write are not looked up.
+    task enable_cleared();
+      burst_t filler;
+      burst_t waiting;
+      burst_t late;
+      burst_t list [$];
+      longint values [COUNTER_COUNT];
+      int mark;
+
+      set_enable(1'b1);
+      make_burst(0, 0, lengths_desc(15, 1, 0, 0, 0, 0, 0, 0, 3), filler);
+      make_burst(1, 1, lengths_desc(15, 15, 0, 0, 0, 0, 0, 0, 40), waiting);
+      make_burst(2, 2, lengths_desc(3, 0, 0, 0, 0, 0, 0, 0, 90), late);
+      wait_idle("enable setup", 2000);
+      clear_counters();
+      mark = sb.log.size();
+      l2_hold = 1'b1;
+      push_lane(0, filler.site);
+      wait_requests_stop(30, 2000);
+      push_lane(1, waiting.site);
+      wait_stimulus();
+      wait_cycles(30);
+      set_enable(1'b0);
+      wait_cycles(10);
+      for (int i = 0; i < 8; i++) begin
+        push_lane(i % 4, late.site);
+        push_idle(3);
+      end
+      wait_stimulus();
+      wait_cycles(30);
+      l2_hold = 1'b0;
+      wait_idle("enable cleared", 4000);
+      list.push_back(filler);
+      list.push_back(waiting);
+      check_log("enable cleared", mark, list, 1'b1);
+      read_counters(values);
+      expect_counter(values, "enable cleared", CNT_LOOKUPS, 2);
+      expect_counter(values, "enable cleared", CNT_HITS, 2);
+      expect_counter(values, "enable cleared", CNT_REQUESTS, 46);
     endtask
 
     // CREDITS AND BACK-PRESSURE
@@ -2354,20 +2578,19 @@ module doeskin_ipf_tb;
       for (int i = 0; i < 20; i++) begin
         fw_read(use_address(step_ids[i]), value);
         step_value[i] = int'(value[3:0]);
-        if (step_value[i] != 4 && step_value[i] != 5) begin
-          monotone = 1'b0;
-        end
-        if (i > 0 && step_value[i] < step_value[i - 1]) begin
+        if (value !== 64'((i <= 10) ? 4 : 5)) begin
           monotone = 1'b0;
         end
         if (switch_at < 0 && step_value[i] == 5) begin
           switch_at = i;
         end
       end
-      if (!monotone || switch_at <= 0) begin
-        fail($sformatf("decay step pattern %p: the halving is not in cycles -10..+9 of the period", step_value));
+      if (!monotone) begin
+        fail($sformatf("decay step pattern %p for reports in port cycles %0d to %0d, expected 4 up to cycle %0d and 5 after",
+                       step_value, last_decay_tick - 10 - cycle_zero_tick, last_decay_tick + 9 - cycle_zero_tick,
+                       last_decay_tick - cycle_zero_tick));
       end else begin
-        $display("INFO: decay seen %0d cycles from the bench estimate of the period end", switch_at - 10);
+        $display("INFO: decay step: reports up to port cycle %0d halved", last_decay_tick - cycle_zero_tick);
       end
 
       // The model placed the halving at its own estimate, so it takes the values read
@@ -2381,6 +2604,102 @@ module doeskin_ipf_tb;
         report_group(group);
       end
       check_counters("counter map", ALL_COUNTERS, values);
+
+      read_inclusion();
+      decay_steps("next period");
+
+      // A core reset in mid-period restarts the decay count
+      wait_cycles(5000);
+      pulse_core_reset(RESET_MIN_NS);
+      wait_core_ready();
+      decay_steps("after a core reset");
+      check_counters("decay", ALL_COUNTERS, values);
+    endtask
+
+    // Reports on eight counters at 8 in port cycles 16,384 k - 5 to 16,384 k + 2 around the
+    // next decay. The halving takes the first three.
+    task decay_steps(input string phase);
+      logic [9:0] ids [8];
+      logic [63:0] value;
+      longint period_end;
+
+      for (int i = 0; i < 8; i++) begin
+        ids[i] = new_pointer(-1);
+        fw_write(use_address(ids[i]), 64'd8);
+      end
+      wait_stimulus();
+      period_end = next_decay_tick + 3;
+      if (cyc > period_end - 40) begin
+        fail($sformatf("%s: the bench reached the decay too late", phase));
+      end
+      while (cyc < period_end - 30) begin
+        @(posedge clk);
+      end
+      allow_decay_hits = 1'b1;
+      @(posedge clk);
+      for (longint t = cyc + 1; t < period_end - 5; t++) begin
+        hit_q.push_back('{valid: 2'b00, ids: 20'b0});
+      end
+      for (int i = 0; i < 8; i++) begin
+        hit_q.push_back('{valid: 2'b01, ids: {10'b0, ids[i]}});
+      end
+      wait_stimulus();
+      allow_decay_hits = 1'b0;
+      wait_cycles(20);
+      for (int i = 0; i < 8; i++) begin
+        fw_read(use_address(ids[i]), value);
+        if (value !== 64'((i < 3) ? 4 : 5)) begin
+          fail($sformatf("%s: a report in port cycle %0d left USE %0d, expected %0d", phase,
+                         period_end - 5 + i - cycle_zero_tick, value, (i < 3) ? 4 : 5));
+        end
+      end
+      $display("INFO: %s: reports up to port cycle %0d halved", phase, period_end - 3 - cycle_zero_tick);
+    endtask
+
+    // A report on the port two or more cycles before reg_req rises is in the USE read
+    task read_inclusion();
+      logic [9:0] pointer;
+      logic [63:0] value;
+      longint report_cycle;
+      longint gap;
+      bit covered [8];
+      int reports;
+
+      pointer = new_pointer(-1);
+      fw_write(use_address(pointer), 64'd0);
+      wait_stimulus();
+      foreach (covered[i]) begin
+        covered[i] = 1'b0;
+      end
+      reports = 0;
+      for (int trial = 0; trial < 24; trial++) begin
+        if (reports == 15) begin
+          fw_write(use_address(pointer), 64'd0);
+          reports = 0;
+        end
+        while (near_decay(cyc, 60)) begin
+          @(posedge clk);
+        end
+        #(real'(urand(4000)) / 1000.0);
+        @(posedge clk);
+        report_cycle = cyc + 1;
+        hit_q.push_back('{valid: 2'b01, ids: {10'b0, pointer}});
+        reports++;
+        wait_cycles(trial % 3);
+        fw_read(use_address(pointer), value);
+        gap = fw_last_request_cycle - report_cycle;
+        if (gap >= 2 && value !== 64'(reports)) begin
+          fail($sformatf("USE read with reg_req in cycle %0d reads %0d, without the report of cycle %0d", fw_last_request_cycle,
+                         value, report_cycle));
+        end
+        if (gap >= 0 && gap < 8) begin
+          covered[gap] = 1'b1;
+        end
+        wait_cycles(4);
+      end
+      if (!covered[2] || !covered[3]) begin
+        fail($sformatf("read inclusion: no USE read two and three cycles after a report (%p)", covered));
+      end
     endtask
 
     // Reports on both lanes to every member of one counter group, with equal pointers in one
@@ -2503,6 +2822,84 @@ module doeskin_ipf_tb;
         fw_check(desc_address(bursts[i].pointer, 0));
         fw_check(desc_address(bursts[i].pointer, 1));
       end
+
+      trigger_rewrite();
+    endtask
+
+    // A trigger record switched between two pointers while its site hits every sixteen cycles.
+    // Each lookup reads one record whole.
+    task trigger_rewrite();
+      burst_t burst;
+      logic [9:0] pointers [2];
+      logic [63:0] records [2];
+      logic [15:0] addr;
+      longint values [COUNTER_COUNT];
+      longint applied;
+      int instances_before [2];
+      int issued [2];
+      int triggers;
+      int rewrites;
+      int current;
+
+      make_burst(5, 2, lengths_desc(2, 0, 2, 0, 0, 0, 0, 0, 300), burst);
+      pointers[0] = burst.pointer;
+      pointers[1] = new_pointer(6);
+      write_desc(pointers[1], lengths_desc(1, 3, 0, 0, 0, 0, 0, 0, -700));
+      addr = trig_address(burst.way, site_hash(burst.site[63:48], burst.site[47:0]));
+      records[0] = trigger_record(1'b1, burst.site, pointers[0]);
+      records[1] = trigger_record(1'b1, burst.site, pointers[1]);
+      wait_idle("record rewrite setup", 2000);
+      clear_counters();
+      sb.strict_bursts = 1'b1;
+      for (int k = 0; k < 2; k++) begin
+        instances_before[k] = sb.instances_of(pointers[k]);
+      end
+
+      // Near a rewrite the lookup may read either record, so every lookup may start either burst
+      @(posedge clk);
+      triggers = 0;
+      for (int t = 0; t < 2400; t++) begin
+        if (t % 16 == 0) begin
+          applied = next_apply_tick();
+          trigger_candidates(applied, pointers[0], burst.site);
+          trigger_candidates(applied, pointers[1], burst.site);
+          push_lane((t / 16) % 4, burst.site);
+          triggers++;
+        end else begin
+          push_idle(1);
+        end
+      end
+      rewrites = 0;
+      current = 0;
+      while (stim_q.size() > 40) begin
+        current = 1 - current;
+        fw_write(addr, records[current]);
+        rewrites++;
+        wait_cycles(urand(24));
+      end
+      wait_idle("record rewrite", 4000);
+      sb.check_instances_complete("record rewrite");
+      sb.strict_bursts = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        issued[k] = sb.instances_of(pointers[k]) - instances_before[k];
+      end
+      read_counters(values);
+      $display("INFO: %0d record rewrites, %0d triggers, bursts %0d and %0d, %0d lookup drops", rewrites, triggers,
+               issued[0], issued[1], values[CNT_LOOKUP_DROPS]);
+      if (values[CNT_LOOKUPS] + values[CNT_LOOKUP_DROPS] != triggers) begin
+        fail($sformatf("record rewrite: LOOKUPS %0d and LOOKUP_DROPS %0d for %0d lookups", values[CNT_LOOKUPS],
+                       values[CNT_LOOKUP_DROPS], triggers));
+      end
+      expect_counter(values, "record rewrite", CNT_HITS, values[CNT_LOOKUPS]);
+      expect_counter(values, "record rewrite", CNT_DESC_DROPS, 0);
+      expect_counter(values, "record rewrite", CNT_DUPLICATE_DROPS, 0);
+      if (issued[0] + issued[1] != values[CNT_HITS]) begin
+        fail($sformatf("record rewrite: %0d bursts issued for %0d hits", issued[0] + issued[1], values[CNT_HITS]));
+      end
+      if (issued[0] == 0 || issued[1] == 0) begin
+        fail("record rewrite: one of the two records was never looked up");
+      end
+      fw_check(addr);
     endtask
 
     // IN-FLIGHT FILTER AND SHARED LINES
@@ -3205,14 +3602,12 @@ module doeskin_ipf_tb;
         hit_q.delete();
         wait (rst_n);
         if (round == 0) begin
-          // A report in the first cycle the block takes inputs is counted, reports in
-          // reset are not
+          // Reports sampled at the second and the third edge after the release: only the one
+          // of cycle 0 is counted
           report_id = reset_pool[0].pointer;
-          while (core_high_edges < 2) begin
-            @(negedge clk);
-          end
-          @(posedge clk);
+          wait (core_high_edges == 1);
           hit_q.push_back('{valid: 2'b01, ids: {10'b0, report_id}});
+          hit_q.push_back('{valid: 2'b10, ids: {report_id, 10'b0}});
         end
         check_after_core_reset($sformatf("core reset %0d", round), round == 0);
         if (round == 0) begin
@@ -3282,6 +3677,103 @@ module doeskin_ipf_tb;
       fw_check(desc_address(reset_pool[5].pointer, 1));
       wait_cycles(10);
       check_after_core_reset("register access over reset", 1'b0);
+
+      idle_wait_end();
+      inputs_in_reset();
+    endtask
+
+    // The wait for l2_idle ends in the first cycle k with l2_idle high. A burst presented during
+    // the wait is counted at once and sends its first request in cycle k + 3 or later.
+    task idle_wait_end();
+      burst_t filler;
+      burst_t waiting;
+      burst_t list [$];
+      longint values [COUNTER_COUNT];
+      longint idle_cycle;
+      longint first;
+      bit sticky;
+      bit waiting_flag;
+      int free_tags;
+      int mark;
+
+      make_burst(2, 2, lengths_desc(15, 1, 0, 0, 0, 0, 0, 0, 3), filler);
+      make_burst(3, 3, lengths_desc(4, 3, 0, 0, 0, 0, 0, 0, 60), waiting);
+      set_enable(1'b1);
+      wait_idle("idle wait setup", 4000);
+      l2_hold = 1'b1;
+      push_lane(0, filler.site);
+      wait_requests_stop(30, 2000);
+      #(0.3);
+      pulse_core_reset(RESET_MIN_NS);
+      wait_core_ready();
+      set_enable(1'b1);
+      mark = sb.log.size();
+      push_lane(1, waiting.site);
+      wait_stimulus();
+      wait_cycles(40);
+      read_status(sticky, waiting_flag, free_tags);
+      if (!waiting_flag) begin
+        fail("idle wait end: STATUS wait is 0 while l2_idle is low");
+      end
+      read_counters(values);
+      expect_counter(values, "during the idle wait", CNT_LOOKUPS, 1);
+      expect_counter(values, "during the idle wait", CNT_HITS, 1);
+      if (sb.log.size() != mark) begin
+        fail("idle wait end: a request during the wait");
+      end
+
+      @(posedge clk);
+      l2_hold = 1'b0;
+      idle_cycle = -1;
+      while (idle_cycle < 0) begin
+        @(negedge clk);
+        #(0.1);
+        if (l2_idle) begin
+          idle_cycle = cyc;
+        end
+      end
+      wait_cycles(20);
+      wait_idle("idle wait end", 4000);
+      first = first_request_of(mark, waiting.pointer);
+      $display("INFO: l2_idle high from cycle k = %0d, first request of the waiting burst in k + %0d",
+               idle_cycle - cycle_zero_tick, first - idle_cycle);
+      if (first < 0) begin
+        fail("idle wait end: the waiting burst sent nothing");
+      end else if (first < idle_cycle + 3) begin
+        fail($sformatf("idle wait end: first request in cycle k + %0d, l2_idle high from cycle k, expected k + 3 or later",
+                       first - idle_cycle));
+      end
+      list.push_back(waiting);
+      check_log("idle wait end", mark, list, 1'b1);
+      expect_status("idle wait end", 1'b0, 1'b0, L2_CREDITS);
+    endtask
+
+    // Lanes, reports and l2_req_ready driven while the core is in reset are ignored
+    task inputs_in_reset();
+      longint values [COUNTER_COUNT];
+      burst_t burst;
+
+      burst = reset_pool[1];
+      set_enable(1'b1);
+      wait_idle("reset inputs setup", 4000);
+      fw_write(use_address(burst.pointer), 64'd6);
+      reset_site = burst.site;
+      reset_report = burst.pointer;
+      reset_stimulus_ticks = 0;
+      reset_stimulus = 1'b1;
+      pulse_core_reset(RESET_MIN_NS + 10.0);
+      reset_stimulus = 1'b0;
+      wait_core_ready();
+      wait_cycles(20);
+      if (reset_stimulus_ticks < 20) begin
+        fail($sformatf("inputs in reset: driven in %0d cycles only", reset_stimulus_ticks));
+      end
+      read_counters(values);
+      expect_counter(values, "inputs in reset", CNT_LOOKUPS, 0);
+      expect_counter(values, "inputs in reset", CNT_HITS, 0);
+      expect_counter(values, "inputs in reset", CNT_HIT_REPORTS, 0);
+      fw_check(use_address(burst.pointer));
+      check_after_core_reset("inputs in reset", 1'b0);
     endtask
 
     // Resets in every cycle of a register transfer
@@ -3412,6 +3904,134 @@ module doeskin_ipf_tb;
       wait_core_ready();
       check_after_core_reset("both resets", 1'b0);
       check_restart("both resets");
+
+      staged_over_reset();
+      reads_in_reset();
+      held_over_port_reset();
+    endtask
+
+    // The staged half 0 survives a core reset, and a half-1 write held across one writes the same
+    // descriptor
+    task staged_over_reset();
+      logic [9:0] pointer;
+      logic [63:0] half0;
+      logic [63:0] value;
+
+      pointer = new_pointer(-1);
+      write_desc(pointer, {rand64(), rand64()});
+      half0 = rand64();
+      fw_write(desc_address(pointer, 0), half0);
+      pulse_core_reset(RESET_MIN_NS);
+      wait_core_ready();
+      fw_write(desc_address(pointer, 1), rand64());
+      fw_read(desc_address(pointer, 0), value);
+      if (value !== half0) begin
+        fail($sformatf("half 0 staged before a core reset reads %h after the half-1 write, staged %h", value, half0));
+      end
+      fw_check(desc_address(pointer, 1));
+      for (int k = 0; k < 4; k++) begin
+        transfer_trial(0, 1'b1, 1.0 + 5.0 * k, desc_address(pointer, 1));
+        fw_check(desc_address(pointer, 0));
+        fw_check(desc_address(pointer, 1));
+      end
+      trial_note = "";
+    endtask
+
+    // USE, CONTROL and counter reads raised while the core is in reset return the values after it
+    task reads_in_reset();
+      logic [15:0] addresses [3];
+      logic [63:0] value;
+      logic [9:0] pointer;
+
+      pointer = reset_pool[0].pointer;
+      addresses[0] = use_address(pointer);
+      addresses[1] = CONTROL_ADDR;
+      addresses[2] = counter_address(CNT_HIT_REPORTS);
+      for (int i = 0; i < 3; i++) begin
+        fw_write(use_address(pointer), 64'd11);
+        set_enable(1'b1);
+        hit_q.push_back('{valid: 2'b11, ids: {pointer, pointer}});
+        wait_stimulus();
+        wait_cycles(10);
+        fork
+          pulse_core_reset(60.0);
+        join_none
+        #(30.0);
+        fw_read(addresses[i], value);
+        if (value !== 64'b0) begin
+          fail($sformatf("read of %h raised in a core reset returned %h, expected 0", addresses[i], value));
+        end
+        wait (rst_n);
+        wait_core_ready();
+      end
+    endtask
+
+    // reg_req raised during a register-port reset and held is one access once the reset ends
+    task held_access(input bit write, input logic [15:0] addr, input logic [63:0] data, output logic [63:0] rdata);
+      int waited;
+
+      rdata = '0;
+      wait (fw_completed == fw_issued);
+      fork
+        pulse_reg_reset(RESET_MIN_NS);
+      join_none
+      wait (!reg_rst_n);
+      repeat (3) @(negedge reg_clk);
+      reg_write = write;
+      reg_addr = addr;
+      reg_wdata = data;
+      reg_req = 1'b1;
+      wait (reg_rst_n);
+      waited = 0;
+      while (reg_ack !== 1'b1 && waited <= 200) begin
+        @(negedge reg_clk);
+        waited++;
+      end
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("no reg_ack within 200 reg_clk cycles for a request held through a register-port reset (address %h)",
+                       addr));
+        reg_req = 1'b0;
+        return;
+      end
+      rdata = reg_rdata;
+      reg_req = 1'b0;
+      waited = 0;
+      while (reg_ack !== 1'b0 && waited <= 200) begin
+        @(negedge reg_clk);
+        waited++;
+      end
+      repeat (30) begin
+        @(negedge reg_clk);
+        if (reg_ack !== 1'b0) begin
+          fail($sformatf("a second reg_ack for a request held through a register-port reset (address %h)", addr));
+          break;
+        end
+      end
+    endtask
+
+    task held_over_port_reset();
+      logic [15:0] addr;
+      logic [63:0] value;
+      logic [63:0] rdata;
+      int slot;
+
+      slot = 12'h2C5;
+      while (slot_used[slot]) begin
+        slot++;
+      end
+      slot_used[slot] = 1'b1;
+      addr = trig_address(slot / 2048, 11'(slot));
+      value = rand64() & ~(64'b1 << 63);
+      held_access(1'b1, addr, value, rdata);
+      if (rdata !== 64'b0) begin
+        fail($sformatf("reg_rdata %h during a write acknowledge", rdata));
+      end
+      tables.write(addr, value);
+      held_access(1'b0, addr, 64'b0, rdata);
+      if (rdata !== value) begin
+        fail($sformatf("read of %h held through a register-port reset returned %h, expected %h", addr, rdata, value));
+      end
+      fw_check(addr);
     endtask
 
     // Resets of random kind, length and moment from random traffic
@@ -3557,9 +4177,13 @@ module doeskin_ipf_tb;
     end
     requests_base = 0;
     for (int i = 0; i < POINTER_COUNT; i++) begin
-      use_before_decay[i] = 0;
       pointer_used[i] = 1'b0;
     end
+    for (int t = 0; t < TAG_COUNT; t++) begin
+      tag_returned[t] = -1000;
+    end
+    reset_stimulus = 1'b0;
+    reset_stimulus_ticks = 0;
     for (int i = 0; i < TRIGGER_WORDS; i++) begin
       slot_used[i] = 1'b0;
     end
