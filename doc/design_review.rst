@@ -262,7 +262,8 @@ the interface, the reference model and the RTL. No requirement was eased.
        lines, the lines in stage 2 and the other slot, so an entry that matches nothing is
        eligible in the next cycle. Its precedence row is set at T2 from the class read there.
      - ``latency`` (eight trials with live entries and busy tags, both sites of a cycle, and the
-       channel order of a pair)
+       channel order of a pair; written again from the specification: a lone site and a pair
+       behind four long bursts that keep both channels and most tags busy)
    * - TR-2
      - serious
      - With every tag held and one returned a cycle, the class-3 entry was eligible only every
@@ -270,7 +271,9 @@ the interface, the reference model and the RTL. No requirement was eased.
      - Each entry keeps its next line and checks it ahead. The check ports 0 and 1 take the line
        after next straight from the grant, so an entry can be granted in every cycle. The pick is
        unchanged.
-     - ``credits`` (scarce credits, classes per credit against the model)
+     - ``credits`` (scarce credits, classes per credit against the model; written again from the
+       specification: classes 2 and 1 with one return a cycle, all four classes with two returns
+       a cycle)
    * - TR-3
      - serious
      - A class-3 burst skipped its first line X because a waiting class-0 entry held X checked.
@@ -278,7 +281,8 @@ the interface, the reference model and the RTL. No requirement was eased.
      - A line is skipped only when it is in flight. A match with another entry's checked line or
        a lower port makes the entry wait and be checked again once an entry is granted, freed or
        written.
-     - ``filter`` (waiting holder replaced)
+     - ``filter`` (waiting holder replaced); ``usefulness`` (written again from the
+       specification: a holder of a pending and a next line retired at the age limit)
    * - TR-4
      - moderate
      - Four live pointers repeated on every lane filled T1 and the burst queue with duplicates.
@@ -286,7 +290,8 @@ the interface, the reference model and the RTL. No requirement was eased.
        new site on lane 2 was lost.
      - D2 compares each burst's pointer with the live entries and drops a match before it takes a
        queue place. The T2 check stays for bursts that met no live entry at D2.
-     - ``filter`` (hot loop, QUEUE_DROPS 0 and DUPLICATE_DROPS 63)
+     - ``filter`` (hot loop, QUEUE_DROPS 0 and DUPLICATE_DROPS 63; written again from the
+       specification: the rotated hot loop with live entries in 0, 15, 1 and 14)
 
 The failing figures come from the bench built on commit c01e375 with the new checks added, and
 the passing figures from the same bench on the changed RTL.
@@ -353,9 +358,8 @@ reset, unused regions and negative offsets.
        first line, so the second burst waited for port 2 and sent its first request in cycle 12
        or later against the bound of 9. The fault dates from TR-1.
      - The compare counts only when the first burst is placed.
-     - open: needs a ``latency`` case with an empty burst first in a pair and a ``filter`` case
-       with a duplicate first. The bench is held as released for 1.1, and every run passes on
-       the fixed RTL.
+     - ``latency`` (empty first burst, four lane orders) and ``filter`` (duplicate first, two
+       trials), both failing on the tracker before the fix
    * - AR-3
      - minor
      - Cell counts, the unit table and the closing remark of the third review were out of date
@@ -370,3 +374,8 @@ reset, unused regions and negative offsets.
      - none (documents)
 
 With AR-2 fixed, the mutation check still catches 27 of 30 and 18 of 20 (runs/area-recovery.rst).
+
+The cases written again for TR-1 to TR-4 and the AR-2 cases were written from the
+specification, the interface specification and the reference model, without reading the RTL. Each
+failed on the RTL that had the fault: the TR cases on commit e4fbbdf, the AR-2 cases on the tracker
+of the commit before e1ebaf8 (the testbench's description, "Cases against known faults").
