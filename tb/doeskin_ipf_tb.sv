@@ -2242,6 +2242,7 @@ module doeskin_ipf_tb;
       check_counters("credits", ALL_COUNTERS & ~counter_bit(CNT_DUPLICATE_DROPS) & ~counter_bit(CNT_SKIPPED), values);
 
       scarce_credits_by_entry();
+      channel_depth();
     endtask
 
     // Scarce credits shared by several entries of each class. With one return a cycle every
@@ -2419,6 +2420,90 @@ module doeskin_ipf_tb;
       end
       scarce_credit_trial("scarce credits, classes 2 and 1", '{1, 2, 1, 2, 2}, '{6, 5, 6, 4, 6}, 1'b0);
       scarce_credit_trial("scarce credits, two returns a cycle", '{0, 3, 1, 3, 2, 0}, '{5, 6, 4, 7, 5, 3}, 1'b1);
+    endtask
+
+    // Channel 0 not ready while eight one-line entries arrive two a cycle, with every tag
+    // free and no return. Channel 0 takes the first grants of two cycles and is then full,
+    // and channel 1 takes one grant a cycle. When ready rises, the two held requests leave
+    // channel 0 in consecutive cycles in grant order, which is tag order here.
+    task channel_depth();
+      burst_t entries [$];
+      burst_t burst;
+      int held [$];
+      int others [$];
+      longint rise;
+      longint values [COUNTER_COUNT];
+      int mark;
+      string phase;
+
+      phase = "channel depth";
+      default_l2();
+      for (int i = 0; i < 8; i++) begin
+        make_burst(i, i, lengths_desc(1, 0, 0, 0, 0, 0, 0, 0, 600 + 2 * i), burst);
+        entries.push_back(burst);
+      end
+      wait_idle({phase, " setup"}, 2000);
+      clear_counters();
+      mark = sb.log.size();
+      l2_hold = 1'b1;
+      release_budget = 0;
+      ready_mode[0] = 1;
+      for (int k = 0; k < 4; k++) begin
+        stim_q.push_back(group_of(4'b0011, entries[2 * k].site, entries[2 * k + 1].site, 64'b0, 64'b0));
+      end
+      wait_stimulus();
+      wait_cycles(30);
+
+      // Stalled: channel 1 one request a cycle, both held requests keep their tags
+      for (int i = mark; i < sb.log.size(); i++) begin
+        if (sb.log[i].channel == 0) begin
+          fail($sformatf("%s: channel 0 accepted a request while not ready", phase));
+        end else begin
+          others.push_back(i);
+        end
+      end
+      if (others.size() != 6) begin
+        fail($sformatf("%s: channel 1 accepted %0d requests during the stall, expected 6", phase, others.size()));
+      end
+      for (int k = 1; k < others.size(); k++) begin
+        if (sb.log[others[k]].cycle != sb.log[others[k - 1]].cycle + 1) begin
+          fail($sformatf("%s: channel 1 accepted requests in cycles %0d and %0d", phase, sb.log[others[k - 1]].cycle,
+                         sb.log[others[k]].cycle));
+        end
+      end
+      expect_status({phase, ", stalled"}, 1'b0, 1'b0, L2_CREDITS - 8);
+
+      @(posedge clk);
+      rise = cyc + 1;
+      ready_mode[0] = 0;
+      wait_cycles(20);
+      for (int i = mark; i < sb.log.size(); i++) begin
+        if (sb.log[i].channel == 0) begin
+          held.push_back(i);
+        end
+      end
+      if (held.size() != 2) begin
+        fail($sformatf("%s: channel 0 released %0d requests, expected 2", phase, held.size()));
+      end else begin
+        $display("INFO: %s: channel 0 released tags %0d and %0d in cycles %0d and %0d after the rise", phase,
+                 sb.log[held[0]].tag, sb.log[held[1]].tag, sb.log[held[0]].cycle - rise, sb.log[held[1]].cycle - rise);
+        if (sb.log[held[0]].cycle != rise || sb.log[held[1]].cycle != rise + 1) begin
+          fail($sformatf("%s: channel 0 released its requests in cycles %0d and %0d after the rise, expected 0 and 1",
+                         phase, sb.log[held[0]].cycle - rise, sb.log[held[1]].cycle - rise));
+        end
+        if (sb.log[held[0]].tag >= sb.log[held[1]].tag) begin
+          fail($sformatf("%s: channel 0 released tag %0d before tag %0d, against grant order", phase,
+                         sb.log[held[0]].tag, sb.log[held[1]].tag));
+        end
+      end
+
+      l2_hold = 1'b0;
+      wait_idle(phase, 2000);
+      check_log(phase, mark, entries, 1'b1);
+      expect_status({phase, ", after"}, 1'b0, 1'b0, L2_CREDITS);
+      read_counters(values);
+      expect_counter(values, phase, CNT_SKIPPED, 0);
+      expect_counter(values, phase, CNT_REQUESTS, 8);
     endtask
 
     // USEFULNESS FEEDBACK
@@ -3275,6 +3360,14 @@ module doeskin_ipf_tb;
       retired_holder(filler);
       pair_at_t3(filler, 0);
       pair_at_t3(filler, 1);
+      pair_at_t3(filler, 2);
+      pair_at_t3(filler, 3);
+      replaced_pointer(filler);
+      t3_written_last(filler);
+      t3_lower_set(filler);
+      report_at_t2(filler);
+      use_write_live(filler);
+      retire_window(filler);
     endtask
 
     // A burst on a fresh set next to the given site, whose first region is the one given line,
@@ -3362,7 +3455,10 @@ module doeskin_ipf_tb;
     // and entries 2 and 3 free from r + 4. In the first trial a class-3 pair is at T2 in r + 2
     // and takes entries 0 and 1 at T3. In the second a lone class-3 burst is at T2 in r + 2 and
     // takes entry 0 at T3, so the pair behind it at T2 in r + 3 passes through T3 and takes
-    // entries 1 and 3. Entries 4 to 15 must keep their lines in both trials.
+    // entries 1 and 3. Entries 4 to 15 must keep their lines in both trials. Trials 2 and 3 repeat
+    // trials 0 and 1 with the other tags returned two a cycle from r + 2, so the pair takes a tag
+    // as soon as it is eligible. A pair placed at T2 would then start in cycle 9 of its site,
+    // and one that went through T3 starts in cycle 13 at the earliest.
     task pair_at_t3(input burst_t filler, input int trial);
       burst_t waiting [$];
       burst_t lone;
@@ -3372,6 +3468,8 @@ module doeskin_ipf_tb;
       longint values [COUNTER_COUNT];
       longint start;
       longint returns;
+      longint pair_site;
+      longint first;
       int mark;
       string phase;
 
@@ -3401,13 +3499,18 @@ module doeskin_ipf_tb;
 
       @(posedge clk);
       start = next_apply_tick();
-      if (trial == 1) begin
+      if (trial % 2 == 1) begin
         push_lane(3, lone.site);
       end
       stim_q.push_back(group_of(4'b0011, pair[0].site, pair[1].site, 64'b0, 64'b0));
+      pair_site = start + trial % 2;
       returns = start + 5;
       foreach (l2_pending[i]) begin
-        l2_pending[i].due = (i < 4) ? returns + i / 2 : 64'd1 << 40;
+        if (i < 4) begin
+          l2_pending[i].due = returns + i / 2;
+        end else begin
+          l2_pending[i].due = (trial >= 2) ? returns + 2 + (i - 4) / 2 : 64'd1 << 40;
+        end
       end
       l2_hold = 1'b0;
       wait_cycles(40);
@@ -3420,7 +3523,7 @@ module doeskin_ipf_tb;
       list.push_back(filler);
       list.push_back(pair[0]);
       list.push_back(pair[1]);
-      if (trial == 1) begin
+      if (trial % 2 == 1) begin
         list.push_back(lone);
       end
       check_log(phase, mark, list, 1'b1);
@@ -3429,7 +3532,392 @@ module doeskin_ipf_tb;
       expect_counter(values, phase, CNT_ENTRY_DROPS, 0);
       expect_counter(values, phase, CNT_DUPLICATE_DROPS, 0);
       expect_counter(values, phase, CNT_SKIPPED, 0);
-      expect_counter(values, phase, CNT_REQUESTS, L2_CREDITS + 16 + 4 + 2 * trial);
+      expect_counter(values, phase, CNT_REQUESTS, L2_CREDITS + 16 + 4 + 2 * (trial % 2));
+
+      // Start of the pair against the T2 path
+      if (trial >= 2) begin
+        for (int b = 0; b < 2; b++) begin
+          first = first_request_of(mark, pair[b].pointer);
+          $display("INFO: %s: burst %0d of the pair starts in cycle %0d of its site", phase, b, first - pair_site);
+          if (first < 0 || first - pair_site < 13) begin
+            fail($sformatf("%s: burst %0d of the pair starts in cycle %0d of its site, expected 13 or later", phase,
+                           b, first - pair_site));
+          end
+        end
+      end
+    endtask
+
+    // SHARED STEPS FOR A FULL TRACKER
+    // The decay would halve the classes of a phase, so a phase that needs more than the
+    // given cycles before the next decay starts after it.
+    task skip_decay(input int margin);
+      longint resume;
+      if (cyc + margin > next_decay_tick) begin
+        resume = next_decay_tick + 40;
+        while (cyc < resume) begin
+          @(posedge clk);
+        end
+      end
+    endtask
+
+    // Every tag held by the filler, then the entries in age order, one a cycle
+    task hold_and_fill(input burst_t filler, input burst_t entries [$]);
+      l2_hold = 1'b1;
+      release_budget = 0;
+      push_lane(0, filler.site);
+      wait_requests_stop(30, 2000);
+      foreach (entries[i]) begin
+        push_lane(i % 4, entries[i].site);
+      end
+      wait_stimulus();
+      wait_cycles(30);
+    endtask
+
+    // Two sites in one cycle, the first one first in T1 order (the D1 priority lane)
+    task push_pair(input burst_t first, input burst_t second);
+      lane_group_t group;
+      int lane;
+      @(posedge clk);
+      lane = hit_priority(next_apply_tick() - cycle_zero_tick);
+      group.valid = (4'b1 << lane) | (4'b1 << ((lane + 1) % 4));
+      group.sites = '0;
+      group.sites[64*lane +: 64] = first.site;
+      group.sites[64*((lane + 1) % 4) +: 64] = second.site;
+      stim_q.push_back(group);
+    endtask
+
+    task expect_drops(input string phase, input longint replaced, input longint entry_drops,
+                      input longint duplicate_drops);
+      longint values [COUNTER_COUNT];
+      read_counter(CNT_REPLACED, values[CNT_REPLACED]);
+      read_counter(CNT_ENTRY_DROPS, values[CNT_ENTRY_DROPS]);
+      read_counter(CNT_DUPLICATE_DROPS, values[CNT_DUPLICATE_DROPS]);
+      expect_counter(values, phase, CNT_REPLACED, replaced);
+      expect_counter(values, phase, CNT_ENTRY_DROPS, entry_drops);
+      expect_counter(values, phase, CNT_DUPLICATE_DROPS, duplicate_drops);
+    endtask
+
+    task waiting_entries(input int count, input int base_offset, output burst_t entries [$]);
+      burst_t burst;
+      entries.delete();
+      for (int i = 0; i < count; i++) begin
+        make_burst(i % 8, i % 8, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, base_offset + 3 * i), burst);
+        entries.push_back(burst);
+      end
+    endtask
+
+    // Returns every held tag and checks the lines sent since the mark
+    task release_and_check(input string phase, input int mark, input burst_t expected [$], input longint requests);
+      longint values [COUNTER_COUNT];
+      l2_hold = 1'b0;
+      wait_idle(phase, 6000);
+      check_log(phase, mark, expected, 1'b1);
+      read_counters(values);
+      expect_counter(values, phase, CNT_QUEUE_DROPS, 0);
+      expect_counter(values, phase, CNT_SKIPPED, 0);
+      expect_counter(values, phase, CNT_RETIRED_AGE, 0);
+      expect_counter(values, phase, CNT_REQUESTS, requests);
+    endtask
+
+    // The tracker is full of class-0 entries, the entry of pointer P the oldest. A class-3
+    // burst and a burst of P arrive in one cycle, the class-3 one first in T1 order. The
+    // class-3 burst replaces P's entry at T3 and the burst of P is a duplicate, so no entry
+    // of P remains. A class-3 burst of P after that cycle is accepted and replaces the next
+    // oldest entry.
+    task replaced_pointer(input burst_t filler);
+      burst_t waiting [$];
+      burst_t newcomer;
+      burst_t expected [$];
+      int mark;
+      string phase;
+
+      phase = "replaced pointer";
+      waiting_entries(16, 90, waiting);
+      make_burst(4, 5, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 140), newcomer);
+      wait_idle({phase, " setup"}, 2000);
+      skip_decay(3000);
+      fw_write(use_address(newcomer.pointer), 64'd15);
+      clear_counters();
+      mark = sb.log.size();
+      hold_and_fill(filler, waiting);
+
+      push_pair(newcomer, waiting[0]);
+      wait_stimulus();
+      wait_cycles(30);
+      expect_drops({phase, ", pair"}, 1, 0, 1);
+
+      fw_write(use_address(waiting[0].pointer), 64'd15);
+      push_lane(0, waiting[0].site);
+      wait_stimulus();
+      wait_cycles(30);
+      expect_drops({phase, ", P again"}, 2, 0, 1);
+
+      expected.push_back(filler);
+      expected.push_back(newcomer);
+      expected.push_back(waiting[0]);
+      for (int i = 2; i < 16; i++) begin
+        expected.push_back(waiting[i]);
+      end
+      release_and_check(phase, mark, expected, L2_CREDITS + 2 * 16);
+    endtask
+
+    // Entries written in the previous cycle are not victims. Fifteen class-3 entries wait.
+    // A class-0 and a class-3 burst arrive in one cycle, the class-0 one first: it takes the
+    // last free entry at T2, and the class-3 burst, at T3 in the next cycle, finds no victim.
+    // Then a class-1 burst replaces that class-0 entry at T3, and a class-3 burst one cycle
+    // behind it finds the class-1 entry written in the previous cycle and is dropped. A later
+    // class-3 burst replaces the class-1 entry.
+    task t3_written_last(input burst_t filler);
+      burst_t waiting [$];
+      burst_t young;
+      burst_t middle;
+      burst_t late [3];
+      burst_t expected [$];
+      int mark;
+      string phase;
+
+      phase = "victim written last";
+      waiting_entries(15, 170, waiting);
+      make_burst(2, 3, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 230), young);
+      make_burst(6, 7, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 240), late[0]);
+      make_burst(1, 2, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 250), middle);
+      make_burst(5, 6, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 260), late[1]);
+      make_burst(3, 4, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 270), late[2]);
+      wait_idle({phase, " setup"}, 2000);
+      skip_decay(3000);
+      foreach (waiting[i]) begin
+        fw_write(use_address(waiting[i].pointer), 64'(12 + urand(4)));
+      end
+      fw_write(use_address(young.pointer), 64'd0);
+      fw_write(use_address(middle.pointer), 64'd5);
+      for (int i = 0; i < 3; i++) begin
+        fw_write(use_address(late[i].pointer), 64'd14);
+      end
+      clear_counters();
+      mark = sb.log.size();
+      hold_and_fill(filler, waiting);
+
+      push_pair(young, late[0]);
+      wait_stimulus();
+      wait_cycles(30);
+      expect_drops({phase, ", pair"}, 0, 1, 0);
+
+      push_lane(1, middle.site);
+      push_lane(2, late[1].site);
+      wait_stimulus();
+      wait_cycles(30);
+      expect_drops({phase, ", T3 one cycle apart"}, 1, 2, 0);
+
+      push_lane(3, late[2].site);
+      wait_stimulus();
+      wait_cycles(30);
+      expect_drops({phase, ", later class 3"}, 2, 2, 0);
+
+      expected = waiting;
+      expected.push_back(filler);
+      expected.push_back(late[2]);
+      release_and_check(phase, mark, expected, L2_CREDITS + 2 * 16);
+    endtask
+
+    // The oldest entry is of class 1 and the others of class 2. A class-3 and a class-2 burst
+    // arrive in one cycle, the class-3 one first. Both want the class-1 entry, and the second
+    // finds nothing else in its own lower set.
+    task t3_lower_set(input burst_t filler);
+      burst_t waiting [$];
+      burst_t pair [2];
+      burst_t expected [$];
+      int mark;
+      string phase;
+
+      phase = "second lower set";
+      waiting_entries(16, 290, waiting);
+      make_burst(2, 3, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 350), pair[0]);
+      make_burst(6, 7, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 360), pair[1]);
+      wait_idle({phase, " setup"}, 2000);
+      skip_decay(3000);
+      foreach (waiting[i]) begin
+        fw_write(use_address(waiting[i].pointer), (i == 0) ? 64'd5 : 64'(8 + urand(4)));
+      end
+      fw_write(use_address(pair[0].pointer), 64'd15);
+      fw_write(use_address(pair[1].pointer), 64'd11);
+      clear_counters();
+      mark = sb.log.size();
+      hold_and_fill(filler, waiting);
+
+      push_pair(pair[0], pair[1]);
+      wait_stimulus();
+      wait_cycles(30);
+      expect_drops(phase, 1, 1, 0);
+
+      expected = waiting;
+      void'(expected.pop_front());
+      expected.push_back(filler);
+      expected.push_back(pair[0]);
+      release_and_check(phase, mark, expected, L2_CREDITS + 2 * 16);
+    endtask
+
+    // A report in port cycle c reaches the class read at T2 from cycle c + 2. The tracker is
+    // full of class-2 entries. A burst at USE 11 in port cycle 0 with one report for its
+    // pointer in cycle 5 is of class 3 at T2 (cycle 7) and replaces the oldest entry. With the
+    // report in cycle 6 it is of class 2 and is dropped.
+    task report_at_t2(input burst_t filler);
+      burst_t waiting [$];
+      burst_t probe [2];
+      burst_t expected [$];
+      int mark;
+      string phase;
+
+      phase = "report before T2";
+      waiting_entries(16, 380, waiting);
+      make_burst(3, 5, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 440), probe[0]);
+      make_burst(4, 6, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 450), probe[1]);
+      wait_idle({phase, " setup"}, 2000);
+      skip_decay(3000);
+      foreach (waiting[i]) begin
+        fw_write(use_address(waiting[i].pointer), 64'(8 + urand(4)));
+      end
+      fw_write(use_address(probe[0].pointer), 64'd11);
+      fw_write(use_address(probe[1].pointer), 64'd11);
+      clear_counters();
+      mark = sb.log.size();
+      hold_and_fill(filler, waiting);
+
+      for (int k = 0; k < 2; k++) begin
+        @(posedge clk);
+        if (stim_q.size() != 0 || hit_q.size() != 0) begin
+          fail($sformatf("%s: stimulus queues not empty, report cycle unknown", phase));
+        end
+        push_lane(k, probe[k].site);
+        repeat (5 + k) begin
+          hit_q.push_back('{valid: 2'b00, ids: 20'b0});
+        end
+        hit_q.push_back('{valid: 2'b01, ids: {10'b0, probe[k].pointer}});
+        wait_stimulus();
+        wait_cycles(30);
+        expect_drops($sformatf("%s, report in cycle %0d", phase, 5 + k), 1, k, 0);
+      end
+
+      expected = waiting;
+      void'(expected.pop_front());
+      expected.push_back(filler);
+      expected.push_back(probe[0]);
+      release_and_check(phase, mark, expected, L2_CREDITS + 2 * 16);
+    endtask
+
+    // Two class-0 entries wait and a USE write of 15 raises the younger one. With one credit
+    // a cycle the younger entry then sends all its lines first.
+    task use_write_live(input burst_t filler);
+      burst_t entries [$];
+      burst_t burst;
+      burst_t expected [$];
+      longint values [COUNTER_COUNT];
+      int mark;
+      int start;
+      string phase;
+
+      phase = "USE write to a live entry";
+      for (int i = 0; i < 2; i++) begin
+        make_burst(i + 2, i + 2, lengths_desc(6, 0, 0, 0, 0, 0, 0, 0, 470 + 20 * i), burst);
+        entries.push_back(burst);
+      end
+      wait_idle({phase, " setup"}, 2000);
+      skip_decay(3000);
+      fw_write(use_address(entries[0].pointer), 64'd2);
+      fw_write(use_address(entries[1].pointer), 64'd1);
+      clear_counters();
+      mark = sb.log.size();
+      hold_and_fill(filler, entries);
+      fw_write(use_address(entries[1].pointer), 64'd15);
+      wait_cycles(10);
+
+      start = sb.log.size();
+      release_budget = 1000;
+      for (int waited = 0; waited < 400 && sb.log.size() < start + 12; waited++) begin
+        @(posedge clk);
+      end
+      release_budget = 0;
+      expected = entries;
+      expected.push_back(filler);
+      l2_hold = 1'b0;
+      wait_idle(phase, 4000);
+      check_log(phase, mark, expected, 1'b1);
+      for (int k = 0; k < 12 && start + k < sb.log.size(); k++) begin
+        if (sb.log[start + k].pointer != entries[(k < 6) ? 1 : 0].pointer) begin
+          fail($sformatf("%s: credit %0d went to burst %0d, expected the %s entry", phase, k,
+                         sb.log[start + k].pointer, (k < 6) ? "younger" : "older"));
+          break;
+        end
+      end
+      read_counters(values);
+      expect_counter(values, phase, CNT_SKIPPED, 0);
+      expect_counter(values, phase, CNT_REQUESTS, L2_CREDITS + 12);
+    endtask
+
+    // Sixteen entries written two a cycle in cycles w to w + 7 retire 961 to 1,024 cycles
+    // after their write. A read that ends by cycle w + 961 sees none of them, and one that
+    // starts from cycle w + 7 + 1,026 sees all of them.
+    task retire_window(input burst_t filler);
+      burst_t entries [$];
+      burst_t burst;
+      burst_t expected [$];
+      longint values [COUNTER_COUNT];
+      longint written;
+      longint started;
+      int read_length;
+      int mark;
+      string phase;
+
+      phase = "retire window";
+      for (int i = 0; i < 16; i++) begin
+        make_burst(i % 8, (i + 2 * (i / 8)) % 8, lengths_desc(1, 0, 0, 0, 0, 0, 0, 0, 500 + 2 * i), burst);
+        entries.push_back(burst);
+      end
+      wait_idle({phase, " setup"}, 2000);
+      clear_counters();
+      started = cyc;
+      read_counter(CNT_RETIRED_AGE, values[CNT_RETIRED_AGE]);
+      read_length = int'(cyc - started);
+
+      mark = sb.log.size();
+      l2_hold = 1'b1;
+      release_budget = 0;
+      push_lane(0, filler.site);
+      wait_requests_stop(30, 2000);
+      @(posedge clk);
+      written = next_apply_tick() + 7;
+      for (int k = 0; k < 8; k++) begin
+        stim_q.push_back(group_of(4'b0011, entries[2 * k].site, entries[2 * k + 1].site, 64'b0, 64'b0));
+      end
+
+      while (cyc < written + 961 - read_length - 4) begin
+        @(posedge clk);
+      end
+      started = cyc;
+      read_counter(CNT_RETIRED_AGE, values[CNT_RETIRED_AGE]);
+      $display("INFO: %s: first read from write + %0d to write + %0d", phase, started - written, cyc - written);
+      if (cyc > written + 961) begin
+        fail($sformatf("%s: the read before the window ended at write + %0d, after the window opened", phase,
+                       cyc - written));
+      end
+      expect_counter(values, {phase, ", before"}, CNT_RETIRED_AGE, 0);
+
+      while (cyc < written + 7 + TRACKER_MAX_AGE + 2) begin
+        @(posedge clk);
+      end
+      started = cyc;
+      read_counter(CNT_RETIRED_AGE, values[CNT_RETIRED_AGE]);
+      $display("INFO: %s: second read from write + %0d", phase, started - written);
+      expect_counter(values, {phase, ", after"}, CNT_RETIRED_AGE, 16);
+
+      l2_hold = 1'b0;
+      wait_idle(phase, 4000);
+      expected.push_back(filler);
+      check_log(phase, mark, expected, 1'b1);
+      read_counters(values);
+      expect_counter(values, phase, CNT_RETIRED_AGE, 16);
+      expect_counter(values, phase, CNT_REPLACED, 0);
+      expect_counter(values, phase, CNT_ENTRY_DROPS, 0);
+      expect_counter(values, phase, CNT_REQUESTS, L2_CREDITS);
     endtask
 
     // Bursts that wait with checked lines start in pick order: none has its first request after
