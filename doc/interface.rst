@@ -701,6 +701,8 @@ than its own, and the victim is counted in REPLACED. When no entry has a lower c
 dropped and counted in ENTRY_DROPS.
 
 - The class of the burst is the one read at T2. The entries compete with their current class.
+- When one entry is free at the start of a T2 cycle and both bursts of that cycle are taken, the
+  first takes it and the second waits in T3.
 - Entries written in the previous cycle are not victims.
 - The two bursts of one cycle take distinct entries, and the first in T1 order chooses first. When
   both want the same victim, the second takes the next oldest entry of its own lower set, or is
