@@ -1483,7 +1483,7 @@ module doeskin_ipf_tb;
       end
       check_counters("latency and formats", ALL_COUNTERS, values);
 
-      // Zero-length descriptor: it sends nothing, and its drop counter is free
+      // Zero-length descriptor: it sends nothing and adds to no drop counter
       make_burst(6, -1, '0, burst);
       wait_idle("empty setup", 2000);
       mark = sb.log.size();
@@ -1492,6 +1492,7 @@ module doeskin_ipf_tb;
       if (sb.log.size() != mark) begin
         fail("a descriptor without lines gave a request");
       end
+      check_counters("empty descriptor", ALL_COUNTERS, values);
 
       check_priority_sample();
       clear_counters();
@@ -1589,6 +1590,14 @@ module doeskin_ipf_tb;
       end
       sb.check_instances_complete("pipeline");
       sb.strict_bursts = 1'b0;
+
+      // Interface cases, placed last so that the cases above keep their random choices
+      latency_empty_counts();
+      latency_shared_pointer();
+      latency_contended_start();
+      latency_region_boundary();
+      latency_upper_va_miss();
+      latency_use_read();
     endtask
 
     // PAIRS IN D1 ORDER
@@ -1779,6 +1788,429 @@ module doeskin_ipf_tb;
         if (latency[k] > worst) begin
           worst = latency[k];
         end
+      end
+    endtask
+
+    // EMPTY BURSTS IN THE COUNTERS
+    // Empty bursts take their T1 place and are dropped at T2 without a count. A descriptor
+    // rewritten to empty while its pointer is live gives a burst that D2 drops as a duplicate,
+    // and the live entry still sends the old lines.
+    task latency_empty_counts();
+      burst_t empty;
+      burst_t credit;
+      burst_t live;
+      burst_t list [$];
+      longint values [COUNTER_COUNT];
+      int mark;
+
+      sb.strict_bursts = 1'b1;
+      make_burst(2, 2, '0, empty);
+      make_burst(3, 3, lengths_desc(8, 8, 0, 0, 0, 0, 0, 0, 5), credit);
+      make_burst(5, 5, lengths_desc(3, 0, 2, 0, 0, 0, 0, 0, -70), live);
+      wait_idle("empty counts setup", 2000);
+      clear_counters();
+      mark = sb.log.size();
+      for (int lane = 0; lane < 4; lane++) begin
+        push_lane(lane, empty.site);
+        push_idle(lane);
+      end
+      wait_idle("empty counts", 2000);
+      if (sb.log.size() != mark) begin
+        fail("empty bursts: a descriptor without lines gave a request");
+      end
+      check_counters("empty bursts", ALL_COUNTERS, values);
+
+      l2_hold = 1'b1;
+      push_lane(0, credit.site);
+      wait_requests_stop(30, 2000);
+      push_lane(1, live.site);
+      push_idle(20);
+      wait_stimulus();
+      write_desc(live.pointer, '0);
+      push_lane(2, live.site);
+      push_idle(20);
+      wait_stimulus();
+      l2_hold = 1'b0;
+      wait_idle("empty rewrite", 2000);
+      exp_cnt[CNT_DUPLICATE_DROPS]++;
+      list.delete();
+      list.push_back(credit);
+      list.push_back(live);
+      check_log("empty rewrite", mark, list, 1'b1);
+      check_counters("empty rewrite", ALL_COUNTERS, values);
+      sb.check_instances_complete("empty rewrite");
+      sb.strict_bursts = 1'b0;
+    endtask
+
+    // ONE POINTER FROM TWO SITES
+    // Two sites in distinct trigger banks name one pointer. In one cycle the two hits meet at
+    // D1, so the loser counts in DESC_DROPS and the winner's site line gives the lines. One
+    // cycle apart, the later burst is a duplicate at T2.
+    task latency_shared_pointer();
+      burst_t sites [2];
+      burst_t list [$];
+      longint values [COUNTER_COUNT];
+      longint applied;
+      lane_group_t group;
+      int ranks [2][2];
+      int lead;
+      int mark;
+
+      sb.strict_bursts = 1'b1;
+      make_burst(0, 6, lengths_desc(2, 0, 1, 0, 0, 0, 0, 0, 30), sites[0]);
+      sites[1].site = new_site(4, -1, sites[1].way);
+      sites[1].pointer = sites[0].pointer;
+      sites[1].desc = sites[0].desc;
+      fw_write(trig_address(sites[1].way, site_hash(sites[1].site[63:48], sites[1].site[47:0])),
+               trigger_record(1'b1, sites[1].site, sites[1].pointer));
+      define_set(site_hash(sites[1].site[63:48], sites[1].site[47:0]));
+      wait_idle("shared pointer setup", 2000);
+      clear_counters();
+
+      // Same cycle, D1 ranks of the two sites
+      ranks = '{'{1, 3}, '{2, 0}};
+      for (int trial = 0; trial < 2; trial++) begin
+        mark = sb.log.size();
+        @(posedge clk);
+        applied = next_apply_tick();
+        group = '0;
+        group = with_lane(group, d1_lane(applied, ranks[trial][0]), sites[0].site);
+        group = with_lane(group, d1_lane(applied, ranks[trial][1]), sites[1].site);
+        stim_q.push_back(group);
+        wait_idle("shared pointer", 2000);
+        list.delete();
+        list.push_back(sites[(ranks[trial][0] < ranks[trial][1]) ? 0 : 1]);
+        check_log($sformatf("one pointer from two sites in one cycle, trial %0d", trial), mark, list, 1'b1);
+      end
+      check_counters("one pointer from two sites in one cycle", ALL_COUNTERS, values);
+
+      // One cycle apart, each site leading once
+      for (int trial = 0; trial < 2; trial++) begin
+        lead = trial;
+        mark = sb.log.size();
+        push_lane(urand(4), sites[lead].site);
+        push_lane(urand(4), sites[1 - lead].site);
+        wait_idle("shared pointer apart", 2000);
+        exp_cnt[CNT_DUPLICATE_DROPS]++;
+        list.delete();
+        list.push_back(sites[lead]);
+        check_log($sformatf("one pointer from two sites a cycle apart, trial %0d", trial), mark, list, 1'b1);
+      end
+      check_counters("one pointer from two sites a cycle apart", ALL_COUNTERS, values);
+      sb.strict_bursts = 1'b0;
+    endtask
+
+    // CONTENDED START
+    // The taker's first line X is in flight, held by L2 for another burst, so the taker goes
+    // to a check port, skips X and starts with its second line, in cycle 12 at the earliest.
+    // The taker comes alone and then second in a pair.
+    task latency_contended_start();
+      burst_t holder;
+      burst_t taker;
+      burst_t partner;
+      burst_t list [$];
+      longint values [COUNTER_COUNT];
+      logic [41:0] line_x;
+      longint applied;
+      int latency;
+      int mark;
+
+      make_burst(1, 1, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 20), holder);
+      line_x = site_line(holder.site) + 42'(21);
+      make_site_near(holder.site[47:13], 6, new_pointer(6), taker);
+      taker.desc[15:0] = region(3, offset_to(taker, line_x));
+      taker.desc[31:16] = region(1, 1500);
+      write_desc(taker.pointer, taker.desc);
+      make_burst(2, 3, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 600), partner);
+      wait_idle("contended start setup", 2000);
+      clear_counters();
+
+      for (int trial = 0; trial < 2; trial++) begin
+        mark = sb.log.size();
+        l2_hold = 1'b1;
+        push_lane(urand(4), holder.site);
+        wait_requests_stop(20, 2000);
+        @(posedge clk);
+        applied = next_apply_tick();
+        if (trial == 0) begin
+          push_lane(urand(4), taker.site);
+        end else begin
+          stim_q.push_back(ordered_pair(applied, partner.site, taker.site));
+        end
+        wait_requests_stop(30, 2000);
+        l2_hold = 1'b0;
+        wait_idle("contended start", 2000);
+        exp_cnt[CNT_SKIPPED]++;
+        list.delete();
+        list.push_back(holder);
+        list.push_back(taker);
+        if (trial == 1) begin
+          list.push_back(partner);
+        end
+        check_log($sformatf("contended start, trial %0d", trial), mark, list, 1'b0);
+        latency = latency_since(mark, taker.pointer, applied);
+        $display("INFO: contended start, trial %0d: first request after %0d cycles", trial, latency);
+        if (latency < 12) begin
+          fail($sformatf("contended start, trial %0d: first request after %0d cycles with the first line in flight, 12 at the earliest",
+                         trial, latency));
+        end
+        if (log_count_line(mark, line_x) != 1) begin
+          fail($sformatf("contended start, trial %0d: line X requested %0d times", trial, log_count_line(mark, line_x)));
+        end
+      end
+      check_counters("contended start", ALL_COUNTERS, values);
+    endtask
+
+    // REGION BOUNDARIES
+    // A lone burst on an idle block sends the first line of each region after the first two
+    // cycles after the last line of the region before.
+    task latency_region_boundary();
+      burst_t burst;
+      burst_t list [$];
+      logic [41:0] lines [$];
+      int region_of [$];
+      longint sent [$];
+      int mark;
+      int gap;
+
+      sb.strict_bursts = 1'b1;
+      make_burst(7, 7, lengths_desc(3, 2, 0, 1, 2, 0, 0, 4, -150), burst);
+      expand(burst.desc, site_line(burst.site), lines);
+      for (int r = 0; r < 8; r++) begin
+        for (int k = 0; k < region_length(burst.desc, r); k++) begin
+          region_of.push_back(r);
+        end
+      end
+      wait_idle("region boundary setup", 2000);
+      mark = sb.log.size();
+      push_lane(urand(4), burst.site);
+      wait_idle("region boundary", 2000);
+      list.push_back(burst);
+      check_log("region boundary", mark, list, 1'b1);
+      for (int i = mark; i < sb.log.size(); i++) begin
+        if (sb.log[i].pointer == burst.pointer) begin
+          sent.push_back(sb.log[i].cycle);
+        end
+      end
+      if (sent.size() != lines.size()) begin
+        fail($sformatf("region boundary: %0d requests for %0d lines", sent.size(), lines.size()));
+      end else begin
+        for (int k = 1; k < lines.size(); k++) begin
+          if (region_of[k] != region_of[k - 1]) begin
+            gap = int'(sent[k] - sent[k - 1]);
+            $display("INFO: region boundary: region %0d starts %0d cycles after region %0d", region_of[k], gap,
+                     region_of[k - 1]);
+            if (gap != 2) begin
+              fail($sformatf("region boundary: first line of region %0d %0d cycles after the last line of region %0d, expected 2",
+                             region_of[k], gap, region_of[k - 1]));
+            end
+          end
+        end
+      end
+      sb.strict_bursts = 1'b0;
+    endtask
+
+    // VA[47:13] MISS
+    // Sites that hash to the set of two valid records and match them in ASID and VA[1:0],
+    // but differ in one bit of VA[47:13], must miss. VA[12:2] follows from the hash.
+    task latency_upper_va_miss();
+      burst_t records [2];
+      burst_t list [$];
+      longint values [COUNTER_COUNT];
+      logic [10:0] hash;
+      logic [34:0] va_high;
+      logic [1:0] va_low;
+      logic [63:0] probe;
+      int flips [6];
+      int mark;
+
+      sb.strict_bursts = 1'b1;
+      for (int tries = 0; tries < 1000; tries++) begin
+        hash = {8'(urand(256)), 3'd3};
+        if (!slot_used[{1'b0, hash}] && !slot_used[{1'b1, hash}]) begin
+          break;
+        end
+      end
+      if (slot_used[{1'b0, hash}] || slot_used[{1'b1, hash}]) begin
+        fail("no free trigger set for the VA[47:13] case");
+      end
+      va_high = {7'(urand(128)), 22'(site_serial + 20480), 6'(urand(64))};
+      site_serial++;
+      va_low = 2'(urand(4));
+      for (int w = 0; w < 2; w++) begin
+        slot_used[{w[0], hash}] = 1'b1;
+        records[w].site = make_site(bench_asid, (w == 0) ? va_high : va_high ^ (35'(1) << 20), va_low, hash);
+        records[w].way = w;
+        records[w].pointer = new_pointer(2 + w);
+        records[w].desc = lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 40 + 10 * w);
+        fw_write(trig_address(w, hash), trigger_record(1'b1, records[w].site, records[w].pointer));
+        write_desc(records[w].pointer, records[w].desc);
+      end
+      wait_idle("VA[47:13] setup", 2000);
+      clear_counters();
+
+      flips = '{0, 5, 10, 11, 22, 34};
+      mark = sb.log.size();
+      foreach (flips[i]) begin
+        probe = make_site(bench_asid, va_high ^ (35'(1) << flips[i]), va_low, hash);
+        if (site_hash(probe[63:48], probe[47:0]) != hash) begin
+          fail("VA[47:13] case: probe left its set");
+        end
+        push_lane(i % 4, probe);
+        push_idle(1);
+      end
+      wait_idle("VA[47:13] probes", 2000);
+      if (sb.log.size() != mark) begin
+        fail($sformatf("VA[47:13] miss: %0d requests for sites that differ from the records in VA[47:13]",
+                       sb.log.size() - mark));
+      end
+      check_counters("VA[47:13] miss", ALL_COUNTERS, values);
+
+      mark = sb.log.size();
+      push_lane(urand(4), records[0].site);
+      push_idle(20);
+      push_lane(urand(4), records[1].site);
+      wait_idle("VA[47:13] records", 2000);
+      list.push_back(records[0]);
+      list.push_back(records[1]);
+      check_log("VA[47:13] records", mark, list, 1'b1);
+      check_counters("VA[47:13] records", ALL_COUNTERS, values);
+      sb.strict_bursts = 1'b0;
+    endtask
+
+    // USE READ AT T1
+    // Four hits a cycle for many cycles keep the burst queue full, and T1 takes two bursts a
+    // cycle from it, so two bursts a cycle are dropped. A USE read made while the queue stays
+    // full takes one T1 place and drops exactly one burst more. Its cycle is not seen, so the
+    // bursts sent must match the T1 order for one cycle within the read.
+    function automatic int t1_outcome(input int groups, input int place_cycle, ref bit kept [$]);
+      int queue [$];
+      int order [$];
+      int drops;
+      kept.delete();
+      for (int i = 0; i < 4 * groups; i++) begin
+        kept.push_back(1'b0);
+      end
+      drops = 0;
+      for (int c = 0; c < groups + 8; c++) begin
+        order = queue;
+        if (c < groups) begin
+          for (int r = 0; r < 4; r++) begin
+            order.push_back(4 * c + r);
+          end
+        end
+        for (int k = 0; k < ((c == place_cycle) ? 1 : 2) && order.size() > 0; k++) begin
+          kept[order.pop_front()] = 1'b1;
+        end
+        queue.delete();
+        foreach (order[i]) begin
+          if (queue.size() < BURST_QUEUE_DEPTH) begin
+            queue.push_back(order[i]);
+          end else begin
+            drops++;
+          end
+        end
+      end
+      return drops;
+    endfunction
+
+    task latency_use_read();
+      burst_t bursts [$];
+      burst_t burst;
+      longint values [COUNTER_COUNT];
+      logic [9:0] probe;
+      lane_group_t group;
+      longint applied;
+      longint request_seen;
+      longint ack_seen;
+      bit sent [$];
+      bit kept [$];
+      int drops;
+      int missing;
+      int matched;
+      int mark;
+      int groups;
+
+      groups = 40;
+      for (int g = 0; g < groups; g++) begin
+        for (int r = 0; r < 4; r++) begin
+          make_burst(2 * r + g % 2, 2 * r + (g / 2) % 2, lengths_desc(1, 0, 0, 0, 0, 0, 0, 0, 40), burst);
+          bursts.push_back(burst);
+        end
+      end
+      probe = new_pointer(-1);
+      fw_write(use_address(probe), 64'd6);
+      l2_latency = 4;
+      wait_idle("USE read setup", 2000);
+      clear_counters();
+
+      mark = sb.log.size();
+      @(posedge clk);
+      applied = next_apply_tick();
+      for (int g = 0; g < groups; g++) begin
+        group = '0;
+        for (int r = 0; r < 4; r++) begin
+          group = with_lane(group, d1_lane(applied + g, r), bursts[4 * g + r].site);
+        end
+        stim_q.push_back(group);
+      end
+      while (cyc < applied + 10) begin
+        @(posedge clk);
+      end
+      request_seen = -1;
+      ack_seen = -1;
+      fork
+        fw_check(use_address(probe));
+        while (ack_seen < 0) begin
+          @(posedge clk);
+          if (request_seen < 0 && reg_req === 1'b1) begin
+            request_seen = cyc;
+          end
+          if (reg_ack === 1'b1) begin
+            ack_seen = cyc;
+          end
+        end
+      join
+      wait_idle("USE read", 4000);
+      l2_latency = 5;
+
+      // T1 cycles of the queue kept full, counted from the T1 cycle of the first group
+      $display("INFO: USE read: reg_req seen in cycle %0d, reg_ack in cycle %0d, queue full in T1 cycles 6 to %0d",
+               request_seen - applied, ack_seen - applied, groups + 5);
+      if (request_seen - 2 < applied + 6 || ack_seen > applied + groups + 5) begin
+        fail($sformatf("USE read: the read (cycles %0d to %0d) did not fall while the queue was full (6 to %0d)",
+                       request_seen - applied, ack_seen - applied, groups + 5));
+      end
+      read_counters(values);
+      drops = t1_outcome(groups, int'(request_seen - applied) - 8, kept);
+      expect_counter(values, "USE read", CNT_QUEUE_DROPS, drops);
+      expect_counter(values, "USE read", CNT_DUPLICATE_DROPS, 0);
+      foreach (bursts[i]) begin
+        sent.push_back(log_count_pointer(mark, bursts[i].pointer) > 0);
+      end
+      matched = -1;
+      for (int u = int'(request_seen - applied) - 8; u <= int'(ack_seen - applied) - 6 && matched < 0; u++) begin
+        bit subset;
+        void'(t1_outcome(groups, u, kept));
+        subset = 1'b1;
+        missing = 0;
+        foreach (sent[i]) begin
+          if (sent[i] && !kept[i]) begin
+            subset = 1'b0;
+          end
+          if (!sent[i] && kept[i]) begin
+            missing++;
+          end
+        end
+        if (subset && missing == values[CNT_ENTRY_DROPS] + values[CNT_REPLACED]) begin
+          matched = u;
+        end
+      end
+      if (matched < 0) begin
+        fail("USE read: the bursts sent match the T1 order for no cycle of the read");
+      end else begin
+        $display("INFO: USE read: %0d queue drops, the bursts sent match a T1 place taken in T1 cycle %0d", drops,
+                 matched + 6);
       end
     endtask
 
@@ -3240,6 +3672,9 @@ module doeskin_ipf_tb;
       filter_duplicate_first();
       filter_hot_rotation();
       filter_next_line_holder();
+      filter_asid_lines();
+      filter_key_delay();
+      filter_repeated_line();
     endtask
 
     // DUPLICATE FIRST IN A PAIR
@@ -3487,6 +3922,216 @@ module doeskin_ipf_tb;
           fail($sformatf("%s: SKIPPED %0d and REQUESTS %0d, expected 1 and %0d", phase, skipped, requests, used + 6));
         end
       end
+    endtask
+
+    // A site of the given ASID and VA[47:13] in an unused set of the given trigger bank, with a
+    // record for the given pointer
+    task make_site_asid(input logic [15:0] asid, input logic [34:0] va_high, input int bank,
+                        input logic [9:0] pointer, output burst_t burst);
+      logic [10:0] hash;
+      for (int tries = 0; tries < 1000; tries++) begin
+        hash = {8'(urand(256)), 3'(bank)};
+        if (!slot_used[{1'b0, hash}] && !slot_used[{1'b1, hash}]) begin
+          break;
+        end
+      end
+      if (slot_used[{1'b0, hash}] || slot_used[{1'b1, hash}]) begin
+        fail("no free trigger set for a site of another ASID");
+      end
+      slot_used[{1'b0, hash}] = 1'b1;
+      burst.site = make_site(asid, va_high, 2'(urand(4)), hash);
+      burst.way = 0;
+      burst.pointer = pointer;
+      burst.desc = '0;
+      fw_write(trig_address(0, hash), trigger_record(1'b1, burst.site, pointer));
+      define_set(hash);
+    endtask
+
+    function automatic int log_count_key(input int mark, input logic [15:0] asid, input logic [41:0] line);
+      int count;
+      count = 0;
+      for (int i = mark; i < sb.log.size(); i++) begin
+        if (sb.log[i].asid == asid && sb.log[i].line == line) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // ONE LINE IN TWO ADDRESS SPACES
+    // Two bursts of different ASIDs share two line addresses while L2 holds every return. Lines
+    // are compared on ASID and line together, so each is requested once for each ASID. The
+    // second ASID differs in bit 0, and then only in bit 9, outside the low ASID bits of the
+    // wait key. In the second variant both bursts come in one cycle.
+    task filter_asid_lines();
+      burst_t bursts [2];
+      burst_t list [$];
+      longint values [COUNTER_COUNT];
+      logic [34:0] va_high;
+      logic [41:0] line_x;
+      logic [15:0] other_asid;
+      longint applied;
+      int mark;
+      string phase;
+
+      wait_idle("ASID lines setup", 2000);
+      clear_counters();
+      for (int variant = 0; variant < 2; variant++) begin
+        phase = $sformatf("one line in two ASIDs, variant %0d", variant);
+        other_asid = bench_asid ^ ((variant == 0) ? 16'h0001 : 16'h0200);
+        va_high = {7'(urand(128)), 19'(site_serial + 12288), 9'b0_0001_0000};
+        site_serial++;
+        make_site_near(va_high, 1, new_pointer(1), bursts[0]);
+        line_x = site_line(bursts[0].site) + 42'(12);
+        bursts[0].desc[15:0] = region(3, offset_to(bursts[0], line_x - 42'(1)));
+        write_desc(bursts[0].pointer, bursts[0].desc);
+        make_site_asid(other_asid, va_high, 2, new_pointer(2), bursts[1]);
+        bursts[1].desc[15:0] = region(2, offset_to(bursts[1], line_x));
+        bursts[1].desc[31:16] = region(1, 1500);
+        write_desc(bursts[1].pointer, bursts[1].desc);
+        wait_idle({phase, " setup"}, 2000);
+
+        mark = sb.log.size();
+        l2_hold = 1'b1;
+        @(posedge clk);
+        applied = next_apply_tick();
+        if (variant == 0) begin
+          push_lane(urand(4), bursts[0].site);
+          push_idle(20);
+          push_lane(urand(4), bursts[1].site);
+        end else begin
+          stim_q.push_back(ordered_pair(applied, bursts[1].site, bursts[0].site));
+        end
+        wait_requests_stop(40, 2000);
+        l2_hold = 1'b0;
+        wait_idle(phase, 2000);
+        list.delete();
+        list.push_back(bursts[0]);
+        list.push_back(bursts[1]);
+        check_log(phase, mark, list, 1'b1);
+        for (int k = 0; k < 2; k++) begin
+          if (log_count_key(mark, bench_asid, line_x + 42'(k)) != 1 || log_count_key(mark, other_asid, line_x + 42'(k)) != 1) begin
+            fail($sformatf("%s: shared line %0d requested %0d times for ASID %h and %0d times for ASID %h", phase, k,
+                           log_count_key(mark, bench_asid, line_x + 42'(k)), bench_asid,
+                           log_count_key(mark, other_asid, line_x + 42'(k)), other_asid));
+          end
+        end
+      end
+      check_counters("one line in two ASIDs", ALL_COUNTERS, values);
+    endtask
+
+    // A KEY MATCH ONLY DELAYS
+    // With every credit held, the holder waits with line X checked. The taker's first line
+    // agrees with X in ASID bits 3:0 and line bits 19:0 and differs above, in line bit 20 and
+    // then in ASID bit 8, so it may wait on the key but must not be skipped. Once the credits
+    // come back both lines are requested.
+    task filter_key_delay();
+      burst_t credit;
+      burst_t holder;
+      burst_t taker;
+      burst_t list [$];
+      longint values [COUNTER_COUNT];
+      logic [34:0] va_high;
+      logic [34:0] taker_high;
+      logic [41:0] line_x;
+      logic [41:0] line_taker;
+      logic [15:0] taker_asid;
+      int mark;
+      string phase;
+
+      make_burst(3, 3, lengths_desc(8, 8, 0, 0, 0, 0, 0, 0, 5), credit);
+      for (int variant = 0; variant < 2; variant++) begin
+        phase = $sformatf("key match, variant %0d", variant);
+        va_high = {7'(urand(128)), 19'(site_serial + 16384), 9'b0_0001_0000};
+        site_serial++;
+        make_site_near(va_high, 1, new_pointer(1), holder);
+        line_x = site_line(holder.site) + 42'(8);
+        holder.desc[15:0] = region(2, offset_to(holder, line_x));
+        write_desc(holder.pointer, holder.desc);
+        taker_high = (variant == 0) ? va_high ^ (35'(1) << 13) : va_high;
+        taker_asid = (variant == 0) ? bench_asid : bench_asid ^ 16'h0100;
+        line_taker = (variant == 0) ? line_x ^ (42'(1) << 20) : line_x;
+        make_site_asid(taker_asid, taker_high, 2, new_pointer(2), taker);
+        taker.desc[15:0] = region(2, offset_to(taker, line_taker));
+        taker.desc[31:16] = region(1, 1400);
+        write_desc(taker.pointer, taker.desc);
+        if (site_line(taker.site) + 42'(offset_to(taker, line_taker)) != line_taker
+            || line_taker[19:0] != line_x[19:0] || {taker_asid, line_taker} == {bench_asid, line_x}) begin
+          fail($sformatf("%s: taker line %h does not share the key of line %h", phase, line_taker, line_x));
+        end
+        wait_idle({phase, " setup"}, 2000);
+        clear_counters();
+
+        mark = sb.log.size();
+        l2_hold = 1'b1;
+        push_lane(0, credit.site);
+        wait_requests_stop(30, 2000);
+        push_lane(urand(4), holder.site);
+        push_idle(20);
+        push_lane(urand(4), taker.site);
+        push_idle(30);
+        wait_stimulus();
+        l2_hold = 1'b0;
+        wait_idle(phase, 4000);
+        list.delete();
+        list.push_back(credit);
+        list.push_back(holder);
+        list.push_back(taker);
+        check_log(phase, mark, list, 1'b1);
+        if (log_count_key(mark, taker_asid, line_taker) != 1) begin
+          fail($sformatf("%s: the taker's first line was requested %0d times", phase,
+                         log_count_key(mark, taker_asid, line_taker)));
+        end
+        check_counters(phase, ALL_COUNTERS, values);
+      end
+    endtask
+
+    // LINES REPEATED WITHIN A BURST
+    // Regions 1 and 2 repeat lines of region 0 while L2 holds every return. The repeats are
+    // skipped, and the last region is still sent.
+    task filter_repeated_line();
+      burst_t burst;
+      burst_t list [$];
+      longint values [COUNTER_COUNT];
+      logic [41:0] lines [$];
+      int mark;
+      string phase;
+
+      wait_idle("repeated line setup", 2000);
+      clear_counters();
+      for (int variant = 0; variant < 2; variant++) begin
+        phase = $sformatf("line repeated in a burst, variant %0d", variant);
+        make_burst(6, 6, '0, burst);
+        if (variant == 0) begin
+          burst.desc[15:0] = region(4, 40);
+          burst.desc[31:16] = region(2, 41);
+          burst.desc[47:32] = region(1, 90);
+        end else begin
+          burst.desc[15:0] = region(4, 40);
+          burst.desc[31:16] = region(1, 43);
+          burst.desc[63:48] = region(1, 40);
+          burst.desc[79:64] = region(2, -60);
+        end
+        write_desc(burst.pointer, burst.desc);
+        wait_idle({phase, " setup"}, 2000);
+        mark = sb.log.size();
+        l2_hold = 1'b1;
+        push_lane(urand(4), burst.site);
+        wait_requests_stop(40, 2000);
+        l2_hold = 1'b0;
+        wait_idle(phase, 2000);
+        list.delete();
+        list.push_back(burst);
+        check_log(phase, mark, list, 1'b0);
+        expand(burst.desc, site_line(burst.site), lines);
+        foreach (lines[k]) begin
+          if (log_count_line(mark, lines[k]) != 1) begin
+            fail($sformatf("%s: line %0d of the burst requested %0d times", phase, k, log_count_line(mark, lines[k])));
+          end
+        end
+        exp_cnt[CNT_SKIPPED] += 2;
+      end
+      check_counters("line repeated in a burst", ALL_COUNTERS, values);
     endtask
 
     // MIXED USEFULNESS WITH THE TRACKER FULL, REPLACEMENT AND AGE
