@@ -1699,6 +1699,10 @@ module doeskin_ipf_tb;
       latency_region_boundary();
       latency_upper_va_miss();
       latency_use_read();
+      latency_queue_write(1'b0);
+      latency_empty_place();
+      latency_held_start();
+      latency_queue_write(1'b1);
     endtask
 
     // PAIRS IN D1 ORDER
@@ -2122,7 +2126,7 @@ module doeskin_ipf_tb;
       logic [34:0] va_high;
       logic [1:0] va_low;
       logic [63:0] probe;
-      int flips [6];
+      int probes;
       int mark;
 
       sb.strict_bursts = 1'b1;
@@ -2150,15 +2154,23 @@ module doeskin_ipf_tb;
       wait_idle("VA[47:13] setup", 2000);
       clear_counters();
 
-      flips = '{0, 5, 10, 11, 22, 34};
+      // Every bit against each record. The records differ in bit 20, so a probe one bit from a
+      // record in bit 20 is the other record, whose own burst below shows that bit compared.
       mark = sb.log.size();
-      foreach (flips[i]) begin
-        probe = make_site(bench_asid, va_high ^ (35'(1) << flips[i]), va_low, hash);
-        if (site_hash(probe[63:48], probe[47:0]) != hash) begin
-          fail("VA[47:13] case: probe left its set");
+      probes = 0;
+      for (int w = 0; w < 2; w++) begin
+        for (int b = 0; b < 35; b++) begin
+          if (b == 20) begin
+            continue;
+          end
+          probe = make_site(bench_asid, records[w].site[47:13] ^ (35'(1) << b), va_low, hash);
+          if (site_hash(probe[63:48], probe[47:0]) != hash) begin
+            fail("VA[47:13] case: probe left its set");
+          end
+          push_lane(probes % 4, probe);
+          push_idle(1);
+          probes++;
         end
-        push_lane(i % 4, probe);
-        push_idle(1);
       end
       wait_idle("VA[47:13] probes", 2000);
       if (sb.log.size() != mark) begin
@@ -2313,6 +2325,254 @@ module doeskin_ipf_tb;
         $display("INFO: USE read: %0d queue drops, the bursts sent match a T1 place taken in T1 cycle %0d", drops,
                  matched + 6);
       end
+    endtask
+
+    // USE WRITE AND CLEARED ENABLE AGAINST A FULL QUEUE
+    // The traffic of the USE read case. A USE write takes no T1 place, so the queue drops and
+    // the bursts sent are those of no firmware access. A CONTROL write of 0 takes effect in some
+    // cycle of the access. The groups looked up before it go on from the pipeline and the queue
+    // in T1 order, and the later groups are neither looked up nor counted.
+    burst_t queue_bursts [$];
+
+    task latency_queue_write(input bit control);
+      burst_t burst;
+      longint values [COUNTER_COUNT];
+      logic [9:0] probe;
+      lane_group_t group;
+      longint applied;
+      longint request_seen;
+      longint ack_seen;
+      bit kept [$];
+      bit sent;
+      int groups;
+      int enabled;
+      int earliest;
+      int latest;
+      int drops;
+      int missing;
+      int mark;
+      string phase;
+
+      phase = control ? "enable cleared in flight" : "USE write";
+      groups = 40;
+      for (int g = queue_bursts.size() / 4; g < groups; g++) begin
+        for (int r = 0; r < 4; r++) begin
+          make_burst(2 * r + g % 2, 2 * r + (g / 2) % 2, lengths_desc(1, 0, 0, 0, 0, 0, 0, 0, 40), burst);
+          queue_bursts.push_back(burst);
+        end
+      end
+      probe = new_pointer(-1);
+      set_enable(1'b1);
+      l2_latency = 4;
+      wait_idle({phase, " setup"}, 2000);
+      clear_counters();
+
+      mark = sb.log.size();
+      @(posedge clk);
+      applied = next_apply_tick();
+      for (int g = 0; g < groups; g++) begin
+        group = '0;
+        for (int r = 0; r < 4; r++) begin
+          group = with_lane(group, d1_lane(applied + g, r), queue_bursts[4 * g + r].site);
+        end
+        stim_q.push_back(group);
+      end
+      while (cyc < applied + (control ? 8 : 10)) begin
+        @(posedge clk);
+      end
+      request_seen = -1;
+      ack_seen = -1;
+      fork
+        if (control) begin
+          set_enable(1'b0);
+        end else begin
+          fw_write(use_address(probe), 64'd9);
+        end
+        while (ack_seen < 0) begin
+          @(posedge clk);
+          if (request_seen < 0 && reg_req === 1'b1) begin
+            request_seen = cyc;
+          end
+          if (reg_ack === 1'b1) begin
+            ack_seen = cyc;
+          end
+        end
+      join
+      wait_idle(phase, 4000);
+      l2_latency = 5;
+      read_counters(values);
+
+      // Groups whose L1 cycle is before reg_req are looked up, and those after reg_ack are not
+      earliest = int'(request_seen - applied) - 2;
+      latest = int'(ack_seen - applied);
+      $display("INFO: %s: reg_req seen in cycle %0d, reg_ack in cycle %0d, %0d lookups", phase,
+               request_seen - applied, ack_seen - applied, values[CNT_LOOKUPS]);
+      if (control) begin
+        enabled = int'(values[CNT_LOOKUPS] / 4);
+        if (values[CNT_LOOKUPS] % 4 != 0 || enabled < earliest || enabled > latest) begin
+          fail($sformatf("%s: LOOKUPS is %0d, expected four for each of the first %0d to %0d groups", phase,
+                         values[CNT_LOOKUPS], earliest, latest));
+        end
+        if (earliest < 10) begin
+          fail($sformatf("%s: reg_req rose in cycle %0d, before the queue was surely full", phase,
+                         request_seen - applied));
+        end
+        expect_counter(values, phase, CNT_HITS, values[CNT_LOOKUPS]);
+      end else begin
+        enabled = groups;
+        if (request_seen - 2 < applied + 6 || ack_seen > applied + groups + 5) begin
+          fail($sformatf("%s: the write (cycles %0d to %0d) did not fall while the queue was full (6 to %0d)", phase,
+                         request_seen - applied, ack_seen - applied, groups + 5));
+        end
+        expect_counter(values, phase, CNT_LOOKUPS, 4 * groups);
+      end
+      drops = t1_outcome(enabled, -1, kept);
+      expect_counter(values, phase, CNT_QUEUE_DROPS, drops);
+      expect_counter(values, phase, CNT_DUPLICATE_DROPS, 0);
+      expect_counter(values, phase, CNT_LOOKUP_DROPS, 0);
+      expect_counter(values, phase, CNT_DESC_DROPS, 0);
+      missing = 0;
+      foreach (queue_bursts[i]) begin
+        sent = log_count_pointer(mark, queue_bursts[i].pointer) > 0;
+        if (sent && (i >= 4 * enabled || !kept[i])) begin
+          fail($sformatf("%s: burst %0d of group %0d sent, which T1 did not take", phase, queue_bursts[i].pointer, i / 4));
+        end
+        if (!sent && i < 4 * enabled && kept[i]) begin
+          missing++;
+        end
+      end
+      if (missing != values[CNT_ENTRY_DROPS] + values[CNT_REPLACED]) begin
+        fail($sformatf("%s: %0d bursts taken at T1 sent nothing, ENTRY_DROPS and REPLACED give %0d", phase, missing,
+                       values[CNT_ENTRY_DROPS] + values[CNT_REPLACED]));
+      end
+      $display("INFO: %s: %0d groups looked up, %0d queue drops", phase, enabled, drops);
+      clear_counters();
+    endtask
+
+    // EMPTY BURSTS AT T1
+    // Three cycles of four hits, the first two bursts of the first cycle in T1 order without a
+    // line. They take the two T1 places of that cycle, so the queue fills as with bursts that
+    // have lines and the last two bursts of the third cycle are dropped.
+    task latency_empty_place();
+      burst_t bursts [$];
+      burst_t burst;
+      burst_t expected [$];
+      longint values [COUNTER_COUNT];
+      lane_group_t group;
+      longint applied;
+      bit kept [$];
+      int drops;
+      int mark;
+
+      for (int i = 0; i < 12; i++) begin
+        make_burst(2 * (i % 4) + (i / 4) % 2, 2 * (i % 4) + (i / 8), (i < 2) ? 128'b0 : lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 60),
+                   burst);
+        bursts.push_back(burst);
+      end
+      wait_idle("empty place setup", 2000);
+      clear_counters();
+
+      mark = sb.log.size();
+      @(posedge clk);
+      applied = next_apply_tick();
+      for (int g = 0; g < 3; g++) begin
+        group = '0;
+        for (int r = 0; r < 4; r++) begin
+          group = with_lane(group, d1_lane(applied + g, r), bursts[4 * g + r].site);
+        end
+        stim_q.push_back(group);
+      end
+      wait_idle("empty place", 2000);
+      drops = t1_outcome(3, -1, kept);
+      for (int i = 2; i < 12; i++) begin
+        if (kept[i]) begin
+          expected.push_back(bursts[i]);
+        end
+      end
+      check_log("empty place", mark, expected, 1'b1);
+      read_counters(values);
+      expect_counter(values, "empty place", CNT_QUEUE_DROPS, drops);
+      expect_counter(values, "empty place", CNT_DUPLICATE_DROPS, 0);
+      expect_counter(values, "empty place", CNT_ENTRY_DROPS, 0);
+      expect_counter(values, "empty place", CNT_HITS, 12);
+    endtask
+
+    // START BEHIND A CHECKED LINE
+    // A lone burst H of fifteen lines is run alone first, to find the cycle G of its site in
+    // which it grants its last line X. A taker that starts at X is then presented G - 7 cycles
+    // after H, so that H grants X in the taker's T2 cycle and X is a checked line of H when the
+    // taker is checked. The taker waits, skips X once H has sent it, and its first request
+    // comes in cycle 12 or later.
+    task latency_held_start();
+      burst_t holder;
+      burst_t taker;
+      burst_t list [$];
+      longint values [COUNTER_COUNT];
+      logic [41:0] line_x;
+      longint applied;
+      longint taker_site;
+      longint granted;
+      int alone;
+      int latency;
+      int mark;
+      string phase;
+
+      phase = "held start";
+      make_burst(5, 5, lengths_desc(15, 0, 0, 0, 0, 0, 0, 0, 30), holder);
+      line_x = site_line(holder.site) + 42'(30 + 14);
+      make_site_near(holder.site[47:13], 6, new_pointer(6), taker);
+      taker.desc[15:0] = region(2, offset_to(taker, line_x));
+      taker.desc[31:16] = region(1, 1500);
+      write_desc(taker.pointer, taker.desc);
+      wait_idle({phase, " setup"}, 2000);
+
+      for (int run = 0; run < 2; run++) begin
+        clear_counters();
+        mark = sb.log.size();
+        @(posedge clk);
+        applied = next_apply_tick();
+        push_lane(0, holder.site);
+        if (run == 1) begin
+          taker_site = applied + alone - 7;
+          push_idle(alone - 8);
+          push_lane(1, taker.site);
+        end
+        wait_idle(phase, 2000);
+        granted = -1;
+        for (int i = mark; i < sb.log.size(); i++) begin
+          if (sb.log[i].pointer == holder.pointer && sb.log[i].line == line_x) begin
+            granted = sb.log[i].cycle - 1;
+          end
+        end
+        if (run == 0) begin
+          alone = int'(granted - applied);
+          if (alone < 16) begin
+            fail($sformatf("%s: H alone granted X in cycle %0d of its site, 16 or later expected", phase, alone));
+            alone = 16;
+          end
+        end
+      end
+
+      list.push_back(holder);
+      list.push_back(taker);
+      check_log(phase, mark, list, 1'b0);
+      latency = latency_since(mark, taker.pointer, taker_site);
+      $display("INFO: %s: H grants X in cycle %0d of its site alone, in cycle %0d of the taker with it, the taker's first request after %0d cycles",
+               phase, alone, granted - taker_site, latency);
+      if (granted != taker_site + 7) begin
+        fail($sformatf("%s: H granted X in cycle %0d of the taker, expected 7, so the case is undecided", phase,
+                       granted - taker_site));
+      end
+      if (latency < 12) begin
+        fail($sformatf("%s: first request after %0d cycles with the first line held as a checked line, 12 at the earliest",
+                       phase, latency));
+      end
+      if (log_count_line(mark, line_x) != 1) begin
+        fail($sformatf("%s: line X requested %0d times", phase, log_count_line(mark, line_x)));
+      end
+      read_counters(values);
+      expect_counter(values, phase, CNT_SKIPPED, 1);
+      expect_counter(values, phase, CNT_REQUESTS, 15 + 2);
     endtask
 
     // SUSTAINED WORKLOAD
@@ -2784,6 +3044,7 @@ module doeskin_ipf_tb;
       status_bits();
       quiet_accesses(burst);
       enable_cleared();
+      counters_in_traffic();
     endtask
 
     // Undefined bits of CONTROL and STATUS read 0, and a STATUS write with bit 0 at 0 keeps the
@@ -2903,6 +3164,104 @@ module doeskin_ipf_tb;
       expect_counter(values, "enable cleared", CNT_LOOKUPS, 2);
       expect_counter(values, "enable cleared", CNT_HITS, 2);
       expect_counter(values, "enable cleared", CNT_REQUESTS, 46);
+    endtask
+
+    // COUNTER AND STATUS READS IN TRAFFIC
+    // A read holds every event at least two cycles before reg_req rose and none after reg_ack.
+    // HIT_REPORTS is read while one report a cycle arrives, LOOKUPS while one lookup a cycle
+    // misses, and STATUS while a lone burst takes the tags one a cycle with L2 holding them. A
+    // lookup is counted at L1, one cycle after the port.
+    task counters_in_traffic();
+      burst_t burst;
+      burst_t taker;
+      logic [63:0] probe;
+      logic [9:0] pointer;
+      logic [63:0] value;
+      longint first;
+      longint low;
+      longint high;
+      longint granted_before;
+      longint granted_by;
+      bit sticky;
+      bit waiting;
+      int free_tags;
+      int events;
+      string phase;
+
+      set_enable(1'b1);
+      make_burst(4, 4, lengths_desc(1, 0, 0, 0, 0, 0, 0, 0, 60), burst);
+      make_burst(5, 5, lengths_desc(15, 1, 0, 0, 0, 0, 0, 0, 80), taker);
+      probe = burst.site ^ (64'b1 << 47);
+      pointer = new_pointer(-1);
+      events = 100;
+      wait_idle("reads in traffic setup", 2000);
+
+      for (int trial = 0; trial < 8; trial++) begin
+        phase = $sformatf("read in traffic, trial %0d", trial);
+        skip_decay(400);
+        fw_write(counter_address((trial % 2) ? CNT_LOOKUPS : CNT_HIT_REPORTS), 64'b0);
+        @(posedge clk);
+        first = cyc + 1;
+        for (int i = 0; i < events; i++) begin
+          if (trial % 2) begin
+            push_lane(i % 4, probe);
+          end else begin
+            hit_q.push_back('{valid: 2'b01, ids: {10'b0, pointer}});
+          end
+        end
+        wait_cycles(16 + 3 * trial);
+        #(real'(urand(4000)) / 1000.0);
+        fw_read(counter_address((trial % 2) ? CNT_LOOKUPS : CNT_HIT_REPORTS), value);
+
+        // Events of port cycle first + i, one cycle later for a lookup
+        low = fw_last_request_cycle - 2 - first + 1 - (trial % 2);
+        high = fw_last_ack_cycle - first + 1;
+        low = (low < 0) ? 0 : (low > events) ? events : low;
+        high = (high < 0) ? 0 : (high > events) ? events : high;
+        if (longint'(value[31:0]) < low || longint'(value[31:0]) > high || value[63:32] !== 32'b0) begin
+          fail($sformatf("%s: %s is %0d with reg_req in cycle %0d of the events, expected %0d to %0d", phase,
+                         counter_name((trial % 2) ? CNT_LOOKUPS : CNT_HIT_REPORTS), value, fw_last_request_cycle - first,
+                         low, high));
+        end
+        wait_stimulus();
+        wait_cycles(20);
+      end
+
+      // Free tags while a lone burst takes them, one a cycle from cycle 8 of its site
+      for (int trial = 0; trial < 3; trial++) begin
+        phase = $sformatf("STATUS in traffic, trial %0d", trial);
+        wait_idle({phase, " setup"}, 2000);
+        l2_hold = 1'b1;
+        release_budget = 0;
+        @(posedge clk);
+        first = cyc + 1;
+        push_lane(0, taker.site);
+        wait_cycles(9 + 3 * trial);
+        #(real'(urand(4000)) / 1000.0);
+        read_status(sticky, waiting, free_tags);
+        granted_before = 0;
+        granted_by = 0;
+        for (int i = sb.log.size() - 1; i >= 0 && sb.log[i].cycle >= first; i--) begin
+          if (sb.log[i].cycle <= fw_last_request_cycle - 1) begin
+            granted_before++;
+          end
+          if (sb.log[i].cycle <= fw_last_ack_cycle + 1) begin
+            granted_by++;
+          end
+        end
+        $display("INFO: %s: reg_req in cycle %0d, reg_ack in cycle %0d, %0d free tags, %0d to %0d granted", phase,
+                 fw_last_request_cycle - first, fw_last_ack_cycle - first, free_tags, granted_before, granted_by);
+        if (free_tags > L2_CREDITS - granted_before || free_tags < L2_CREDITS - granted_by) begin
+          fail($sformatf("%s: STATUS shows %0d free tags with reg_req in cycle %0d of the site, expected %0d to %0d", phase,
+                         free_tags, fw_last_request_cycle - first, L2_CREDITS - granted_by, L2_CREDITS - granted_before));
+        end
+        if (granted_before == 0 || granted_before == L2_CREDITS) begin
+          fail($sformatf("%s: reg_req rose outside the grants (%0d before it), so the case is undecided", phase,
+                         granted_before));
+        end
+        l2_hold = 1'b0;
+      end
+      wait_idle("reads in traffic", 2000);
     endtask
 
     // CREDITS AND BACK-PRESSURE
@@ -3500,10 +3859,12 @@ module doeskin_ipf_tb;
       read_inclusion();
       decay_steps("next period");
 
-      // A core reset in mid-period restarts the decay count
+      // A core reset in mid-period restarts the decay count, and the decay after it is seen with
+      // enable at 1
       wait_cycles(5000);
       pulse_core_reset(RESET_MIN_NS);
       wait_core_ready();
+      set_enable(1'b1);
       decay_steps("after a core reset");
       check_counters("decay", ALL_COUNTERS, values);
     endtask
@@ -4157,6 +4518,7 @@ module doeskin_ipf_tb;
       filter_asid_lines();
       filter_key_delay();
       filter_repeated_line();
+      filter_freed_entry();
     endtask
 
     // DUPLICATE FIRST IN A PAIR
@@ -4616,6 +4978,51 @@ module doeskin_ipf_tb;
       check_counters("line repeated in a burst", ALL_COUNTERS, values);
     endtask
 
+    // AN ENTRY THAT FREES ITSELF
+    // A one-line burst of P is granted its line in cycle 8 of its site, so its entry is live at
+    // the start of cycle 8 and free from cycle 9. A second site of P one to four cycles later
+    // meets the entry in the cycle it frees itself at T2 (gap 1) or at D2 (gap 3) and is a
+    // duplicate. At gaps 2 and 4 no entry of P stands at the start of its D2 and T2 cycles, so
+    // it is accepted and skips the line, which L2 still holds.
+    task filter_freed_entry();
+      burst_t burst;
+      longint values [COUNTER_COUNT];
+      longint applied;
+      longint first;
+      int saved_latency;
+      int duplicate;
+      int mark;
+      string phase;
+
+      make_burst(3, 3, lengths_desc(1, 0, 0, 0, 0, 0, 0, 0, 50), burst);
+      saved_latency = l2_latency;
+      l2_latency = 40;
+      wait_idle("freed entry setup", 2000);
+      for (int gap = 1; gap <= 4; gap++) begin
+        phase = $sformatf("freed entry, gap %0d", gap);
+        clear_counters();
+        mark = sb.log.size();
+        @(posedge clk);
+        applied = next_apply_tick();
+        push_lane(0, burst.site);
+        push_idle(gap - 1);
+        push_lane(1, burst.site);
+        wait_idle(phase, 2000);
+        first = first_request_of(mark, burst.pointer);
+        if (first - applied != FIRST_REQUEST_BOUND) begin
+          fail($sformatf("%s: first request in cycle %0d, expected %0d to time the case", phase, first - applied,
+                         FIRST_REQUEST_BOUND));
+        end
+        duplicate = gap % 2;
+        read_counters(values);
+        expect_counter(values, phase, CNT_DUPLICATE_DROPS, duplicate);
+        expect_counter(values, phase, CNT_SKIPPED, 1 - duplicate);
+        expect_counter(values, phase, CNT_REQUESTS, 1);
+        expect_counter(values, phase, CNT_LOOKUPS, 2);
+      end
+      l2_latency = saved_latency;
+    endtask
+
     // MIXED USEFULNESS WITH THE TRACKER FULL, REPLACEMENT AND AGE
     task test_usefulness();
       burst_t filler;
@@ -4857,6 +5264,8 @@ module doeskin_ipf_tb;
       report_at_t2(filler);
       use_write_live(filler);
       retire_window(filler);
+      t3_dropped_duplicate(filler);
+      report_against_grant(filler);
     endtask
 
     // A burst on a fresh set next to the given site, whose first region is the one given line,
@@ -5340,6 +5749,110 @@ module doeskin_ipf_tb;
       read_counters(values);
       expect_counter(values, phase, CNT_SKIPPED, 0);
       expect_counter(values, phase, CNT_REQUESTS, L2_CREDITS + 12);
+    endtask
+
+    // A DROPPED T3 BURST AS A DUPLICATE
+    // The tracker is full of class-0 entries. A class-0 burst of P finds no entry at T2, waits
+    // in T3 and is dropped there. A burst of P one cycle later meets it at T2 and is a
+    // duplicate although the first is then dropped. A later burst of P finds no burst of P and
+    // is dropped for lack of an entry.
+    task t3_dropped_duplicate(input burst_t filler);
+      burst_t waiting [$];
+      burst_t newcomer;
+      burst_t expected [$];
+      int mark;
+      string phase;
+
+      phase = "dropped in T3";
+      waiting_entries(16, 230, waiting);
+      make_burst(4, 6, lengths_desc(2, 0, 0, 0, 0, 0, 0, 0, 170), newcomer);
+      wait_idle({phase, " setup"}, 2000);
+      skip_decay(3000);
+      clear_counters();
+      mark = sb.log.size();
+      hold_and_fill(filler, waiting);
+
+      push_lane(0, newcomer.site);
+      push_lane(1, newcomer.site);
+      wait_stimulus();
+      wait_cycles(30);
+      expect_drops({phase, ", consecutive"}, 0, 1, 1);
+
+      push_lane(2, newcomer.site);
+      wait_stimulus();
+      wait_cycles(30);
+      expect_drops({phase, ", later"}, 0, 2, 1);
+
+      expected = waiting;
+      expected.push_back(filler);
+      release_and_check(phase, mark, expected, L2_CREDITS + 2 * 16);
+    endtask
+
+    // A REPORT AGAINST A GRANT
+    // Entries A and B wait at zero credits at USE 3, A the older. A credit returned in cycle n
+    // gives the next grant in cycle n + 2. A report for B in cycle n + 1 is not in B's class by
+    // then, so A takes the credit, and B is of class 1 afterwards. With the next credit returned
+    // in cycle m, a report for A in cycle m raises A to class 1 for the grant in cycle m + 2, so
+    // A, the older, takes that credit as well.
+    task report_against_grant(input burst_t filler);
+      burst_t entries [$];
+      burst_t burst;
+      burst_t expected [$];
+      longint values [COUNTER_COUNT];
+      longint returned;
+      int mark;
+      int start;
+      string phase;
+
+      for (int i = 0; i < 2; i++) begin
+        make_burst(i + 5, i + 5, lengths_desc(6, 0, 0, 0, 0, 0, 0, 0, 560 + 20 * i), burst);
+        entries.push_back(burst);
+      end
+      wait_idle("report against a grant setup", 2000);
+      skip_decay(3000);
+      fw_write(use_address(entries[0].pointer), 64'd3);
+      fw_write(use_address(entries[1].pointer), 64'd3);
+      clear_counters();
+      mark = sb.log.size();
+      hold_and_fill(filler, entries);
+
+      for (int step = 0; step < 2; step++) begin
+        phase = $sformatf("report against a grant, step %0d", step);
+        start = sb.log.size();
+        @(posedge clk);
+        returned = cyc + 1;
+        release_budget = 1;
+        if (step == 0) begin
+          hit_q.push_back('{valid: 2'b00, ids: 20'b0});
+          hit_q.push_back('{valid: 2'b01, ids: {10'b0, entries[1].pointer}});
+        end else begin
+          hit_q.push_back('{valid: 2'b01, ids: {10'b0, entries[0].pointer}});
+        end
+        wait_stimulus();
+        wait_cycles(12);
+        if (sb.log.size() != start + 1) begin
+          fail($sformatf("%s: %0d requests for one returned credit", phase, sb.log.size() - start));
+        end else begin
+          if (sb.log[start].cycle != returned + 3) begin
+            fail($sformatf("%s: request in cycle n + %0d after the return in cycle n, expected n + 3 to time the report",
+                           phase, sb.log[start].cycle - returned));
+          end
+          if (sb.log[start].pointer != entries[0].pointer) begin
+            fail($sformatf("%s: the credit went to burst %0d, expected the older entry %0d", phase,
+                           sb.log[start].pointer, entries[0].pointer));
+          end
+        end
+      end
+
+      expected = entries;
+      expected.push_back(filler);
+      l2_hold = 1'b0;
+      wait_idle("report against a grant", 4000);
+      check_log("report against a grant", mark, expected, 1'b1);
+      read_counters(values);
+      expect_counter(values, "report against a grant", CNT_SKIPPED, 0);
+      expect_counter(values, "report against a grant", CNT_HIT_REPORTS, 2);
+      expect_counter(values, "report against a grant", CNT_REQUESTS, L2_CREDITS + 12);
     endtask
 
     // Sixteen entries written two a cycle in cycles w to w + 7 retire 961 to 1,024 cycles
