@@ -156,6 +156,15 @@ every run).
      - no edge short of tracks
      - 0 router, 0 deck
      - 17,107
+   * - 16 signoff-5
+     - 9a4d9e8 (design files of 37e41bd)
+     - SIGNOFF PASS, 28 checks; own cell budget fails
+     - +33.8 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (98 of 486 windows)
+     - 17,107
 
 RTL freeze
 ==========
@@ -180,7 +189,8 @@ Records
 Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-full-pass.rst>`_,
 `Sign-off on 6f1ee4f <signoff-pass.rst>`_, `Scan hold buffers and the hold target <scan-hold.rst>`_,
 `Layout of the third review's RTL <third-review-layout.rst>`_, `Sign-off on 08db3bd <signoff-08db3bd.rst>`_,
-`Area recovery <area-recovery.rst>`_ (runs 9 to 15), `Release 1.1 <release-1.1.rst>`_.
-``runs/signoff.csv`` holds the figures of run 15, the last run made with ``--record``. ``layout.png``
-is the routed picture of run 15 (``7_eco.png`` from ``make layout-picture``), reduced to half size
-with 32 colours by ImageMagick (``convert -resize 50% -colors 32``).
+`Area recovery <area-recovery.rst>`_ (runs 9 to 15), `Release 1.1 <release-1.1.rst>`_,
+`Release 1.2 <release-1.2.rst>`_ (run 16). ``runs/signoff.csv`` holds the figures of run 16, the
+last run made with ``--record``, which equal run 15's. ``layout.png`` is the routed picture of run
+15 (``7_eco.png`` from ``make layout-picture``), reduced to half size with 32 colours by
+ImageMagick (``convert -resize 50% -colors 32``); run 16 rebuilt the same DEF byte for byte.

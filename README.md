@@ -13,47 +13,50 @@ macros. The withdrawn `fakeram_256x128` appears nowhere, and the build fails if 
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed block of run 15 (265 x 176 um, commit 37e41bd): trigger banks in
+The picture shows the routed block of run 15 (265 x 176 um, commit 37e41bd), whose DEF and netlist
+run 16 rebuilt byte for byte: trigger banks in
 facing pairs in the west two thirds of both macro rows, descriptor banks stacked in the east third,
 and the logic in the band between them, with the tracker and issue region from x = 110 um to the
 east edge.
 
-**Status: SIGNOFF PASS on commit 37e41bd (run 15), release 1.1, but not signed off as a whole.** The whole `make signoff` on a clean checkout passed all 28 checks of the sign-off command that apply, the lock included. Of the project's own checks, one fails: the final netlist has 122,056 cells against the plan's 110,000 (`make check-cell-budget`). The layout check lists the starting utilization, 68.70% against the 66.31% of the freeze, as open. Both misses stand in `signoff/pending` with their causes. The run records in `runs/` give the causes and fixes of each run that decided something.
+**Status: SIGNOFF PASS on commit 9a4d9e8 (run 16), release 1.2, but not signed off as a whole.** The whole `make signoff` on a clean checkout passed all 28 checks of the sign-off command that apply, the lock included. Of the project's own checks, one fails: the final netlist has 122,056 cells against the plan's 110,000 (`make check-cell-budget`). The layout check lists the starting utilization, 68.70% against the 66.31% of the freeze, as open. Both misses stand in `signoff/pending` with their causes. The run records in `runs/` give the causes and fixes of each run that decided something.
 
 The RTL is frozen at commit e4fbbdf. The third review's fixes (TR-1 to TR-4 in
 `doc/design_review.rst`, commit badd30e) and the area review's AR-2 fix (commit e1ebaf8) are the
-changes since, and the outline stays as frozen.
+changes since, and the outline stays as frozen. Release 1.2 changes the bench and the documents
+only: its RTL, constraints, flow and sign-off configuration are those of release 1.1.
 
 ## Targets and results
 
-Every figure below comes from run 15, the whole `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 37e41bd, unless the last column says otherwise. Release 1.1 (tag `v1.1`) adds
-only records to that commit.
+Every figure below comes from run 16, the whole `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 9a4d9e8, unless the last column says otherwise. Release 1.2 (tag `v1.2`) adds
+only records to that commit. Run 16 rebuilt the layout of run 15 byte for byte, so every layout
+and timing figure equals run 15's.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 1.12 GHz at SS, 0.63 V, 100 C | setup slack +33.8 ps (at least +20 ps kept from 1.0) | 15, 37e41bd |
-| hold | met at SS and FF | +10.0 ps at FF, both modes (at least +5 ps kept) | 15, 37e41bd |
-| uncertainty and derate | 27 ps setup, 8 ps hold, 5% OCV, 10% on macros | in the SDC, sdc check passes | 15, 37e41bd |
-| lookups per cycle | at least 4.0 | 4.000 | 15, bench `workload` |
-| L2 requests per cycle | at least 2.0 | 2.000 | 15, bench `workload` |
-| first L2 request | within 9 cycles, without contention | 9 cycles, with other entries live and tags busy | 15, bench `latency` |
-| tracker entries | 16 to 48 | 16 (97,607 synthesized cells) | 15, 37e41bd |
-| synthesized cell area | at most 12,697 um2, the freeze figure | 13,767.6 um2, open | 15, 37e41bd |
-| starting utilization | at most 66.31% in the frozen outline | 68.70%, open | 15 (`make layout-check`) |
-| final cells | under 110,000 (plan) | 122,056, open | 15 (`make check-cell-budget`) |
-| outline | 3:2 rectangle, fixed at RTL freeze, die at most 46,700 um2 | die 265.248 x 176.040 um (46,694 um2), core 260.928 x 171.720 um | 15, 37e41bd |
-| SLVT share | at most 35% of cells | 19.0% | 15 (`make check-vt`) |
-| static IR drop | 3% per rail | 2.35% (16.4 mV) on the worst rail (estimate, typical-only macro views) | 15, 37e41bd |
-| router and deck DRC | none | 0 and 0 | 15, 37e41bd |
-| coverage | 90% lines and branches | 99.6% and 99.4% | 15, 37e41bd |
-| mutants | 26 of 30 all, 14 of 20 control | 27 of 30 (90%) and 18 of 20 (90%) | 15, 37e41bd |
-| macros | 16 fakeram_256x64, 16 fakeram7_128x64, no fakeram_256x128 | as listed, checked in netlist, DEF and GDS | 15, 37e41bd |
-| final netlist equal to the RTL | proved, scan_en at 0 | proved (`make equiv-final`) | 15, 37e41bd |
+| clock | 1.12 GHz at SS, 0.63 V, 100 C | setup slack +33.8 ps (at least +20 ps kept from 1.0) | 16, 9a4d9e8 |
+| hold | met at SS and FF | +10.0 ps at FF, both modes (at least +5 ps kept) | 16, 9a4d9e8 |
+| uncertainty and derate | 27 ps setup, 8 ps hold, 5% OCV, 10% on macros | in the SDC, sdc check passes | 16, 9a4d9e8 |
+| lookups per cycle | at least 4.0 | 4.000 | 16, bench `workload` |
+| L2 requests per cycle | at least 2.0 | 2.000 | 16, bench `workload` |
+| first L2 request | within 9 cycles, without contention | 9 cycles, with other entries live and tags busy, and for the second burst of a pair behind an empty or duplicate first burst | 16, bench `latency` and `filter` |
+| tracker entries | 16 to 48 | 16 (97,607 synthesized cells) | 16, 9a4d9e8 |
+| synthesized cell area | at most 12,697 um2, the freeze figure | 13,767.6 um2, open | 16, 9a4d9e8 |
+| starting utilization | at most 66.31% in the frozen outline | 68.70%, open | 16 (`make layout-check`) |
+| final cells | under 110,000 (plan) | 122,056, open | 16 (`make check-cell-budget`) |
+| outline | 3:2 rectangle, fixed at RTL freeze, die at most 46,700 um2 | die 265.248 x 176.040 um (46,694 um2), core 260.928 x 171.720 um | 16, 9a4d9e8 |
+| SLVT share | at most 35% of cells | 19.0% | 16 (`make check-vt`) |
+| static IR drop | 3% per rail | 2.35% (16.4 mV) on the worst rail (estimate, typical-only macro views) | 16, 9a4d9e8 |
+| router and deck DRC | none | 0 and 0; the deck ran on a sample, 98 of the die's 486 windows, and 74,981 markers of 13 rules that stock blocks break too were not judged | 16, 9a4d9e8 |
+| coverage | 90% lines and branches | 99.6% and 99.4% | 16, 9a4d9e8 |
+| mutants | 26 of 30 all, 14 of 20 control | 29 of 30 (96.7%) and 20 of 20 (100%); 27 and 18 in release 1.1 | 16, 9a4d9e8 |
+| macros | 16 fakeram_256x64, 16 fakeram7_128x64, no fakeram_256x128 | as listed, checked in netlist, DEF and GDS | 16, 9a4d9e8 |
+| final netlist equal to the RTL | proved, scan_en at 0 | proved (`make equiv-final`); sign-off's own compare rests 3 of 50,253 points on random cycles | 16, 9a4d9e8 |
 
 The block is one level, so flat timing across a hierarchy does not apply. The last stage is the
-ECO stage (`flow/eco.tcl`), which repairs hold on the extracted wires; in run 15 it added 377 hold
-buffers.
+ECO stage (`flow/eco.tcl`), which repairs hold on the extracted wires; in runs 15 and 16 it added
+377 hold buffers.
 
 ## Open items
 
@@ -61,11 +64,41 @@ buffers.
   (`signoff/pending`). The tracker logic of the third review's fixes is what limits both:
   next-line state, successor adders on the grant path and the T2 first-line compares
   (`runs/area-recovery.rst`). Each cell repeats 96 times on the chip.
-- AR-2 (`doc/design_review.rst`) is fixed in the RTL, but its bench cases wait for the next
-  release of the bench, which is held as released for 1.1.
-- Mutants 23, 27, 28 and control 105, 109 survive (`tb/README.rst`).
+- Mutant 23 survives: it cannot be seen at any port (`tb/README.rst`).
+- Three rules of the interface specification are not checked by the bench: one retirement a
+  cycle, a skip in the cycle of a replacement (neither visible at the ports) and counter
+  saturation at 2^32 - 1 (about 2^32 events). The weaknesses of the bench's checks are listed in
+  `tb/README.rst`.
 - Power and IR drop rest on typical-only SRAM views and the specification's macro power
   estimates.
+
+## Release 1.2
+
+Release 1.2 is tagged `v1.2`. It strengthens the bench and completes the interface
+specification; the design is that of release 1.1, laid out again byte for byte in run 16.
+
+- Bench: 49 new cases or extensions of cases in the twelve runs, and six checks tightened, each
+  listed in `tb/README.rst` with the faulty RTL or wrong expectation it was seen to fail on. The AR-2
+  cases (an empty and a duplicate first burst ahead of a pair), TR-1 to TR-4 written again from
+  the specification, and cases for mutants 27, 28, 105 and 109, each seen to fail on the RTL that
+  had the fault. Cases for the interface specification rule by rule: 69 of its 72 rules are now
+  checked. The tightened checks: tag and line reuse from n + 3, CONTROL and STATUS on every bit,
+  the USE read bound, the exact decay cycle and the report in cycle 0 after a reset; a new check
+  in every run finds no output changing between a falling and the next rising clock edge.
+- Mutants 27 of 30 and 18 of 20 to 29 of 30 and 20 of 20; coverage unchanged at 99.6% of lines and
+  99.4% of branches. The twelve runs take about 13 s of simulation.
+- Interface specification completed: clearing CONTROL.enable stops new lookups only; the first
+  grant of a cycle is the more useful; the counters decay whatever CONTROL.enable is; the staged
+  descriptor half is unknown after power-up; a USE write takes no place at T1; a held line on a
+  stalled channel may be accepted after a later line of its entry; with one entry free, the second
+  burst of a T2 cycle waits in T3; L2 returns only accepted tags and `reg_req` stays high until
+  `reg_ack`, with the outcome otherwise unspecified. The specification's T2 duplicate rule now
+  says, as the interface does, that the first burst of a cycle counts only when it has a line.
+- No RTL fault was found: every new case passes on the release 1.1 RTL, so the design and the
+  hand-off views of release 1.1 stand, and `make handoff` was not run again.
+- Signed off by the sign-off command: run 16 (SIGNOFF PASS, 28 checks) and the release run
+  (`runs/release-1.2.rst`). Not signed off as a whole: the cell budget and the starting
+  utilization, both open in `signoff/pending`.
 
 ## Release 1.1
 
@@ -86,7 +119,7 @@ run 15 (`runs/signoff.csv`) and the records. Against release 1.0:
 
 Release 1.0 is commit f4cc869 (`runs/release-1.0.rst`).
 
-Every figure in this README comes from run 15 on 37e41bd unless its row names another run.
+Every figure in this README comes from run 16 on 9a4d9e8 unless its row names another run.
 
 ## Building
 
