@@ -155,3 +155,39 @@ The sign-off report's ``note:`` lines of run 16, each with what stands in for it
    * - constrained
      - timed by set_max_delay alone, with no port budget: reg_rst_n, rst_n
      - the reset crossings into their synchronizers and the ``reset_*`` runs of the bench
+
+Release run
+===========
+
+On a clean checkout of the tagged commit (04d0097, ``v1.2``), beside the lock and with an empty
+HOME, ``make layout`` rebuilt the layout in 9 minutes with the same ``7_eco.def`` and ``7_eco.v``
+as run 16 (checksums ``16f9d8a4...`` and ``1a9465bd...``). ``signoff run signoff/doeskin_ipf.toml
+-j 4 --release`` then took 50 minutes and ended with ``SIGNOFF PASS doeskin_ipf: 29 passed``, the
+lock, the goals and the record check (23 figures against run 16's) included. Its notes are those of
+run 16, listed above::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 2941 s
+  PASS  mutants      2 of 2 items passed, 3205 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS doeskin_ipf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The design did not change, so ``make handoff`` was not run again; the hand-off views of release
+1.1 (``runs/release-1.1.rst``) stand for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Verdict
+   * - ``make signoff SIGNOFF_FLAGS=--record`` (run 16)
+     - 9a4d9e8
+     - SIGNOFF PASS, 28 checks; own checks pass but ``check-cell-budget``
+   * - ``signoff run signoff/doeskin_ipf.toml -j 4 --release``
+     - 04d0097 (``v1.2``)
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run ... --only lock,design,bench,coverage,mutants`` (the CI's function step)
+     - 03e5624
+     - 5 passed; mutants 29 of 30 and 20 of 20
