@@ -191,3 +191,6 @@ The design did not change, so ``make handoff`` was not run again; the hand-off v
    * - ``signoff run ... --only lock,design,bench,coverage,mutants`` (the CI's function step)
      - 03e5624
      - 5 passed; mutants 29 of 30 and 20 of 20
+   * - ``bash .ci/run`` with an empty HOME
+     - e9f90ac
+     - 22 passed, 0 failed, in 15 minutes
