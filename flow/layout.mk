@@ -21,31 +21,58 @@ define layout_stage
 	$(LAYOUT_ENV) $(PNR_RUN) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/$(1).log; exit 1; }
 endef
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl \
-		flow/scan.tcl flow/settings/scan.tcl $(LAYOUT_COMMON)
+# STAGE STAMPS
+# Make compares dates, so each stage reads a stamp that changes only when the content of its inputs
+# does. A rebuilt stage whose database comes out the same leaves the stages after it alone.
+LAYOUT_SETTINGS := THREADS=$(LAYOUT_THREADS) FINAL_STAGE=$(FINAL_STAGE)
+LAYOUT_TOOL_FILES := $(LAYOUT_COMMON) $(filter-out $(SYNTH_SCRIPT),$(SYNTH_TOOL_FILES))
+
+# $(call layout_stamp,STAMP,INPUTS) writes the stamp of one stage, once its database inputs exist.
+define layout_stamp
+$(1): $(filter $(LAYOUT_DIR)/% $(BUILD_DIR)/%,$(2)) FORCE
+	@$$(call content_stamp,$$@,$(2) $(LAYOUT_TOOL_FILES),$(LAYOUT_SETTINGS))
+endef
+
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl flow/scan.tcl flow/settings/scan.tcl
+PDN_INPUTS := $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl flow/settings/pdn.tcl
+PLACE_INPUTS := $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl flow/settings/place.tcl flow/scan.tcl flow/settings/scan.tcl
+CTS_INPUTS := $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains_place.tsv flow/cts.tcl flow/settings/cts.tcl \
+	flow/scan.tcl flow/settings/scan.tcl $(LAYOUT_HOOKS)
+ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb flow/route.tcl flow/settings/route.tcl
+FINAL_INPUTS := $(LAYOUT_DIR)/5_route.odb flow/final.tcl flow/settings/final.tcl
+ECO_INPUTS := $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/eco.tcl flow/eco_hold.tcl flow/settings/eco.tcl
+
+$(eval $(call layout_stamp,$(LAYOUT_DIR)/1_floorplan.sha256,$(FLOORPLAN_INPUTS)))
+$(eval $(call layout_stamp,$(LAYOUT_DIR)/2_pdn.sha256,$(PDN_INPUTS)))
+$(eval $(call layout_stamp,$(LAYOUT_DIR)/3_place.sha256,$(PLACE_INPUTS)))
+$(eval $(call layout_stamp,$(LAYOUT_DIR)/4_cts.sha256,$(CTS_INPUTS)))
+$(eval $(call layout_stamp,$(LAYOUT_DIR)/5_route.sha256,$(ROUTE_INPUTS)))
+$(eval $(call layout_stamp,$(LAYOUT_DIR)/6_final.sha256,$(FINAL_INPUTS)))
+$(eval $(call layout_stamp,$(LAYOUT_DIR)/7_eco.sha256,$(ECO_INPUTS)))
+
+# STAGES
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
 	$(call layout_stage,floorplan)
 
-$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl flow/settings/pdn.tcl
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.sha256
 	$(call layout_stage,pdn)
 
-$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/scan_chains_place.tsv &: $(LAYOUT_DIR)/2_pdn.odb \
-		flow/place.tcl flow/settings/place.tcl flow/scan.tcl flow/settings/scan.tcl
+$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/scan_chains_place.tsv &: $(LAYOUT_DIR)/3_place.sha256
 	$(call layout_stage,place)
 	$(CHECK_MACROS) $(LAYOUT_DIR)/3_place.def
 
 # The clock tree stage walks the chains again by clock group and writes the
 # chain list that the scan checks read.
-$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/scan_chains.tsv &: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains_place.tsv \
-		flow/cts.tcl flow/settings/cts.tcl flow/scan.tcl flow/settings/scan.tcl $(LAYOUT_HOOKS)
+$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/scan_chains.tsv &: $(LAYOUT_DIR)/4_cts.sha256
 	$(call layout_stage,cts)
 
 # The route stage stops before detailed routing where global routing leaves
 # overflow, and then writes no database.
-$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl flow/settings/route.tcl
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.sha256
 	$(call layout_stage,route)
 
 $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef &: \
-		$(LAYOUT_DIR)/5_route.odb flow/final.tcl flow/settings/final.tcl
+		$(LAYOUT_DIR)/6_final.sha256
 	$(call layout_stage,final)
 	$(CHECK_MACROS) $(LAYOUT_DIR)/6_final.def
 
@@ -63,8 +90,7 @@ $(FINAL).gds: $(FINAL).def flow/gds_merge.py
 
 # ECO
 # Edits on the routed database, with the nets that they touch routed again.
-$(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/7_eco.v $(LAYOUT_DIR)/7_eco.spef &: \
-		$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/eco.tcl flow/eco_hold.tcl flow/settings/eco.tcl
+$(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/7_eco.v $(LAYOUT_DIR)/7_eco.spef &: $(LAYOUT_DIR)/7_eco.sha256
 	$(call layout_stage,eco)
 	$(CHECK_MACROS) $(LAYOUT_DIR)/7_eco.def
 
