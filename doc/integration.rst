@@ -325,9 +325,10 @@ layout first where it is out of date. Nothing of it is committed but the memory 
 Notes on the views:
 
 - The kit has one RC corner (one set of extraction rules), so the slow and fast SPEF are the same
-  extraction of the routed layout, written once and named for each corner. The technology LEF
-  gives the vias no resistance, so the flow's final stage sets the kit's values for extraction,
-  as sign-off's own extraction does, and the SPEF carries them.
+  extraction of the routed layout, written once and named for each corner. It is made by the open
+  extractor from the final DEF, as sign-off makes its own, and not copied from the router's
+  extraction, which the layout stages use for repair. The technology LEF gives the vias no
+  resistance, so the kit's values are set for extraction, as sign-off sets them.
 - The constraints in ``constraints/`` take the mean clock arrival from a helper of the sign-off
   set-up, which the chip's tools do not have. The hand-off SDC names instead, for each clock, the
   register clock pin whose arrival lies nearest the mean at SS, TT and FF together
@@ -397,14 +398,18 @@ the late and 5% over the early arrival, which is the constraints' timing derate 
 early). The model carries the derate on its checks but not on these arcs, so the chip must apply
 its own derate to them, as it does to its own cells.
 
-With the hand-off files of the routed layout, the open timer reads a worst setup slack of
-+23.0 ps at SS and a worst hold slack of +7.9 ps at FF in functional mode. The flow's own timing of
-the routed layout gives +22.4 and +7.9 ps, and sign-off run 7 gives +31.6 ps at SS and +7.5 ps at
-FF. Both extractions now carry the via resistance, so the 8.6 ps of setup between the read-back
-and sign-off has another cause. Sign-off's worst setup path runs between two tracker registers,
-away from the ports, so the reference pins do not explain it either. We have not traced it further.
+With the hand-off files of the routed layout of run 16, the open timer reads a worst setup slack
+of +33.84 ps at SS and a worst hold slack of +9.98 ps at FF in functional mode, and sign-off run 16
+gives +33.84 and +9.97 ps. Up to release 1.2 the hand-off SPEF was a copy of the router's own
+extraction, and the read-back then gave +24.7 ps of setup, 9.1 ps below sign-off. The two
+extractions use the same rules file and via resistances, but the router's extractor reads about 8%
+more wire capacitance on the same DEF (more of it to ground, less as coupling), which makes every
+stage 0.3 to 1 ps slower. On sign-off's worst path (``tracker.entry[11].static_q[30]`` to
+``tracker.stage2_line[1][20]``) the data path was 8.1 ps longer and the slack 7.5 ps less. Timed
+on sign-off's own SPEF and nothing else changed, the same read-back gave sign-off's figure, so
+constraints, derates, libraries and reference pins play no part. The flow's own timing of the
+routed layout still uses the router's extraction and gives +21.7 and +9.7 ps.
 
-Each read-back finds 70 drivers without parasitics. In the earlier layout (run 5, commit 6f1ee4f)
-all 61 such drivers were carry outputs of adder cells that drive no net. The routed layout's DEF
-has 51 such nets (unrouted, each the carry output of an adder cell with no load), and the other 19
-drivers have not been identified.
+Each read-back finds 66 drivers without parasitics. In an earlier layout (run 5, commit 6f1ee4f)
+all 61 such drivers were carry outputs of adder cells that drive no net. The 66 of run 16 have not
+been identified one by one.

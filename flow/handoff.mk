@@ -20,7 +20,7 @@ HANDOFF_PIN_CLEARANCE := 0.1
 HANDOFF_OUTPUT_LOAD := $(shell sed -n 's/^set_load \([0-9.]*\) .*/\1/p' $(SDC_FUNC))
 HANDOFF_MODEL_LIMIT_PS := 40
 
-HANDOFF_LAYOUT := $(FINAL).odb $(FINAL).spef
+HANDOFF_LAYOUT := $(FINAL).odb
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 handoff_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
@@ -42,19 +42,28 @@ $(HANDOFF_DIR)/$(DESIGN).v: $(FINAL).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN).%.spef: $(FINAL).spef
-	@mkdir -p $(@D)
+# PARASITICS
+# Extracted by the open extractor from the final DEF, as sign-off extracts it, and not copied
+# from the router's own extraction.
+HANDOFF_SPEF := $(HANDOFF_WORK)/$(DESIGN).spef
+
+$(HANDOFF_SPEF): $(FINAL).def flow/handoff_spef.tcl $(LAYOUT_COMMON) flow/settings/final.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) $(OPENROAD) -no_splash -exit flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
+		|| { tail -n 30 $(HANDOFF_WORK)/spef.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN).%.spef: $(HANDOFF_SPEF)
 	cp $< $@
 
 # CONSTRAINTS
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc $(HANDOFF_WORK)/$(DESIGN)_%.model.sdc: constraints/$(DESIGN)_%.sdc \
-		$(HANDOFF_LAYOUT) flow/handoff_sdc.tcl $(LAYOUT_COMMON)
+		$(HANDOFF_LAYOUT) $(HANDOFF_SPEF) flow/handoff_sdc.tcl $(LAYOUT_COMMON)
 	$(call handoff_session,handoff_sdc,sdc_$*,HANDOFF_MODE=$* HANDOFF_SDC=$(abspath $<))
 
 # TIMING MODELS
 # One session a corner, from the functional constraints without driving cells.
 $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_WORK)/port_timing_%.tsv: $(HANDOFF_WORK)/$(DESIGN)_func.model.sdc \
-		$(HANDOFF_LAYOUT) flow/handoff_model.tcl $(LAYOUT_COMMON)
+		$(HANDOFF_LAYOUT) $(HANDOFF_SPEF) flow/handoff_model.tcl $(LAYOUT_COMMON)
 	$(call handoff_session,handoff_model,model_$*,HANDOFF_CORNER=$(call handoff_corner,$*))
 
 $(HANDOFF_DIR)/liberty.rpt: $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_DIR)/$(DESIGN)_$(tag).lib $(HANDOFF_WORK)/port_timing_$(tag).tsv) \

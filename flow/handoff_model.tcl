@@ -12,7 +12,8 @@ set corners [list $corner]
 set corner_tag [list $corner $tag]
 read_views
 read_db $layout_dir/$final_stage.odb
-read_spef $layout_dir/$final_stage.spef
+# The model is timed on the hand-off SPEF, so that it agrees with the parasitics handed off.
+read_spef $handoff_dir/work/$top.spef
 read_sdc $model_sdc
 
 # MODEL

@@ -11,7 +11,7 @@ set corners {slow typical fast}
 set corner_tag {slow SS typical TT fast FF}
 read_views
 read_db $layout_dir/$final_stage.odb
-read_spef $layout_dir/$final_stage.spef
+read_spef $handoff_dir/work/$top.spef
 set ::clock_tree_built 1
 read_sdc $source_sdc
 set_propagated_clock [all_clocks]
