@@ -379,3 +379,55 @@ The cases written again for TR-1 to TR-4 and the AR-2 cases were written from th
 specification, the interface specification and the reference model, without reading the RTL. Each
 failed on the RTL that had the fault: the TR cases on commit e4fbbdf, the AR-2 cases on the tracker
 of the commit before e1ebaf8 (the testbench's description, "Cases against known faults").
+
+Area review 2
+=============
+
+The sixth area attempt (``runs/area-recovery.rst``, "Sixth attempt") proposed to store the second
+line of each burst from T2 on, so that the grant mux selects only stored next lines and one
+incrementer per grant port forms the line after next, between the grant AND-OR and the stage-2
+register. A reviewer who had no part in the design read its description and its RTL against the
+requirements, the specification and the interface, and worked TR-1 to TR-4, AR-2, region
+boundaries, a wrap at 2^42, a grant in the cycle in which its entry is replaced or retires, two
+grants with equal lines after next, credit returns of zero, one and two a cycle and a core reset in
+mid-burst through it. Each of these gave the release's behaviour. The review also ran the locked
+bench (12 of 12 pass), the lockstep comparison with the release RTL (0 mismatches in 501,186
+cycles) and a random comparison of the two trackers alone. A retirement in the cycle of a grant
+was reached only with the age limit cut to 256 cycles, and not at the specified 1,024.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - AR2-1
+     - serious (estimate)
+     - The line after next reaches the stage-2 register through the pick, the grant AND-OR and a
+       42-bit increment whose carry-in is itself an OR of 16 grant terms. From the placed
+       reports of run 16 the increment was estimated at 120 to 180 ps on an endpoint with 21.7
+       ps to spare.
+     - None, because the estimate did not hold: synthesis met the period with 3.7 ps to spare,
+       and the layout ended at +26.6 ps of flow setup against +21.7 ps for the release. A carry
+       mask stored in each entry was proposed as the fix. The candidate was not adopted, for
+       area.
+     - run 20 (synthesis and layout of the candidate)
+   * - AR2-2
+     - moderate
+     - The random comparison of the candidate tracker with the release tracker found
+       mismatches in all four seeds (first at cycles 43 to 86) when built without its debug
+       probes, and none in 900,000 cycles when built with them. In the first, port 0 of the
+       candidate was held where the release's was not. A result that changes with the build
+       points to a race in the comparison's clock gate model rather than in the RTL, but that was
+       not shown.
+     - None, because the candidate was not adopted. The finding stays undecided.
+     - none
+   * - AR2-3
+     - minor
+     - A comment said the one is added after the stage-2 register, where the RTL adds it before,
+       and the register had a second name.
+     - None, because the candidate was not adopted.
+     - none (code reading)

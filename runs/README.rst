@@ -166,6 +166,52 @@ every run).
      - 0 router, 0 deck (98 of 486 windows)
      - 17,107
 
+   * - 17 cost-table
+     - 46ad5ba, scratch copies with one function removed
+     - synthesis
+     - estimate met (release RTL)
+     - not kept
+     - not timed
+     - not placed
+     - not routed
+     - 13,767.6 at synthesis, spread 13,625.4 to 13,767.6
+   * - 18 stored-line-a
+     - 46ad5ba with the change (not kept)
+     - synthesis
+     - -225.6 (synthesis, ideal clock)
+     - not kept
+     - not timed
+     - not placed
+     - not routed
+     - 13,705.8 at synthesis
+   * - 19 stored-line-a2
+     - 46ad5ba with the change (not kept)
+     - synthesis
+     - not kept
+     - not kept
+     - not timed
+     - not placed
+     - not routed
+     - 13,773.5 at synthesis
+   * - 20 stored-line-a3
+     - 46ad5ba with the change (not kept)
+     - GDS
+     - +26.6 (flow)
+     - 0
+     - +11.1 (flow)
+     - no edge short of tracks
+     - 0 router
+     - 13,693.1 at synthesis, 123,249 final cells
+   * - 21 narrow-ahead-key
+     - 46ad5ba with the change (not kept)
+     - synthesis, bench fails
+     - not kept
+     - not kept
+     - not timed
+     - not placed
+     - not routed
+     - 13,505.8 at synthesis
+
 RTL freeze
 ==========
 
@@ -189,7 +235,7 @@ Records
 Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-full-pass.rst>`_,
 `Sign-off on 6f1ee4f <signoff-pass.rst>`_, `Scan hold buffers and the hold target <scan-hold.rst>`_,
 `Layout of the third review's RTL <third-review-layout.rst>`_, `Sign-off on 08db3bd <signoff-08db3bd.rst>`_,
-`Area recovery <area-recovery.rst>`_ (runs 9 to 15), `Release 1.1 <release-1.1.rst>`_,
+`Area recovery <area-recovery.rst>`_ (runs 9 to 15 and 17 to 21), `Release 1.1 <release-1.1.rst>`_,
 `Release 1.2 <release-1.2.rst>`_ (run 16). ``runs/signoff.csv`` holds the figures of run 16, the
 last run made with ``--record``, which equal run 15's. ``layout.png`` is the routed picture of run
 15 (``7_eco.png`` from ``make layout-picture``), reduced to half size with 32 colours by

@@ -10,6 +10,9 @@ judged each change at synthesis or placement and laid out only the best. Every r
 threads. Runs 9 to 13 are the experiments, run 14 is the candidate layout of the kept changes, and
 run 15 is the release run (``runs/release-1.1.rst``).
 
+Runs 9 to 13 are the first five attempts. The sixth (runs 17 to 21, "Sixth attempt" below) redesigned
+the tracker's next-line structure after release 1.2 and was not adopted.
+
 Causes
 ======
 
@@ -278,3 +281,307 @@ Open
 - The AR-2 bench cases, and cases for the surviving mutants, wait for the next release of the
   bench.
 - Runs 5 and 6 were not rebuilt, so the cause of the D-pin hold rise between them is inferred.
+
+Sixth attempt: the next-line structure
+======================================
+
+The first five attempts left the structure that the measurement blames as it was: the next-line
+state held in every tracker entry, the successor adders on the grant path, the wait compares at
+the three check ports and the T2 first-line compares and adders. The sixth attempt measured that
+structure again on the release RTL, designed a new one and judged four candidates at synthesis and
+the best at layout. None gained more than the build's own spread, so the release 1.1 RTL stands
+and the specification is unchanged. Every run used 4 threads and high synthesis effort, the
+release's setting. The candidates were built in a scratch copy of the repository and are not
+committed.
+
+Measurement (run 17)
+--------------------
+
+The method is that of the first table: one function removed from a scratch copy of the release
+RTL (commit 46ad5ba, design of 37e41bd), and the whole chip synthesized again. The reference build
+gives the release figures exactly, 97,607 cells, 13,767.6 um2 and 12.1% SLVT, so the gap to the
+target is 1,069.7 um2.
+
+.. list-table:: Cost at high effort, saving against the release netlist
+   :header-rows: 1
+
+   * - Function
+     - um2
+     - Cells
+     - Registers dropped
+   * - next-line field, replaced by the pending line (an upper bound)
+     - 761.6
+     - 4,294
+     - 672
+   * - 16 successor adders, the add and the stored region offsets
+     - 1,226.8
+     - 9,402
+     - 1,512
+   * - 16 successor adders, carry chains alone
+     - 473.8
+     - 4,822
+     - 0
+   * - successor region select, fixed to region 0
+     - 970.5
+     - 6,625
+     - 1,782
+   * - wait compares at the three check ports
+     - 434.0
+     - 3,392
+     - 0
+   * - the check-ahead half of those compares
+     - 259.8
+     - 2,786
+     - 0
+   * - T2 first-line compares
+     - 336.5
+     - 1,532
+     - 0
+   * - T2 first-line adders
+     - 261.1
+     - 1,298
+     - 120
+   * - issue in-flight ports 3 and 4
+     - 274.7
+     - 3,321
+     - 0
+   * - issue pick, precedence replaced by the two lowest eligible entries
+     - 357.7
+     - 3,943
+     - 120
+   * - launch select ahead of the grant mux
+     - 212.5
+     - 2,344
+     - 0
+   * - D2 duplicate probe
+     - 207.3
+     - 668
+     - 0
+
+The rows overlap and must not be added. Every cut also relaxes the worst path (entry state,
+region select, successor add, launch select, grant mux, ``tracker.stage2_line``), and the SLVT
+share falls from 12.1% to between 6.6% and 10.7%, so part of each saving is sizing that the path
+no longer needs. A build that keeps every module (registers and logic split by module, same totals
+as the flat build) puts 5,835.1 um2 in the tracker, 3,609.1 in the feedback counters, 861.1 in the
+descriptor table, 830.9 in the burst queue and 825.4 in the issue stage. That build's own summary
+step failed, so only its cell report was read.
+
+Renaming registers and signals, moving blocks and swapping adder operands gave the reference
+netlist bit for bit. Reversing the order of an OR loop over the entries gives the same function
+from a different starting structure, and four such builds came out 49.1 to 142.2 um2 smaller:
+
+.. list-table:: Spread of equivalent RTL
+   :header-rows: 1
+
+   * - Build
+     - Cells
+     - um2
+     - SLVT
+   * - release RTL
+     - 97,607
+     - 13,767.6
+     - 12.1%
+   * - grant mux loop reversed
+     - 98,157
+     - 13,718.5
+     - 9.7%
+   * - stage-1 line loop reversed
+     - 97,999
+     - 13,704.3
+     - 11.0%
+   * - wait compare loop reversed
+     - 96,197
+     - 13,673.1
+     - 8.5%
+   * - issue channel request loop reversed
+     - 96,317
+     - 13,625.4
+     - 6.9%
+
+The spread is 142.2 um2 and 1,960 cells, 0.32 points of starting utilization. The release netlist
+lies at the top of it, and a change must gain more than that to count.
+
+The candidate structure
+-----------------------
+
+In the release, each entry holds its pending line, its next line with the region, lines left and
+has-line bit of that line, a jump bit and a stale bit. A new entry is written with its first line
+in both places and marked stale, and its successor adder forms the real next line a cycle later.
+On a grant the pick's one-hot select takes, per entry, the next line or, where the next line has
+already been checked ahead or the entry is stale, the successor. The successor adder and region
+select therefore sit on the grant path, which is also run 16's worst path.
+
+The candidate takes them off that path:
+
+- T2 forms the first and the second line of each burst side by side. The second is the first plus
+  one where the first region has two or more lines, and otherwise the start of the next used
+  region. A burst written at T2 gets both, so no entry is stale. A burst that goes on to T3 keeps
+  both (50 more register bits per slot).
+- The grant mux selects only stored next lines. Where the granted entry's next line has been
+  checked ahead, the line to check is the line after next, which is then always the next line plus
+  one within its region, because the ahead check is made only where lines are left. One 42-bit
+  incrementer per grant port forms it after the grant AND-OR and before the stage-2 register.
+- Each entry keeps its successor adder to move its next line on after a grant or a skip, off the
+  grant path.
+- The 24-bit wait key, the five compare sites, the in-flight compares, the pick, the precedence
+  order, T3 and the age order are unchanged.
+
+The directions weighed beside it:
+
+- A next line held as a region and a count, with the line formed from the region base only where
+  it is compared or sent, needs an adder at every compare site. Skipping a next line that was
+  checked ahead breaks "next = pending + 1", so the ahead key would need an adder in each entry
+  as well, and the release's two-cycle timing of a region boundary rules out one shared jump unit.
+  It was rejected without RTL.
+- Narrower check-ahead compares were tried as candidate K below and broke the bench.
+- The T2 first-line compares already use the 24-bit key in the release.
+
+Candidates (runs 18 to 21)
+--------------------------
+
+Each candidate was run through the locked bench (12 runs) and through a lockstep comparison that
+builds the candidate and the release RTL into one copy of the bench and compares every output
+port on every falling clock edge after the first reset. The lockstep comparison is a scratch check
+and is not kept in the repository. It found mismatches in 8 of the 12 runs on candidate K, so it
+was seen to fail on a wrong design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Candidate
+     - Cells
+     - um2
+     - SLVT
+     - Timing at synthesis
+     - Bench, lockstep
+     - Verdict
+   * - 17
+     - release RTL
+     - 97,607
+     - 13,767.6
+     - 12.1%
+     - estimate met, worst path -106.6 ps with ideal clock
+     - pass, not run
+     - reference
+   * - 18
+     - A: the one added after the stage-2 register
+     - 96,675
+     - 13,705.8
+     - 9.8%
+     - worst path -225.6 ps with ideal clock, now stage-2 ahead line, add, wait compare, parked
+     - 12 of 12, 0 mismatches
+     - rejected, timing
+   * - 19
+     - A2: an incrementer per entry ahead of the grant mux
+     - 96,237
+     - 13,773.5
+     - not kept
+     - not kept
+     - not run on its own, 0 mismatches
+     - rejected, no gain
+   * - 20
+     - A3: the one added before the stage-2 register
+     - 98,207
+     - 13,693.1
+     - 8.3%
+     - estimate met with 3.7 ps to spare
+     - 12 of 12, 0 mismatches
+     - laid out, then rejected
+   * - 21
+     - K: A3 with check-ahead compares on a 12-bit key
+     - 94,337
+     - 13,505.8
+     - not kept
+     - not kept
+     - ``usefulness`` fails, 8 of 12 runs mismatch
+     - rejected, changes the behaviour
+
+Candidate K compares four ASID and eight line bits. A false match delays a burst, which the locked
+bench sees as a usefulness credit given to the wrong entry::
+
+    USE write to a live entry: credit 3 went to burst 858, expected the younger entry
+
+A3 saved 74.5 um2 on the release netlist, inside the spread. Built with the same three loop
+reversals as the release (grant mux, wait compare, issue channel request), it gave 13,704.2,
+13,661.2 and 13,631.6 um2. The mean of the four A3 builds is 13,672.5 um2 against 13,696.2 for the
+four release builds, 23.7 um2 less, and the smallest A3 build is 6.2 um2 larger than the smallest
+release build.
+
+Layout of A3 (run 20)
+---------------------
+
+A3 was laid out with the release flow, constraints and floorplan unchanged. Placement ended 48.4 ps
+short (TNS -1,098 ps) where the release was 6.2 ps short, so timing repair added more buffers, and
+the final netlist is 1,193 cells larger.
+
+.. list-table:: Flow figures, release layout (run 16) against A3 (run 20)
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Run 20
+   * - synthesized cells, um2
+     - 97,607, 13,767.6
+     - 98,207, 13,693.1
+   * - starting utilization
+     - 68.70%
+     - 68.53%
+   * - setup after placement (flow)
+     - -6.2 ps, TNS -10.8 ps
+     - -48.4 ps, TNS -1,098 ps
+   * - setup after the clock tree (flow)
+     - +7.8 ps
+     - +22.5 ps
+   * - setup and hold after the ECO stage (flow)
+     - +21.7 ps, +9.7 ps
+     - +26.6 ps, +11.1 ps
+   * - final cells
+     - 122,056
+     - 123,249
+   * - SLVT share of the final cells
+     - 19.0%
+     - 21.8%
+   * - design area in the flow report, macros and taps included
+     - 34,299 um2
+     - 34,336 um2
+
+Run 20 ran no sign-off check. Its layout reached GDS with no router violation.
+
+Review
+------
+
+A3 was reviewed from its description and its RTL by an engineer who had no part in the design,
+against the requirements, the specification and the interface, with the cases TR-1 to TR-4 and
+AR-2, region boundaries, a wrap at 2^42, a grant in the cycle in which its entry is replaced or
+retires, two grants with equal lines after next, credit returns of zero, one and two a cycle and a
+core reset in mid-burst. The findings are the table "Area review 2" in ``doc/design_review.rst``.
+The serious one, AR2-1, predicted 120 to 180 ps more on the grant path from the incrementer; the
+synthesis estimate and the layout of run 20 did not show it.
+
+Cause
+-----
+
+The candidate moved the successor add off the grant path, but it could not remove it. Each entry
+must still move its next line on after a grant or a skip within one cycle, and the check ahead
+must still compare each entry's next line, so the per-entry adder, region select and next-line
+field stay. We read the result as a trade: the sizing that the grant path no longer needed was
+spent again on the second-line adders at T2, the 50 more bits of each T3 slot and the shared
+incrementers. This was not measured function by function. The functions that would free the area
+(the next-line field, up to 762 um2, the successor add and region select, up to 1,227, the wait
+compares, 434) are what the one-cycle grant (TR-2) and the wait rule (TR-3) need in each entry,
+and narrowing the compares changed the behaviour at the ports.
+
+Outcome
+-------
+
+No candidate met either target or gained more than the spread, so the release 1.1 RTL stands in
+release 1.3, and ``signoff/pending`` gives the best figure of the six attempts (68.70%, 122,056
+cells) and the sixth attempt's result. What stays open:
+
+- The AR2-2 finding of the review (build-dependent mismatches in a tracker-level random comparison
+  of A3) is not settled beyond what the review table says, because A3 was not adopted.
+- A3's layout ran no sign-off check, and its timing is the flow's own.
+- We found no structure within the interface that reaches either target. Narrower wait compares
+  change when a burst waits, which the ports show, so they are an interface change rather than an
+  area recovery and are left out.

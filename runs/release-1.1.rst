@@ -6,6 +6,25 @@ Release 1.1 is tagged ``v1.1``. Its RTL, constraints, flow and sign-off configur
 commit 37e41bd, and it adds ``runs/signoff.csv`` from run 15 with the records. Every step ran on a
 clean checkout at 4 threads.
 
+Release notes
+=============
+
+The README carried these notes while release 1.1 was current. Against release 1.0:
+
+- Synthesized cells 102,361 to 97,607 and 13,939.9 to 13,767.6 um2 (high synthesis effort),
+  starting utilization 69.08% to 68.70%.
+- Final cells 129,081 to 122,056: placement buffers 17,634 to 14,699, hold buffers 6,752 to
+  6,388, clock tree buffers 1,915 to 1,748, cells rebuilt by setup repair 4,828 to 4,535; the
+  scan enable tree grew from 459 to 820 buffers, now kept through repair. SLVT 24.6% to 19.0%.
+- Sign-off setup +31.6 to +33.8 ps, hold +7.5 to +10.0 ps, with hold repaired on extracted wires
+  in the ECO stage, which is now the last stage.
+- AR-2, a latency fault of the T2 check found by the area review, is fixed.
+- Signed off by the sign-off command: run 15 (SIGNOFF PASS, 28 checks). The release run (SIGNOFF
+  PASS, 29 checks) and the hand-off are recorded below. Not signed off as a whole: the cell budget
+  and the starting utilization, both open in ``signoff/pending``.
+
+Release 1.0 is commit f4cc869 (``runs/release-1.0.rst``).
+
 Run 15: sign-off
 ================
 

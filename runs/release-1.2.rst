@@ -9,6 +9,36 @@ specification and the reference model, and its cases are listed, with the faulty
 expectation each was seen to fail on, in the testbench description (``tb/README.rst``). Every step
 ran on a clean checkout at 4 threads.
 
+Release notes
+=============
+
+The README carried these notes while release 1.2 was current. Release 1.2 strengthens the bench
+and completes the interface specification, and the design is that of release 1.1, laid out again
+byte for byte in run 16.
+
+- Bench: 49 new cases or extensions of cases in the twelve runs, and six checks tightened, each
+  listed in ``tb/README.rst`` with the faulty RTL or wrong expectation it was seen to fail on. The AR-2
+  cases (an empty and a duplicate first burst ahead of a pair), TR-1 to TR-4 written again from
+  the specification, and cases for mutants 27, 28, 105 and 109, each seen to fail on the RTL that
+  had the fault. Cases for the interface specification rule by rule: 69 of its 72 rules are now
+  checked. The tightened checks: tag and line reuse from n + 3, CONTROL and STATUS on every bit,
+  the USE read bound, the exact decay cycle and the report in cycle 0 after a reset; a new check
+  in every run finds no output changing between a falling and the next rising clock edge.
+- Mutants 27 of 30 and 18 of 20 to 29 of 30 and 20 of 20; coverage unchanged at 99.6% of lines and
+  99.4% of branches. The twelve runs take about 13 s of simulation.
+- Interface specification completed: clearing CONTROL.enable stops new lookups only; the first
+  grant of a cycle is the more useful; the counters decay whatever CONTROL.enable is; the staged
+  descriptor half is unknown after power-up; a USE write takes no place at T1; a held line on a
+  stalled channel may be accepted after a later line of its entry; with one entry free, the second
+  burst of a T2 cycle waits in T3; L2 returns only accepted tags and ``reg_req`` stays high until
+  ``reg_ack``, with the outcome otherwise unspecified. The specification's T2 duplicate rule now
+  says, as the interface does, that the first burst of a cycle counts only when it has a line.
+- No RTL fault was found: every new case passes on the release 1.1 RTL, so the design and the
+  hand-off views of release 1.1 stand, and ``make handoff`` was not run again.
+- Signed off by the sign-off command: run 16 (SIGNOFF PASS, 28 checks) and the release run
+  (below). Not signed off as a whole: the cell budget and the starting
+  utilization, both open in ``signoff/pending``.
+
 Run 16: sign-off
 ================
 

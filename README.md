@@ -23,8 +23,17 @@ east edge.
 
 The RTL is frozen at commit e4fbbdf. The third review's fixes (TR-1 to TR-4 in
 `doc/design_review.rst`, commit badd30e) and the area review's AR-2 fix (commit e1ebaf8) are the
-changes since, and the outline stays as frozen. Release 1.2 changes the bench and the documents
-only: its RTL, constraints, flow and sign-off configuration are those of release 1.1.
+changes since, and the outline stays as frozen.
+
+## Release 1.3
+
+Release 1.3 keeps the RTL, constraints and floorplan of release 1.1. Its sixth area attempt
+redesigned the tracker's next-line structure, and the best candidate saved 74.5 um2 at synthesis,
+inside the 142 um2 over which equivalent RTL spreads, so it was not adopted
+(`runs/area-recovery.rst`). The hand-off SPEF is now extracted as sign-off extracts it, which
+closes the 9.1 ps by which the read-back of the hand-off views fell short of sign-off
+(`doc/integration.rst`). Layout stages are redone when their inputs' content changes. Release
+notes of 1.1 and 1.2 are in their run records (`runs/release-1.1.rst`, `runs/release-1.2.rst`).
 
 ## Targets and results
 
@@ -61,9 +70,10 @@ ECO stage (`flow/eco.tcl`), which repairs hold on the extracted wires; in runs 1
 ## Open items
 
 - Starting utilization 68.70% and 122,056 final cells against 66.31% and 110,000
-  (`signoff/pending`). The tracker logic of the third review's fixes is what limits both:
-  next-line state, successor adders on the grant path and the T2 first-line compares
-  (`runs/area-recovery.rst`). Each cell repeats 96 times on the chip.
+  (`signoff/pending`), after six attempts. What limits both is the state and logic that each
+  tracker entry needs for the one-cycle grant and the check ahead: next line, successor add and
+  region select, and the wait compares (`runs/area-recovery.rst`). Each cell repeats 96 times on
+  the chip.
 - Mutant 23 survives: it cannot be seen at any port (`tb/README.rst`).
 - Three rules of the interface specification are not checked by the bench: one retirement a
   cycle, a skip in the cycle of a replacement (neither visible at the ports) and counter
@@ -71,53 +81,6 @@ ECO stage (`flow/eco.tcl`), which repairs hold on the extracted wires; in runs 1
   `tb/README.rst`.
 - Power and IR drop rest on typical-only SRAM views and the specification's macro power
   estimates.
-
-## Release 1.2
-
-Release 1.2 is tagged `v1.2`. It strengthens the bench and completes the interface
-specification; the design is that of release 1.1, laid out again byte for byte in run 16.
-
-- Bench: 49 new cases or extensions of cases in the twelve runs, and six checks tightened, each
-  listed in `tb/README.rst` with the faulty RTL or wrong expectation it was seen to fail on. The AR-2
-  cases (an empty and a duplicate first burst ahead of a pair), TR-1 to TR-4 written again from
-  the specification, and cases for mutants 27, 28, 105 and 109, each seen to fail on the RTL that
-  had the fault. Cases for the interface specification rule by rule: 69 of its 72 rules are now
-  checked. The tightened checks: tag and line reuse from n + 3, CONTROL and STATUS on every bit,
-  the USE read bound, the exact decay cycle and the report in cycle 0 after a reset; a new check
-  in every run finds no output changing between a falling and the next rising clock edge.
-- Mutants 27 of 30 and 18 of 20 to 29 of 30 and 20 of 20; coverage unchanged at 99.6% of lines and
-  99.4% of branches. The twelve runs take about 13 s of simulation.
-- Interface specification completed: clearing CONTROL.enable stops new lookups only; the first
-  grant of a cycle is the more useful; the counters decay whatever CONTROL.enable is; the staged
-  descriptor half is unknown after power-up; a USE write takes no place at T1; a held line on a
-  stalled channel may be accepted after a later line of its entry; with one entry free, the second
-  burst of a T2 cycle waits in T3; L2 returns only accepted tags and `reg_req` stays high until
-  `reg_ack`, with the outcome otherwise unspecified. The specification's T2 duplicate rule now
-  says, as the interface does, that the first burst of a cycle counts only when it has a line.
-- No RTL fault was found: every new case passes on the release 1.1 RTL, so the design and the
-  hand-off views of release 1.1 stand, and `make handoff` was not run again.
-- Signed off by the sign-off command: run 16 (SIGNOFF PASS, 28 checks) and the release run
-  (`runs/release-1.2.rst`). Not signed off as a whole: the cell budget and the starting
-  utilization, both open in `signoff/pending`.
-
-## Release 1.1
-
-Release 1.1 is tagged `v1.1`. Its design files are those of 37e41bd, and it adds the figures of
-run 15 (`runs/signoff.csv`) and the records. Against release 1.0:
-
-- Synthesized cells 102,361 to 97,607 and 13,939.9 to 13,767.6 um2 (high synthesis effort),
-  starting utilization 69.08% to 68.70%.
-- Final cells 129,081 to 122,056: placement buffers 17,634 to 14,699, hold buffers 6,752 to
-  6,388, clock tree buffers 1,915 to 1,748, cells rebuilt by setup repair 4,828 to 4,535; the
-  scan enable tree grew from 459 to 820 buffers, now kept through repair. SLVT 24.6% to 19.0%.
-- Sign-off setup +31.6 to +33.8 ps, hold +7.5 to +10.0 ps, with hold repaired on extracted wires
-  in the ECO stage, which is now the last stage.
-- AR-2, a latency fault of the T2 check found by the area review, is fixed.
-- Signed off by the sign-off command: run 15 (SIGNOFF PASS, 28 checks). The release run (SIGNOFF PASS, 29 checks) and the
-  hand-off are recorded in `runs/release-1.1.rst`. Not signed off as a whole: the cell budget and
-  the starting utilization, both open in `signoff/pending`.
-
-Release 1.0 is commit f4cc869 (`runs/release-1.0.rst`).
 
 Every figure in this README comes from run 16 on 9a4d9e8 unless its row names another run.
 
