@@ -24,6 +24,17 @@ HANDOFF_LAYOUT := $(FINAL).odb
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 handoff_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
+# STAMPS
+# As in the layout, each step reads a stamp that changes only when the content of its inputs does.
+HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
+HANDOFF_TOOL_FILES := $(LAYOUT_COMMON) tools/tools.mk
+
+# $(call handoff_stamp,NAME,INPUTS,SETTINGS) writes the stamp of one step, once its built inputs exist.
+define handoff_stamp
+$(HANDOFF_STAMPS)/$(1).sha256: $(filter $(BUILD_DIR)/%,$(2)) FORCE
+	@$$(call content_stamp,$$@,$(2),$(3))
+endef
+
 # $(call handoff_session,SCRIPT,LOG,SETTINGS) runs one script of flow/ in the router.
 define handoff_session
 	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set: tools/tools.mk names the router's command"; exit 1; }
@@ -34,52 +45,72 @@ endef
 
 # COPIES
 # The GDS is the file that sign-off's DRC and LVS judge ([files] gds in the sign-off configuration).
-$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL).gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(eval $(call handoff_stamp,gds,$(FINAL).gds))
+$(eval $(call handoff_stamp,netlist,$(FINAL).v))
 
-$(HANDOFF_DIR)/$(DESIGN).v: $(FINAL).v
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_STAMPS)/gds.sha256
+	cp $(FINAL).gds $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_STAMPS)/netlist.sha256
+	cp $(FINAL).v $@
 
 # PARASITICS
 # Extracted by the open extractor from the final DEF, as sign-off extracts it, and not copied
 # from the router's own extraction.
 HANDOFF_SPEF := $(HANDOFF_WORK)/$(DESIGN).spef
+HANDOFF_CORNER_SPEF := $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_DIR)/$(DESIGN).$(corner).spef)
 
-$(HANDOFF_SPEF): $(FINAL).def flow/handoff_spef.tcl $(LAYOUT_COMMON) flow/settings/final.tcl
-	@mkdir -p $(HANDOFF_WORK)
+$(eval $(call handoff_stamp,spef,$(FINAL).def flow/handoff_spef.tcl flow/settings/final.tcl $(LAYOUT_COMMON),OPENROAD=$(OPENROAD)))
+
+$(HANDOFF_SPEF) $(HANDOFF_CORNER_SPEF) &: $(HANDOFF_STAMPS)/spef.sha256
 	$(HANDOFF_ENV) $(OPENROAD) -no_splash -exit flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
 		|| { tail -n 30 $(HANDOFF_WORK)/spef.log; exit 1; }
-
-$(HANDOFF_DIR)/$(DESIGN).%.spef: $(HANDOFF_SPEF)
-	cp $< $@
+	for corner_spef in $(HANDOFF_CORNER_SPEF); do cp $(HANDOFF_SPEF) $$corner_spef; done
 
 # CONSTRAINTS
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc $(HANDOFF_WORK)/$(DESIGN)_%.model.sdc: constraints/$(DESIGN)_%.sdc \
-		$(HANDOFF_LAYOUT) $(HANDOFF_SPEF) flow/handoff_sdc.tcl $(LAYOUT_COMMON)
-	$(call handoff_session,handoff_sdc,sdc_$*,HANDOFF_MODE=$* HANDOFF_SDC=$(abspath $<))
+define handoff_sdc_rule
+$$(eval $$(call handoff_stamp,sdc_$(1),constraints/$(DESIGN)_$(1).sdc $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) \
+	flow/handoff_sdc.tcl $(HANDOFF_TOOL_FILES)))
+
+$(HANDOFF_DIR)/$(DESIGN)_$(1).sdc $(HANDOFF_WORK)/$(DESIGN)_$(1).model.sdc &: $(HANDOFF_STAMPS)/sdc_$(1).sha256
+	$$(call handoff_session,handoff_sdc,sdc_$(1),HANDOFF_MODE=$(1) HANDOFF_SDC=$(abspath constraints/$(DESIGN)_$(1).sdc))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
 
 # TIMING MODELS
 # One session a corner, from the functional constraints without driving cells.
-$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_WORK)/port_timing_%.tsv: $(HANDOFF_WORK)/$(DESIGN)_func.model.sdc \
-		$(HANDOFF_LAYOUT) $(HANDOFF_SPEF) flow/handoff_model.tcl $(LAYOUT_COMMON)
-	$(call handoff_session,handoff_model,model_$*,HANDOFF_CORNER=$(call handoff_corner,$*))
+define handoff_model_rule
+$$(eval $$(call handoff_stamp,model_$(1),$(HANDOFF_WORK)/$(DESIGN)_func.model.sdc $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) \
+	flow/handoff_model.tcl $(HANDOFF_TOOL_FILES)))
 
-$(HANDOFF_DIR)/liberty.rpt: $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_DIR)/$(DESIGN)_$(tag).lib $(HANDOFF_WORK)/port_timing_$(tag).tsv) \
-		scripts/handoff_compare.py
+$(HANDOFF_DIR)/$(DESIGN)_$(1).lib $(HANDOFF_WORK)/port_timing_$(1).tsv &: $(HANDOFF_STAMPS)/model_$(1).sha256
+	$$(call handoff_session,handoff_model,model_$(1),HANDOFF_CORNER=$(call handoff_corner,$(1)))
+endef
+$(foreach tag,$(HANDOFF_TAGS),$(eval $(call handoff_model_rule,$(tag))))
+
+HANDOFF_MODEL_FILES := $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_DIR)/$(DESIGN)_$(tag).lib $(HANDOFF_WORK)/port_timing_$(tag).tsv)
+$(eval $(call handoff_stamp,liberty,$(HANDOFF_MODEL_FILES) scripts/handoff_compare.py,\
+	LOAD=$(HANDOFF_OUTPUT_LOAD) LIMIT=$(HANDOFF_MODEL_LIMIT_PS)))
+
+$(HANDOFF_DIR)/liberty.rpt: $(HANDOFF_STAMPS)/liberty.sha256
 	$(PYTHON) scripts/handoff_compare.py liberty --load $(HANDOFF_OUTPUT_LOAD) --limit $(HANDOFF_MODEL_LIMIT_PS) \
 		$(foreach tag,$(HANDOFF_TAGS),--corner $(tag):$(HANDOFF_DIR)/$(DESIGN)_$(tag).lib:$(HANDOFF_WORK)/port_timing_$(tag).tsv) \
 		--report $@.new && mv $@.new $@
 
 # ABSTRACT
-$(HANDOFF_DIR)/$(DESIGN).lef: $(FINAL).odb flow/handoff_lef.tcl scripts/handoff_lef.py $(LAYOUT_COMMON)
+$(eval $(call handoff_stamp,lef,$(FINAL).odb flow/handoff_lef.tcl scripts/handoff_lef.py $(HANDOFF_TOOL_FILES),\
+	OBSTRUCTED=$(HANDOFF_OBSTRUCTED) CLEARANCE=$(HANDOFF_PIN_CLEARANCE)))
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_STAMPS)/lef.sha256
 	$(call handoff_session,handoff_lef,lef)
 	$(PYTHON) scripts/handoff_lef.py --abstract $(HANDOFF_WORK)/$(DESIGN).abstract.lef --out $@ \
 		--layers "$(HANDOFF_OBSTRUCTED)" --clearance $(HANDOFF_PIN_CLEARANCE)
 
-$(HANDOFF_DIR)/pins.rpt: $(HANDOFF_DIR)/$(DESIGN).lef $(FINAL).def scripts/handoff_compare.py
-	$(PYTHON) scripts/handoff_compare.py pins --lef $< --def $(FINAL).def \
+$(eval $(call handoff_stamp,pins,$(HANDOFF_DIR)/$(DESIGN).lef $(FINAL).def scripts/handoff_compare.py,\
+	COVERED=$(HANDOFF_OBSTRUCTED)))
+
+$(HANDOFF_DIR)/pins.rpt: $(HANDOFF_STAMPS)/pins.sha256
+	$(PYTHON) scripts/handoff_compare.py pins --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(FINAL).def \
 		--covered "$(HANDOFF_OBSTRUCTED)" --report $@.new && mv $@.new $@
 
 # MEMORY MAP
@@ -87,8 +118,9 @@ MEMORY_MAP_INPUTS := $(FINAL).v $(FINAL).def
 MEMORY_MAP = $(PYTHON) scripts/memory_map.py --netlist $(FINAL).v --def $(FINAL).def
 MEMORY_MAP_CASE := tests/cases/memory_map_wrong_way.awk
 
-$(HANDOFF_DIR)/memory_map.rst: $(MEMORY_MAP_INPUTS) scripts/memory_map.py
-	@mkdir -p $(@D)
+$(eval $(call handoff_stamp,memory_map,$(MEMORY_MAP_INPUTS) scripts/memory_map.py))
+
+$(HANDOFF_DIR)/memory_map.rst: $(HANDOFF_STAMPS)/memory_map.sha256
 	$(MEMORY_MAP) --out $@
 
 .PHONY: memory-map check-memory-map test-check-memory-map-fails
@@ -121,8 +153,10 @@ HANDOFF_READBACK_FILES := $(HANDOFF_DIR)/$(DESIGN).v $(foreach corner,$(HANDOFF_
 	$(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_DIR)/$(DESIGN)_$(tag).lib)
 STA_KIT_WARNINGS := ^Warning 1212:
 
-$(HANDOFF_WORK)/readback_%.log: $(HANDOFF_READBACK_FILES) flow/handoff_readback.tcl flow/settings/kit.tcl
-	@mkdir -p $(@D)
+$(foreach run,$(HANDOFF_READBACKS),$(eval $(call handoff_stamp,readback_$(run),\
+	$(HANDOFF_READBACK_FILES) flow/handoff_readback.tcl flow/settings/kit.tcl,STA=$(STA))))
+
+$(HANDOFF_WORK)/readback_%.log: $(HANDOFF_STAMPS)/readback_%.sha256
 	@set -- $(subst -, ,$*); \
 	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_CORNER=$$1 HANDOFF_MODE=$$2 HANDOFF_MODEL=$(DESIGN)_$$3 \
 		$(STA) -no_splash -exit flow/handoff_readback.tcl > $@.new 2>&1 \
@@ -134,7 +168,10 @@ $(HANDOFF_WORK)/readback_%.log: $(HANDOFF_READBACK_FILES) flow/handoff_readback.
 	@mv $@.new $@
 	@grep -E "^(clocks|model|Found|worst slack|unconstrained)" $@
 
-$(HANDOFF_DIR)/klayout.rpt: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef scripts/handoff_readback.py
+$(eval $(call handoff_stamp,klayout,$(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef scripts/handoff_readback.py,\
+	KLAYOUT=$(KLAYOUT) MACROS=$(DESIGN_MACROS) OBSTRUCTED=$(HANDOFF_OBSTRUCTED)))
+
+$(HANDOFF_DIR)/klayout.rpt: $(HANDOFF_STAMPS)/klayout.sha256
 	$(KLAYOUT) -zz -r scripts/handoff_readback.py -rd gds=$(abspath $(HANDOFF_DIR)/$(DESIGN).gds) \
 		-rd lef=$(abspath $(HANDOFF_DIR)/$(DESIGN).lef) -rd tech_lef=$(TECH_LEF) -rd top=$(DESIGN) \
 		-rd macros="$(DESIGN_MACROS)" -rd obstructed="$(HANDOFF_OBSTRUCTED)" -rd report=$(abspath $@.new) \
@@ -175,7 +212,9 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HAN
 HANDOFF_REPORTS := $(HANDOFF_DIR)/pins.rpt $(HANDOFF_DIR)/liberty.rpt $(HANDOFF_DIR)/klayout.rpt \
 	$(foreach run,$(HANDOFF_READBACKS),$(HANDOFF_WORK)/readback_$(run).log)
 
-$(HANDOFF_DIR)/contents.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
+$(eval $(call handoff_stamp,contents,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS)))
+
+$(HANDOFF_DIR)/contents.txt: $(HANDOFF_STAMPS)/contents.sha256
 	@cd $(HANDOFF_DIR) && { \
 		echo "Hand-off of $(DESIGN) from $(abspath $(LAYOUT_DIR))"; \
 		echo "GDS as judged by sign-off: $$(sha256sum < $(abspath $(FINAL)).gds | cut -c1-16)"; \
