@@ -5,18 +5,18 @@ Doeskin-IPF integration notes
 Doeskin-IPF sits in each core's front end between the branch predictor, L1I and L2, one copy per
 core and 96 on the chip. It is one flat hard block of 265.248 x 176.040 um in ASAP7, with 32 SRAM
 macros, 15,848 scan flops and its pins on the edges that face its neighbours. The outline was
-frozen with the RTL, and the cells (13,939.9 um2) and macros (17,014.3 um2) fill 69.08% of its
+frozen with the RTL, and the cells (13,767.6 um2) and macros (17,014.3 um2) fill 68.70% of its
 core at the start of placement. The ports, formats and rules are in the interface specification.
 These notes cover what the chip must provide around the block and what the hand-off contains.
 
-Unless a figure says otherwise, it comes from the routed layout of commit 08db3bd (runs 7 and 8
-in the run records), called "the routed layout" below:
+Unless a figure says otherwise, it comes from the routed layout of commit 37e41bd, which releases
+1.1 to 1.3 use, as run 16 rebuilt it (commit 9a4d9e8 in the run records), called "the routed
+layout" below:
 
-- run 7 built the layout, from which ``make handoff`` builds the views, and judged it with
-  sign-off's slack, electrical, routing and IR checks ("sign-off run 7" below),
-- run 8 is the whole sign-off run on a clean checkout of 08db3bd. Its layout's DEF is
-  byte-identical to that of run 7, so both describe the same layout. Its figures will be added
-  when it ends.
+- run 16 is the whole sign-off run on a clean checkout of 9a4d9e8, whose design files are those
+  of 37e41bd. It rebuilt the layout of 37e41bd byte for byte ("sign-off run 16" below),
+- ``make handoff`` builds the views from a layout whose ``7_eco.def`` and ``7_eco.v`` equal those
+  of run 16 byte for byte, so both describe the same layout.
 
 Figures that rest on the SRAM macros' views are estimates, because the kit gives those macros a
 typical Liberty view only. They are marked as such where they appear.
@@ -89,16 +89,16 @@ budgets then hold as written.
      - TT
      - FF
    * - ``clk``
-     - 325.2 ps
-     - 240.8 ps
-     - 193.4 ps
+     - 336.4 ps
+     - 247.3 ps
+     - 197.1 ps
    * - ``reg_clk``
-     - 151.8 ps
-     - 111.7 ps
-     - 88.9 ps
+     - 146.1 ps
+     - 107.2 ps
+     - 85.1 ps
 
 The timing models also give each clock pin its insertion delay (``min_clock_tree_path`` and
-``max_clock_tree_path``). At SS these are 284.4 to 373.1 ps for ``clk`` and 124.0 to 140.4 ps for
+``max_clock_tree_path``). At SS these are 285.8 to 384.5 ps for ``clk`` and 125.2 to 145.8 ps for
 ``reg_clk``, rising, at zero input slew.
 
 .. list-table:: Port budgets
@@ -141,8 +141,8 @@ Drive and load
 
 Every input must be driven at least as strongly as a ``BUFx2_ASAP7_75t_L``, and every output sees
 at most 10 fF. The block buffers each port right behind its pin, so a typical input presents about
-0.8 fF and ``clk`` 4.2 fF at SS. The register port and scan inputs present more, up to 10.6 fF
-(``scan_in[12]``). ``l2_req_ready`` acts in its own cycle inside the block, so it has the
+0.8 fF and ``clk`` 6.7 fF at SS. The register port and scan inputs present more, up to 11.7 fF
+(``reg_wdata[61]``). ``l2_req_ready`` acts in its own cycle inside the block, so it has the
 shortest path inside and must arrive within its budget at every corner.
 
 The timing models are written without the driving cell, because the model would otherwise count it
@@ -242,25 +242,29 @@ bumps must feed them from above.
 The 12 ``VDD`` straps stand at x = 20.16 + 21.6k um and the 12 ``VSS`` straps at x = 9.36 + 21.6k
 um (k = 0 to 11, left edges), each from y = 2.151 to 173.889 um.
 
-The static IR drop budget is 3% per rail (18.9 mV at 0.63 V). The block is one level and keeps the
-whole budget from its M9 pins down, so any drop in the chip's grid above those pins must be covered
-at the chip level. Sign-off run 7 measured 2.35% (16.4 mV) on the worst rail (VSS) and 1.58% on
-VDD, both fed over every M9 strap. That figure is an estimate, because the macros' share of the
-power comes from their typical-only views. The flow's own analysis of the routed layout, with its
-own power estimate of 261 mW at SS, gives 2.86% on VDD and 3.00% on VSS, which is the whole
-budget on VSS.
+The static IR drop budget is 3% per rail. Sign-off analyses the drop at the typical corner, where
+3% of 0.7 V is 21 mV. The block is one level and keeps the whole budget from its M9 pins down, so
+any drop in the chip's grid above those pins must be covered at the chip level. Sign-off run 22
+(the release 1.3 sign-off of the same layout) measured 2.35% (16.4 mV) on VSS, at a descriptor
+macro in the north-east corner, and 1.58% (11.1 mV) on VDD, at a trigger macro in the south-west,
+with both rails fed over every M9 strap. The figures are estimates, because the macros' share of
+the power comes from their typical-only views. The flow's own analysis at its final stage, before
+the hold ECO adds its 377 buffers, with its own power estimate of 274 mW at SS, gives 2.88% on VDD
+and 2.70% on VSS.
 
-Sign-off run 8 put the block at 173.4 mW at the workload, of which 155.8 mW in the
-macros. That macro figure comes from the typical-only SRAM views and is an estimate. The
+Sign-off run 16 put the block at 172.8 mW at the workload. Its share in the macros was not
+recorded for run 16. Run 8 put 155.8 mW of its 173.4 mW in the macros, and that share was not
+measured again. That macro figure comes from the typical-only SRAM views and is an estimate. The
 specification's own estimate is 54.4 mW for the macros (2.0 mW per trigger and 1.4 mW per
 descriptor macro) and about 30 mW for the logic. Until a characterized SRAM view exists, the chip
-should plan its grid for the larger figure, about 275 mA at 0.63 V (run 8).
+should plan its grid for the larger figure, 172.8 mW at the typical corner, about 250 mA at 0.7 V
+(run 16).
 
 Scan
 ====
 
-The block has full scan in 16 chains of ``SDFH`` flops (15,744 ``SDFHx1_ASAP7_75t_L``, and 92
-``x2`` and 12 ``x3`` where the flow sized them up), each of which shifts from SI to its inverting
+The block has full scan in 16 chains of ``SDFH`` flops (15,723 ``SDFHx1_ASAP7_75t_L``, and 125
+``x2`` where the flow sized them up), each of which shifts from SI to its inverting
 output QN. ``scan_en`` must be 0 in functional mode, which the functional constraints assume, and
 1 for shift. It also drives the test enable of every clock
 gate, so all gated clocks run during shift. The block buffers ``scan_en`` internally, and the chip
@@ -333,9 +337,9 @@ Notes on the views:
   set-up, which the chip's tools do not have. The hand-off SDC names instead, for each clock, the
   register clock pin whose arrival lies nearest the mean at SS, TT and FF together
   (``-reference_pin``), and lists the means and that pin's arrival in its header. In the routed
-  layout these pins are ``desc_table.lane_stage[0].burst_desc_hold[52]$_DFF_P_/CLK`` for ``clk``
-  and ``regport.reg_rdata[37]$_SDFFE_PP0P_/CLK`` for ``reg_clk``, and each differs from the mean
-  by at most 0.1 ps for ``clk`` and 0.3 ps for ``reg_clk``. The SDC serves timing of the block
+  layout these pins are ``issue.tag_entry[1].stored[50]$_DFF_P_/CLK`` for ``clk`` and
+  ``regport.reg_rdata[51]$_SDFFE_PP0P_/CLK`` for ``reg_clk``, and each differs from the mean by
+  at most 0.1 ps for ``clk`` and 0.2 ps for ``reg_clk``. The SDC serves timing of the block
   with its netlist. At the chip level, where the block is a cell of the timing model, the budgets
   count from the mean arrivals in the table above.
 - The timing models come from the functional constraints. They hold setup and hold of every input
@@ -355,8 +359,9 @@ Every view is read back in the target, so a view that can't be read fails the bu
   SDC, and at slow with the shift SDC. A message other than the kit's known Liberty warnings fails
   it. In shift mode the open timer passes no clock through a clock gate whose test enable is high,
   so the registers behind the gates stay untimed there (16,988 endpoints in the routed layout) and
-  the read-back only counts them. Sign-off times them, and passed shift mode in run 7 with a worst
-  setup slack of +5.55 ns at SS and a worst hold slack of +7.5 ps at FF.
+  the read-back only counts them. Sign-off times them, and passed shift mode in run 16 with a
+  worst hold slack of +10.0 ps at FF and a worst setup slack of +5.57 ns at SS (run 22, the same
+  layout).
 - KLayout reads the GDS (one top cell, all 32 macros placed) and the abstract LEF (the macro, its
   pins, and obstructions that overlap no pin).
 - The LEF's pins are compared with the routed DEF's by name, layer, edge and position, and the
@@ -380,18 +385,18 @@ Every view is read back in the target, so a view that can't be read fails the bu
    * - SS
      - 0.01 ps
      - 0.01 ps
-     - -31.72 ps (``l1i_req_data[117]``)
-     - +30.59 ps (``l1i_req_data[32]``)
+     - -32.12 ps (``l1i_req_data[14]``)
+     - +30.92 ps (``l1i_req_data[14]``)
    * - TT
      - 0.01 ps
      - 0.01 ps
-     - -22.64 ps (``l1i_req_data[32]``)
-     - +22.07 ps (``l1i_req_data[25]``)
+     - -23.54 ps (``l1i_req_data[14]``)
+     - +22.80 ps (``l1i_req_data[10]``)
    * - FF
      - 0.01 ps
      - 0.01 ps
-     - -18.45 ps (``l1i_req_data[26]``)
-     - +17.70 ps (``l1i_req_data[16]``)
+     - -18.91 ps (``l1i_req_data[10]``)
+     - +18.54 ps (``l1i_req_data[10]``)
 
 Setup and hold agree with the block's own timing. The clock-to-output arcs are about 5% short of
 the late and 5% over the early arrival, which is the constraints' timing derate (1.05 late, 0.95

@@ -211,6 +211,15 @@ every run).
      - not placed
      - not routed
      - 13,505.8 at synthesis
+   * - 22 signoff-6
+     - 467cef7 (design files of 37e41bd)
+     - SIGNOFF PASS, 28 checks; own cell budget fails
+     - +33.8 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (98 of 486 windows)
+     - 17,107
 
 RTL freeze
 ==========
@@ -218,7 +227,7 @@ RTL freeze
 The RTL is frozen at commit e4fbbdf, after the first full pass. Later RTL changes need a reason
 from a report, a review or a failing test, and get a run record. The third review's fixes (commit
 badd30e) and the AR-2 fix of the area review (commit e1ebaf8) are the only such changes so far;
-runs 7 and 15 lay them out.
+runs 7 and 15 lay them out. The candidates of the sixth area attempt (runs 18 to 21) were not kept.
 
 Paths of the review
 ===================
@@ -236,7 +245,8 @@ Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-
 `Sign-off on 6f1ee4f <signoff-pass.rst>`_, `Scan hold buffers and the hold target <scan-hold.rst>`_,
 `Layout of the third review's RTL <third-review-layout.rst>`_, `Sign-off on 08db3bd <signoff-08db3bd.rst>`_,
 `Area recovery <area-recovery.rst>`_ (runs 9 to 15 and 17 to 21), `Release 1.1 <release-1.1.rst>`_,
-`Release 1.2 <release-1.2.rst>`_ (run 16). ``runs/signoff.csv`` holds the figures of run 16, the
-last run made with ``--record``, which equal run 15's. ``layout.png`` is the routed picture of run
+`Release 1.2 <release-1.2.rst>`_ (run 16), `Release 1.3 <release-1.3.rst>`_ (run 22).
+``runs/signoff.csv`` holds the figures of run 22, the last run made with ``--record``, which equal
+those of runs 15 and 16. ``layout.png`` is the routed picture of run
 15 (``7_eco.png`` from ``make layout-picture``), reduced to half size with 32 colours by
-ImageMagick (``convert -resize 50% -colors 32``); run 16 rebuilt the same DEF byte for byte.
+ImageMagick (``convert -resize 50% -colors 32``); runs 16 and 22 rebuilt the same DEF byte for byte.

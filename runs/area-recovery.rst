@@ -579,8 +579,8 @@ No candidate met either target or gained more than the spread, so the release 1.
 release 1.3, and ``signoff/pending`` gives the best figure of the six attempts (68.70%, 122,056
 cells) and the sixth attempt's result. What stays open:
 
-- The AR2-2 finding of the review (build-dependent mismatches in a tracker-level random comparison
-  of A3) is not settled beyond what the review table says, because A3 was not adopted.
+- The tracker comparison of the review never reached a retirement in the cycle of the entry's own
+  grant at the specified age limit of 1,024 cycles, so that case is worked only on paper for A3.
 - A3's layout ran no sign-off check, and its timing is the flow's own.
 - We found no structure within the interface that reaches either target. Narrower wait compares
   change when a burst waits, which the ports show, so they are an interface change rather than an

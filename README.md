@@ -14,12 +14,12 @@ macros. The withdrawn `fakeram_256x128` appears nowhere, and the build fails if 
 ![Routed layout](runs/layout.png)
 
 The picture shows the routed block of run 15 (265 x 176 um, commit 37e41bd), whose DEF and netlist
-run 16 rebuilt byte for byte: trigger banks in
+runs 16 and 22 rebuilt byte for byte: trigger banks in
 facing pairs in the west two thirds of both macro rows, descriptor banks stacked in the east third,
 and the logic in the band between them, with the tracker and issue region from x = 110 um to the
 east edge.
 
-**Status: SIGNOFF PASS on commit 9a4d9e8 (run 16), release 1.2, but not signed off as a whole.** The whole `make signoff` on a clean checkout passed all 28 checks of the sign-off command that apply, the lock included. Of the project's own checks, one fails: the final netlist has 122,056 cells against the plan's 110,000 (`make check-cell-budget`). The layout check lists the starting utilization, 68.70% against the 66.31% of the freeze, as open. Both misses stand in `signoff/pending` with their causes. The run records in `runs/` give the causes and fixes of each run that decided something.
+**Status: SIGNOFF PASS on commit 467cef7 (run 22), release 1.3, but not signed off as a whole.** The whole `make signoff` on a clean checkout passed all 28 checks of the sign-off command that apply, the lock included. Of the project's own checks, one fails: the final netlist has 122,056 cells against the plan's 110,000 (`make check-cell-budget`). The layout check lists the starting utilization, 68.70% against the 66.31% of the freeze, as open. Both misses stand in `signoff/pending` with their causes. The run records in `runs/` give the causes and fixes of each run that decided something.
 
 The RTL is frozen at commit e4fbbdf. The third review's fixes (TR-1 to TR-4 in
 `doc/design_review.rst`, commit badd30e) and the area review's AR-2 fix (commit e1ebaf8) are the
@@ -37,35 +37,35 @@ notes of 1.1 and 1.2 are in their run records (`runs/release-1.1.rst`, `runs/rel
 
 ## Targets and results
 
-Every figure below comes from run 16, the whole `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 9a4d9e8, unless the last column says otherwise. Release 1.2 (tag `v1.2`) adds
-only records to that commit. Run 16 rebuilt the layout of run 15 byte for byte, so every layout
-and timing figure equals run 15's.
+Every figure below comes from run 22, the whole `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 467cef7, unless the last column says otherwise. Run 22 rebuilt the layout of
+runs 15 and 16 byte for byte, so every layout and timing figure equals theirs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 1.12 GHz at SS, 0.63 V, 100 C | setup slack +33.8 ps (at least +20 ps kept from 1.0) | 16, 9a4d9e8 |
-| hold | met at SS and FF | +10.0 ps at FF, both modes (at least +5 ps kept) | 16, 9a4d9e8 |
-| uncertainty and derate | 27 ps setup, 8 ps hold, 5% OCV, 10% on macros | in the SDC, sdc check passes | 16, 9a4d9e8 |
-| lookups per cycle | at least 4.0 | 4.000 | 16, bench `workload` |
-| L2 requests per cycle | at least 2.0 | 2.000 | 16, bench `workload` |
-| first L2 request | within 9 cycles, without contention | 9 cycles, with other entries live and tags busy, and for the second burst of a pair behind an empty or duplicate first burst | 16, bench `latency` and `filter` |
-| tracker entries | 16 to 48 | 16 (97,607 synthesized cells) | 16, 9a4d9e8 |
-| synthesized cell area | at most 12,697 um2, the freeze figure | 13,767.6 um2, open | 16, 9a4d9e8 |
-| starting utilization | at most 66.31% in the frozen outline | 68.70%, open | 16 (`make layout-check`) |
-| final cells | under 110,000 (plan) | 122,056, open | 16 (`make check-cell-budget`) |
-| outline | 3:2 rectangle, fixed at RTL freeze, die at most 46,700 um2 | die 265.248 x 176.040 um (46,694 um2), core 260.928 x 171.720 um | 16, 9a4d9e8 |
-| SLVT share | at most 35% of cells | 19.0% | 16 (`make check-vt`) |
-| static IR drop | 3% per rail | 2.35% (16.4 mV) on the worst rail (estimate, typical-only macro views) | 16, 9a4d9e8 |
-| router and deck DRC | none | 0 and 0; the deck ran on a sample, 98 of the die's 486 windows, and 74,981 markers of 13 rules that stock blocks break too were not judged | 16, 9a4d9e8 |
-| coverage | 90% lines and branches | 99.6% and 99.4% | 16, 9a4d9e8 |
-| mutants | 26 of 30 all, 14 of 20 control | 29 of 30 (96.7%) and 20 of 20 (100%); 27 and 18 in release 1.1 | 16, 9a4d9e8 |
-| macros | 16 fakeram_256x64, 16 fakeram7_128x64, no fakeram_256x128 | as listed, checked in netlist, DEF and GDS | 16, 9a4d9e8 |
-| final netlist equal to the RTL | proved, scan_en at 0 | proved (`make equiv-final`); sign-off's own compare rests 3 of 50,253 points on random cycles | 16, 9a4d9e8 |
+| clock | 1.12 GHz at SS, 0.63 V, 100 C | setup slack +33.8 ps (at least +20 ps kept from 1.0) | 22, 467cef7 |
+| hold | met at SS and FF | +10.0 ps at FF, both modes (at least +5 ps kept) | 22, 467cef7 |
+| uncertainty and derate | 27 ps setup, 8 ps hold, 5% OCV, 10% on macros | in the SDC, sdc check passes | 22, 467cef7 |
+| lookups per cycle | at least 4.0 | 4.000 | 22, bench `workload` |
+| L2 requests per cycle | at least 2.0 | 2.000 | 22, bench `workload` |
+| first L2 request | within 9 cycles, without contention | 9 cycles, with other entries live and tags busy, and for the second burst of a pair behind an empty or duplicate first burst | 22, bench `latency` and `filter` |
+| tracker entries | 16 to 48 | 16 (97,607 synthesized cells) | 22, 467cef7 |
+| synthesized cell area | at most 12,697 um2, the freeze figure | 13,767.6 um2, open | 22, 467cef7 |
+| starting utilization | at most 66.31% in the frozen outline | 68.70%, open | 22 (`make layout-check`) |
+| final cells | under 110,000 (plan) | 122,056, open | 22 (`make check-cell-budget`) |
+| outline | 3:2 rectangle, fixed at RTL freeze, die at most 46,700 um2 | die 265.248 x 176.040 um (46,694 um2), core 260.928 x 171.720 um | 22, 467cef7 |
+| SLVT share | at most 35% of cells | 19.0% | 22 (`make check-vt`) |
+| static IR drop | 3% per rail | 2.35% (16.4 mV of 0.7 V at the typical corner) on VSS, 1.58% on VDD (estimate, typical-only macro views) | 22, 467cef7 |
+| router and deck DRC | none | 0 and 0; the deck ran on a sample, 98 of the die's 486 windows, and 74,981 markers of 13 rules that stock blocks break too were not judged | 22, 467cef7 |
+| coverage | 90% lines and branches | 99.6% and 99.4% | 22, 467cef7 |
+| mutants | 26 of 30 all, 14 of 20 control | 29 of 30 (96.7%) and 20 of 20 (100%), as in release 1.2; 27 and 18 in release 1.1 | 22, 467cef7 |
+| macros | 16 fakeram_256x64, 16 fakeram7_128x64, no fakeram_256x128 | as listed, checked in netlist, DEF and GDS | 22, 467cef7 |
+| final netlist equal to the RTL | proved, scan_en at 0 | proved (`make equiv-final`); sign-off's own compare rests 3 of 50,253 points on random cycles | 22, 467cef7 |
+| hand-off read-back | equal to sign-off | +33.84 ps setup at SS, +9.98 ps hold at FF (`make handoff`) | on 467cef7's layout, `runs/release-1.3.rst` |
 
 The block is one level, so flat timing across a hierarchy does not apply. The last stage is the
-ECO stage (`flow/eco.tcl`), which repairs hold on the extracted wires; in runs 15 and 16 it added
-377 hold buffers.
+ECO stage (`flow/eco.tcl`), which repairs hold on the extracted wires; in runs 15, 16 and 22 it
+added 377 hold buffers.
 
 ## Open items
 
@@ -82,7 +82,7 @@ ECO stage (`flow/eco.tcl`), which repairs hold on the extracted wires; in runs 1
 - Power and IR drop rest on typical-only SRAM views and the specification's macro power
   estimates.
 
-Every figure in this README comes from run 16 on 9a4d9e8 unless its row names another run.
+Every figure in this README comes from run 22 on 467cef7 unless its row names another run.
 
 ## Building
 
@@ -102,18 +102,6 @@ each one runs, are listed in [tools/README.rst](tools/README.rst).
 | `bash .ci/run` | the CI run: function checks, synthesis, equivalence, layout to GDS, early sign-off and own checks |
 
 `build/` holds every result and is not committed. Make redoes a stage when the content of its
-inputs changes.
-
-## Contents
-
-| folder | holds |
-|---|---|
-| `doc/` | the specification, the interface, integration notes and the design review table |
-| `rtl/` | the Verilog, one module per file |
-| `model/`, `tb/` | the reference model and the self-checking testbench |
-| `constraints/` | the SDC files of the `func` and `shift` modes |
-| `flow/` | the layout scripts and their settings by stage |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/`, `tests/` | own checks and their bad-input cases |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
-| `runs/` | the run table, run records, report excerpts and the layout picture |
+inputs changes. The documents are in `doc/` (specification, interface, integration notes, design
+reviews), the run records and the layout picture in `runs/`, the sign-off configuration, limits and
+open items in `signoff/`.
