@@ -418,13 +418,16 @@ was reached only with the age limit cut to 256 cycles, and not at the specified 
    * - AR2-2
      - moderate
      - The random comparison of the candidate tracker with the release tracker found
-       mismatches in all four seeds (first at cycles 43 to 86) when built without its debug
-       probes, and none in 900,000 cycles when built with them. In the first, port 0 of the
-       candidate was held where the release's was not. A result that changes with the build
-       points to a race in the comparison's clock gate model rather than in the RTL, but that was
-       not shown.
-     - None, because the candidate was not adopted. The finding stays undecided.
-     - none
+       mismatches in all four seeds (first at cycles 43 to 86) in the builds without its debug
+       probes, and none in 900,000 cycles in the build with them. The result changed with the
+       build, which pointed to a race in the comparison.
+     - None needed in the candidate. The comparison had no race (inputs change 0.1 ns after the
+       rising edge, outputs are compared at the falling edge). The probe-free builds had compiled
+       candidate K, whose 12-bit check-ahead key holds a port on a false match, and K reproduces
+       the four logs line for line. Candidate A3 passed the comparison in 20 runs of 300,000 to
+       1,000,000 cycles, 16 of them in a copy that drives every input on the falling edge.
+       K was rejected (``usefulness`` fails).
+     - the tracker comparison, which is a scratch check and is not kept in the repository
    * - AR2-3
      - minor
      - A comment said the one is added after the stage-2 register, where the RTL adds it before,
