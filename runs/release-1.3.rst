@@ -128,3 +128,61 @@ Before and after
    * - Coverage, lines and branches
      - 99.6%, 99.4%
      - 99.6%, 99.4%
+
+Hand-off
+========
+
+On a clean checkout of the tagged commit (5cf08e6, ``v1.3``), after ``make layout`` had rebuilt the
+same ``7_eco.def`` and ``7_eco.v`` as run 22, ``make handoff`` built and read back every view in 6
+minutes, and ``make test-handoff-checks-fail`` and ``make test-check-memory-map-fails`` refused
+their failing cases. From ``build/handoff/contents.txt``::
+
+  timer read-back slow-func-SS:  worst slack max 33.84, worst slack min 31.42
+  timer read-back fast-func-FF:  worst slack max 181.34, worst slack min 9.98
+  timer read-back slow-shift-TT: worst slack max 9167.29, worst slack min 35.97
+                                 (16,988 endpoints behind gates whose test enable is high, untimed)
+  KLAYOUT READBACK PASSED
+  PIN CHECK PASSED (0 differences)
+  largest difference over all corners: 32.12 ps (limit 40.00 ps)
+  LIBERTY CHECK PASSED
+
+The read-back's setup at SS and hold at FF now equal sign-off's (+33.84 and +9.97 ps in run 22).
+The GDS, netlist, abstract and memory map come from the same layout as release 1.1's. The SPEF is
+new, and the timing models and standalone SDC are written on it. The 32.12 ps between model and block at the ports
+is the clock-to-output derate that the model does not carry (``doc/integration.rst``).
+
+Release run
+===========
+
+On the same clean checkout of ``v1.3`` (5cf08e6), beside the lock and with an empty HOME, ``make
+layout`` rebuilt the layout in 6 minutes with the same ``7_eco.def`` and ``7_eco.v`` as run 22
+(checksums ``16f9d8a4...`` and ``1a9465bd...``). ``signoff run signoff/doeskin_ipf.toml -j 4
+--release`` then took 55 minutes and ended with ``SIGNOFF PASS doeskin_ipf: 29 passed``, the lock,
+the goals and the record check (23 figures against run 22's) included. Its notes are those of run
+22, line for line::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 3012 s
+  PASS  mutants      2 of 2 items passed, 3306 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS doeskin_ipf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Verdicts
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Verdict
+   * - ``make signoff SIGNOFF_FLAGS=--record`` (run 22)
+     - 467cef7
+     - SIGNOFF PASS, 28 checks; own checks pass but ``check-cell-budget``
+   * - ``signoff run signoff/doeskin_ipf.toml -j 4 --release``
+     - 5cf08e6 (``v1.3``)
+     - SIGNOFF PASS, 29 checks
+   * - ``make handoff``, ``make test-handoff-checks-fail``, ``make test-check-memory-map-fails``
+     - 5cf08e6 (``v1.3``)
+     - every view built and read back; failing cases refused

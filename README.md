@@ -19,7 +19,7 @@ facing pairs in the west two thirds of both macro rows, descriptor banks stacked
 and the logic in the band between them, with the tracker and issue region from x = 110 um to the
 east edge.
 
-**Status: SIGNOFF PASS on commit 467cef7 (run 22), release 1.3, but not signed off as a whole.** The whole `make signoff` on a clean checkout passed all 28 checks of the sign-off command that apply, the lock included. Of the project's own checks, one fails: the final netlist has 122,056 cells against the plan's 110,000 (`make check-cell-budget`). The layout check lists the starting utilization, 68.70% against the 66.31% of the freeze, as open. Both misses stand in `signoff/pending` with their causes. The run records in `runs/` give the causes and fixes of each run that decided something.
+**Status: SIGNOFF PASS on commit 467cef7 (run 22), release 1.3, but not signed off as a whole.** The release run on the tag `v1.3` passed 29 checks, the record of run 22 included. The whole `make signoff` on a clean checkout passed all 28 checks of the sign-off command that apply, the lock included. Of the project's own checks, one fails: the final netlist has 122,056 cells against the plan's 110,000 (`make check-cell-budget`). The layout check lists the starting utilization, 68.70% against the 66.31% of the freeze, as open. Both misses stand in `signoff/pending` with their causes. The run records in `runs/` give the causes and fixes of each run that decided something.
 
 The RTL is frozen at commit e4fbbdf. The third review's fixes (TR-1 to TR-4 in
 `doc/design_review.rst`, commit badd30e) and the area review's AR-2 fix (commit e1ebaf8) are the
@@ -61,7 +61,7 @@ runs 15 and 16 byte for byte, so every layout and timing figure equals theirs.
 | mutants | 26 of 30 all, 14 of 20 control | 29 of 30 (96.7%) and 20 of 20 (100%), as in release 1.2; 27 and 18 in release 1.1 | 22, 467cef7 |
 | macros | 16 fakeram_256x64, 16 fakeram7_128x64, no fakeram_256x128 | as listed, checked in netlist, DEF and GDS | 22, 467cef7 |
 | final netlist equal to the RTL | proved, scan_en at 0 | proved (`make equiv-final`); sign-off's own compare rests 3 of 50,253 points on random cycles | 22, 467cef7 |
-| hand-off read-back | equal to sign-off | +33.84 ps setup at SS, +9.98 ps hold at FF (`make handoff`) | on 467cef7's layout, `runs/release-1.3.rst` |
+| hand-off read-back | equal to sign-off | +33.84 ps setup at SS, +9.98 ps hold at FF (`make handoff`) | v1.3 (5cf08e6), `runs/release-1.3.rst` |
 
 The block is one level, so flat timing across a hierarchy does not apply. The last stage is the
 ECO stage (`flow/eco.tcl`), which repairs hold on the extracted wires; in runs 15, 16 and 22 it
