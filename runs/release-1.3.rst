@@ -186,3 +186,6 @@ Verdicts
    * - ``make handoff``, ``make test-handoff-checks-fail``, ``make test-check-memory-map-fails``
      - 5cf08e6 (``v1.3``)
      - every view built and read back; failing cases refused
+   * - ``bash .ci/run`` with an empty HOME
+     - 44c34a5
+     - 22 passed, 0 failed, in 17 minutes
