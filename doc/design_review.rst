@@ -434,3 +434,97 @@ was reached only with the age limit cut to 256 cycles, and not at the specified 
        and the register had a second name.
      - None, because the candidate was not adopted.
      - none (code reading)
+
+Tag limit review
+================
+
+The tag limit of release 1.4 (specification, "Tag limit"; interface specification, "The tag
+limit") was reviewed before its RTL by a reviewer who had no part in the design, from the
+requirements, the specification and the interface specification. The reviewer worked eight cases
+cycle by cycle: the limit lowered below the tags in use, a limit of 0 raised in mid-traffic, a
+CONTROL write in a cycle with two grants and two returns, limit 1 with the usefulness order of
+TR-2, a return of a free tag under a limit, a core reset alone and a register-port reset alone
+during a CONTROL write, the 9-cycle bound at 16, and limit 2 with one channel's ready low. Each
+case behaves as the documents define it. The findings below changed the design (TL-1) and the
+documents (the others) before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - TL-1
+     - serious
+     - As first planned, every CONTROL write set TAG_LIMIT. Firmware of release 1.3 writes 1 to
+       enable the block, which would set a limit of 0 and stop every grant without a status bit
+       to say why.
+     - CONTROL[15] is a write enable for TAG_LIMIT. A write with bit 15 at 0 sets enable and
+       keeps the limit, so a write of 1 keeps the limit of 16.
+     - ``registers`` (a write of 1 keeps 16, read-back of 0x1001); the release 1.3 bench's
+       enable writes on the ECO's design
+   * - TL-2
+     - moderate
+     - At a limit of 2 or less, a channel whose ready stays low can hold all the room under the
+       limit, and no grant is made while the other channel is empty. "Ready low on one channel"
+       said that all grants then go to the other channel.
+     - The interface specification says that held requests count against the limit, and that
+       the rule of the other channel holds at 16.
+     - ``credits`` (limit 2, ``l2_req_ready[0]`` low)
+   * - TL-3
+     - moderate
+     - The latency bound's "no contention" list asked only for a free tag and channel in cycle 8,
+       so a bench at a limit below 16 would report false misses.
+     - The list now asks for room under the limit in cycle 8.
+     - ``latency``
+   * - TL-4
+     - moderate
+     - A register-port reset that abandons a CONTROL write left open when the new limit binds.
+     - The limit is then old or new, binds before ``reg_rst_n`` rises, and a read shows which.
+     - ``reset_transfer``
+   * - TL-5
+     - moderate
+     - "Grants between the rise of ``reg_req`` and the rise of ``reg_ack`` obey the old or the
+       new limit" read grant by grant and had no lower bound.
+     - The limit switches once, at cycle w + 2, which lies before the first ``clk`` cycle that
+       begins after the rise of ``reg_ack``.
+     - ``credits`` (raise from 0 with waiting entries)
+   * - TL-6
+     - moderate
+     - Finding the credit-gate nets by simulation from uniform random register states cannot
+       tell the free-tag OR from a constant.
+     - The search draws each register group with its own bias per pattern, requires each
+       function to be neither near constant nor matched by more than one root, and the ECO's
+       netlist is proved equal to the patched RTL.
+     - ``make test-eco-gate-search-fails``; ``make equiv-tag-limit``
+   * - TL-7
+     - minor
+     - The timing argument named the wrong worst path of run 22, put the new AND at 15 ps and
+       quoted a slack from no record.
+     - The specification quotes run 22's worst path and the slacks measured on its database.
+       The ECO rebuilds the credit gates in place instead of adding an AND.
+     - the ECO's timing record (``runs/eco-tag-limit.rst``)
+   * - TL-8
+     - minor
+     - The estimate of 125 cells left out the count's update and the resets.
+     - The estimate is restated; the ECO's measured cells are recorded.
+     - ``runs/eco-tag-limit.rst``
+   * - TL-9 to TL-11
+     - minor
+     - Wording: "the limit as read", "the core reset alone", and the grant bound without the
+       room under the limit.
+     - Reworded.
+     - none (documents)
+   * - TL-12
+     - minor
+     - The sustained rate was given for 16 tags only.
+     - The interface specification gives the rate under a limit L.
+     - ``workload`` (rates printed at limits 8 and 2)
+   * - TL-13
+     - minor
+     - Tags granted before a core reset could be read as in use.
+     - Tags in use count from the end of the wait for ``l2_idle``.
+     - ``reset_core``

@@ -351,6 +351,8 @@ line of the first used region. No contention means that all of the following hol
   lines").
 - In cycle 8 a tag and a channel are free for it, and at most one more useful eligible entry
   (higher class, or the same class and older) is granted before it.
+- From release 1.4, the tags in use in cycle 8, plus one for the more useful entry granted before
+  it if there is one, are fewer than TAG_LIMIT (always so at TAG_LIMIT 16 while a tag is free).
 
 Other entries may be live and other tags busy. A burst that misses one of these has its first
 line checked on a check port, and its first request is then in cycle 12 at the earliest, or 13
@@ -402,6 +404,49 @@ otherwise, and a second grant goes to the other channel. Requests on one channel
 order. ``l2_req_valid[i]`` stays high, with ``l2_req_data`` unchanged, until ``l2_req_ready[i]`` is
 high, and a request is accepted in a cycle in which both are high. REQUESTS counts accepted
 requests.
+
+The tag limit
+~~~~~~~~~~~~~
+
+From release 1.4, CONTROL[12:8] (TAG_LIMIT) bounds the tags in use. The tags in use in a cycle
+are the tags granted before that cycle, since the wait for ``l2_idle`` last ended, and not yet
+free (a tag returned in cycle n is free from cycle n + 2). Let L be TAG_LIMIT, with 17 to 31
+taken as 16. A grant in a cycle is made only while the tags in use, that grant included, number at
+most L: the first grant of a cycle needs tags in use + 1 <= L, and the second, which counts the
+first, tags in use + 2 <= L. With the other
+conditions above, the grants of a cycle are therefore min(2, free tags, free channels, entries
+with a checked line to send, L - tags in use), and none when L is at most the tags in use. The
+pick is unchanged otherwise: one cycle, most useful first, one line each to distinct entries.
+
+- L = 0 stops all grants. Lookups, bursts, the line check and its skips, replacement and
+  retirement by age go on, and the entries wait with their lines as with no free tag.
+- A write that lowers L below the tags in use takes no tag back and cancels no request: grants
+  wait until returns bring the tags in use below L.
+- A write that raises L binds at once, as below.
+- A return counts only for a busy tag: a return of a free tag sets STATUS[0] and changes neither
+  the tags in use nor the room under L.
+- STATUS[15:8] still counts the free tags of all 16, whatever L is.
+- At L = 16 (the reset value) every behaviour of release 1.3 stands, including the rates, the
+  latency bound and the credit rules.
+
+A CONTROL write that sets TAG_LIMIT switches L once, at a cycle s. The core carries out the write
+in one ``clk`` cycle w between the rise of ``reg_req`` and the rise of ``reg_ack``, and s is w + 2:
+the grants of cycles up to w + 1 follow the old L, and the grants from w + 2 on follow the new L
+exactly, including the count of grants above. ``reg_ack`` rises at least two ``reg_clk`` cycles
+(more than eight ``clk`` cycles) after w, so counted from the acknowledge, s lies after the rise of
+``reg_req`` and before the first ``clk`` cycle that begins after the rise of ``reg_ack``. A grant's
+request is on the port one cycle after the grant when its channel was empty, so with both readies
+high a grant of cycle g is the request first seen on the port in cycle g + 1.
+
+Requests held in a channel keep their tags, and these count against L. At L of 2 or less, a
+channel whose ready stays low can hold all the room under L, and then no grant is made until
+ready rises and returns come back, while the other channel stays empty ("Ready low on one channel"
+holds at L = 16).
+
+Two requests a cycle need L2 to return a credit soon enough for the tags under L to come round:
+at two grants a cycle with both readies high, a return at most L / 2 - 3 cycles after the accept.
+Otherwise the rate falls to about L / (accept-to-return cycles + 3) requests a cycle, for example
+8 / 7 = 1.14 at L = 8 with returns four cycles after the accept.
 
 Two requests a cycle can be sustained only when L2 keeps both readies high, at least six entries
 have lines to send, and L2 returns each credit within about five cycles of accepting the request.
@@ -511,6 +556,17 @@ write before any half-0 write leaves bits 63:0 of that descriptor unknown.
      - [0]
      - RW, reset 0
      - enable. Lookups are ignored while it is 0.
+   * - CONTROL
+     - [12:8]
+     - RW, reset 16
+     - TAG_LIMIT, from release 1.4: the most tags that prefetch may hold at once (Issue, The tag
+       limit). A write changes it only when bit 15 of the write data is 1. 17 to 31 act as 16 and
+       read back as written. In release 1.3 these bits read 0 and ignore writes.
+   * - CONTROL
+     - [15]
+     - W, reads 0
+     - TAG_LIMIT write enable, from release 1.4. A CONTROL write with this bit at 0 sets enable and
+       leaves TAG_LIMIT as it is, so firmware of release 1.3 (a write of 1) keeps the limit of 16.
    * - STATUS
      - [0]
      - RW, write 1 clears
@@ -524,7 +580,8 @@ write before any half-0 write leaves bits 63:0 of that descriptor unknown.
      - R
      - number of free tags
 
-Other bits of CONTROL and STATUS read 0 and ignore writes.
+Other bits of CONTROL and STATUS read 0 and ignore writes. From release 1.4 CONTROL reads 0x1001
+with the block enabled at the reset limit, where release 1.3 read 1.
 
 .. list-table::
    :header-rows: 1
@@ -815,7 +872,8 @@ Core reset alone
 
 A core reset clears every pipeline stage, the burst queue, every tracker entry, the tag table, the
 channel queues and the notice pipeline. It sets every usefulness counter to 0, clears the
-statistic counters, CONTROL (enable 0) and STATUS, and restarts the lane priority and decay count.
+statistic counters, CONTROL (enable 0, and from release 1.4 TAG_LIMIT 16) and STATUS, and
+restarts the lane priority and decay count.
 The trigger and descriptor SRAM contents survive, and so do the staged descriptor half and the
 register port's held address and data.
 
@@ -833,9 +891,12 @@ Register-port reset alone
 
 A register-port reset clears the ``reg_clk`` front end (``reg_ack`` low and the request flag low).
 An access in flight is abandoned. If the core had not started it, it never starts and writes
-nothing. If the core had started it, the core finishes it, and its acknowledge is not seen. An
+nothing. If the core had started it, the core finishes it, and its acknowledge is not seen. For a
+CONTROL write, enable and TAG_LIMIT then hold the old or the new values, whichever the core
+reached; a change binds before ``reg_rst_n`` rises (the minimum reset length covers the core's
+few cycles), and a CONTROL read after the reset shows which. An
 access whose ``reg_req`` is still high when both sides are out of reset is taken as a new access.
-The core side (lookups, bursts, tags, counters and CONTROL) is not affected.
+The core side (lookups, bursts, tags, counters and CONTROL, TAG_LIMIT included) is not affected.
 
 Both resets
 -----------

@@ -312,6 +312,65 @@ tags free.
 Every request that L2 accepts is announced to L1I two cycles later on the same channel index, with
 its line and descriptor pointer. The notice path runs back west through pipeline registers.
 
+Tag limit
+---------
+
+Release 1.4 adds a limit on the tags that prefetch may hold at once, because L2 shares its
+miss-status entries with demand misses. It is made as a functional ECO on the routed database of
+release 1.3: the RTL of release 1.3 stays as it is, the change is a patch in ``eco/tag_limit/``
+that the build applies to a copy, and a script edits release 1.3's final database. The ports, the
+memory map and every other register stay as they are. The interface specification defines the
+field (CONTROL[12:8], TAG_LIMIT, written when CONTROL[15] is 1) and its behaviour.
+
+The limit counts the tags in use, which are the busy tags. A grant needs a free tag, a free
+channel and room under the limit, and the second grant of a cycle needs room for two. With L the
+limit in force (TAG_LIMIT, with 17 to 31 taken as 16), a first grant needs tags in use + 1 <= L and
+a second tags in use + 2 <= L, so the grants of a cycle never exceed min(2, free tags, free
+channels, eligible entries, L - tags in use). A write that lowers L below the tags in use takes
+nothing back. At L = 16 the room under the limit is exactly a free tag, so every behaviour of
+release 1.3 stands.
+
+Structure:
+
+- ``ipf_regport`` holds TAG_LIMIT in five flops beside CONTROL.enable. A CONTROL write with bit 15
+  set writes it, the core reset sets it to 16 and the register-port reset does not touch it, and
+  CONTROL[12:8] reads it back.
+- ``ipf_issue`` keeps a second count beside the tag flops, ``tags_in_use`` (5 flops), which grants
+  raise and returns of busy tags lower in the same cycle as the tag flops change, so it always
+  equals the number of busy tags. Two registered flags, ``limit_one`` and ``limit_two``, say
+  whether one and two more tags fit in the next cycle: they compare the room under L after the
+  cycle's grants and returns with 1 and 2. The first grant's credit gate takes ``limit_one``, the
+  second's ``limit_two``.
+- The flags come from the count and the limit as it stands, so a CONTROL write in cycle w binds
+  the grants of cycle w + 2 and later.
+- A return counts only for a busy tag, as the tag flops take it, so a return during the wait for
+  ``l2_idle`` or of a free tag changes neither.
+
+Cost. The estimate before the ECO was 12 flops and about 125 cells. The review added the count's
+own update and the resets (about 155 cells, 20 um2). The cone as synthesized for the ECO has 182
+cells and 19.9 um2, because it forms the room and the count's next values ahead and lets the
+cycle's grants select among them last (below).
+
+Depth. The flags are registered, so the pick's grant path gains no level. In the routed release
+1.3 netlist each credit gate is the AND of a free-tag term, which lies on the pick's worst paths,
+and a wait and channel term, which comes from flops through one gate. The ECO gates the second
+term with the flag: one AND2 on the first grant's term and one AND2 and one OR2 on the second's
+(the netlist forms it in both polarities). In run 22's database these terms reach their gates
+with 113 to 133 ps of setup slack at SS, while the free-tag terms have 53 to 65 ps, and run 22's
+worst path (``tracker.entry[11].static_q[30]`` to ``tracker.stage2_line[1][20]``, +33.8 ps) does
+not pass them. The grants reach the count and flags last: in run 22's database the grant nets
+reach the ``recent_valid`` flops with 326 ps of setup slack at SS.
+
+The ECO script finds its points by query in the routed database: the registers by name (tag
+flops, wait flag, return and tag input registers, the access sequencer's state, address and write
+data, and the read-data register of bits 12:8), the grant nets behind the D pins of
+``issue.recent_valid``, and the credit gates' wait and channel terms by their function. For those,
+a script simulates the routed netlist from random register states, drawn with a bias of its own
+for each register group and pattern, and takes the nets whose value equals the RTL's term; every
+form of each credit gate must lie behind them, and the equivalence proof of the ECO's netlist
+against the patched RTL confirms the choice. The twelve new flops are scan flops, stitched into
+one ``clk`` chain in front of the listed flop nearest to them, and the ECO's chain list names them.
+
 Feedback
 ========
 
