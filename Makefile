@@ -150,6 +150,7 @@ clean-synth:
 # LAYOUT
 include flow/layout.mk
 include flow/handoff.mk
+include flow/eco_tag_limit.mk
 include tests/checks.mk
 
 # SIGN-OFF

@@ -1,0 +1,124 @@
+# FUNCTIONAL ECO: TAG LIMIT
+# The cone is synthesized by a make of its own with DESIGN set to the cone, which must not see these
+# rules again.
+ifeq ($(DESIGN),doeskin_ipf)
+
+# The frozen sources stay as they are. The patches apply to a copy under the build folder, whose
+# design file points sign-off's design, bench and equivalence checks at the patched sources.
+TAG_LIMIT_DIR := $(BUILD_DIR)/eco/tag_limit
+TAG_LIMIT_SRC := $(TAG_LIMIT_DIR)/src
+TAG_LIMIT_DESIGN := $(TAG_LIMIT_DIR)/design.json
+TAG_LIMIT_PATCHES := $(wildcard eco/tag_limit/*.patch)
+TAG_LIMIT_COPIED := design.json $(RTL_FILES) model/ipf_model.sv tb/doeskin_ipf_tb.sv $(wildcard tb/models/*.v) \
+	tests/doeskin_ipf_reset_tb.sv
+
+$(TAG_LIMIT_DIR)/src.sha256: FORCE
+	@$(call content_stamp,$@,$(TAG_LIMIT_COPIED) $(TAG_LIMIT_PATCHES) scripts/eco_design.py)
+
+$(TAG_LIMIT_DESIGN): $(TAG_LIMIT_DIR)/src.sha256
+	rm -rf $(TAG_LIMIT_SRC)
+	mkdir -p $(TAG_LIMIT_SRC)
+	cp --parents $(TAG_LIMIT_COPIED) $(TAG_LIMIT_SRC)
+	for patch in $(TAG_LIMIT_PATCHES); do \
+		patch -p1 --forward --no-backup-if-mismatch -d $(TAG_LIMIT_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py design.json --copy $(TAG_LIMIT_SRC) -o $@
+
+.PHONY: eco-tag-limit-src
+eco-tag-limit-src: $(TAG_LIMIT_DESIGN)
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same synthesis as the frozen design's, on the copy. Sign-off's equivalence check compares the
+# ECO's final netlist with it, and the gate-level bench runs on it.
+TAG_LIMIT_RTL = $(addprefix $(TAG_LIMIT_SRC)/,$(RTL_FILES))
+TAG_LIMIT_SYNTH_DIR := $(TAG_LIMIT_DIR)/synth
+TAG_LIMIT_SYNTH := $(TAG_LIMIT_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: eco-tag-limit-synth
+eco-tag-limit-synth: $(TAG_LIMIT_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(TAG_LIMIT_SYNTH_DIR) RTL_FILES="$(TAG_LIMIT_RTL)"
+
+# EQUIVALENCE OF THE ECO
+# The ECO's final netlist against the patched RTL, with scan enable held low, as equiv-final proves
+# the frozen design.
+TAG_LIMIT_LAYOUT_DIR := $(TAG_LIMIT_DIR)/layout
+TAG_LIMIT_FINAL := $(TAG_LIMIT_LAYOUT_DIR)/8_tag_limit
+
+.PHONY: equiv-tag-limit
+equiv-tag-limit: eco-tag-limit-synth
+	mkdir -p $(TAG_LIMIT_DIR)/equiv
+	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_DIR=$(TAG_LIMIT_DIR)/equiv \
+		FINAL_NETLIST=$(TAG_LIMIT_FINAL).v RTL_FILES="$(TAG_LIMIT_RTL)" SYNTH_DIR=$(TAG_LIMIT_SYNTH_DIR)
+
+# CONE OF THE PATCH
+# The logic that the patch adds, bounded at nets of the routed netlist, is synthesized on its own,
+# and the ECO script places its cells in the routed database.
+TAG_LIMIT_CONE_DIR := $(TAG_LIMIT_DIR)/cone
+TAG_LIMIT_CONE := $(TAG_LIMIT_CONE_DIR)/tag_limit_cone.v
+
+$(TAG_LIMIT_CONE): eco/tag_limit/cone.v eco/tag_limit/cone.sdc $(MACRO_LIST) FORCE
+	@$(MAKE) --no-print-directory synth DESIGN=tag_limit_cone SYNTH_DIR=$(TAG_LIMIT_CONE_DIR) \
+		RTL_FILES=eco/tag_limit/cone.v SDC_FUNC=eco/tag_limit/cone.sdc RESET_PORTS=core_reset_n
+
+.PHONY: eco-tag-limit-cone
+eco-tag-limit-cone: $(TAG_LIMIT_CONE)
+
+# CREDIT-GATE NETS
+# The nets whose loads the cone's credit gates take over are found by their function in release
+# 1.3's final netlist.
+TAG_LIMIT_GATES := $(TAG_LIMIT_DIR)/gate_nets.tcl
+TAG_LIMIT_GATE_SEARCH = $(PYTHON) scripts/eco_gate_nets.py --liberty $(SLOW_LIBS) \
+	--liberty-reader tests/liberty_models.py
+
+$(TAG_LIMIT_GATES): $(FINAL).v scripts/eco_gate_nets.py tests/liberty_models.py
+	$(TAG_LIMIT_GATE_SEARCH) $< -o $@
+
+# The case turns the gate that forms the first grant's wait and channel term in release 1.3's final
+# netlist from an AOI21 into an OAI21, so that no net carries the term, and the search must refuse.
+TAG_LIMIT_GATE_CASE := $(TAG_LIMIT_DIR)/gate_case
+TAG_LIMIT_GATE_BREAK := s/^ AOI21x1_ASAP7_75t_SL remap34446 (/ OAI21x1_ASAP7_75t_SL remap34446 (/
+
+.PHONY: test-eco-gate-search-fails
+test-eco-gate-search-fails: $(FINAL).v scripts/eco_gate_nets.py tests/liberty_models.py
+	@mkdir -p $(TAG_LIMIT_GATE_CASE)
+	@sed -e '$(TAG_LIMIT_GATE_BREAK)' $< > $(TAG_LIMIT_GATE_CASE)/netlist.v
+	@if cmp -s $< $(TAG_LIMIT_GATE_CASE)/netlist.v; then echo "FAIL: the case changed nothing in $<"; exit 1; fi
+	@if $(TAG_LIMIT_GATE_SEARCH) $(TAG_LIMIT_GATE_CASE)/netlist.v -o $(TAG_LIMIT_GATE_CASE)/gates.tcl \
+			> $(TAG_LIMIT_GATE_CASE)/search.log 2>&1; then \
+		cat $(TAG_LIMIT_GATE_CASE)/search.log; echo "FAIL: the search accepts a netlist without the term"; exit 1; \
+	elif grep -q "ready_first" $(TAG_LIMIT_GATE_CASE)/search.log; then \
+		cat $(TAG_LIMIT_GATE_CASE)/search.log; echo "PASS: the search refuses the broken netlist"; \
+	else \
+		cat $(TAG_LIMIT_GATE_CASE)/search.log; echo "FAIL: the search fails, but not on the broken term"; exit 1; \
+	fi
+
+# ECO STAGE
+# The script edits release 1.3's final database into its own folder; no stage of the base flow runs
+# on the ECO's design.
+TAG_LIMIT_ECO_INPUTS := $(FINAL).odb $(FINAL).spef $(LAYOUT_DIR)/scan_chains.tsv $(TAG_LIMIT_CONE) \
+	$(TAG_LIMIT_GATES) flow/eco_tag_limit.tcl flow/settings/eco_tag_limit.tcl flow/settings/route.tcl \
+	flow/settings/final.tcl flow/settings/scan.tcl
+TAG_LIMIT_ENV = $(LAYOUT_ENV) LAYOUT_DIR=$(abspath $(TAG_LIMIT_LAYOUT_DIR)) ECO_START=$(abspath $(FINAL).odb) \
+	ECO_START_SPEF=$(abspath $(FINAL).spef) ECO_CONE=$(abspath $(TAG_LIMIT_CONE)) \
+	ECO_GATES=$(abspath $(TAG_LIMIT_GATES)) ECO_CHAINS_IN=$(abspath $(LAYOUT_DIR)/scan_chains.tsv)
+
+$(eval $(call layout_stamp,$(TAG_LIMIT_LAYOUT_DIR)/8_tag_limit.sha256,$(TAG_LIMIT_ECO_INPUTS)))
+
+$(TAG_LIMIT_FINAL).odb $(TAG_LIMIT_FINAL).def $(TAG_LIMIT_FINAL).v $(TAG_LIMIT_FINAL).spef \
+		$(TAG_LIMIT_LAYOUT_DIR)/scan_chains.tsv &: $(TAG_LIMIT_LAYOUT_DIR)/8_tag_limit.sha256
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set: tools/tools.mk names the router's command"; exit 1; }
+	$(TAG_LIMIT_ENV) $(PNR_RUN) flow/eco_tag_limit.tcl > $(TAG_LIMIT_LAYOUT_DIR)/eco.log 2>&1 \
+		|| { tail -n 30 $(TAG_LIMIT_LAYOUT_DIR)/eco.log; exit 1; }
+	$(CHECK_MACROS) $(TAG_LIMIT_FINAL).def
+
+$(TAG_LIMIT_FINAL).gds: $(TAG_LIMIT_FINAL).def flow/gds_merge.py
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(abspath $<) -rd out_file=$(abspath $@) \
+		-rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+		-rd gds_files="$(KIT_GDS)" -rd abstract_cells="$(DESIGN_MACROS)" > $(TAG_LIMIT_LAYOUT_DIR)/gds.log 2>&1 \
+		|| { tail -n 20 $(TAG_LIMIT_LAYOUT_DIR)/gds.log; exit 1; }
+	$(CHECK_MACROS) $@
+
+.PHONY: eco-tag-limit
+eco-tag-limit: $(TAG_LIMIT_FINAL).gds $(TAG_LIMIT_DESIGN) eco-tag-limit-synth
+
+endif
