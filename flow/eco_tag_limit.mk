@@ -52,13 +52,21 @@ equiv-tag-limit: eco-tag-limit-synth
 
 # CONE OF THE PATCH
 # The logic that the patch adds, bounded at nets of the routed netlist, is synthesized on its own,
-# and the ECO script places its cells in the routed database.
+# and the ECO script places its cells in the routed database. The script puts each new flop on an
+# existing clock leaf, so the cone's flops keep enable muxes and take no clock gate.
+TAG_LIMIT_CONE_GATE_MIN_BITS := 1000
 TAG_LIMIT_CONE_DIR := $(TAG_LIMIT_DIR)/cone
 TAG_LIMIT_CONE := $(TAG_LIMIT_CONE_DIR)/tag_limit_cone.v
 
-$(TAG_LIMIT_CONE): eco/tag_limit/cone.v eco/tag_limit/cone.sdc $(MACRO_LIST) FORCE
+# The synthesis stamp does not hold the clock gate setting, so a change of it clears the stamp.
+$(TAG_LIMIT_CONE_DIR)/settings.sha256: FORCE
+	@$(call content_stamp,$@,,SYNTH_GATE_MIN_BITS=$(TAG_LIMIT_CONE_GATE_MIN_BITS))
+
+$(TAG_LIMIT_CONE): eco/tag_limit/cone.v eco/tag_limit/cone.sdc $(MACRO_LIST) $(TAG_LIMIT_CONE_DIR)/settings.sha256 FORCE
+	$(if $(filter $(TAG_LIMIT_CONE_DIR)/settings.sha256,$?),@rm -f $(TAG_LIMIT_CONE_DIR)/inputs.sha256)
 	@$(MAKE) --no-print-directory synth DESIGN=tag_limit_cone SYNTH_DIR=$(TAG_LIMIT_CONE_DIR) \
-		RTL_FILES=eco/tag_limit/cone.v SDC_FUNC=eco/tag_limit/cone.sdc RESET_PORTS=core_reset_n
+		RTL_FILES=eco/tag_limit/cone.v SDC_FUNC=eco/tag_limit/cone.sdc RESET_PORTS=core_reset_n \
+		SYNTH_GATE_MIN_BITS=$(TAG_LIMIT_CONE_GATE_MIN_BITS)
 
 .PHONY: eco-tag-limit-cone
 eco-tag-limit-cone: $(TAG_LIMIT_CONE)

@@ -117,14 +117,14 @@ foreach port [lsort [dict keys $binding]] {
   }
   set name [string map {[ _ ] ""} "${eco_prefix}tap_$port"]
   set buffer [odb::dbInst_create $block $tap_master $name]
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block "${eco_prefix}net_tap_[string map {[ _ ] ""} $port]"]
   [$buffer findITerm A] connect $tapped
   [$buffer findITerm Y] connect $out
   lassign [[$driver getInst] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend tap_insts $buffer
-  lappend eco_nets [$tapped getName] $name
+  lappend eco_nets [$tapped getName] [$out getName]
   dict set binding $port $out
 }
 
@@ -166,6 +166,11 @@ foreach statement [split $text ";"] {
   lappend cells [list $master [string trimleft $name \\] $pins]
 }
 puts "eco: [llength $cells] cells in the cone"
+foreach cell $cells {
+  if {[string match ICG* [lindex $cell 0]]} {
+    error "eco: the cone holds the clock gate [lindex $cell 1], and its flops go on existing clock leaves"
+  }
+}
 
 set new_nets [dict create]
 proc eco_cone_net {name} {
@@ -175,7 +180,7 @@ proc eco_cone_net {name} {
     return [dict get $binding $bit]
   }
   if {![dict exists $new_nets $bit]} {
-    dict set new_nets $bit [odb::dbNet_create $block [string map {[ \\[ ] \\]} "$eco_prefix$bit"]]
+    dict set new_nets $bit [odb::dbNet_create $block [string map {[ \\[ ] \\]} "${eco_prefix}net$bit"]]
   }
   return [dict get $new_nets $bit]
 }

@@ -1,5 +1,6 @@
 # NAMES
-# The cone's logic cells and nets take this prefix; its flops keep their register names.
+# The cone's logic cells take this prefix and its nets the prefix and "net", apart from the cells'
+# names; its flops keep their register names.
 set eco_prefix tag_limit_
 
 # REPAIR
