@@ -164,8 +164,11 @@ OWN_CHECKS := layout-check check-routed check-vt check-cell-budget check-reset-x
 # SIGNOFF_FLAGS takes --record on the run whose figures runs/signoff.csv keeps.
 SIGNOFF_FLAGS ?=
 
-signoff: layout
+# The tag limit ECO (flow/eco_tag_limit.mk) has its own configuration and checks, run after the
+# frozen design's.
+signoff: layout eco-tag-limit
 	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) -k own-checks || status=1; exit $$status
+	signoff run signoff/$(DESIGN)_tag_limit.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks eco-tag-limit-checks || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)

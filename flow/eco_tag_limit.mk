@@ -44,11 +44,13 @@ eco-tag-limit-synth: $(TAG_LIMIT_DESIGN)
 TAG_LIMIT_LAYOUT_DIR := $(TAG_LIMIT_DIR)/layout
 TAG_LIMIT_FINAL := $(TAG_LIMIT_LAYOUT_DIR)/8_tag_limit
 
+# The ECO's netlist keeps the registers of release 1.3's synthesis, so that synthesis's hints guide
+# the pairing of registers.
 .PHONY: equiv-tag-limit
-equiv-tag-limit: eco-tag-limit-synth
+equiv-tag-limit: $(TAG_LIMIT_DESIGN) $(SYNTH_NETLIST)
 	mkdir -p $(TAG_LIMIT_DIR)/equiv
 	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_DIR=$(TAG_LIMIT_DIR)/equiv \
-		FINAL_NETLIST=$(TAG_LIMIT_FINAL).v RTL_FILES="$(TAG_LIMIT_RTL)" SYNTH_DIR=$(TAG_LIMIT_SYNTH_DIR)
+		FINAL_NETLIST=$(TAG_LIMIT_FINAL).v RTL_FILES="$(TAG_LIMIT_RTL)"
 
 # CONE OF THE PATCH
 # The logic that the patch adds, bounded at nets of the routed netlist, is synthesized on its own,
@@ -128,5 +130,34 @@ $(TAG_LIMIT_FINAL).gds: $(TAG_LIMIT_FINAL).def flow/gds_merge.py
 
 .PHONY: eco-tag-limit
 eco-tag-limit: $(TAG_LIMIT_FINAL).gds $(TAG_LIMIT_DESIGN) eco-tag-limit-synth
+
+# OWN CHECKS ON THE ECO
+# The scan shift and four-state reset checks of the frozen design run on the ECO's netlist and its
+# chain list; the equivalence check proves it against the patched RTL.
+TAG_LIMIT_CHECK_SETTINGS = STITCHED_NETLIST=$(TAG_LIMIT_FINAL).v SCAN_CHAINS=$(TAG_LIMIT_LAYOUT_DIR)/scan_chains.tsv \
+	CHECKS_DIR=$(TAG_LIMIT_DIR)/checks
+
+.PHONY: check-scan-shift-tag-limit check-reset-x-tag-limit eco-tag-limit-checks
+check-scan-shift-tag-limit: $(TAG_LIMIT_FINAL).v
+	$(MAKE) --no-print-directory check-scan-shift $(TAG_LIMIT_CHECK_SETTINGS)
+
+check-reset-x-tag-limit: $(TAG_LIMIT_FINAL).v
+	$(MAKE) --no-print-directory check-reset-x-layout $(TAG_LIMIT_CHECK_SETTINGS)
+
+TAG_LIMIT_OWN_CHECKS := equiv-tag-limit check-scan-shift-tag-limit check-reset-x-tag-limit test-eco-gate-search-fails
+
+eco-tag-limit-checks: $(TAG_LIMIT_OWN_CHECKS)
+
+# PICTURE
+# The ECO's cells, selected, in the frame of the region they cover.
+TAG_LIMIT_PICTURE_CELLS := tag_limit_* issue.tags_in_use* issue.limit_* issue.tag_limit_copy* regport.control_tag_limit*
+
+$(TAG_LIMIT_FINAL)_cells.png: $(TAG_LIMIT_FINAL).def flow/picture_eco.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_CELLS="$(TAG_LIMIT_PICTURE_CELLS)" \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit flow/picture_eco.tcl \
+		> $(TAG_LIMIT_LAYOUT_DIR)/picture.log 2>&1 || { tail -n 20 $(TAG_LIMIT_LAYOUT_DIR)/picture.log; exit 1; }
+
+.PHONY: eco-tag-limit-picture
+eco-tag-limit-picture: $(TAG_LIMIT_FINAL)_cells.png
 
 endif

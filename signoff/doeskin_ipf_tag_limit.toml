@@ -12,14 +12,12 @@ def = "$build/eco/tag_limit/layout/8_tag_limit.def"
 gds = "$build/eco/tag_limit/layout/8_tag_limit.gds"
 
 # FROZEN
-# The ECO edits release 1.3's final database. The netlist, the logic and the clock tree change by
-# the ECO's own cells and the clock pins of its flops, so they are not kept; fillers give up their
-# sites to the new cells and are placed again.
+# The ECO edits release 1.3's final database. The netlist and the logic change by the ECO's own cells,
+# and the clock tree by the clock pins of its flops, so these are not kept. Placement is kept: the
+# new cells take free sites and no cell of release 1.3 moves.
 [frozen]
-start = "$build/layout/7_eco.odb"
+start = "$build/layout/7_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "fillers are taken out before the ECO's cells are placed in free sites, and filled in again after"
 
 # ECO GOALS
 # Set from the estimate of the specification (Tag limit) before the first ECO run: about 125 cells,
