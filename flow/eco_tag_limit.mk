@@ -45,12 +45,16 @@ TAG_LIMIT_LAYOUT_DIR := $(TAG_LIMIT_DIR)/layout
 TAG_LIMIT_FINAL := $(TAG_LIMIT_LAYOUT_DIR)/8_tag_limit
 
 # The ECO's netlist keeps the registers of release 1.3's synthesis, so that synthesis's hints guide
-# the pairing of registers.
+# the pairing of registers. It holds the limit twice, one copy on each side of the block, and the
+# copies may power up unequal, which no state of the RTL matches; so the proof starts from both
+# resets, where release 1.3's proof starts from any state.
+include tools/equiv_reset.mk
+
 .PHONY: equiv-tag-limit
 equiv-tag-limit: $(TAG_LIMIT_DESIGN) $(SYNTH_NETLIST)
 	mkdir -p $(TAG_LIMIT_DIR)/equiv
 	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_DIR=$(TAG_LIMIT_DIR)/equiv \
-		FINAL_NETLIST=$(TAG_LIMIT_FINAL).v RTL_FILES="$(TAG_LIMIT_RTL)"
+		FINAL_NETLIST=$(TAG_LIMIT_FINAL).v RTL_FILES="$(TAG_LIMIT_RTL)" EQUIV_JOB_TEMPLATE=$(EQUIV_RESET_JOB)
 
 # CONE OF THE PATCH
 # The logic that the patch adds, bounded at nets of the routed netlist, is synthesized on its own,
