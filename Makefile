@@ -149,8 +149,13 @@ clean-synth:
 
 # LAYOUT
 include flow/layout.mk
-include flow/handoff.mk
 include flow/eco_tag_limit.mk
+
+# The chip receives the tag limit ECO's block, release 1.4.
+HANDOFF_FINAL := $(TAG_LIMIT_FINAL)
+HANDOFF_LAYOUT_DIR := $(TAG_LIMIT_LAYOUT_DIR)
+HANDOFF_STAGE := 8_tag_limit
+include flow/handoff.mk
 include tests/checks.mk
 
 # SIGN-OFF

@@ -18,6 +18,10 @@ layout" below:
 - ``make handoff`` builds the views from a layout whose ``7_eco.def`` and ``7_eco.v`` equal those
   of run 16 byte for byte, so both describe the same layout.
 
+The chip receives release 1.4, the tag limit ECO on that layout (``runs/eco-tag-limit.rst``):
+237 cells added in free sites, no cell of release 1.3 moved or removed, and the pins, outline,
+macros and memory map unchanged. The hand-off views below are built from the ECO's database.
+
 Figures that rest on the SRAM macros' views are estimates, because the kit gives those macros a
 typical Liberty view only. They are marked as such where they appear.
 
@@ -185,6 +189,19 @@ The block can send two requests a cycle. To sustain that rate, L2 must keep both
 return each credit within about five cycles of accepting the request, because 16 tags at two a
 cycle come round every eight cycles and a returned tag is granted again two cycles after its
 return at the earliest. A slower L2 limits the rate to 16 requests per round trip of a tag.
+
+Tag limit
+=========
+
+From release 1.4, firmware can bound the L2 miss-status entries that prefetch holds, so that demand
+misses keep the rest. CONTROL[12:8] is TAG_LIMIT, 16 after a core reset (no limit beyond the 16
+tags), and a CONTROL write changes it only with bit 15 set; a write with bit 15 at 0, such as
+release 1.3's write of 1, sets enable alone and keeps the limit. A new limit binds before the
+first ``clk`` cycle that begins after the rise of ``reg_ack``. A lower limit takes no tag back:
+prefetch grants wait until L2 returns enough tags. At a limit L, with L2 returning each credit r
+cycles after it accepts the request, prefetch sends about L / (r + 3) requests a cycle, up to 2
+(1.14 at L = 8 and r = 4). STATUS[15:8] still counts the free tags of all 16. The interface
+specification gives the rules ("The tag limit").
 
 L1I and register port
 =====================

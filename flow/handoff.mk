@@ -1,6 +1,9 @@
 # HAND-OFF
-# The block's views for chip integration, built from the routed layout in LAYOUT_DIR and read back
-# with the open timer and KLayout. Nothing here is committed but doc/memory_map.rst.
+# The block's views for chip integration, built from the routed layout in HANDOFF_LAYOUT_DIR and
+# read back with the open timer and KLayout. Nothing here is committed but doc/memory_map.rst.
+HANDOFF_FINAL ?= $(HANDOFF_FINAL)
+HANDOFF_LAYOUT_DIR ?= $(LAYOUT_DIR)
+HANDOFF_STAGE ?= $(FINAL_STAGE)
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_TAGS := SS TT FF
@@ -20,8 +23,9 @@ HANDOFF_PIN_CLEARANCE := 0.1
 HANDOFF_OUTPUT_LOAD := $(shell sed -n 's/^set_load \([0-9.]*\) .*/\1/p' $(SDC_FUNC))
 HANDOFF_MODEL_LIMIT_PS := 40
 
-HANDOFF_LAYOUT := $(FINAL).odb
-HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+HANDOFF_LAYOUT := $(HANDOFF_FINAL).odb
+HANDOFF_ENV = $(LAYOUT_ENV) LAYOUT_DIR=$(abspath $(HANDOFF_LAYOUT_DIR)) FINAL_STAGE=$(HANDOFF_STAGE) \
+	HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 handoff_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
 # STAMPS
@@ -45,14 +49,14 @@ endef
 
 # COPIES
 # The GDS is the file that sign-off's DRC and LVS judge ([files] gds in the sign-off configuration).
-$(eval $(call handoff_stamp,gds,$(FINAL).gds))
-$(eval $(call handoff_stamp,netlist,$(FINAL).v))
+$(eval $(call handoff_stamp,gds,$(HANDOFF_FINAL).gds))
+$(eval $(call handoff_stamp,netlist,$(HANDOFF_FINAL).v))
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_STAMPS)/gds.sha256
-	cp $(FINAL).gds $@
+	cp $(HANDOFF_FINAL).gds $@
 
 $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_STAMPS)/netlist.sha256
-	cp $(FINAL).v $@
+	cp $(HANDOFF_FINAL).v $@
 
 # PARASITICS
 # Extracted by the open extractor from the final DEF, as sign-off extracts it, and not copied
@@ -60,7 +64,7 @@ $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_STAMPS)/netlist.sha256
 HANDOFF_SPEF := $(HANDOFF_WORK)/$(DESIGN).spef
 HANDOFF_CORNER_SPEF := $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_DIR)/$(DESIGN).$(corner).spef)
 
-$(eval $(call handoff_stamp,spef,$(FINAL).def flow/handoff_spef.tcl flow/settings/final.tcl $(LAYOUT_COMMON),OPENROAD=$(OPENROAD)))
+$(eval $(call handoff_stamp,spef,$(HANDOFF_FINAL).def flow/handoff_spef.tcl flow/settings/final.tcl $(LAYOUT_COMMON),OPENROAD=$(OPENROAD)))
 
 $(HANDOFF_SPEF) $(HANDOFF_CORNER_SPEF) &: $(HANDOFF_STAMPS)/spef.sha256
 	$(HANDOFF_ENV) $(OPENROAD) -no_splash -exit flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
@@ -98,7 +102,7 @@ $(HANDOFF_DIR)/liberty.rpt: $(HANDOFF_STAMPS)/liberty.sha256
 		--report $@.new && mv $@.new $@
 
 # ABSTRACT
-$(eval $(call handoff_stamp,lef,$(FINAL).odb flow/handoff_lef.tcl scripts/handoff_lef.py $(HANDOFF_TOOL_FILES),\
+$(eval $(call handoff_stamp,lef,$(HANDOFF_FINAL).odb flow/handoff_lef.tcl scripts/handoff_lef.py $(HANDOFF_TOOL_FILES),\
 	OBSTRUCTED=$(HANDOFF_OBSTRUCTED) CLEARANCE=$(HANDOFF_PIN_CLEARANCE)))
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_STAMPS)/lef.sha256
@@ -106,16 +110,16 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_STAMPS)/lef.sha256
 	$(PYTHON) scripts/handoff_lef.py --abstract $(HANDOFF_WORK)/$(DESIGN).abstract.lef --out $@ \
 		--layers "$(HANDOFF_OBSTRUCTED)" --clearance $(HANDOFF_PIN_CLEARANCE)
 
-$(eval $(call handoff_stamp,pins,$(HANDOFF_DIR)/$(DESIGN).lef $(FINAL).def scripts/handoff_compare.py,\
+$(eval $(call handoff_stamp,pins,$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_FINAL).def scripts/handoff_compare.py,\
 	COVERED=$(HANDOFF_OBSTRUCTED)))
 
 $(HANDOFF_DIR)/pins.rpt: $(HANDOFF_STAMPS)/pins.sha256
-	$(PYTHON) scripts/handoff_compare.py pins --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(FINAL).def \
+	$(PYTHON) scripts/handoff_compare.py pins --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(HANDOFF_FINAL).def \
 		--covered "$(HANDOFF_OBSTRUCTED)" --report $@.new && mv $@.new $@
 
 # MEMORY MAP
-MEMORY_MAP_INPUTS := $(FINAL).v $(FINAL).def
-MEMORY_MAP = $(PYTHON) scripts/memory_map.py --netlist $(FINAL).v --def $(FINAL).def
+MEMORY_MAP_INPUTS := $(HANDOFF_FINAL).v $(HANDOFF_FINAL).def
+MEMORY_MAP = $(PYTHON) scripts/memory_map.py --netlist $(HANDOFF_FINAL).v --def $(HANDOFF_FINAL).def
 MEMORY_MAP_CASE := tests/cases/memory_map_wrong_way.awk
 
 $(eval $(call handoff_stamp,memory_map,$(MEMORY_MAP_INPUTS) scripts/memory_map.py))
@@ -189,7 +193,7 @@ test-handoff-checks-fail: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).
 		$(HANDOFF_WORK)/port_timing_FF.tsv $(HANDOFF_PIN_CASE) scripts/handoff_compare.py scripts/handoff_readback.py
 	@rm -rf $(HANDOFF_CASE_DIR) && mkdir -p $(HANDOFF_CASE_DIR)
 	@awk -f $(HANDOFF_PIN_CASE) $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_CASE_DIR)/$(DESIGN).lef
-	@if $(PYTHON) scripts/handoff_compare.py pins --lef $(HANDOFF_CASE_DIR)/$(DESIGN).lef --def $(FINAL).def \
+	@if $(PYTHON) scripts/handoff_compare.py pins --lef $(HANDOFF_CASE_DIR)/$(DESIGN).lef --def $(HANDOFF_FINAL).def \
 		--covered "$(HANDOFF_OBSTRUCTED)" --report $(HANDOFF_CASE_DIR)/pins.rpt > /dev/null; then \
 		echo "FAIL: the pin comparison passes $(HANDOFF_PIN_CASE)"; exit 1; fi
 	@grep "FAIL: clk:" $(HANDOFF_CASE_DIR)/pins.rpt
@@ -216,8 +220,8 @@ $(eval $(call handoff_stamp,contents,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS)))
 
 $(HANDOFF_DIR)/contents.txt: $(HANDOFF_STAMPS)/contents.sha256
 	@cd $(HANDOFF_DIR) && { \
-		echo "Hand-off of $(DESIGN) from $(abspath $(LAYOUT_DIR))"; \
-		echo "GDS as judged by sign-off: $$(sha256sum < $(abspath $(FINAL)).gds | cut -c1-16)"; \
+		echo "Hand-off of $(DESIGN) from $(abspath $(HANDOFF_LAYOUT_DIR))"; \
+		echo "GDS as judged by sign-off: $$(sha256sum < $(abspath $(HANDOFF_FINAL)).gds | cut -c1-16)"; \
 		echo; ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{printf "%12d  %s\n", $$5, $$9}'; \
 		echo; sha256sum $(notdir $(HANDOFF_VIEWS)); \
 		echo; for run in $(HANDOFF_READBACKS); do echo "timer read-back $$run:"; \
