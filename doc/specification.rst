@@ -347,9 +347,12 @@ Structure:
   ``l2_idle`` or of a free tag changes neither.
 
 Cost. The estimate before the ECO was 12 flops and about 125 cells. The review added the count's
-own update and the resets (about 155 cells, 20 um2). The cone as synthesized for the ECO has 182
-cells and 19.9 um2, because it forms the room and the count's next values ahead and lets the
-cycle's grants select among them last (below).
+own update and the resets (about 155 cells, 20 um2). The ECO added 237 cells
+(``runs/eco-tag-limit.rst``): the cone of 195 cells and 22.5 um2, which forms the room and the
+count's next values ahead, lets the cycle's grants select among them last, and keeps a second copy
+of the limit beside the count (5 more flops), because one set of limit flops could not reach both
+the register port's read-back and the count within the cycle; 26 buffers through which the cone
+reads register nets with little slack; and 16 repair buffers.
 
 Depth. The flags are registered, so the pick's grant path gains no level. In the routed release
 1.3 netlist each credit gate is the AND of a free-tag term, which lies on the pick's worst paths,
@@ -360,6 +363,9 @@ with 113 to 133 ps of setup slack at SS, while the free-tag terms have 53 to 65 
 worst path (``tracker.entry[11].static_q[30]`` to ``tracker.stage2_line[1][20]``, +33.8 ps) does
 not pass them. The grants reach the count and flags last: in run 22's database the grant nets
 reach the ``recent_valid`` flops with 326 ps of setup slack at SS.
+
+In the ECO, run 22's worst path and slack stay as they were (+33.96 ps at SS in sign-off), and the
+worst new path has +25.3 ps in the flow's own timing.
 
 The ECO script finds its points by query in the routed database: the registers by name (tag
 flops, wait flag, return and tag input registers, the access sequencer's state, address and write

@@ -220,6 +220,18 @@ every run).
      - no edge short of tracks
      - 0 router, 0 deck (98 of 486 windows)
      - 17,107
+   * - 23 eco-tag-limit
+     - 173eae5 (ECO run E14 on run 22's database)
+     - SIGNOFF FAIL, 27 checks passed; frozen (an unmatched exception, passes once dropped), goals
+       (nets rerouted 586 of 500) and record (no row yet) failed
+     - +34.0 (sign-off)
+     - 0
+     - +10.1 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (sample)
+     - 17,134
+
+The ECO runs E1 to E14 before run 23 are in ``eco-tag-limit.rst``.
 
 RTL freeze
 ==========
@@ -228,6 +240,7 @@ The RTL is frozen at commit e4fbbdf, after the first full pass. Later RTL change
 from a report, a review or a failing test, and get a run record. The third review's fixes (commit
 badd30e) and the AR-2 fix of the area review (commit e1ebaf8) are the only such changes so far;
 runs 7 and 15 lay them out. The candidates of the sixth area attempt (runs 18 to 21) were not kept.
+The tag limit of release 1.4 is a patch applied to a copy (``eco/tag_limit/``), not an RTL change.
 
 Paths of the review
 ===================
@@ -245,7 +258,8 @@ Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-
 `Sign-off on 6f1ee4f <signoff-pass.rst>`_, `Scan hold buffers and the hold target <scan-hold.rst>`_,
 `Layout of the third review's RTL <third-review-layout.rst>`_, `Sign-off on 08db3bd <signoff-08db3bd.rst>`_,
 `Area recovery <area-recovery.rst>`_ (runs 9 to 15 and 17 to 21), `Release 1.1 <release-1.1.rst>`_,
-`Release 1.2 <release-1.2.rst>`_ (run 16), `Release 1.3 <release-1.3.rst>`_ (run 22).
+`Release 1.2 <release-1.2.rst>`_ (run 16), `Release 1.3 <release-1.3.rst>`_ (run 22),
+`Tag limit ECO <eco-tag-limit.rst>`_ (runs E1 to E14 and 23).
 ``runs/signoff.csv`` holds the figures of run 22, the last run made with ``--record``, which equal
 those of runs 15 and 16. ``layout.png`` is the routed picture of run
 15 (``7_eco.png`` from ``make layout-picture``), reduced to half size with 32 colours by

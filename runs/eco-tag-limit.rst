@@ -1,0 +1,240 @@
+==================
+Tag limit ECO
+==================
+
+Release 1.4 adds TAG_LIMIT (CONTROL[12:8], written with CONTROL[15]) as a functional ECO on the
+routed database of release 1.3 (run 22's layout, ``build/layout/7_eco.odb``). The specification
+("Tag limit") gives the structure and the design review ("Tag limit review") the findings that
+shaped it. The RTL and scripts of release 1.3 are unchanged, and ``make`` still rebuilds run 22's
+database byte for byte. The RTL and test changes are patches in ``eco/tag_limit/``, the ECO is
+``flow/eco_tag_limit.tcl`` on the routed database, and ``signoff/doeskin_ipf_tag_limit.toml``
+judges it.
+
+The ECO
+=======
+
+The patch's logic, bounded at nets of the routed netlist, is the cone ``eco/tag_limit/cone.v``,
+synthesized on its own without clock gates (195 cells, 22.5 um2, 17 flops). The script finds
+every point by query:
+
+- registers by their RTL names: the tag flops, the wait flag, the return and tag input registers,
+  the access sequencer's state, address, write flag and write data bits 8 to 12 and 15, the read
+  data flops of bits 8 to 12 and the core reset synchronizer,
+- the grant nets behind the D pins of ``issue.recent_valid[0]`` and ``[1]``,
+- the credit gates' wait and channel terms by function (``scripts/eco_gate_nets.py``):
+  ``net30810`` for the first grant (one load) and ``_034376_`` and its complement ``net33174``
+  for the second (five loads and one).
+
+It creates the cone's cells with odb, since OpenROAD links whole designs only, takes over the
+loads of the three terms and the D pins of the read data flops, and reads register nets with less
+than 150 ps of setup slack through 26 buffers at their drivers (the 16 tag flops, the write flag
+and others). With every cell of release 1.3 locked, legalization puts the new cells in free sites;
+21 of them landed up to 15.0 um from their start, because the issue region has little room. The
+17 new flops share the clock leaf of ``issue.recent_valid[0]`` (the count, flags and the issue
+side's copy of the limit) or ``regport.control_enable`` (the register port's copy) and sit beside
+those flops, and they are stitched into one chain in front of ``lookup.bank_key_lane[21]``. The
+touched nets are routed incrementally, repair on the extracted wires may size and buffer only the
+new cells (every old cell and net is do-not-touch) and added 16 buffers, and the touched nets are
+routed again.
+
+.. list-table:: Netlist difference against run 22
+   :header-rows: 1
+
+   * - Change
+     - Cells
+   * - cone logic (``tag_limit_*``)
+     - 178
+   * - cone flops (SDFHx1, scan): ``regport.control_tag_limit[4:0]``, ``issue.tag_limit_copy[4:0]``,
+       ``issue.tags_in_use[4:0]``, ``issue.limit_one``, ``issue.limit_two``
+     - 17
+   * - tap buffers (BUFx2 SLVT)
+     - 26
+   * - repair buffers
+     - 16
+   * - added in all (134 LVT, 103 SLVT)
+     - 237
+   * - removed, resized, moved
+     - 0, 0, 0
+
+The final netlist has 122,293 cells against run 22's 122,056.
+
+.. figure:: eco-tag-limit.png
+
+   The ECO's cells, selected, on the routed block (``make eco-tag-limit-picture``, wires left
+   out). Most sit in the issue region at the top middle; the register port's copy of the limit and
+   its read-back sit west, and the taps beside their drivers.
+
+Timing
+======
+
+.. list-table:: Against run 22
+   :header-rows: 1
+
+   * - Figure
+     - Run 22 (release 1.3)
+     - ECO
+   * - flow setup, SS
+     - +21.7 ps
+     - +21.7 ps (worst new path +25.3 ps)
+   * - flow hold
+     - +9.7 ps
+     - +9.7 ps
+   * - sign-off setup, SS, both modes (run 23)
+     - +33.8 ps
+     - +33.96 ps, the same path (``tracker.entry[11].static_q[30]`` to
+       ``tracker.stage2_line[1][20]``)
+   * - sign-off hold, FF, both modes (run 23)
+     - +10.0 ps
+     - +10.05 ps, the same kind of path (a scan link in the lookup stage)
+   * - hand-off read-back, SS setup / FF hold
+     - +33.84 / +9.98 ps
+     - +33.96 / +10.05 ps
+
+Sign-off
+========
+
+Run 23 is ``signoff run signoff/doeskin_ipf_tag_limit.toml -j 4`` on commit 173eae5 and the ECO
+database of run E14 (``build/eco/tag_limit/layout/8_tag_limit.*``), 91 minutes, with one change in
+the configuration that commit 5aab4aa holds: the frozen table starts from release 1.3's DEF, since
+sign-off's database reader refused the newer schema of the ODB (an earlier start of the run failed
+on it). It ended SIGNOFF FAIL with 27 checks passed and three failed:
+
+- ``frozen``: the five kept items passed (ports, pins, pin order, outline, placement: 0 changes
+  each), but the table's exception for fillers matched no change, which fails the check. Commit
+  5aab4aa drops the exception, and ``signoff run ... --only frozen`` on it passed 5 of 5.
+- ``goals``: 9 of 10; nets rerouted 586 against the ECO's goal of 500 (listed in
+  ``signoff/pending`` with its cause).
+- ``record``: ``runs/signoff.csv`` has no row for the ECO's configuration yet. A run with
+  ``--record`` writes them; it is the next run of the ECO.
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, placement, grid, crossings, bench, macros, coverage, lvs,
+         electrical, parasitics, slack (36 of 36), corners, power, equiv, ir, rtl, routing,
+         gatesim (24 of 24), drc, constrained, clocks, exceptions, sdc, mutants
+   N/A   antenna, rebuilt, levels, faults
+   equiv registers   15865 of 15865 registers' next states proved equal to the synthesised netlist
+   rtl registers     15862 of 15865 proved equal to the RTL; 0 differences in 64 random runs of
+                     20000 cycles (3 points rest on them: issue.free_tags[1] to [3])
+   mutants all       29 of 30 caught; control 20 of 20 (survivor 23, as in release 1.3)
+   coverage          lines 99.599 %, branches 99.39 %
+   ir drop           VDD 1.6283 %, VSS 2.418 %
+   frozen figures    cells_added 237, cells_removed 0, cells_resized 0, cells_moved 0,
+                     nets_rerouted 586
+
+Power is 197.8 mW over the workload run's steady window at the limit of 16, where run 22 gave 172.8
+mW over its whole workload run; the patched run adds windows at limits 8 and 2 after the steady
+one, so the ECO's configuration takes the steady window.
+
+Own checks on the ECO: scan shift through all 16 chains (15,865 scan flops, 1,143 shift cycles)
+and the four-state reset check pass on its netlist and chain list; the gate search refuses the
+broken netlist. ``make equiv-tag-limit`` (the equivalence checker on the ECO's netlist against the
+patched RTL) found no relation between the registers from power-up, with either synthesis's hints
+(exit 2, twice), because the two copies of the limit may power up unequal; the job from both
+resets ran out of its budget at 2,438 s (exit 2), and a third job, from reset with registers that
+no reset sets chosen after it, is listed under Open. Sign-off's ``equiv`` proved the netlist equal to the patched RTL's
+synthesis, and its ``rtl`` check proved 15,862 of 15,865 registers against the patched RTL.
+
+``make handoff`` built the views of the ECO's block and read each back: +33.96 ps setup at SS and
++10.05 ps hold at FF, models against block 32.25 ps at most (limit 40), pins 0 differences, KLayout
+pass, memory map unchanged. CI (``bash .ci/run`` on a clean checkout of 5aab4aa with an empty
+HOME) passed 27 steps, 0 failed, the five ECO steps among them.
+
+Attempts
+========
+
+Fourteen ECO runs preceded the one above. Each changed what the previous one showed, and flow
+setup slack is the worst of the whole block in the flow's own extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 14 40
+
+   * - Run
+     - Change
+     - Flow setup
+     - Cause of the miss
+   * - E1
+     - first script
+     - none
+     - the cone's netlist was read as one cell (a regular expression matched across statements)
+   * - E2
+     - repair on global routes of the whole block
+     - -73 ps
+     - the do-not-touch lists did not hold and repair resized 387 old cells; the estimates of old
+       nets were worse than their extraction. Repair moved to the extracted wires, with do-not-touch
+       set on each old cell and net
+   * - E3
+     - route, extract, then repair; new flops on the nearest ungated leaf
+     - -346 ps
+     - the nearest leaves had 80 ps less latency than the tag flops, and synthesis took the late
+       grants into a full-adder chain
+   * - E4
+     - grant flops' leaf; grants late in the cone's constraints
+     - -99 ps
+     - the return mux, count and compare formed a 17-level path from the return tag flops
+   * - E5
+     - room and count formed ahead from flops, grants and returns select last (RTL in the same
+       form)
+     - -37.7 ps
+     - an AND on the free-tag term of the second grant, placed 30 um off, on the pick's paths
+   * - E6
+     - credit gates rebuilt in place (OR2x6 to OA21x2, BUFx6f to AND2x4)
+     - -35.3 ps
+     - the grant path into the flags
+   * - E7
+     - grants later in the cone's constraints
+     - -9.7 ps
+     - the cone's 16 pins on the tag flops slowed them by 27 ps, and the OA21x2 is weaker than the
+       OR2x6
+   * - E8
+     - tap buffers on the tag flops; tag flops' leaf
+     - -0.1 ps
+     - the rebuilt gates on the free-tag terms
+   * - E9
+     - gating moved to the wait and channel terms (110 to 133 ps of slack)
+     - -23.1 ps, hold -61 ps
+     - the flag flops on a leaf that their own far wire delayed to 477 ps
+   * - E10
+     - new flops placed beside the flop whose leaf they take
+     - -397.7 ps
+     - the limit flops beside the register port, far from the count
+   * - E11
+     - all new flops beside the grant flops
+     - -264.4 ps
+     - one net from the limit flops to both the count and the read-back across the block
+   * - E12
+     - one copy of the limit on each side
+     - +4.6 ps
+     - the new flags' paths, and the burst queue's gates slowed by the cone's load on the write
+       flag
+   * - E13
+     - tap buffers on every register net with less than 150 ps of slack
+     - +22.0 ps
+     - correct timing, wrong function: the cone's synthesis had put the ten limit flops behind a
+       clock gate, which the script left out, so the limit lost its value after reset. The
+       four-state reset check on the ECO netlist saw no request and read CONTROL[12:8] as 0; a tap
+       buffer and its net had one name, which sign-off's netlist reader refused
+   * - E14
+     - cone without clock gates, distinct names
+     - +21.7 ps
+     - the run above
+
+The gate search and the equivalence check are the ECO's guards against a wrong point. The search
+refuses a netlist in which no net carries a term (``make test-eco-gate-search-fails``).
+
+Open
+====
+
+- Nets rerouted: 586 against the goal of 500 (``signoff/pending``). The ECO's own new nets and the
+  release 1.3 nets that it reads or takes over come to about 300; the rest are nets that the
+  incremental global routes moved to clear the overflow that the new wires left (23 and 30 in the
+  two routing passes).
+- ``make equiv-tag-limit`` has not proved the ECO's netlist against the patched RTL: from
+  power-up (mode replace) the two copies of the limit have no RTL state to match, and from reset the
+  search ran out of its budget. Sign-off's ``equiv`` (full proof against the patched synthesis) and
+  ``rtl`` (15,862 of 15,865 registers and every output and macro input proved, the rest on random
+  cycles) passed.
+- The record of the ECO's figures (``--record``), the whole ``make signoff`` on a clean checkout
+  with both configurations, the release runs and the tag ``v1.4`` have not been made.
+- The bench weaknesses of the new cases are listed in ``tb/README.rst``; survivor 23 stays.
