@@ -131,14 +131,14 @@ and the four-state reset check pass on its netlist and chain list; the gate sear
 broken netlist. ``make equiv-tag-limit`` (the equivalence checker on the ECO's netlist against the
 patched RTL) found no relation between the registers from power-up, with either synthesis's hints
 (exit 2, twice), because the two copies of the limit may power up unequal; the job from both
-resets ran out of its budget at 2,438 s (exit 2), and a third job, from reset with registers that
-no reset sets chosen after it, is listed under Open. Sign-off's ``equiv`` proved the netlist equal to the patched RTL's
+resets ran out of its budget at 2,438 s (exit 2), and so did the job from reset with registers
+that no reset sets chosen after it (2,425 s, exit 2). Sign-off's ``equiv`` proved the netlist equal to the patched RTL's
 synthesis, and its ``rtl`` check proved 15,862 of 15,865 registers against the patched RTL.
 
 ``make handoff`` built the views of the ECO's block and read each back: +33.96 ps setup at SS and
 +10.05 ps hold at FF, models against block 32.25 ps at most (limit 40), pins 0 differences, KLayout
-pass, memory map unchanged. CI (``bash .ci/run`` on a clean checkout of 5aab4aa with an empty
-HOME) passed 27 steps, 0 failed, the five ECO steps among them.
+pass, memory map unchanged. CI (``bash .ci/run`` on clean checkouts of 5aab4aa and of 4befd3e
+with an empty HOME) passed 27 steps, 0 failed, the five ECO steps among them.
 
 Attempts
 ========
