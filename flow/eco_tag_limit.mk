@@ -87,6 +87,18 @@ TAG_LIMIT_GATE_SEARCH = $(PYTHON) scripts/eco_gate_nets.py --liberty $(SLOW_LIBS
 $(TAG_LIMIT_GATES): $(FINAL).v scripts/eco_gate_nets.py tests/liberty_models.py
 	$(TAG_LIMIT_GATE_SEARCH) $< -o $@
 
+# ROOM FOR THE NEW CELLS
+# Free sites of release 1.3 over which its wires cover at least this many of the six M2 tracks
+# inside the row are kept free of the ECO's cells (runs/eco-tag-limit.rst, runs E15 to E21: at 4,
+# 109 nets moved by the route against 216 with none; at 3, cells went 28 um off and a new path
+# missed by 188 ps; at 5, no gain).
+TAG_LIMIT_BUSY_M2_TRACKS := 4
+TAG_LIMIT_BUSY := $(TAG_LIMIT_DIR)/busy_sites.tcl
+
+$(TAG_LIMIT_BUSY): $(FINAL).def scripts/eco_route_room.py $(CELL_LEFS) $(MACRO_LEFS)
+	$(PYTHON) scripts/eco_route_room.py $< $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+		--free 'DECAP*' --free 'FILLER*' --m2-tracks $(TAG_LIMIT_BUSY_M2_TRACKS) -o $@
+
 # The case turns the gate that forms the first grant's wait and channel term in release 1.3's final
 # netlist from an AOI21 into an OAI21, so that no net carries the term, and the search must refuse.
 TAG_LIMIT_GATE_CASE := $(TAG_LIMIT_DIR)/gate_case
@@ -110,11 +122,11 @@ test-eco-gate-search-fails: $(FINAL).v scripts/eco_gate_nets.py tests/liberty_mo
 # The script edits release 1.3's final database into its own folder; no stage of the base flow runs
 # on the ECO's design.
 TAG_LIMIT_ECO_INPUTS := $(FINAL).odb $(FINAL).spef $(LAYOUT_DIR)/scan_chains.tsv $(TAG_LIMIT_CONE) \
-	$(TAG_LIMIT_GATES) flow/eco_tag_limit.tcl flow/settings/eco_tag_limit.tcl flow/settings/route.tcl \
+	$(TAG_LIMIT_GATES) $(TAG_LIMIT_BUSY) flow/eco_tag_limit.tcl flow/settings/eco_tag_limit.tcl flow/settings/route.tcl \
 	flow/settings/final.tcl flow/settings/scan.tcl
 TAG_LIMIT_ENV = $(LAYOUT_ENV) LAYOUT_DIR=$(abspath $(TAG_LIMIT_LAYOUT_DIR)) ECO_START=$(abspath $(FINAL).odb) \
 	ECO_START_SPEF=$(abspath $(FINAL).spef) ECO_CONE=$(abspath $(TAG_LIMIT_CONE)) \
-	ECO_GATES=$(abspath $(TAG_LIMIT_GATES)) ECO_CHAINS_IN=$(abspath $(LAYOUT_DIR)/scan_chains.tsv)
+	ECO_GATES=$(abspath $(TAG_LIMIT_GATES)) ECO_BUSY=$(abspath $(TAG_LIMIT_BUSY)) ECO_CHAINS_IN=$(abspath $(LAYOUT_DIR)/scan_chains.tsv)
 
 $(eval $(call layout_stamp,$(TAG_LIMIT_LAYOUT_DIR)/8_tag_limit.sha256,$(TAG_LIMIT_ECO_INPUTS)))
 

@@ -282,7 +282,30 @@ foreach inst $new_insts {
     error "eco: [$inst getName] has no placed neighbour"
   }
 }
+
+# Free sites over which release 1.3's wires cover most of the row's M2 tracks are blocked while the
+# new cells are legalized (scripts/eco_route_room.py lists them from release 1.3's DEF): a cell there
+# brings pins that the router can reach only by moving those wires, and every net so moved counts as
+# rerouted. The blockages go again once the cells stand.
+source [file normalize $::env(ECO_BUSY)]
+proc eco_block_busy {} {
+  global eco_busy_spans block
+  set made {}
+  foreach span $eco_busy_spans {
+    lassign $span x1 y1 x2 y2
+    lappend made [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  }
+  puts "eco: [llength $made] busy spans blocked"
+  return $made
+}
+proc eco_unblock {made} {
+  foreach blockage $made {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+set busy [eco_block_busy]
 detailed_placement
+eco_unblock $busy
 check_placement
 
 # CLOCKS AND SCAN
@@ -468,7 +491,7 @@ report_worst_slack -min >> $report_dir/eco_routed_timing.rpt
 # release 1.3 is marked do-not-touch.
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[lsearch -exact $new_insts $inst] < 0} {
     $inst setDoNotTouch 1
   }
@@ -494,20 +517,12 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
-# Repair's own buffers and the nets of every new or resized cell are routed again.
+# Repair's own buffers are placed like the ECO's cells, and the nets of every cell that repair
+# added, resized or moved are routed again; the other new nets keep the wires of the first route.
 set added 0
-set touched {}
 foreach inst [$block getInsts] {
-  set added_here [expr {![dict exists $before [$inst getName]]}]
-  if {!$added_here && [lsearch -exact $new_insts $inst] < 0} {
-    continue
-  }
-  incr added $added_here
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend touched [$net getName]
-    }
+  if {![dict exists $before [$inst getName]]} {
+    incr added
   }
 }
 puts "eco: $added cells added by repair"
@@ -517,11 +532,28 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+set busy [eco_block_busy]
 detailed_placement
+eco_unblock $busy
 check_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq \
+        [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched [$net getName]
+    }
+  }
+}
+puts "eco: [llength [lsort -unique $touched]] nets of cells that repair added, resized or moved"
 eco_unwire $touched
 global_route -end_incremental
 eco_route
