@@ -28,14 +28,17 @@ every point by query:
 It creates the cone's cells with odb, since OpenROAD links whole designs only, takes over the
 loads of the three terms and the D pins of the read data flops, and reads register nets with less
 than 150 ps of setup slack through 26 buffers at their drivers (the 16 tag flops, the write flag
-and others). With every cell of release 1.3 locked, legalization puts the new cells in free sites;
-21 of them landed up to 15.0 um from their start, because the issue region has little room. The
+and others). With every cell of release 1.3 locked, legalization puts the new cells in free sites,
+but not in those over which release 1.3's wires cover at least four of the six M2 tracks inside the
+row (``scripts/eco_route_room.py`` lists 130,434 such sites of 587,714 from release 1.3's DEF, and
+the script blocks them while it legalizes); 31 cells landed up to 15.0 um from their start, because
+the issue region has little room. The
 17 new flops share the clock leaf of ``issue.recent_valid[0]`` (the count, flags and the issue
 side's copy of the limit) or ``regport.control_enable`` (the register port's copy) and sit beside
 those flops, and they are stitched into one chain in front of ``lookup.bank_key_lane[21]``. The
 touched nets are routed incrementally, repair on the extracted wires may size and buffer only the
-new cells (every old cell and net is do-not-touch) and added 16 buffers, and the touched nets are
-routed again.
+new cells (every old cell and net is do-not-touch) and added 16 buffers, and the 76 nets of the
+cells that repair added, resized or moved are routed again.
 
 .. list-table:: Netlist difference against run 22
    :header-rows: 1
@@ -51,7 +54,7 @@ routed again.
      - 26
    * - repair buffers
      - 16
-   * - added in all (134 LVT, 103 SLVT)
+   * - added in all (136 LVT, 101 SLVT)
      - 237
    * - removed, resized, moved
      - 0, 0, 0
@@ -75,23 +78,47 @@ Timing
      - ECO
    * - flow setup, SS
      - +21.7 ps
-     - +21.7 ps (worst new path +25.3 ps)
+     - +18.6 ps, a new path (``issue.tag_limit_copy[4]`` to ``issue.limit_two``, through the
+       cone's adders)
    * - flow hold
      - +9.7 ps
      - +9.7 ps
-   * - sign-off setup, SS, both modes (run 23)
+   * - sign-off setup, SS, both modes (run 24)
      - +33.8 ps
-     - +33.96 ps, the same path (``tracker.entry[11].static_q[30]`` to
-       ``tracker.stage2_line[1][20]``)
-   * - sign-off hold, FF, both modes (run 23)
+     - +33.96 ps, the same path of release 1.3 (``tracker.entry[11].static_q[30]`` to
+       ``tracker.stage2_line[1][20]``); every new path has more
+   * - sign-off hold, FF, both modes (run 24)
      - +10.0 ps
-     - +10.05 ps, the same kind of path (a scan link in the lookup stage)
-   * - hand-off read-back, SS setup / FF hold
-     - +33.84 / +9.98 ps
-     - +33.96 / +10.05 ps
+     - +9.98 ps, the same kind of path (a scan link in the lookup stage)
 
 Sign-off
 ========
+
+Run 24 is ``signoff run signoff/doeskin_ipf_tag_limit.toml -j 8 --record`` on a clean checkout of
+commit e81833c (the ECO of run E20), which first rebuilt release 1.3's layout (its final DEF byte
+for byte equal to run 22's) and then the ECO (its DEF byte for byte equal to run E20's). It took
+50 minutes and ended **SIGNOFF PASS, 28 checks passed**; not applicable: antenna (the kit has no
+rules), rebuilt, levels, faults (none listed), record (the run wrote the ECO's 21 figures to
+``runs/signoff.csv``) and lock (the checkout stood outside the project's folder, so sign-off found
+no locked limits to compare; ``signoff lock`` in the project passed, 0 of 7 files changed).
+
+.. code-block:: text
+
+   PASS  placement, size, structure, grid, bench (16 of 16), crossings, design, frozen (5 of 5),
+         macros, coverage, parasitics, electrical, slack (36 of 36), corners, lvs, equiv, power,
+         routing, gatesim (24 of 24), ir, rtl, drc, mutants, exceptions, constrained, clocks,
+         sdc, goals (10 of 10)
+   goals             cells_added 237 (at most 250), cells_removed 0, cells_moved 0,
+                     nets_rerouted 418 (at most 500), setup 0.033964 ns (at least 0.02),
+                     hold 0.009978 ns (at least 0.005), lookups 4, L2 requests 2,
+                     first request 9 cycles, die 46,694 um2
+   equiv registers   15865 of 15865 registers' next states proved equal to the synthesised netlist
+   rtl registers     15862 of 15865 proved equal to the RTL; 325 of 325 outputs and 2384 of 2384
+                     macro inputs proved; 0 differences in 64 random runs of 20000 cycles
+   mutants           all 96.7 % (29 of 30, survivor 23 as in release 1.3); control 100 %
+   coverage          lines 99.599 %, branches 99.39 %
+   ir drop           VDD 1.6286 %, VSS 2.418 % (16.9 mV)
+   power             197.77 mW over the steady window (estimate: macros from Liberty)
 
 Run 23 is ``signoff run signoff/doeskin_ipf_tag_limit.toml -j 4`` on commit 173eae5 and the ECO
 database of run E14 (``build/eco/tag_limit/layout/8_tag_limit.*``), 91 minutes, with one change in
@@ -126,7 +153,7 @@ Power is 197.8 mW over the workload run's steady window at the limit of 16, wher
 mW over its whole workload run; the patched run adds windows at limits 8 and 2 after the steady
 one, so the ECO's configuration takes the steady window.
 
-Own checks on the ECO: scan shift through all 16 chains (15,865 scan flops, 1,143 shift cycles)
+Own checks on the ECO of run 23: scan shift through all 16 chains (15,865 scan flops, 1,143 shift cycles)
 and the four-state reset check pass on its netlist and chain list; the gate search refuses the
 broken netlist. ``make equiv-tag-limit`` (the equivalence checker on the ECO's netlist against the
 patched RTL) found no relation between the registers from power-up, with either synthesis's hints
@@ -218,7 +245,55 @@ setup slack is the worst of the whole block in the flow's own extraction.
    * - E14
      - cone without clock gates, distinct names
      - +21.7 ps
-     - the run above
+     - sign-off run 23; nets rerouted 586 against the goal of 500 (below)
+   * - E15
+     - the second route takes up only the nets of cells that repair added or resized; the global
+       route may end with overflow (``-allow_congestion``)
+     - +21.7 ps
+     - nets rerouted 546: the second route now moves 21 old nets, the first still 216
+   * - E16
+     - as E15, with every net of release 1.3 named to the detailed router as routed first
+       (``-first_nets``)
+     - +21.7 ps
+     - 574: worse, so not kept
+   * - E17
+     - as E15, with no layer adjustment in the ECO's global route
+     - +21.7 ps
+     - 546: no change, so not kept
+   * - E18
+     - as E15, with no rounds against overflow in the global route (``-congestion_iterations 0``)
+     - +20.4 ps
+     - 544: the first route still moves 216 old nets, so the global route is not their cause
+   * - E19
+     - as E15, with the free sites blocked during legalization where old wires cover 3 or more
+       of the row's 6 inner M2 tracks (65.8% of the free sites)
+     - -187.8 ps
+     - 405 nets rerouted, but 39 cells went up to 28.6 um off (``issue.tags_in_use[4]``)
+   * - E20
+     - as E19 at 4 or more tracks (22.2% of the free sites)
+     - +18.6 ps (worst new path, ``issue.tag_limit_copy[4]`` to ``issue.limit_two``)
+     - 418 nets rerouted (241 new, 68 with changed pins, 109 moved); kept. The same run without
+       ``-allow_congestion`` wrote the same DEF byte for byte, so that option was dropped
+   * - E21
+     - as E19 at 5 or more tracks (8.1% of the free sites)
+     - +21.7 ps
+     - 525 nets rerouted: the first route moved 216 old nets, as with no blockage
+
+Runs E15 to E21 went after the nets that the ECO moved without touching them. In E14, the 586
+nets rerouted were 241 new nets, 68 nets whose pins changed and 277 nets that only changed their
+wires (a comparison of the NETS sections of the two DEFs, which gave sign-off's count exactly).
+The first route moved 216 of those 277 and the second the rest. Of the 216, 213 had their changed
+wires within 2 um of a new cell, the removed pieces were mostly on M2 (575) and M3 (386), and the
+router's first iteration found 293 violations, 240 of them M2 spacing and shorts: the router moved
+release 1.3's M2 wires that ran over the free sites where new cells now had pins. The global
+route's rounds against overflow (E18) and its layer adjustment (E17) changed nothing of that, and
+naming the old nets first to the router made it worse (E16). Keeping the new cells off sites whose
+M2 tracks are mostly taken (E20) halved the moved nets, at the price of 3 ps on the worst new
+path; at 3 tracks the cells went too far (E19), and at 5 the blockage left the moves as they were
+(E21). ``signoff run ... --only slack,frozen,goals`` on E20's DEF read +33.96 ps setup at SS (the
+same release 1.3 path as before, so every new path has more), +9.98 ps hold at FF, frozen 5 of 5
+and nets rerouted 418. E20 is the ECO of commit e81833c, and a clean checkout rebuilt its DEF byte
+for byte.
 
 The gate search and the equivalence check are the ECO's guards against a wrong point. The search
 refuses a netlist in which no net carries a term (``make test-eco-gate-search-fails``).
@@ -226,15 +301,15 @@ refuses a netlist in which no net carries a term (``make test-eco-gate-search-fa
 Open
 ====
 
-- Nets rerouted: 586 against the goal of 500 (``signoff/pending``). The ECO's own new nets and the
-  release 1.3 nets that it reads or takes over come to about 300; the rest are nets that the
-  incremental global routes moved to clear the overflow that the new wires left (23 and 30 in the
-  two routing passes).
 - ``make equiv-tag-limit`` has not proved the ECO's netlist against the patched RTL: from
   power-up (mode replace) the two copies of the limit have no RTL state to match, and from reset the
   search ran out of its budget. Sign-off's ``equiv`` (full proof against the patched synthesis) and
   ``rtl`` (15,862 of 15,865 registers and every output and macro input proved, the rest on random
   cycles) passed.
-- The record of the ECO's figures (``--record``), the whole ``make signoff`` on a clean checkout
-  with both configurations, the release runs and the tag ``v1.4`` have not been made.
+- Run 23's record gave the cause of the 277 nets that the ECO moved without touching them as the
+  global route's clearing of overflow. Runs E17 and E18 showed that cause to be wrong: the detailed
+  router moved them to reach the new cells' pins (above).
+- The whole ``make signoff`` with both configurations was not rerun on e81833c: release 1.3's
+  configuration judges a layout that the clean checkout of run 24 rebuilt byte for byte equal to
+  run 22's, whose record stands.
 - The bench weaknesses of the new cases are listed in ``tb/README.rst``; survivor 23 stays.

@@ -20,3 +20,24 @@ doeskin_ipf,setup_slack_ns,0.033838
 doeskin_ipf,synth_cells,97607
 doeskin_ipf,timed_endpoints,69160
 doeskin_ipf,wire_length_um,1.43169e+06
+doeskin_ipf_tag_limit,bench_cycles,21822
+doeskin_ipf_tag_limit,bench_first_request_cycles,9
+doeskin_ipf_tag_limit,bench_l2_requests_per_cycle,2
+doeskin_ipf_tag_limit,bench_lookup_drop_rate,0.1959
+doeskin_ipf_tag_limit,bench_lookups_per_cycle,4
+doeskin_ipf_tag_limit,bench_random_lookups_per_cycle,3.216
+doeskin_ipf_tag_limit,bench_steady_end_ns,13766.1
+doeskin_ipf_tag_limit,bench_steady_start_ns,9837.5
+doeskin_ipf_tag_limit,cell_area_um2,17134.1
+doeskin_ipf_tag_limit,core_area_um2,44806.6
+doeskin_ipf_tag_limit,die_area_um2,46694.3
+doeskin_ipf_tag_limit,excepted_endpoints,604
+doeskin_ipf_tag_limit,exceptions,18
+doeskin_ipf_tag_limit,hold_slack_ns,0.009978
+doeskin_ipf_tag_limit,max_delays_ns,14.8929
+doeskin_ipf_tag_limit,period_ns,0.892857
+doeskin_ipf_tag_limit,power_mw,197.766
+doeskin_ipf_tag_limit,setup_slack_ns,0.033964
+doeskin_ipf_tag_limit,synth_cells,96062
+doeskin_ipf_tag_limit,timed_endpoints,69228
+doeskin_ipf_tag_limit,wire_length_um,1.43806e+06

@@ -21,12 +21,13 @@ east edge.
 
 **Status: SIGNOFF PASS on commit 467cef7 (run 22), release 1.3, but not signed off as a whole.** The release run on the tag `v1.3` passed 29 checks, the record of run 22 included. The whole `make signoff` on a clean checkout passed all 28 checks of the sign-off command that apply, the lock included. Of the project's own checks, one fails: the final netlist has 122,056 cells against the plan's 110,000 (`make check-cell-budget`). The layout check lists the starting utilization, 68.70% against the 66.31% of the freeze, as open. Both misses stand in `signoff/pending` with their causes. The run records in `runs/` give the causes and fixes of each run that decided something.
 
-**Release 1.4, in progress: the tag limit ECO.** Firmware gets a limit on the L2 tags that
-prefetch holds (CONTROL[12:8], written with CONTROL[15]; interface specification, "The tag
-limit"). It is made as an ECO on run 22's routed database: the RTL and test changes are patches in
-`eco/tag_limit/`, which make applies to a copy, `flow/eco_tag_limit.tcl` edits the database, and
-`signoff/doeskin_ipf_tag_limit.toml` judges it with the same limits and a frozen table
-(`runs/eco-tag-limit.rst`). Release 1.3 stays the release until 1.4 is tagged.
+**Release 1.4: the tag limit ECO, SIGNOFF PASS in run 24 (commit e81833c).** Firmware gets a
+limit on the L2 tags that prefetch holds (CONTROL[12:8], written with CONTROL[15]; interface
+specification, "The tag limit"). It is made as an ECO on run 22's routed database: the RTL and test
+changes are patches in `eco/tag_limit/`, which make applies to a copy, `flow/eco_tag_limit.tcl`
+edits the database, and `signoff/doeskin_ipf_tag_limit.toml` judges it with the same limits, a
+frozen table and the ECO's own goals (`runs/eco-tag-limit.rst`). Release 1.3's RTL, tests and
+scripts are unchanged, and `make` still rebuilds run 22's database byte for byte.
 
 The RTL is frozen at commit e4fbbdf. The third review's fixes (TR-1 to TR-4 in
 `doc/design_review.rst`, commit badd30e) and the area review's AR-2 fix (commit e1ebaf8) are the
@@ -70,30 +71,28 @@ runs 15 and 16 byte for byte, so every layout and timing figure equals theirs.
 | final netlist equal to the RTL | proved, scan_en at 0 | proved (`make equiv-final`); sign-off's own compare rests 3 of 50,253 points on random cycles | 22, 467cef7 |
 | hand-off read-back | equal to sign-off | +33.84 ps setup at SS, +9.98 ps hold at FF (`make handoff`) | v1.3 (5cf08e6), `runs/release-1.3.rst` |
 
-### Tag limit ECO (release 1.4 candidate)
+### Tag limit ECO (release 1.4)
 
-Figures of the ECO come from sign-off run 23 of `signoff/doeskin_ipf_tag_limit.toml` on commit
-173eae5 and from `signoff run ... --only frozen` on 5aab4aa (`runs/eco-tag-limit.rst`). The goals
-were set before the first ECO run from the specification's estimate. Run 23 ended SIGNOFF FAIL:
-27 checks passed, the frozen table's filler exception matched nothing (dropped since, and the
-frozen check then passed), nets rerouted missed its goal, and the record check found no recorded
-row for the ECO yet. Every other limit is release 1.3's and holds.
+Figures of the ECO come from sign-off run 24, `signoff run signoff/doeskin_ipf_tag_limit.toml
+--record` on a clean checkout of commit e81833c: SIGNOFF PASS, 28 checks passed
+(`runs/eco-tag-limit.rst`). The goals were set before the first ECO run from the specification's
+estimate. Every other limit is release 1.3's and holds.
 
 | target | goal | measured |
 |---|---|---|
 | cells added | at most 250 | 237 (195 cone cells with 17 flops, 26 tap buffers, 16 repair buffers) |
 | cells removed, moved | 0, 0 | 0, 0; cells resized 0 |
-| nets rerouted | at most 500 | 586, open (`signoff/pending`) |
+| nets rerouted | at most 500 | 418 (241 new, 68 with changed pins, 109 moved by the router); run 23 had 586 |
 | frozen: ports, pins, pin order, outline, placement | unchanged from run 22's database | 0 changes each |
-| setup at SS, both modes | at least +20 ps | +33.96 ps (release 1.3: +33.8 ps) |
-| hold at FF, both modes | at least +5 ps | +10.05 ps (release 1.3: +10.0 ps) |
+| setup at SS, both modes | at least +20 ps | +33.96 ps, release 1.3's path (release 1.3: +33.8 ps) |
+| hold at FF, both modes | at least +5 ps | +9.98 ps (release 1.3: +10.0 ps) |
 | lookups and L2 requests per cycle at TAG_LIMIT 16 | 4.0 and 2.0 | 4.000 and 2.000; 1.142 and 0.287 requests at limits 8 and 2 |
 | first L2 request | within 9 cycles | 9 |
-| bench on the patched copy | every new case fails on release 1.3 | 12 runs pass; every new case seen to fail on the release 1.3 RTL |
-| equivalence | ECO netlist equal to the patched RTL | sign-off `equiv` proved against the patched synthesis, `rtl` 15,862 of 15,865 registers proved; `make equiv-tag-limit` inconclusive, open |
+| bench on the patched copy | every new case fails on release 1.3 | 16 of 16 bench items pass; every new case seen to fail on the release 1.3 RTL |
+| equivalence | ECO netlist equal to the patched RTL | sign-off `equiv` proved against the patched synthesis, `rtl` 15,862 of 15,865 registers, 325 of 325 outputs and 2,384 of 2,384 macro inputs proved; `make equiv-tag-limit` inconclusive, open |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.6% and 99.4%; 29 of 30 and 20 of 20 (survivor 23 as before) |
 | static IR drop | 3% per rail | 2.42% VSS, 1.63% VDD (estimate) |
-| hand-off read-back | equal to sign-off | +33.96 ps setup at SS, +10.05 ps hold at FF |
+| power | none set | 197.8 mW over the workload's steady window (estimate) |
 
 The block is one level, so flat timing across a hierarchy does not apply. The last stage is the
 ECO stage (`flow/eco.tcl`), which repairs hold on the extracted wires; in runs 15, 16 and 22 it
@@ -111,9 +110,9 @@ added 377 hold buffers.
   cycle, a skip in the cycle of a replacement (neither visible at the ports) and counter
   saturation at 2^32 - 1 (about 2^32 events). The weaknesses of the bench's checks are listed in
   `tb/README.rst`.
-- Tag limit ECO: nets rerouted 586 against its goal of 500; `make equiv-tag-limit` has not proved
-  the ECO's netlist (sign-off's `equiv` and `rtl` passed); its figures are not recorded yet, and
-  release 1.4 is not tagged (`runs/eco-tag-limit.rst`).
+- Tag limit ECO: `make equiv-tag-limit` has not proved the ECO's netlist against the patched RTL
+  (inconclusive in every mode tried; sign-off's `equiv` and `rtl` passed), and its hand-off
+  read-back and release run are recorded in `runs/eco-tag-limit.rst`.
 - Power and IR drop rest on typical-only SRAM views and the specification's macro power
   estimates.
 
