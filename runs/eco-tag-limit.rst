@@ -120,6 +120,14 @@ no locked limits to compare; ``signoff lock`` in the project passed, 0 of 7 file
    ir drop           VDD 1.6286 %, VSS 2.418 % (16.9 mV)
    power             197.77 mW over the steady window (estimate: macros from Liberty)
 
+Own checks on run 24's ECO (``make -k own-checks eco-tag-limit-checks`` on aee3e07, whose ECO is
+run E20's byte for byte): scan shift through all 16 chains (1,143 shift cycles) and the four-state
+reset check pass on the ECO's netlist and chain list, the gate search refuses the broken netlist,
+the memory map is unchanged, and every check of release 1.3 passes as before but the cell budget.
+``make equiv-tag-limit`` ended inconclusive again (budget used at 2,466 s, exit 2). ``make
+handoff`` built the ECO's views and read them back: +33.96 ps setup at SS and +9.98 ps hold at FF,
+as sign-off; models against block 32.39 ps at most (limit 40), pins 0 differences, KLayout pass.
+
 Run 23 is ``signoff run signoff/doeskin_ipf_tag_limit.toml -j 4`` on commit 173eae5 and the ECO
 database of run E14 (``build/eco/tag_limit/layout/8_tag_limit.*``), 91 minutes, with one change in
 the configuration that commit 5aab4aa holds: the frozen table starts from release 1.3's DEF, since

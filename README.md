@@ -19,7 +19,7 @@ facing pairs in the west two thirds of both macro rows, descriptor banks stacked
 and the logic in the band between them, with the tracker and issue region from x = 110 um to the
 east edge.
 
-**Status: SIGNOFF PASS on commit 467cef7 (run 22), release 1.3, but not signed off as a whole.** The release run on the tag `v1.3` passed 29 checks, the record of run 22 included. The whole `make signoff` on a clean checkout passed all 28 checks of the sign-off command that apply, the lock included. Of the project's own checks, one fails: the final netlist has 122,056 cells against the plan's 110,000 (`make check-cell-budget`). The layout check lists the starting utilization, 68.70% against the 66.31% of the freeze, as open. Both misses stand in `signoff/pending` with their causes. The run records in `runs/` give the causes and fixes of each run that decided something.
+**Status: release 1.4, the tag limit ECO, SIGNOFF PASS on commit e81833c (run 24, 28 checks, goals 10 of 10), tag `v1.4`; release 1.3's block SIGNOFF PASS on commit 467cef7 (run 22, and the release run on `v1.3`, 29 checks). Neither is signed off as a whole.** Of the project's own checks, two fail: the final netlist of release 1.3 has 122,056 cells (the ECO's 122,293) against the plan's 110,000 (`make check-cell-budget`), and the equivalence checker's own proof of the ECO's netlist against the patched RTL ends inconclusive (`make equiv-tag-limit`; sign-off's equiv and rtl checks pass). The layout check lists the starting utilization, 68.70% against the 66.31% of the freeze, as open. The misses of release 1.3 stand in `signoff/pending` with their causes. The run records in `runs/` give the causes and fixes of each run that decided something.
 
 **Release 1.4: the tag limit ECO, SIGNOFF PASS in run 24 (commit e81833c).** Firmware gets a
 limit on the L2 tags that prefetch holds (CONTROL[12:8], written with CONTROL[15]; interface
@@ -93,6 +93,7 @@ estimate. Every other limit is release 1.3's and holds.
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.6% and 99.4%; 29 of 30 and 20 of 20 (survivor 23 as before) |
 | static IR drop | 3% per rail | 2.42% VSS, 1.63% VDD (estimate) |
 | power | none set | 197.8 mW over the workload's steady window (estimate) |
+| hand-off read-back | equal to sign-off | +33.96 ps setup at SS, +9.98 ps hold at FF; models against block 32.39 ps (limit 40), pins 0 differences, KLayout pass, memory map unchanged (`make handoff` on e81833c's ECO) |
 
 The block is one level, so flat timing across a hierarchy does not apply. The last stage is the
 ECO stage (`flow/eco.tcl`), which repairs hold on the extracted wires; in runs 15, 16 and 22 it
