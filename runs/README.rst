@@ -269,7 +269,7 @@ Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-
 `Layout of the third review's RTL <third-review-layout.rst>`_, `Sign-off on 08db3bd <signoff-08db3bd.rst>`_,
 `Area recovery <area-recovery.rst>`_ (runs 9 to 15 and 17 to 21), `Release 1.1 <release-1.1.rst>`_,
 `Release 1.2 <release-1.2.rst>`_ (run 16), `Release 1.3 <release-1.3.rst>`_ (run 22),
-`Tag limit ECO <eco-tag-limit.rst>`_ (runs E1 to E21, 23 and 24).
+`Tag limit ECO <eco-tag-limit.rst>`_ (runs E1 to E21, 23 and 24), `Release 1.4 <release-1.4.rst>`_.
 ``runs/signoff.csv`` holds the figures of run 22 for ``doeskin_ipf`` (which equal those of runs 15
 and 16) and of run 24 for ``doeskin_ipf_tag_limit``, the last runs of each made with ``--record``. ``layout.png`` is the routed picture of run
 15 (``7_eco.png`` from ``make layout-picture``), reduced to half size with 32 colours by

@@ -124,7 +124,14 @@ Own checks on run 24's ECO (``make -k own-checks eco-tag-limit-checks`` on aee3e
 run E20's byte for byte): scan shift through all 16 chains (1,143 shift cycles) and the four-state
 reset check pass on the ECO's netlist and chain list, the gate search refuses the broken netlist,
 the memory map is unchanged, and every check of release 1.3 passes as before but the cell budget.
-``make equiv-tag-limit`` ended inconclusive again (budget used at 2,466 s, exit 2). ``make
+``make equiv-tag-limit`` ended inconclusive again (budget used at 2,466 s, exit 2). Three more
+jobs on the same netlist, outside make, each with a budget of 3,600 s: mode replace with both
+resets held for 8 cycles (2,455 s, exit 2: no relation found, and the checker points at registers
+that the reset leaves unset), mode reset with the hints of both syntheses (2,622 s, exit 2), and
+mode reset searching only registers that moved (exit 2 at once: the registers are not the golden's
+moved over like gates). Each found 390 registers of the patched RTL's reference without a partner,
+bits of the tracker's unreset burst registers (``tracker.t3_slot[0].t3_burst`` and the like),
+which release 1.3's proof from power-up pairs by name. ``make
 handoff`` built the ECO's views and read them back: +33.96 ps setup at SS and +9.98 ps hold at FF,
 as sign-off; models against block 32.39 ps at most (limit 40), pins 0 differences, KLayout pass.
 

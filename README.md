@@ -19,7 +19,7 @@ facing pairs in the west two thirds of both macro rows, descriptor banks stacked
 and the logic in the band between them, with the tracker and issue region from x = 110 um to the
 east edge.
 
-**Status: release 1.4, the tag limit ECO, SIGNOFF PASS on commit e81833c (run 24, 28 checks, goals 10 of 10), tag `v1.4`; release 1.3's block SIGNOFF PASS on commit 467cef7 (run 22, and the release run on `v1.3`, 29 checks). Neither is signed off as a whole.** Of the project's own checks, two fail: the final netlist of release 1.3 has 122,056 cells (the ECO's 122,293) against the plan's 110,000 (`make check-cell-budget`), and the equivalence checker's own proof of the ECO's netlist against the patched RTL ends inconclusive (`make equiv-tag-limit`; sign-off's equiv and rtl checks pass). The layout check lists the starting utilization, 68.70% against the 66.31% of the freeze, as open. The misses of release 1.3 stand in `signoff/pending` with their causes. The run records in `runs/` give the causes and fixes of each run that decided something.
+**Status: release 1.4, the tag limit ECO, SIGNOFF PASS on commit e81833c (run 24, 28 checks, goals 10 of 10) and in the release run on the tag `v1.4` (30 checks, lock and record included; `runs/release-1.4.rst`); release 1.3's block SIGNOFF PASS on commit 467cef7 (run 22, and the release run on `v1.3`, 29 checks). Neither is signed off as a whole.** Of the project's own checks, two fail: the final netlist of release 1.3 has 122,056 cells (the ECO's 122,293) against the plan's 110,000 (`make check-cell-budget`), and the equivalence checker's own proof of the ECO's netlist against the patched RTL ends inconclusive (`make equiv-tag-limit`; sign-off's equiv and rtl checks pass). The layout check lists the starting utilization, 68.70% against the 66.31% of the freeze, as open. The misses of release 1.3 stand in `signoff/pending` with their causes. The run records in `runs/` give the causes and fixes of each run that decided something.
 
 **Release 1.4: the tag limit ECO, SIGNOFF PASS in run 24 (commit e81833c).** Firmware gets a
 limit on the L2 tags that prefetch holds (CONTROL[12:8], written with CONTROL[15]; interface
@@ -112,8 +112,8 @@ added 377 hold buffers.
   saturation at 2^32 - 1 (about 2^32 events). The weaknesses of the bench's checks are listed in
   `tb/README.rst`.
 - Tag limit ECO: `make equiv-tag-limit` has not proved the ECO's netlist against the patched RTL
-  (inconclusive in every mode tried; sign-off's `equiv` and `rtl` passed), and its hand-off
-  read-back and release run are recorded in `runs/eco-tag-limit.rst`.
+  (inconclusive in every mode tried, `runs/eco-tag-limit.rst`); sign-off's `equiv` and `rtl`
+  checks passed. The ECO's final netlist has 122,293 cells, so the cell budget stays open too.
 - Power and IR drop rest on typical-only SRAM views and the specification's macro power
   estimates.
 
