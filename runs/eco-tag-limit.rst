@@ -124,10 +124,11 @@ Own checks on run 24's ECO (``make -k own-checks eco-tag-limit-checks`` on aee3e
 run E20's byte for byte): scan shift through all 16 chains (1,143 shift cycles) and the four-state
 reset check pass on the ECO's netlist and chain list, the gate search refuses the broken netlist,
 the memory map is unchanged, and every check of release 1.3 passes as before but the cell budget.
-``make equiv-tag-limit`` ended inconclusive again (budget used at 2,466 s, exit 2). Three more
+``make equiv-tag-limit`` ended inconclusive again (budget used at 2,466 s, exit 2). Four more
 jobs on the same netlist, outside make, each with a budget of 3,600 s: mode replace with both
 resets held for 8 cycles (2,455 s, exit 2: no relation found, and the checker points at registers
-that the reset leaves unset), mode reset with the hints of both syntheses (2,622 s, exit 2), and
+that the reset leaves unset), the same with those registers chosen after the reset (2,400 s, exit
+2), mode reset with the hints of both syntheses (2,622 s, exit 2), and
 mode reset searching only registers that moved (exit 2 at once: the registers are not the golden's
 moved over like gates). Each found 390 registers of the patched RTL's reference without a partner,
 bits of the tracker's unreset burst registers (``tracker.t3_slot[0].t3_burst`` and the like),
@@ -318,7 +319,10 @@ Open
 
 - ``make equiv-tag-limit`` has not proved the ECO's netlist against the patched RTL: from
   power-up (mode replace) the two copies of the limit have no RTL state to match, and from reset the
-  search ran out of its budget. Sign-off's ``equiv`` (full proof against the patched synthesis) and
+  search ran out of its budget in every form tried (above). Not tried: a patch whose RTL holds the
+  issue side's copy of the limit as a register of its own, so that the proof from power-up could
+  pair both copies by name; it changes the patched RTL, and with it the bench's and mutation
+  check's subject, after release 1.4's sign-off. Sign-off's ``equiv`` (full proof against the patched synthesis) and
   ``rtl`` (15,862 of 15,865 registers and every output and macro input proved, the rest on random
   cycles) passed.
 - Run 23's record gave the cause of the 277 nets that the ECO moved without touching them as the
