@@ -429,7 +429,10 @@ pick is unchanged otherwise: one cycle, most useful first, one line each to dist
 - At L = 16 (the reset value) every behaviour of release 1.3 stands, including the rates, the
   latency bound and the credit rules.
 
-A CONTROL write that sets TAG_LIMIT switches L once, at a cycle s. The core carries out the write
+The core keeps TAG_LIMIT in two copies: one that CONTROL[12:8] reads back, and one beside the
+count of tags in use, which the grants follow. The same CONTROL write sets both in the same
+``clk`` cycle, and the core reset sets both to 16, so a read always returns the L that binds the
+grants from the cycle s below on. A CONTROL write that sets TAG_LIMIT switches L once, at a cycle s. The core carries out the write
 in one ``clk`` cycle w between the rise of ``reg_req`` and the rise of ``reg_ack``, and s is w + 2:
 the grants of cycles up to w + 1 follow the old L, and the grants from w + 2 on follow the new L
 exactly, including the count of grants above. ``reg_ack`` rises at least two ``reg_clk`` cycles

@@ -332,17 +332,24 @@ release 1.3 stands.
 
 Structure:
 
-- ``ipf_regport`` holds TAG_LIMIT in five flops beside CONTROL.enable. A CONTROL write with bit 15
-  set writes it, the core reset sets it to 16 and the register-port reset does not touch it, and
-  CONTROL[12:8] reads it back.
+- TAG_LIMIT is held twice, and the two copies are equal in every cycle. ``ipf_regport`` holds
+  ``control_tag_limit`` in five flops beside CONTROL.enable, which CONTROL[12:8] reads back.
+  ``ipf_issue`` holds ``tag_limit_copy`` in five flops beside the count, which the flags read. The
+  register port sends the issue unit the write (a CONTROL write with bit 15 set) and the five data
+  bits, not its register, so one write sets both copies in the same cycle; the core reset sets
+  both to 16, and the register-port reset touches neither. Each side reads only its own copy, so
+  no limit wire crosses the block within the cycle of a read or a compare (release 1.4 first held
+  the issue side's copy only in the netlist; from release 1.4.1 the RTL states both under the
+  netlist's names).
 - ``ipf_issue`` keeps a second count beside the tag flops, ``tags_in_use`` (5 flops), which grants
   raise and returns of busy tags lower in the same cycle as the tag flops change, so it always
   equals the number of busy tags. Two registered flags, ``limit_one`` and ``limit_two``, say
   whether one and two more tags fit in the next cycle: they compare the room under L after the
   cycle's grants and returns with 1 and 2. The first grant's credit gate takes ``limit_one``, the
   second's ``limit_two``.
-- The flags come from the count and the limit as it stands, so a CONTROL write in cycle w binds
-  the grants of cycle w + 2 and later.
+- The flags come from the count and the issue side's copy of the limit as it stands, so a CONTROL
+  write in cycle w, which sets both copies at the end of cycle w, binds the grants of cycle w + 2
+  and later, as in release 1.4.
 - A return counts only for a busy tag, as the tag flops take it, so a return during the wait for
   ``l2_idle`` or of a free tag changes neither.
 

@@ -44,17 +44,51 @@ eco-tag-limit-synth: $(TAG_LIMIT_DESIGN)
 TAG_LIMIT_LAYOUT_DIR := $(TAG_LIMIT_DIR)/layout
 TAG_LIMIT_FINAL := $(TAG_LIMIT_LAYOUT_DIR)/8_tag_limit
 
-# The ECO's netlist keeps the registers of release 1.3's synthesis, so that synthesis's hints guide
-# the pairing of registers. It holds the limit twice, one copy on each side of the block, and the
-# copies may power up unequal, which no state of the RTL matches; so the proof starts from both
-# resets, where release 1.3's proof starts from any state.
-include tools/equiv_reset.mk
-
+# The ECO's netlist keeps the registers of release 1.3's synthesis under their names, and the
+# patched RTL holds both copies of the limit under the netlist's names (regport.control_tag_limit,
+# issue.tag_limit_copy), so the proof starts from power-up with the registers paired by name, as
+# equiv-final proves release 1.3. The hints come from the patched RTL's synthesis: they name the
+# reference's registers as the reference of the patched RTL numbers them, which release 1.3's hints
+# do not (the patch shifts that numbering).
 .PHONY: equiv-tag-limit
-equiv-tag-limit: $(TAG_LIMIT_DESIGN) $(SYNTH_NETLIST)
+equiv-tag-limit: $(TAG_LIMIT_DESIGN) eco-tag-limit-synth
 	mkdir -p $(TAG_LIMIT_DIR)/equiv
 	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_DIR=$(TAG_LIMIT_DIR)/equiv \
-		FINAL_NETLIST=$(TAG_LIMIT_FINAL).v RTL_FILES="$(TAG_LIMIT_RTL)" EQUIV_JOB_TEMPLATE=$(EQUIV_RESET_JOB)
+		FINAL_NETLIST=$(TAG_LIMIT_FINAL).v RTL_FILES="$(TAG_LIMIT_RTL)" SYNTH_DIR=$(TAG_LIMIT_SYNTH_DIR)
+
+# The proof must refuse the ECO's netlist against the unpatched RTL, and a copy of the netlist in
+# which one write data bit of the issue side's copy is cut: the case ties low the write data input
+# of the gate that loads issue.tag_limit_copy[2], so that a write sets the bit whatever bit 10 of
+# the data is. Both cases end without a proof and without a difference (exit 2): against the
+# unpatched RTL the ECO's 17 flops have no partner, and with the cut bit the pairing by name fails
+# at that register, while the checker's random runs show no port that differs (runs/eco-tag-limit.rst,
+# release 1.4.1). Exit 2 fails equiv-tag-limit, so each case must end so. A proof or a refused input
+# or job fails the test; so does a difference (exit 1), which would refuse the case as well but is
+# not what this checker gives, and is to be read before the expected exit changes.
+TAG_LIMIT_EQUIV_CASES := $(TAG_LIMIT_DIR)/equiv-cases
+TAG_LIMIT_CUT_CASE := tests/cases/tag_limit_copy_write_cut.sed
+
+# Run by the target below with EQUIV_FINAL_DIR (made beforehand), FINAL_NETLIST, RTL_FILES, SYNTH_DIR
+# and the exit that the case must give on make's command line.
+EQUIV_CASE_EXIT := 2
+
+.PHONY: equiv-final-difference
+equiv-final-difference:
+	$(call equiv_prepare,$(EQUIV_FINAL_DIR),$(FINAL_NETLIST),$(EQUIV_FINAL_PORTS_LEFT_OUT))
+	$(call equiv_run,$(EQUIV_FINAL_DIR),$(EQUIV_CASE_EXIT))
+
+.PHONY: test-equiv-tag-limit-fails
+test-equiv-tag-limit-fails: $(TAG_LIMIT_FINAL).v $(TAG_LIMIT_DESIGN) $(SYNTH_NETLIST) eco-tag-limit-synth
+	@mkdir -p $(TAG_LIMIT_EQUIV_CASES)/unpatched $(TAG_LIMIT_EQUIV_CASES)/cut
+	@sed -f $(TAG_LIMIT_CUT_CASE) $(TAG_LIMIT_FINAL).v > $(TAG_LIMIT_EQUIV_CASES)/cut.v
+	@if cmp -s $(TAG_LIMIT_FINAL).v $(TAG_LIMIT_EQUIV_CASES)/cut.v; then \
+		echo "FAIL: $(TAG_LIMIT_CUT_CASE) changes nothing in $(TAG_LIMIT_FINAL).v"; exit 1; fi
+	@diff $(TAG_LIMIT_FINAL).v $(TAG_LIMIT_EQUIV_CASES)/cut.v | grep "^[<>]"
+	$(MAKE) --no-print-directory equiv-final-difference EQUIV_FINAL_DIR=$(TAG_LIMIT_EQUIV_CASES)/unpatched \
+		FINAL_NETLIST=$(TAG_LIMIT_FINAL).v
+	$(MAKE) --no-print-directory equiv-final-difference EQUIV_FINAL_DIR=$(TAG_LIMIT_EQUIV_CASES)/cut \
+		FINAL_NETLIST=$(TAG_LIMIT_EQUIV_CASES)/cut.v RTL_FILES="$(TAG_LIMIT_RTL)" SYNTH_DIR=$(TAG_LIMIT_SYNTH_DIR)
+	@echo "PASS: the equivalence check refuses the ECO's netlist against the unpatched RTL and with a write bit of issue.tag_limit_copy cut"
 
 # CONE OF THE PATCH
 # The logic that the patch adds, bounded at nets of the routed netlist, is synthesized on its own,
@@ -160,7 +194,7 @@ check-scan-shift-tag-limit: $(TAG_LIMIT_FINAL).v
 check-reset-x-tag-limit: $(TAG_LIMIT_FINAL).v
 	$(MAKE) --no-print-directory check-reset-x-layout $(TAG_LIMIT_CHECK_SETTINGS)
 
-TAG_LIMIT_OWN_CHECKS := equiv-tag-limit check-scan-shift-tag-limit check-reset-x-tag-limit test-eco-gate-search-fails
+TAG_LIMIT_OWN_CHECKS := equiv-tag-limit test-equiv-tag-limit-fails check-scan-shift-tag-limit check-reset-x-tag-limit test-eco-gate-search-fails
 
 eco-tag-limit-checks: $(TAG_LIMIT_OWN_CHECKS)
 
