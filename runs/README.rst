@@ -240,6 +240,25 @@ every run).
      - no edge short of tracks
      - 0 router, 0 deck (sample)
      - 17,134
+   * - 25 signoff-1.4.1
+     - 5d20d49, clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
+     - ``doeskin_ipf``: SIGNOFF PASS, 28 checks, layout byte for byte as run 22
+     - +33.8 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (sample)
+     - 17,107
+   * - 25 signoff-1.4.1
+     - 5d20d49, same run
+     - ``doeskin_ipf_tag_limit``: SIGNOFF PASS, 29 checks, goals 10 of 10, ECO byte for byte as
+       run 24; ``make equiv-tag-limit`` proved
+     - +34.0 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (sample)
+     - 17,134
 
 The ECO runs E1 to E21 around runs 23 and 24 are in ``eco-tag-limit.rst``.
 
@@ -269,8 +288,10 @@ Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-
 `Layout of the third review's RTL <third-review-layout.rst>`_, `Sign-off on 08db3bd <signoff-08db3bd.rst>`_,
 `Area recovery <area-recovery.rst>`_ (runs 9 to 15 and 17 to 21), `Release 1.1 <release-1.1.rst>`_,
 `Release 1.2 <release-1.2.rst>`_ (run 16), `Release 1.3 <release-1.3.rst>`_ (run 22),
-`Tag limit ECO <eco-tag-limit.rst>`_ (runs E1 to E21, 23 and 24), `Release 1.4 <release-1.4.rst>`_.
-``runs/signoff.csv`` holds the figures of run 22 for ``doeskin_ipf`` (which equal those of runs 15
-and 16) and of run 24 for ``doeskin_ipf_tag_limit``, the last runs of each made with ``--record``. ``layout.png`` is the routed picture of run
+`Tag limit ECO <eco-tag-limit.rst>`_ (runs E1 to E21, 23 and 24), `Release 1.4 <release-1.4.rst>`_,
+`Release 1.4.1 <release-1.4.1.rst>`_ (run 25).
+``runs/signoff.csv`` holds the figures of run 25 for both configurations, the last run made with
+``--record``: for ``doeskin_ipf`` they equal those of runs 15, 16 and 22, and for
+``doeskin_ipf_tag_limit`` those of run 24 but the patched synthesis's cell count. ``layout.png`` is the routed picture of run
 15 (``7_eco.png`` from ``make layout-picture``), reduced to half size with 32 colours by
 ImageMagick (``convert -resize 50% -colors 32``); runs 16 and 22 rebuilt the same DEF byte for byte.

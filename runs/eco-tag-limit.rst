@@ -314,21 +314,59 @@ for byte.
 The gate search and the equivalence check are the ECO's guards against a wrong point. The search
 refuses a netlist in which no net carries a term (``make test-eco-gate-search-fails``).
 
+Release 1.4.1: both copies in the RTL
+=====================================
+
+The ECO's netlist holds TAG_LIMIT twice, ``regport.control_tag_limit`` beside the register port and
+``issue.tag_limit_copy`` beside the count, while release 1.4's patch held only the register port's
+copy and wired it into ``ipf_issue``. Release 1.4.1's patch (commit 586a2f9) states both: the
+register port sends the write (a CONTROL write with bit 15 set) and the five data bits, and
+``ipf_issue`` holds its own copy, written in the same cycle and reset to 16 with the core reset. The
+cone and the ECO's netlist do not change (the cone already held both copies), so the ECO's DEF stays
+``2bea65a5...``.
+
+Equivalence, by hand at 4 threads on the ECO's netlist of run 24:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Job
+     - Wall
+     - Verdict
+   * - patched RTL, mode replace from power-up, release 1.3's synthesis hints
+     - 12 min
+     - exit 2: "no relation between the registers was found", 385 registers without partner, first
+       ``golden _40691_[49]`` (``tracker.t3_slot[0].t3_burst``)
+   * - the same with the patched RTL's synthesis hints (``make equiv-tag-limit``)
+     - 1 min
+     - exit 0: "EQUIVALENT ... mode replace, with registers free (not paired one to one), assuming
+       inputs held at constants: scan_en=0"
+   * - ECO's netlist against the unpatched RTL (``make test-equiv-tag-limit-fails``)
+     - 13 min
+     - exit 2, 402 registers without partner; the test passes
+   * - netlist with the write data input of ``issue.tag_limit_copy[2]``'s gate tied low
+     - 13 min
+     - exit 2, "runs made paired registers differ, but no port showed it"; the test passes
+
+gatesyn writes the reference's unnamed registers with numbers in RTL order, and the patch's new
+register shifts them by one, so release 1.3's hints named ``tracker.skip_count`` where the
+reference now had ``tracker.t3_slot[0].t3_burst``; the hints are not believed, so the stale ones
+cost the search and not the proof. The equivalence checker gives no difference trace (exit 1) for
+either bad input: the cut bit changes a paired register's next state, and its random runs did not
+reach a port through a CONTROL write. Both cases fail ``make equiv-tag-limit``, which passes only on
+exit 0, and the test demands exit 2 for each.
+
 Open
 ====
 
-- ``make equiv-tag-limit`` has not proved the ECO's netlist against the patched RTL: from
-  power-up (mode replace) the two copies of the limit have no RTL state to match, and from reset the
-  search ran out of its budget in every form tried (above). Not tried: a patch whose RTL holds the
-  issue side's copy of the limit as a register of its own, so that the proof from power-up could
-  pair both copies by name; it changes the patched RTL, and with it the bench's and mutation
-  check's subject, after release 1.4's sign-off. Sign-off's ``equiv`` (full proof against the patched synthesis) and
-  ``rtl`` (15,862 of 15,865 registers and every output and macro input proved, the rest on random
-  cycles) passed.
+- ``make equiv-tag-limit`` was inconclusive in release 1.4 in every mode tried (above); release
+  1.4.1's patch, which holds both copies of the limit, closed it (exit 0).
+- The bad inputs of ``make test-equiv-tag-limit-fails`` end without proof (exit 2), not with a
+  difference trace; a checker that found no relation for another reason would pass the test too.
 - Run 23's record gave the cause of the 277 nets that the ECO moved without touching them as the
   global route's clearing of overflow. Runs E17 and E18 showed that cause to be wrong: the detailed
   router moved them to reach the new cells' pins (above).
-- The whole ``make signoff`` with both configurations was not rerun on e81833c: release 1.3's
-  configuration judges a layout that the clean checkout of run 24 rebuilt byte for byte equal to
-  run 22's, whose record stands.
+- Release 1.4 did not rerun the whole ``make signoff`` with both configurations; release 1.4.1
+  does (``runs/release-1.4.1.rst``).
 - The bench weaknesses of the new cases are listed in ``tb/README.rst``; survivor 23 stays.

@@ -38,6 +38,6 @@ doeskin_ipf_tag_limit,max_delays_ns,14.8929
 doeskin_ipf_tag_limit,period_ns,0.892857
 doeskin_ipf_tag_limit,power_mw,197.766
 doeskin_ipf_tag_limit,setup_slack_ns,0.033964
-doeskin_ipf_tag_limit,synth_cells,96062
+doeskin_ipf_tag_limit,synth_cells,98514
 doeskin_ipf_tag_limit,timed_endpoints,69228
 doeskin_ipf_tag_limit,wire_length_um,1.43806e+06

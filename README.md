@@ -19,35 +19,26 @@ facing pairs in the west two thirds of both macro rows, descriptor banks stacked
 and the logic in the band between them, with the tracker and issue region from x = 110 um to the
 east edge.
 
-**Status: release 1.4, the tag limit ECO, SIGNOFF PASS on commit e81833c (run 24, 28 checks, goals 10 of 10) and in the release run on the tag `v1.4` (30 checks, lock and record included; `runs/release-1.4.rst`); release 1.3's block SIGNOFF PASS on commit 467cef7 (run 22, and the release run on `v1.3`, 29 checks). Neither is signed off as a whole.** Of the project's own checks, two fail: the final netlist of release 1.3 has 122,056 cells (the ECO's 122,293) against the plan's 110,000 (`make check-cell-budget`), and the equivalence checker's own proof of the ECO's netlist against the patched RTL ends inconclusive (`make equiv-tag-limit`; sign-off's equiv and rtl checks pass). The layout check lists the starting utilization, 68.70% against the 66.31% of the freeze, as open. The misses of release 1.3 stand in `signoff/pending` with their causes. The run records in `runs/` give the causes and fixes of each run that decided something.
+**Status: release 1.4.1 (tag `v1.4.1`); its figures come from run 25, the whole `make signoff` on a clean checkout of commit 5d20d49, and the release runs on the tag (`runs/release-1.4.1.rst`).** Both configurations, release 1.3's block (`doeskin_ipf`) and the tag limit ECO on it (`doeskin_ipf_tag_limit`), gave SIGNOFF PASS, and the ECO's final netlist is proved equal to the patched RTL (`make equiv-tag-limit`). Neither is signed off as a whole: the final cells (122,056; the ECO's 122,293) against the plan's 110,000 and the starting utilization (68.70% against 66.31%) stay open in `signoff/pending`.
 
-**Release 1.4: the tag limit ECO, SIGNOFF PASS in run 24 (commit e81833c).** Firmware gets a
-limit on the L2 tags that prefetch holds (CONTROL[12:8], written with CONTROL[15]; interface
-specification, "The tag limit"). It is made as an ECO on run 22's routed database: the RTL and test
-changes are patches in `eco/tag_limit/`, which make applies to a copy, `flow/eco_tag_limit.tcl`
-edits the database, and `signoff/doeskin_ipf_tag_limit.toml` judges it with the same limits, a
-frozen table and the ECO's own goals (`runs/eco-tag-limit.rst`). Release 1.3's RTL, tests and
-scripts are unchanged, and `make` still rebuilds run 22's database byte for byte.
+The tag limit (CONTROL[12:8], written with CONTROL[15]; interface specification, "The tag limit")
+is an ECO on run 22's routed database: the RTL and test changes are patches in `eco/tag_limit/`,
+which make applies to a copy, `flow/eco_tag_limit.tcl` edits the database, and
+`signoff/doeskin_ipf_tag_limit.toml` judges it with the same limits, a frozen table and the ECO's
+own goals (`runs/eco-tag-limit.rst`). Release 1.3's RTL, tests and scripts are unchanged, and
+`make` rebuilds run 22's database byte for byte. Release notes are in the release records
+(`runs/release-1.*.rst`).
 
 The RTL is frozen at commit e4fbbdf. The third review's fixes (TR-1 to TR-4 in
 `doc/design_review.rst`, commit badd30e) and the area review's AR-2 fix (commit e1ebaf8) are the
 changes since, and the outline stays as frozen.
 
-## Release 1.3
-
-Release 1.3 keeps the RTL, constraints and floorplan of release 1.1. Its sixth area attempt
-redesigned the tracker's next-line structure, and the best candidate saved 74.5 um2 at synthesis,
-inside the 142 um2 over which equivalent RTL spreads, so it was not adopted
-(`runs/area-recovery.rst`). The hand-off SPEF is now extracted as sign-off extracts it, which
-closes the 9.1 ps by which the read-back of the hand-off views fell short of sign-off
-(`doc/integration.rst`). Layout stages are redone when their inputs' content changes. Release
-notes of 1.1 and 1.2 are in their run records (`runs/release-1.1.rst`, `runs/release-1.2.rst`).
-
 ## Targets and results
 
 Every figure below comes from run 22, the whole `make signoff SIGNOFF_FLAGS=--record` on a clean
 checkout of commit 467cef7, unless the last column says otherwise. Run 22 rebuilt the layout of
-runs 15 and 16 byte for byte, so every layout and timing figure equals theirs.
+runs 15 and 16 byte for byte, so every layout and timing figure equals theirs, and run 25 (release
+1.4.1) rebuilt it again and wrote the same 21 figures to `runs/signoff.csv`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -75,7 +66,8 @@ runs 15 and 16 byte for byte, so every layout and timing figure equals theirs.
 
 Figures of the ECO come from sign-off run 24, `signoff run signoff/doeskin_ipf_tag_limit.toml
 --record` on a clean checkout of commit e81833c: SIGNOFF PASS, 28 checks passed
-(`runs/eco-tag-limit.rst`). The goals were set before the first ECO run from the specification's
+(`runs/eco-tag-limit.rst`). Run 25 (release 1.4.1) rebuilt the same DEF and gave the same layout
+and timing figures (SIGNOFF PASS, 29 checks). The goals were set before the first ECO run from the specification's
 estimate. Every other limit is release 1.3's and holds.
 
 | target | goal | measured |
@@ -89,7 +81,7 @@ estimate. Every other limit is release 1.3's and holds.
 | lookups and L2 requests per cycle at TAG_LIMIT 16 | 4.0 and 2.0 | 4.000 and 2.000; 1.142 and 0.287 requests at limits 8 and 2 |
 | first L2 request | within 9 cycles | 9 |
 | bench on the patched copy | every new case fails on release 1.3 | 16 of 16 bench items pass; every new case seen to fail on the release 1.3 RTL |
-| equivalence | ECO netlist equal to the patched RTL | sign-off `equiv` proved against the patched synthesis, `rtl` 15,862 of 15,865 registers, 325 of 325 outputs and 2,384 of 2,384 macro inputs proved; `make equiv-tag-limit` inconclusive, open |
+| equivalence | ECO netlist equal to the patched RTL | `make equiv-tag-limit` proved from power-up, registers paired by name (release 1.4.1); sign-off `equiv` proved against the patched synthesis and `rtl` passed (run 25) |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.6% and 99.4%; 29 of 30 and 20 of 20 (survivor 23 as before) |
 | static IR drop | 3% per rail | 2.42% VSS, 1.63% VDD (estimate) |
 | power | none set | 197.8 mW over the workload's steady window (estimate) |
@@ -111,9 +103,9 @@ added 377 hold buffers.
   cycle, a skip in the cycle of a replacement (neither visible at the ports) and counter
   saturation at 2^32 - 1 (about 2^32 events). The weaknesses of the bench's checks are listed in
   `tb/README.rst`.
-- Tag limit ECO: `make equiv-tag-limit` has not proved the ECO's netlist against the patched RTL
-  (inconclusive in every mode tried, `runs/eco-tag-limit.rst`); sign-off's `equiv` and `rtl`
-  checks passed. The ECO's final netlist has 122,293 cells, so the cell budget stays open too.
+- Tag limit ECO: the ECO's final netlist has 122,293 cells, so the cell budget stays open too. The
+  cases that `make equiv-tag-limit` must refuse end without proof (exit 2), not with a difference
+  trace (`runs/eco-tag-limit.rst`).
 - Power and IR drop rest on typical-only SRAM views and the specification's macro power
   estimates.
 
@@ -134,9 +126,10 @@ each one runs, are listed in [tools/README.rst](tools/README.rst).
 | `make layout` | floorplan, power grid, scan, placement, clock tree, routing, hold ECO, GDS |
 | `make signoff` | the layout and the tag limit ECO from committed files, `signoff run` on both configurations, and the project's own checks of both |
 | `make eco-tag-limit` | the patched copy, its synthesis, and the ECO on the routed database with its GDS |
-| `make equiv-tag-limit` | equivalence of the ECO's netlist with the patched RTL, scan enable held low, from reset |
+| `make equiv-tag-limit` | equivalence of the ECO's netlist with the patched RTL, scan enable held low, from power-up |
+| `make test-equiv-tag-limit-fails` | the ECO's proof must refuse the unpatched RTL and a netlist with a write bit of `issue.tag_limit_copy` cut |
 | `make handoff` | the hand-off views of the ECO's block in `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, final netlist, SPEF, SDC by mode and the memory map, each read back |
-| `bash .ci/run` | the CI run: function checks, synthesis, equivalence, layout to GDS, early sign-off, own checks, and the ECO's function checks, stage and scan, reset and search checks (its equivalence proof runs in `make signoff`) |
+| `bash .ci/run` | the CI run: function checks, synthesis, equivalence, layout to GDS, early sign-off, own checks, and the ECO's function checks, stage, scan, reset and search checks and its equivalence proof (the proof's failing cases run in `make signoff`) |
 
 `build/` holds every result and is not committed. Make redoes a stage when the content of its
 inputs changes. The documents are in `doc/` (specification, interface, integration notes, design
