@@ -85,7 +85,7 @@ estimate. Every other limit is release 1.3's and holds.
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.6% and 99.4%; 29 of 30 and 20 of 20 (survivor 23 as before) |
 | static IR drop | 3% per rail | 2.42% VSS, 1.63% VDD (estimate) |
 | power | none set | 197.8 mW over the workload's steady window (estimate) |
-| hand-off read-back | equal to sign-off | +33.96 ps setup at SS, +9.98 ps hold at FF; models against block 32.39 ps (limit 40), pins 0 differences, KLayout pass, memory map unchanged (`make handoff` on e81833c's ECO) |
+| hand-off read-back | equal to sign-off | +33.96 ps setup at SS, +9.98 ps hold at FF; models against block 32.39 ps (limit 40), pins 0 differences, KLayout pass, memory map unchanged (`make handoff` on v1.4.1, as on v1.4) |
 
 The block is one level, so flat timing across a hierarchy does not apply. The last stage is the
 ECO stage (`flow/eco.tcl`), which repairs hold on the extracted wires; in runs 15, 16 and 22 it
