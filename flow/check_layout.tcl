@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-source $flow_dir/settings/floorplan.tcl
-source $flow_dir/settings/scan.tcl
+stage_settings floorplan
+stage_settings scan
 if {[env_or CHECK_OVERRIDE ""] ne ""} {
   source $::env(CHECK_OVERRIDE)
 }

@@ -1,5 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-source $flow_dir/settings/pdn.tcl
+stage_settings pdn
 
 set mode [env_or CHECK_MODE func]
 set check_dir [file normalize [env_or CHECK_DIR $layout_dir/check_routed]]

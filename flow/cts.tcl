@@ -1,5 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-source $flow_dir/settings/cts.tcl
+stage_settings cts
 source $flow_dir/scan.tcl
 
 load_stage $layout_dir/3_place.odb 0
@@ -111,6 +111,13 @@ report_clock_latency > $report_dir/cts_tree.rpt
 # registers away from the mean arrival that the port budgets count from.
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 report_clock_latency >> $report_dir/cts_tree.rpt
+
+# SCAN ENABLE TREE ON THE REPAIRED PLACEMENT
+# Setup repair places the cells again, and can carry the sinks of a scan enable leaf far from its
+# buffer. Where the settings ask for it, the tree is built anew here.
+if {$scan_enable_rebuild_after_repair} {
+  scan_enable_tree
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

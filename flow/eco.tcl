@@ -1,7 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-source $flow_dir/settings/eco.tcl
-source $flow_dir/settings/route.tcl
-source $flow_dir/settings/final.tcl
+stage_settings eco
+stage_settings route
+stage_settings final
 
 load_stage $layout_dir/6_final.odb 1
 foreach corner $corners {

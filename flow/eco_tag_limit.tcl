@@ -1,8 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-source $flow_dir/settings/route.tcl
-source $flow_dir/settings/final.tcl
-source $flow_dir/settings/scan.tcl
-source $flow_dir/settings/eco_tag_limit.tcl
+stage_settings route
+stage_settings final
+stage_settings scan
+stage_settings eco_tag_limit
 
 set start_odb [file normalize $::env(ECO_START)]
 set cone_netlist [file normalize $::env(ECO_CONE)]

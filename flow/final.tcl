@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-source $flow_dir/settings/final.tcl
-source $flow_dir/settings/pdn.tcl
+stage_settings final
+stage_settings pdn
 
 load_stage $layout_dir/5_route.odb 1
 

@@ -1,5 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-source $flow_dir/settings/floorplan.tcl
+stage_settings floorplan
 source $flow_dir/scan.tcl
 
 read_kit_lefs

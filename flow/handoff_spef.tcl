@@ -1,5 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-source $flow_dir/settings/final.tcl
+stage_settings final
 
 set handoff_dir [file normalize [env_or HANDOFF_DIR build/handoff]]
 

@@ -9,10 +9,15 @@ LAYOUT_THREADS := 4
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
+# A part that shares the block's flow keeps the settings in which it differs in a folder of its own,
+# read after the block's at each stage.
+PART_SETTINGS ?=
+part_settings = $(if $(PART_SETTINGS),$(wildcard $(addprefix $(PART_SETTINGS)/,$(1))))
+
 LAYOUT_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
 LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	SDC_FUNC=$(abspath $(SDC_FUNC)) THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) \
-	FINAL_STAGE=$(FINAL_STAGE)
+	FINAL_STAGE=$(FINAL_STAGE)$(if $(PART_SETTINGS), PART_SETTINGS=$(abspath $(PART_SETTINGS)))
 LAYOUT_COMMON := flow/setup.tcl flow/settings/kit.tcl $(SDC_FUNC)
 
 define layout_stage
@@ -30,7 +35,7 @@ LAYOUT_TOOL_FILES := $(LAYOUT_COMMON) $(filter-out $(SYNTH_SCRIPT),$(SYNTH_TOOL_
 # $(call layout_stamp,STAMP,INPUTS) writes the stamp of one stage, once its database inputs exist.
 define layout_stamp
 $(1): $(filter $(LAYOUT_DIR)/% $(BUILD_DIR)/%,$(2)) FORCE
-	@$$(call content_stamp,$$@,$(2) $(LAYOUT_TOOL_FILES),$(LAYOUT_SETTINGS))
+	@$$(call content_stamp,$$@,$(2) $(call part_settings,$(notdir $(filter flow/settings/%,$(2)))) $(LAYOUT_TOOL_FILES),$(LAYOUT_SETTINGS))
 endef
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl flow/scan.tcl flow/settings/scan.tcl
@@ -121,6 +126,19 @@ $(FINAL).png: $(FINAL).def flow/picture.tcl
 
 .PHONY: layout-picture
 layout-picture: $(LAYOUT_DIR)/3_place.png $(FINAL).png
+
+# PATH GROUPS
+# Failing endpoints, total negative slack and the worst path of each group of paths, on the placed and
+# the last database.
+PATH_GROUP_STAGES := 3_place $(FINAL_STAGE)
+
+$(LAYOUT_DIR)/reports/groups_%.rpt: $(LAYOUT_DIR)/%.odb flow/report_groups.tcl
+	$(LAYOUT_ENV) GROUPS_STAGE=$* $(PNR_RUN) flow/report_groups.tcl > $(LAYOUT_DIR)/groups_$*.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/groups_$*.log; exit 1; }
+	@cat $@
+
+.PHONY: path-groups
+path-groups: $(foreach stage,$(PATH_GROUP_STAGES),$(LAYOUT_DIR)/reports/groups_$(stage).rpt)
 
 # FLOORPLAN AND SCAN CHECK
 # The check holds the placed design and the flow's settings to the floorplan

@@ -1,5 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-source $flow_dir/settings/pdn.tcl
+stage_settings pdn
 
 load_stage $layout_dir/1_floorplan.odb 0
 set block [ord::get_db_block]

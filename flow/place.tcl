@@ -1,5 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-source $flow_dir/settings/place.tcl
+stage_settings place
 source $flow_dir/scan.tcl
 
 load_stage $layout_dir/2_pdn.odb 0

@@ -1,5 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-source $flow_dir/settings/route.tcl
+stage_settings route
 
 load_stage $layout_dir/4_cts.odb 1
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,4 +1,4 @@
-source [file join [file dirname [file normalize [info script]]] settings scan.tcl]
+stage_settings scan
 
 proc scan_master {name} {
   set master [[ord::get_db] findMaster $name]
@@ -500,6 +500,10 @@ proc scan_enable_tree {} {
   set sinks {}
   set buffers {}
   scan_enable_sinks $port_net 0 sinks buffers
+  # A tree built before is protected from repair, and is taken out whole.
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 0
+  }
   foreach buffer $buffers {
     set out [scan_net_of [$buffer findITerm Y]]
     odb::dbInst_destroy $buffer

@@ -1,6 +1,17 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings/kit.tcl
 
+# Settings of one stage. A part that shares the block's flow gives the settings in which it differs
+# in a folder of its own (PART_SETTINGS), read after the block's.
+proc stage_settings {name} {
+  global flow_dir
+  uplevel #0 [list source $flow_dir/settings/$name.tcl]
+  if {[info exists ::env(PART_SETTINGS)] && $::env(PART_SETTINGS) ne ""
+      && [file exists $::env(PART_SETTINGS)/$name.tcl]} {
+    uplevel #0 [list source $::env(PART_SETTINGS)/$name.tcl]
+  }
+}
+
 set top doeskin_ipf
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

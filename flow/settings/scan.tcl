@@ -21,6 +21,7 @@ set scan_enable_group 4         ;# leaf bins per trunk bin side
 set scan_enable_fanout 32
 set scan_enable_leaf BUFx4_ASAP7_75t_L
 set scan_enable_trunk BUFx12f_ASAP7_75t_L
+set scan_enable_rebuild_after_repair 0
 
 # RESTITCH AFTER THE CLOCK TREE
 set scan_arrival_window 2.0     ;# ps a chain may step to a later clock group
