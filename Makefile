@@ -150,6 +150,7 @@ clean-synth:
 # LAYOUT
 include flow/layout.mk
 include flow/eco_tag_limit.mk
+include flow/part_1200mhz.mk
 
 # The chip receives the tag limit ECO's block, release 1.4.
 HANDOFF_FINAL := $(TAG_LIMIT_FINAL)
@@ -169,11 +170,12 @@ OWN_CHECKS := layout-check check-routed check-vt check-cell-budget check-reset-x
 # SIGNOFF_FLAGS takes --record on the run whose figures runs/signoff.csv keeps.
 SIGNOFF_FLAGS ?=
 
-# The tag limit ECO (flow/eco_tag_limit.mk) has its own configuration and checks, run after the
-# frozen design's.
-signoff: layout eco-tag-limit
+# The tag limit ECO (flow/eco_tag_limit.mk) and the 1.2 GHz part (flow/part_1200mhz.mk) have their own
+# configurations and checks, run after the frozen design's.
+signoff: layout eco-tag-limit part-1200mhz
 	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS); status=$$?; \
 	signoff run signoff/$(DESIGN)_tag_limit.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks eco-tag-limit-checks || status=1; exit $$status
+	signoff run signoff/$(DESIGN)_1200mhz.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks eco-tag-limit-checks part-1200mhz-checks || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)

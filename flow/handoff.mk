@@ -72,12 +72,15 @@ $(HANDOFF_SPEF) $(HANDOFF_CORNER_SPEF) &: $(HANDOFF_STAMPS)/spef.sha256
 	for corner_spef in $(HANDOFF_CORNER_SPEF); do cp $(HANDOFF_SPEF) $$corner_spef; done
 
 # CONSTRAINTS
+HANDOFF_SDC_func := $(SDC_FUNC)
+HANDOFF_SDC_shift := $(SDC_SHIFT)
+
 define handoff_sdc_rule
-$$(eval $$(call handoff_stamp,sdc_$(1),constraints/$(DESIGN)_$(1).sdc $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) \
+$$(eval $$(call handoff_stamp,sdc_$(1),$(HANDOFF_SDC_$(1)) $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) \
 	flow/handoff_sdc.tcl $(HANDOFF_TOOL_FILES)))
 
 $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc $(HANDOFF_WORK)/$(DESIGN)_$(1).model.sdc &: $(HANDOFF_STAMPS)/sdc_$(1).sha256
-	$$(call handoff_session,handoff_sdc,sdc_$(1),HANDOFF_MODE=$(1) HANDOFF_SDC=$(abspath constraints/$(DESIGN)_$(1).sdc))
+	$$(call handoff_session,handoff_sdc,sdc_$(1),HANDOFF_MODE=$(1) HANDOFF_SDC=$(abspath $(HANDOFF_SDC_$(1))))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
 

@@ -1,0 +1,80 @@
+# SPEED GRADE 1.2 GHZ
+# The part is release 1.4's function, the RTL with the tag limit patch, laid out anew by the whole flow
+# in a build folder of its own. Its functional SDC is the 1.12 GHz block's with the period of clk changed.
+# The part's make runs with BUILD_DIR set to that folder, and must not see these rules again.
+ifeq ($(DESIGN),doeskin_ipf)
+ifndef PART
+
+PART_1200_DIR := $(BUILD_DIR)/1200mhz
+PART_1200_FINAL := $(PART_1200_DIR)/layout/$(FINAL_STAGE)
+PART_1200_SETTINGS := flow/settings/1200mhz
+PART_1200_MAKE = $(MAKE) --no-print-directory PART=1200mhz BUILD_DIR=$(PART_1200_DIR) \
+	RTL_FILES="$(TAG_LIMIT_RTL)" SDC_FUNC=$(PART_1200_SDC_FUNC) PART_SETTINGS=$(PART_1200_SETTINGS) \
+	HANDOFF_FINAL=$(PART_1200_FINAL)
+
+# CONSTRAINTS
+# The functional SDC is written from the block's, with clk and the bound of one clk period from reg_clk
+# at the new period. Every port budget, derate and exception stays that of the block, so the
+# committed file is compared with the script's output, and a budget edited in it fails the check.
+PART_1200_PERIOD := 833.333
+PART_1200_SDC_FUNC := constraints/doeskin_ipf_1200mhz_func.sdc
+PART_1200_SDC_CASE := $(PART_1200_DIR)/sdc_case/func.sdc
+part_1200_sdc = $(PYTHON) scripts/period_sdc.py $(SDC_FUNC) --clock clk --period $(PART_1200_PERIOD) --bounds 2 -o $(1)
+
+.PHONY: part-1200mhz-sdc check-part-1200mhz-sdc test-check-part-1200mhz-sdc-fails
+part-1200mhz-sdc:
+	$(call part_1200_sdc,$(PART_1200_SDC_FUNC))
+
+check-part-1200mhz-sdc:
+	$(call part_1200_sdc,$(PART_1200_SDC_FUNC)) --check
+
+# The case lowers one input budget of the committed file by 20 ps.
+test-check-part-1200mhz-sdc-fails:
+	@mkdir -p $(dir $(PART_1200_SDC_CASE))
+	@sed 's/-max 400 $$l1i_inputs/-max 380 $$l1i_inputs/' $(PART_1200_SDC_FUNC) > $(PART_1200_SDC_CASE)
+	@if cmp -s $(PART_1200_SDC_FUNC) $(PART_1200_SDC_CASE); then echo "FAIL: the case changed nothing"; exit 1; fi
+	@if $(call part_1200_sdc,$(PART_1200_SDC_CASE)) --check; then \
+		echo "FAIL: the SDC check passes a budget edited by hand"; exit 1; \
+	else echo "PASS: the SDC check refuses a budget edited by hand"; fi
+
+# LAYOUT
+.PHONY: part-1200mhz part-1200mhz-synth part-1200mhz-place part-1200mhz-route part-1200mhz-picture
+part-1200mhz-synth: $(TAG_LIMIT_DESIGN)
+	$(PART_1200_MAKE) synth
+
+part-1200mhz-place: $(TAG_LIMIT_DESIGN)
+	$(PART_1200_MAKE) place
+
+part-1200mhz-route: $(TAG_LIMIT_DESIGN)
+	$(PART_1200_MAKE) route
+
+part-1200mhz: $(TAG_LIMIT_DESIGN)
+	$(PART_1200_MAKE) layout
+
+part-1200mhz-picture: $(TAG_LIMIT_DESIGN)
+	$(PART_1200_MAKE) layout-picture
+
+.PHONY: part-1200mhz-groups
+part-1200mhz-groups: $(TAG_LIMIT_DESIGN)
+	$(PART_1200_MAKE) path-groups
+
+# HAND-OFF
+# The part's views are built and read back in its own folder, beside the 1.12 GHz block's.
+.PHONY: part-1200mhz-handoff
+part-1200mhz-handoff: $(TAG_LIMIT_DESIGN)
+	$(PART_1200_MAKE) handoff HANDOFF_LAYOUT_DIR=$(PART_1200_DIR)/layout HANDOFF_STAGE=$(FINAL_STAGE)
+
+handoff: part-1200mhz-handoff
+
+# OWN CHECKS ON THE PART
+# Every own check of the 1.12 GHz block on the part's own layout. The cases that prove each check can
+# fail run on the 1.12 GHz block.
+PART_1200_CHECKS := layout-check check-routed check-vt check-cell-budget check-reset-x-synth check-reset-x-layout \
+	check-scan-shift equiv-final check-memory-map
+
+.PHONY: part-1200mhz-checks
+part-1200mhz-checks: $(TAG_LIMIT_DESIGN) check-part-1200mhz-sdc test-check-part-1200mhz-sdc-fails
+	$(PART_1200_MAKE) -k $(PART_1200_CHECKS)
+
+endif
+endif
