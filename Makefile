@@ -167,15 +167,17 @@ OWN_CHECKS := layout-check check-routed check-vt check-cell-budget check-reset-x
 	test-check-routed-fails test-equiv-final-fails check-memory-map test-check-memory-map-fails
 
 .PHONY: signoff own-checks
-# SIGNOFF_FLAGS takes --record on the run whose figures runs/signoff.csv keeps.
+# SIGNOFF_FLAGS takes --record on the run whose figures runs/signoff.csv keeps. SIGNOFF_JOBS sets the
+# checks that sign-off runs at once, which changes no verdict or figure.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 
 # The tag limit ECO (flow/eco_tag_limit.mk) and the 1.2 GHz part (flow/part_1200mhz.mk) have their own
 # configurations and checks, run after the frozen design's.
 signoff: layout eco-tag-limit part-1200mhz
-	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS); status=$$?; \
-	signoff run signoff/$(DESIGN)_tag_limit.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN)_1200mhz.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run signoff/$(DESIGN)_tag_limit.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN)_1200mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks eco-tag-limit-checks part-1200mhz-checks || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)

@@ -37,31 +37,43 @@ test-check-part-1200mhz-sdc-fails:
 		echo "FAIL: the SDC check passes a budget edited by hand"; exit 1; \
 	else echo "PASS: the SDC check refuses a budget edited by hand"; fi
 
+# DESIGN FILE
+# The patched sources' design file with clk at the part's period, which every bench run applies too.
+PART_1200_PERIOD_NS := 0.833333
+PART_1200_DESIGN := $(PART_1200_DIR)/design.json
+
+$(PART_1200_DESIGN): $(TAG_LIMIT_DESIGN) scripts/part_design.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/part_design.py $< --clock clk --period $(PART_1200_PERIOD_NS) --sdc $(PART_1200_SDC_FUNC) -o $@
+
+.PHONY: part-1200mhz-design
+part-1200mhz-design: $(PART_1200_DESIGN)
+
 # LAYOUT
 .PHONY: part-1200mhz part-1200mhz-synth part-1200mhz-place part-1200mhz-route part-1200mhz-picture
-part-1200mhz-synth: $(TAG_LIMIT_DESIGN)
+part-1200mhz-synth: $(PART_1200_DESIGN)
 	$(PART_1200_MAKE) synth
 
-part-1200mhz-place: $(TAG_LIMIT_DESIGN)
+part-1200mhz-place: $(PART_1200_DESIGN)
 	$(PART_1200_MAKE) place
 
-part-1200mhz-route: $(TAG_LIMIT_DESIGN)
+part-1200mhz-route: $(PART_1200_DESIGN)
 	$(PART_1200_MAKE) route
 
-part-1200mhz: $(TAG_LIMIT_DESIGN)
+part-1200mhz: $(PART_1200_DESIGN)
 	$(PART_1200_MAKE) layout
 
-part-1200mhz-picture: $(TAG_LIMIT_DESIGN)
+part-1200mhz-picture: $(PART_1200_DESIGN)
 	$(PART_1200_MAKE) layout-picture
 
 .PHONY: part-1200mhz-groups
-part-1200mhz-groups: $(TAG_LIMIT_DESIGN)
+part-1200mhz-groups: $(PART_1200_DESIGN)
 	$(PART_1200_MAKE) path-groups
 
 # HAND-OFF
 # The part's views are built and read back in its own folder, beside the 1.12 GHz block's.
 .PHONY: part-1200mhz-handoff
-part-1200mhz-handoff: $(TAG_LIMIT_DESIGN)
+part-1200mhz-handoff: $(PART_1200_DESIGN)
 	$(PART_1200_MAKE) handoff HANDOFF_LAYOUT_DIR=$(PART_1200_DIR)/layout HANDOFF_STAGE=$(FINAL_STAGE)
 
 handoff: part-1200mhz-handoff
@@ -73,7 +85,7 @@ PART_1200_CHECKS := layout-check check-routed check-vt check-cell-budget check-r
 	check-scan-shift equiv-final check-memory-map
 
 .PHONY: part-1200mhz-checks
-part-1200mhz-checks: $(TAG_LIMIT_DESIGN) check-part-1200mhz-sdc test-check-part-1200mhz-sdc-fails
+part-1200mhz-checks: $(PART_1200_DESIGN) check-part-1200mhz-sdc test-check-part-1200mhz-sdc-fails
 	$(PART_1200_MAKE) -k $(PART_1200_CHECKS)
 
 endif
