@@ -37,46 +37,57 @@ test-check-part-1200mhz-sdc-fails:
 		echo "FAIL: the SDC check passes a budget edited by hand"; exit 1; \
 	else echo "PASS: the SDC check refuses a budget edited by hand"; fi
 
-# DESIGN FILE
-# The patched sources' design file with clk at the part's period, which every bench run applies too.
-PART_1200_PERIOD_NS := 0.833333
-PART_1200_DESIGN := $(PART_1200_DIR)/design.json
-
-$(PART_1200_DESIGN): $(TAG_LIMIT_DESIGN) scripts/part_design.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/part_design.py $< --clock clk --period $(PART_1200_PERIOD_NS) --sdc $(PART_1200_SDC_FUNC) -o $@
-
-.PHONY: part-1200mhz-design
-part-1200mhz-design: $(PART_1200_DESIGN)
-
 # LAYOUT
 .PHONY: part-1200mhz part-1200mhz-synth part-1200mhz-place part-1200mhz-route part-1200mhz-picture
-part-1200mhz-synth: $(PART_1200_DESIGN)
+part-1200mhz-synth: $(TAG_LIMIT_DESIGN)
 	$(PART_1200_MAKE) synth
 
-part-1200mhz-place: $(PART_1200_DESIGN)
+part-1200mhz-place: $(TAG_LIMIT_DESIGN)
 	$(PART_1200_MAKE) place
 
-part-1200mhz-route: $(PART_1200_DESIGN)
+part-1200mhz-route: $(TAG_LIMIT_DESIGN)
 	$(PART_1200_MAKE) route
 
-part-1200mhz: $(PART_1200_DESIGN)
+part-1200mhz: $(TAG_LIMIT_DESIGN)
 	$(PART_1200_MAKE) layout
 
-part-1200mhz-picture: $(PART_1200_DESIGN)
+part-1200mhz-picture: $(TAG_LIMIT_DESIGN)
 	$(PART_1200_MAKE) layout-picture
 
 .PHONY: part-1200mhz-groups
-part-1200mhz-groups: $(PART_1200_DESIGN)
+part-1200mhz-groups: $(TAG_LIMIT_DESIGN)
 	$(PART_1200_MAKE) path-groups
 
 # HAND-OFF
 # The part's views are built and read back in its own folder, beside the 1.12 GHz block's.
 .PHONY: part-1200mhz-handoff
-part-1200mhz-handoff: $(PART_1200_DESIGN)
+part-1200mhz-handoff: $(TAG_LIMIT_DESIGN)
 	$(PART_1200_MAKE) handoff HANDOFF_LAYOUT_DIR=$(PART_1200_DIR)/layout HANDOFF_STAGE=$(FINAL_STAGE)
 
 handoff: part-1200mhz-handoff
+
+# BENCH AT THE PART'S PERIOD
+# Sign-off runs the bench as released, at its own period of clk, and the power workload at the
+# part's. Here every run of the bench takes the part's period. The hot loop cases of test=filter
+# fail at it: they hold every L2 credit while the counters are read over the register port, which
+# at 0.833333 ns outlasts the age at which tracker entries retire (runs/speed-1200mhz.rst).
+PART_1200_PERIOD_NS := 0.833333
+PART_1200_BENCH_DIR := $(PART_1200_DIR)/bench
+PART_1200_BENCH_FILES = $(TAG_LIMIT_RTL) $(addprefix $(TAG_LIMIT_SRC)/,$(wildcard tb/models/*.v) model/ipf_model.sv \
+	tb/doeskin_ipf_tb.sv)
+PART_1200_BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: part-1200mhz-bench
+part-1200mhz-bench: $(TAG_LIMIT_DESIGN)
+	@rm -rf $(PART_1200_BENCH_DIR) && mkdir -p $(PART_1200_BENCH_DIR)
+	@$(call bench_build,$(PART_1200_BENCH_DIR),$(abspath $(PART_1200_BENCH_FILES)),doeskin_ipf_tb) \
+		|| { tail -n 20 $(PART_1200_BENCH_DIR)/build.log; echo "FAIL: the bench does not build"; exit 1; }
+	@failed=""; for run in $(PART_1200_BENCH_RUNS); do \
+		log=$(PART_1200_BENCH_DIR)/$${run#+test=}.log; \
+		$(call bench_run,$(PART_1200_BENCH_DIR),$$run +period_ns=$(PART_1200_PERIOD_NS),$$log); \
+		if grep -q "^BENCH PASS" $$log; then echo "PASS: $$run at $(PART_1200_PERIOD_NS) ns"; \
+		else grep -h -m 5 "ERROR" $$log; echo "FAIL: $$run at $(PART_1200_PERIOD_NS) ns, see $$log"; failed="$$failed $$run"; fi; \
+	done; test -z "$$failed" || { echo "FAIL: the bench at $(PART_1200_PERIOD_NS) ns fails$$failed"; exit 1; }
 
 # OWN CHECKS ON THE PART
 # Every own check of the 1.12 GHz block on the part's own layout. The cases that prove each check can
@@ -85,7 +96,7 @@ PART_1200_CHECKS := layout-check check-routed check-vt check-cell-budget check-r
 	check-scan-shift equiv-final check-memory-map
 
 .PHONY: part-1200mhz-checks
-part-1200mhz-checks: $(PART_1200_DESIGN) check-part-1200mhz-sdc test-check-part-1200mhz-sdc-fails
+part-1200mhz-checks: $(TAG_LIMIT_DESIGN) check-part-1200mhz-sdc test-check-part-1200mhz-sdc-fails part-1200mhz-bench
 	$(PART_1200_MAKE) -k $(PART_1200_CHECKS)
 
 endif
