@@ -95,9 +95,11 @@ part-1200mhz-bench: $(TAG_LIMIT_DESIGN)
 PART_1200_CHECKS := layout-check check-routed check-vt check-cell-budget check-reset-x-synth check-reset-x-layout \
 	check-scan-shift equiv-final check-memory-map
 
-.PHONY: part-1200mhz-checks
-part-1200mhz-checks: $(TAG_LIMIT_DESIGN) check-part-1200mhz-sdc test-check-part-1200mhz-sdc-fails part-1200mhz-bench
+.PHONY: part-1200mhz-checks part-1200mhz-layout-checks
+part-1200mhz-layout-checks: $(TAG_LIMIT_DESIGN)
 	$(PART_1200_MAKE) -k $(PART_1200_CHECKS)
+
+part-1200mhz-checks: check-part-1200mhz-sdc test-check-part-1200mhz-sdc-fails part-1200mhz-bench part-1200mhz-layout-checks
 
 endif
 endif
