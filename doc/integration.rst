@@ -311,6 +311,58 @@ The chains are walked again by clock group after the clock tree is built, and th
 with the layout (``scan_chains.tsv`` in the layout folder). A full load takes 1,047 shift cycles,
 10.47 us at the shift clock.
 
+The 1.2 GHz part
+================
+
+A faster product takes the block as a part of its own at 1.2 GHz: release 1.4's function, the
+same RTL with the tag limit, laid out anew by the same flow at a clock period of 833.333 ps at SS
+(``runs/speed-1200mhz.rst``). The chip's floorplan takes either part without change: the outline,
+the pins with their layers, edges and order, the supply straps, the 32 macros and the memory map
+are the same, and the hand-off's pin comparison and ``make check-memory-map`` pass on the part
+against the same references. The register port keeps ``reg_clk`` at 4 ns, and every port budget
+and the uncertainty are the same in ns, so the constraints differ only in the period of ``clk``
+and in the bound on the crossing from ``reg_clk``, one ``clk`` period. The clock trees differ, so
+the chip balances its ``reg_clk`` tree to the part's own mean arrival, given below and in the
+header of the part's hand-off SDC.
+
+.. list-table:: What differs between the parts
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 1.12 GHz block (release 1.4)
+     - 1.2 GHz part
+   * - ``clk`` period at SS
+     - 892.857 ps
+     - 833.333 ps
+   * - setup at SS, hold at FF, both modes
+     - +33.96 ps, +9.98 ps (run 25)
+     - +23.78 ps, +7.20 ps (run 28)
+   * - final cells, SLVT share
+     - 122,293, 19.1%
+     - 131,705, 28.1%
+   * - power at the workload (estimate)
+     - 197.8 mW (run 25)
+     - 214.2 mW (run 28)
+   * - static IR drop (estimate)
+     - 2.42% VSS, 1.63% VDD (run 25)
+     - 2.57% VSS, 1.73% VDD (run 28)
+   * - mean clock arrival at the registers, SS
+     - ``clk`` 336.4 ps, ``reg_clk`` 146.1 ps
+     - ``clk`` 334.1 ps, ``reg_clk`` 223.5 ps
+
+A tracker entry retires 961 to 1,024 ``clk`` cycles after it is written (specification, "Tracker"),
+which is 0.80 to 0.85 us on the 1.2 GHz part against 0.86 to 0.91 us on the block. An L2
+that holds every credit for longer than that loses the bursts still waiting in the tracker on
+either part, and sooner on the faster one. The bench's hot loop cases hold the credits while
+firmware reads the counters over the register port, which takes 924 ``clk`` cycles at 1.12 GHz and
+984 at 1.2 GHz, so they pass on the block and fail on the part (``make part-1200mhz-bench``).
+
+``make handoff`` builds the part's views in ``build/1200mhz/handoff/``, beside the block's, by the
+same rules and read-backs as described below. With them the open timer reads the same worst setup
+and hold as the part's sign-off, the models differ from the part's own port timing by 30.27 ps at
+most (limit 40), and the pins and KLayout checks pass.
+
 Hand-off
 ========
 

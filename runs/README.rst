@@ -2,7 +2,8 @@
 Runs
 ====
 
-Every run below is the full-size ``doeskin_ipf`` at 1.12 GHz. Slack figures are in ps at the
+Every run below is the full-size ``doeskin_ipf`` at 1.12 GHz, but runs 26 to 28, which are the
+1.2 GHz part at 833 ps (``speed-1200mhz.rst``). Slack figures are in ps at the
 slow corner for setup and the worst corner for hold. "Flow" figures come from the layout
 scripts' own timing with their extraction. "Sign-off" figures come from ``signoff run``.
 Area is the standard-cell area of the final netlist, macros aside (17,014 um2 of macros in
@@ -259,6 +260,33 @@ every run).
      - no edge short of tracks
      - 0 router, 0 deck (sample)
      - 17,134
+   * - 26 part-1200mhz-1
+     - the part's SDC with the block's flow and settings (rebuilt byte for byte at 4b4087e)
+     - ``doeskin_ipf_1200mhz``: SIGNOFF FAIL, 24 checks pass; SE slews, port skew, workload period
+     - +22.1 (sign-off)
+     - 0
+     - +10.9 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (sample)
+     - 17,584
+   * - 27 part-1200mhz-2
+     - 197b082, clean checkout, stopped after 23 minutes
+     - scan enable tree rebuilt, tree skew at 20 ps; bench at 0.833 ns fails test=filter
+     - +23.8 (sign-off)
+     - 0
+     - +7.2 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router
+     - 17,812
+   * - 28 part-1200mhz-3
+     - a23d247, clean checkout, ``signoff run ... --record``
+     - ``doeskin_ipf_1200mhz``: SIGNOFF PASS, 28 checks, layout byte for byte as run 27
+     - +23.78 (sign-off)
+     - 0
+     - +7.20 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (sample)
+     - 17,812
 
 The ECO runs E1 to E21 around runs 23 and 24 are in ``eco-tag-limit.rst``.
 
@@ -289,9 +317,9 @@ Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-
 `Area recovery <area-recovery.rst>`_ (runs 9 to 15 and 17 to 21), `Release 1.1 <release-1.1.rst>`_,
 `Release 1.2 <release-1.2.rst>`_ (run 16), `Release 1.3 <release-1.3.rst>`_ (run 22),
 `Tag limit ECO <eco-tag-limit.rst>`_ (runs E1 to E21, 23 and 24), `Release 1.4 <release-1.4.rst>`_,
-`Release 1.4.1 <release-1.4.1.rst>`_ (run 25).
-``runs/signoff.csv`` holds the figures of run 25 for both configurations, the last run made with
-``--record``: for ``doeskin_ipf`` they equal those of runs 15, 16 and 22, and for
+`Release 1.4.1 <release-1.4.1.rst>`_ (run 25), `Speed grade 1.2 GHz <speed-1200mhz.rst>`_ (runs 26 to 28).
+``runs/signoff.csv`` holds the figures of run 25 for both configurations and of run 28 for
+``doeskin_ipf_1200mhz``, the last runs made with ``--record``. Of run 25's: for ``doeskin_ipf`` they equal those of runs 15, 16 and 22, and for
 ``doeskin_ipf_tag_limit`` those of run 24 but the patched synthesis's cell count. ``layout.png`` is the routed picture of run
 15 (``7_eco.png`` from ``make layout-picture``), reduced to half size with 32 colours by
 ImageMagick (``convert -resize 50% -colors 32``); runs 16 and 22 rebuilt the same DEF byte for byte.

@@ -20,6 +20,27 @@ doeskin_ipf,setup_slack_ns,0.033838
 doeskin_ipf,synth_cells,97607
 doeskin_ipf,timed_endpoints,69160
 doeskin_ipf,wire_length_um,1.43169e+06
+doeskin_ipf_1200mhz,bench_cycles,21822
+doeskin_ipf_1200mhz,bench_first_request_cycles,9
+doeskin_ipf_1200mhz,bench_l2_requests_per_cycle,2
+doeskin_ipf_1200mhz,bench_lookup_drop_rate,0.1959
+doeskin_ipf_1200mhz,bench_lookups_per_cycle,4
+doeskin_ipf_1200mhz,bench_random_lookups_per_cycle,3.216
+doeskin_ipf_1200mhz,bench_steady_end_ns,13766.1
+doeskin_ipf_1200mhz,bench_steady_start_ns,9837.5
+doeskin_ipf_1200mhz,cell_area_um2,17812
+doeskin_ipf_1200mhz,core_area_um2,44806.6
+doeskin_ipf_1200mhz,die_area_um2,46694.3
+doeskin_ipf_1200mhz,excepted_endpoints,604
+doeskin_ipf_1200mhz,exceptions,18
+doeskin_ipf_1200mhz,hold_slack_ns,0.007202
+doeskin_ipf_1200mhz,max_delays_ns,14.8333
+doeskin_ipf_1200mhz,period_ns,0.833333
+doeskin_ipf_1200mhz,power_mw,214.222
+doeskin_ipf_1200mhz,setup_slack_ns,0.023781
+doeskin_ipf_1200mhz,synth_cells,100098
+doeskin_ipf_1200mhz,timed_endpoints,69230
+doeskin_ipf_1200mhz,wire_length_um,1.40058e+06
 doeskin_ipf_tag_limit,bench_cycles,21822
 doeskin_ipf_tag_limit,bench_first_request_cycles,9
 doeskin_ipf_tag_limit,bench_l2_requests_per_cycle,2
