@@ -335,6 +335,20 @@ run on the 1.12 GHz block. ``make handoff`` built and read back the part's views
 layout (commit 197b082): +23.78 ps setup at SS and +7.20 ps hold at FF in the open timer, models
 within 30.27 ps of the part's port timing (limit 40), pins 0 differences, KLayout pass.
 
+Release bars and hand-off on the records' commit
+================================================
+
+On a clean checkout of commit 5e25a6c, which adds only records to a23d247's design files:
+
+- ``make part-1200mhz`` rebuilt the same ``7_eco.def`` (``3fb61e67...``), and ``signoff run
+  signoff/doeskin_ipf_1200mhz.toml -j 8 --release`` ended **SIGNOFF PASS, 29 checks** in 57
+  minutes, with lock 3 of 3, goals 6 of 6 and record 23 of 23 (every figure as run 28's).
+- ``make handoff`` on a second clean checkout of 5e25a6c built both parts from synthesis: the
+  block's ``7_eco.def`` (``16f9d8a4...``) and the ECO's ``8_tag_limit.def`` (``2bea65a5...``) as
+  release 1.4.1's, and the part's as run 28's. The block's views read back at +33.96 ps setup and
+  +9.98 ps hold, models within 32.39 ps; the part's at +23.78 and +7.20 ps, models within 30.27 ps
+  (limit 40); pins 0 differences and KLayout pass for both, and the memory map matches for both.
+
 Open
 ====
 

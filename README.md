@@ -21,7 +21,7 @@ east edge.
 
 **Status: release 1.4.1 (tag `v1.4.1`); its figures come from run 25, the whole `make signoff` on a clean checkout of commit 5d20d49, and the release runs on the tag (`runs/release-1.4.1.rst`).** Both configurations, release 1.3's block (`doeskin_ipf`) and the tag limit ECO on it (`doeskin_ipf_tag_limit`), gave SIGNOFF PASS, and the ECO's final netlist is proved equal to the patched RTL (`make equiv-tag-limit`). Neither is signed off as a whole: the final cells (122,056; the ECO's 122,293) against the plan's 110,000 and the starting utilization (68.70% against 66.31%) stay open in `signoff/pending`.
 
-**The 1.2 GHz part** (`signoff/doeskin_ipf_1200mhz.toml`, `runs/speed-1200mhz.rst`) is release 1.4's function laid out anew at 833.333 ps in the same outline, pins and macro placement, in `build/1200mhz` (`make part-1200mhz`). Run 28 on commit a23d247 gave SIGNOFF PASS, 28 checks, with setup +23.78 ps at SS and hold +7.20 ps at FF. It is not released yet: release 1.5 is to tag it after the whole `make signoff` on all three configurations. Its settings differ from the block's in two, each with its reason in `flow/settings/1200mhz/`: the scan enable tree is built again after the clock tree stage's setup repair, and the clock tree's skew is bounded at 20 ps.
+**The 1.2 GHz part** (`signoff/doeskin_ipf_1200mhz.toml`, `runs/speed-1200mhz.rst`) is release 1.4's function laid out anew at 833.333 ps in the same outline, pins and macro placement, in `build/1200mhz` (`make part-1200mhz`). Run 28 on commit a23d247 gave SIGNOFF PASS, 28 checks, with setup +23.78 ps at SS and hold +7.20 ps at FF, and `--release` on commit 5e25a6c gave SIGNOFF PASS, 29 checks. It is not released yet: release 1.5 is to tag it after the whole `make signoff` on all three configurations. Its settings differ from the block's in two, each with its reason in `flow/settings/1200mhz/`: the scan enable tree is built again after the clock tree stage's setup repair, and the clock tree's skew is bounded at 20 ps.
 
 The tag limit (CONTROL[12:8], written with CONTROL[15]; interface specification, "The tag limit")
 is an ECO on run 22's routed database: the RTL and test changes are patches in `eco/tag_limit/`,
@@ -65,7 +65,7 @@ runs 15 and 16 byte for byte, so every layout and timing figure equals theirs, a
 | mutants | 26 of 30 all, 14 of 20 control | 29 of 30 (96.7%) and 20 of 20 (100%), as in release 1.2; 27 and 18 in release 1.1 | 22, 467cef7 | 29 of 30 and 20 of 20 | 28 |
 | macros | 16 fakeram_256x64, 16 fakeram7_128x64, no fakeram_256x128 | as listed, checked in netlist, DEF and GDS | 22, 467cef7 | as listed, memory map unchanged | 28 |
 | final netlist equal to the RTL | proved, scan_en at 0 | proved (`make equiv-final`); sign-off's own compare rests 3 of 50,253 points on random cycles | 22, 467cef7 | proved (`make part-1200mhz-checks`, equiv-final) | 28 |
-| hand-off read-back | equal to sign-off | +33.84 ps setup at SS, +9.98 ps hold at FF (`make handoff`) | v1.3 (5cf08e6), `runs/release-1.3.rst` | +23.78 ps setup at SS, +7.20 ps hold at FF; models 30.27 ps (limit 40), pins 0 differences | run 28's layout (built at 197b082), `make handoff` |
+| hand-off read-back | equal to sign-off | +33.84 ps setup at SS, +9.98 ps hold at FF (`make handoff`) | v1.3 (5cf08e6), `runs/release-1.3.rst` | +23.78 ps setup at SS, +7.20 ps hold at FF; models 30.27 ps (limit 40), pins 0 differences | run 28's layout, `make handoff` on 5e25a6c |
 
 ### Tag limit ECO (release 1.4)
 
