@@ -270,7 +270,7 @@ every run).
      - 0 router, 0 deck (sample)
      - 17,584
    * - 27 part-1200mhz-2
-     - 197b082, clean checkout, stopped after 23 minutes
+     - 197b082, clean checkout, stopped after about 25 minutes
      - scan enable tree rebuilt, tree skew at 20 ps; bench at 0.833 ns fails test=filter
      - +23.8 (sign-off)
      - 0

@@ -237,7 +237,7 @@ Run 27
 Run 27 is ``signoff run signoff/doeskin_ipf_1200mhz.toml -j 8 --record`` on a clean checkout of
 commit 197b082 (the scan enable tree built again, the tree's skew at 20 ps, every bench run at
 0.833333 ns). The layout came out at +14.30 ps setup and +10.65 ps hold in the flow's timing. The
-run was stopped after 23 minutes, once bench, coverage, mutants, gate-level runs and power had
+run was stopped after about 25 minutes, once bench, coverage, mutants, gate-level runs and power had
 failed on test=filter and the workload's name: the checks that had finished gave setup +23.8 ps at
 SS (``tracker.entry[14].dynamic_q[90]`` to ``tracker.stage2_line[0][29]``), hold +7.2 ps at FF
 (``reg_wdata[35]`` to ``regport.hold_wdata[35]``), electrical 13 of 13 (worst slew 240 ps, at a
