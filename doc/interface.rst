@@ -347,16 +347,17 @@ line of the first used region. No contention means that all of the following hol
 - The burst is taken by T1 in cycle 6, so the burst queue holds no burst ahead of it. Both
   bursts of one cycle are taken.
 - In cycle 7 a tracker entry is free and no burst waits in T3, and no live entry has its pointer.
-- Its first line is not in flight and no other entry holds it as a checked line (see "Duplicate
-  lines").
+- In cycle 7 the wait key of its first line matches no line in flight, no checked line and no
+  line on a check port, and, for the second burst of the cycle, not the first line of the first
+  burst when that one is placed (see "Duplicate lines").
 - In cycle 8 a tag and a channel are free for it, and at most one more useful eligible entry
   (higher class, or the same class and older) is granted before it.
 - From release 1.4, the tags in use in cycle 8, plus one for the more useful entry granted before
   it if there is one, are fewer than TAG_LIMIT (always so at TAG_LIMIT 16 while a tag is free).
 
 Other entries may be live and other tags busy. A burst that misses one of these has its first
-line checked on a check port, and its first request is then in cycle 12 at the earliest, or 13
-when it found no free entry at T2.
+line checked on a check port, and its first request is then in cycle 12 at the earliest, and the
+wait for the check port has no fixed bound.
 
 Bursts
 ------
@@ -652,7 +653,8 @@ are arbitrated with the priority lane of cycle c + 1.
 
 The sequence bounds how long a lane can lose, but not to a few iterations. Over the whole
 sequence, for a group that repeats every two or four cycles, the longest run of losses is 16
-iterations for lanes 0 and 2, 37 for two adjacent lanes and 39 with all four lanes on one bank.
+iterations for lanes 0 and 2 or 1 and 3, 37 for lanes 0 and 1 or 3 and 0, and 39 for lanes 1 and 2
+or 2 and 3 and with all four lanes on one bank.
 
 For example, if lanes 0, 1 and 3 on one bank meet in a cycle where lane 3 has priority, lane 3 is
 looked up, and lanes 0 and 1 are dropped. Two lanes with the same site in one cycle
@@ -761,8 +763,8 @@ than its own, and the victim is counted in REPLACED. When no entry has a lower c
 dropped and counted in ENTRY_DROPS.
 
 - The class of the burst is the one read at T2. The entries compete with their current class.
-- When one entry is free at the start of a T2 cycle and both bursts of that cycle are taken, the
-  first takes it and the second waits in T3.
+- When one entry is free at the start of a T2 cycle and both bursts of that cycle are to be
+  placed (neither a duplicate nor empty), the first takes it and the second waits in T3.
 - Entries written in the previous cycle are not victims.
 - The two bursts of one cycle take distinct entries, and the first in T1 order chooses first. When
   both want the same victim, the second takes the next oldest entry of its own lower set, or is
@@ -771,7 +773,7 @@ dropped and counted in ENTRY_DROPS.
   retires in that cycle can still be the victim, and then counts in REPLACED and not in
   RETIRED_AGE.
 - While a burst waits in T3, the bursts at T2 behind it go through T3 as well, even when an entry
-  is free, and their first requests come a cycle later.
+  is free, and their first lines are checked on a check port.
 
 The victim's lines that were not yet granted are never sent, and its lines in flight keep their
 tags until L2 returns them.
@@ -796,8 +798,9 @@ compare.
   is checked again after an entry is granted, freed or written. It then skips the line if the
   holder has sent it, or passes if the holder was replaced or retired first. Which of two entries
   is checked first cannot be seen at the ports, so which entry sends the line is free.
-- A wait may also follow a line that only shares the low ASID and line bits with a checked line,
-  and then only delays the line.
+- A wait may also follow a line that only shares its wait key (ASID[3:0] and line[19:0]) with a
+  checked line, and at T2 a first line that shares it with a line in flight, and then only delays
+  the line.
 - A skipped line takes no tag and no credit, counts in SKIPPED and is not tried again. A skip in
   the cycle in which its entry is replaced is not counted.
 - The lines of one burst follow the same rules, so a line that repeats in a burst is skipped while
@@ -859,9 +862,13 @@ The four-phase handshake allows one access at a time, so register accesses never
 A counter read returns the count at one cycle between the rise of ``reg_req`` and the rise of
 ``reg_ack``, and includes every event at least two cycles before ``reg_req`` rose. Counts reach
 the statistic counters one to two cycles after their event, and STATUS[15:8] is one cycle late,
-which that margin covers. An event near a clearing write may be counted or lost. A write of
-CONTROL takes effect at one cycle between the rise of ``reg_req`` and the rise of ``reg_ack``, so
-lanes whose L1 cycle falls in that interval may be looked up or ignored.
+which that margin covers. An event is in the cycle that decides it: L1 for LOOKUPS and
+LOOKUP_DROPS, L3 for HITS, D1 for DESC_DROPS, D2 or T2 for DUPLICATE_DROPS, T1 for QUEUE_DROPS, T3
+for ENTRY_DROPS and REPLACED, the retire cycle for RETIRED_AGE, the accept for REQUESTS, the check
+that skips the line for SKIPPED, and the cycle of the report on the port for HIT_REPORTS. An event
+near a clearing write may be counted or lost. A write of CONTROL takes effect at one cycle between
+the rise of ``reg_req`` and the rise of ``reg_ack``, so lanes whose L1 cycle falls in that interval
+may be looked up or ignored.
 
 Resets
 ======

@@ -253,7 +253,7 @@ of the other slot that is dropped as a duplicate or has no line holds nothing. A
 cycle after T2, and T2 sets its precedence row at once as the youngest entry with the class read
 at T2. Its class arrives late from the counter read, so every entry first forms "my class is at
 least c" for each c and the new class only selects among them. Every other new entry waits for a
-check port, so the first request of its site is in cycle 12 at the earliest, or 13 after T3.
+check port, so the first request of its site is in cycle 12 at the earliest.
 
 Each L2 channel has an output register and a skid register. A channel is free for a grant when it
 held at most one request at the start of the cycle, so a channel whose ready stays low keeps every
