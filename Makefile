@@ -149,13 +149,9 @@ clean-synth:
 
 # LAYOUT
 include flow/layout.mk
-include flow/eco_tag_limit.mk
 include flow/part_1200mhz.mk
 
-# The chip receives the tag limit ECO's block, release 1.4.
-HANDOFF_FINAL := $(TAG_LIMIT_FINAL)
-HANDOFF_LAYOUT_DIR := $(TAG_LIMIT_LAYOUT_DIR)
-HANDOFF_STAGE := 8_tag_limit
+HANDOFF_FINAL := $(FINAL)
 include flow/handoff.mk
 include tests/checks.mk
 
@@ -172,12 +168,10 @@ OWN_CHECKS := layout-check check-routed check-vt check-cell-budget check-reset-x
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 
-# The tag limit ECO (flow/eco_tag_limit.mk) and the 1.2 GHz part (flow/part_1200mhz.mk) have their own
-# configurations and checks, run after the frozen design's.
-signoff: layout eco-tag-limit part-1200mhz
+# The 1.2 GHz part (flow/part_1200mhz.mk) has its own configuration and checks, run after the block's.
+signoff: layout part-1200mhz
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
-	signoff run signoff/$(DESIGN)_tag_limit.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN)_1200mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks eco-tag-limit-checks part-1200mhz-checks || status=1; exit $$status
+	$(MAKE) -k own-checks part-1200mhz-checks || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)

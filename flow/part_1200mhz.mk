@@ -1,6 +1,5 @@
 # SPEED GRADE 1.2 GHZ
-# The part is release 1.4's function, the RTL with the tag limit patch, laid out anew by the whole flow
-# in a build folder of its own. Its functional SDC is the 1.12 GHz block's with the period of clk changed.
+# The part is the block's RTL laid out anew by the whole flow in a build folder of its own. Its functional SDC is the 1.12 GHz block's with the period of clk changed.
 # The part's make runs with BUILD_DIR set to that folder, and must not see these rules again.
 ifeq ($(DESIGN),doeskin_ipf)
 ifndef PART
@@ -9,7 +8,7 @@ PART_1200_DIR := $(BUILD_DIR)/1200mhz
 PART_1200_FINAL := $(PART_1200_DIR)/layout/$(FINAL_STAGE)
 PART_1200_SETTINGS := flow/settings/1200mhz
 PART_1200_MAKE = $(MAKE) --no-print-directory PART=1200mhz BUILD_DIR=$(PART_1200_DIR) \
-	RTL_FILES="$(TAG_LIMIT_RTL)" SDC_FUNC=$(PART_1200_SDC_FUNC) PART_SETTINGS=$(PART_1200_SETTINGS) \
+	SDC_FUNC=$(PART_1200_SDC_FUNC) PART_SETTINGS=$(PART_1200_SETTINGS) \
 	HANDOFF_FINAL=$(PART_1200_FINAL)
 
 # CONSTRAINTS
@@ -39,29 +38,29 @@ test-check-part-1200mhz-sdc-fails:
 
 # LAYOUT
 .PHONY: part-1200mhz part-1200mhz-synth part-1200mhz-place part-1200mhz-route part-1200mhz-picture
-part-1200mhz-synth: $(TAG_LIMIT_DESIGN)
+part-1200mhz-synth:
 	$(PART_1200_MAKE) synth
 
-part-1200mhz-place: $(TAG_LIMIT_DESIGN)
+part-1200mhz-place:
 	$(PART_1200_MAKE) place
 
-part-1200mhz-route: $(TAG_LIMIT_DESIGN)
+part-1200mhz-route:
 	$(PART_1200_MAKE) route
 
-part-1200mhz: $(TAG_LIMIT_DESIGN)
+part-1200mhz:
 	$(PART_1200_MAKE) layout
 
-part-1200mhz-picture: $(TAG_LIMIT_DESIGN)
+part-1200mhz-picture:
 	$(PART_1200_MAKE) layout-picture
 
 .PHONY: part-1200mhz-groups
-part-1200mhz-groups: $(TAG_LIMIT_DESIGN)
+part-1200mhz-groups:
 	$(PART_1200_MAKE) path-groups
 
 # HAND-OFF
 # The part's views are built and read back in its own folder, beside the 1.12 GHz block's.
 .PHONY: part-1200mhz-handoff
-part-1200mhz-handoff: $(TAG_LIMIT_DESIGN)
+part-1200mhz-handoff:
 	$(PART_1200_MAKE) handoff HANDOFF_LAYOUT_DIR=$(PART_1200_DIR)/layout HANDOFF_STAGE=$(FINAL_STAGE)
 
 handoff: part-1200mhz-handoff
@@ -73,12 +72,11 @@ handoff: part-1200mhz-handoff
 # at 0.833333 ns outlasts the age at which tracker entries retire (runs/speed-1200mhz.rst).
 PART_1200_PERIOD_NS := 0.833333
 PART_1200_BENCH_DIR := $(PART_1200_DIR)/bench
-PART_1200_BENCH_FILES = $(TAG_LIMIT_RTL) $(addprefix $(TAG_LIMIT_SRC)/,$(wildcard tb/models/*.v) model/ipf_model.sv \
-	tb/doeskin_ipf_tb.sv)
+PART_1200_BENCH_FILES = $(RTL_FILES) $(wildcard tb/models/*.v) model/ipf_model.sv tb/doeskin_ipf_tb.sv
 PART_1200_BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 
 .PHONY: part-1200mhz-bench
-part-1200mhz-bench: $(TAG_LIMIT_DESIGN)
+part-1200mhz-bench:
 	@rm -rf $(PART_1200_BENCH_DIR) && mkdir -p $(PART_1200_BENCH_DIR)
 	@$(call bench_build,$(PART_1200_BENCH_DIR),$(abspath $(PART_1200_BENCH_FILES)),doeskin_ipf_tb) \
 		|| { tail -n 20 $(PART_1200_BENCH_DIR)/build.log; echo "FAIL: the bench does not build"; exit 1; }
@@ -96,7 +94,7 @@ PART_1200_CHECKS := layout-check check-routed check-vt check-cell-budget check-r
 	check-scan-shift equiv-final check-memory-map
 
 .PHONY: part-1200mhz-checks part-1200mhz-layout-checks
-part-1200mhz-layout-checks: $(TAG_LIMIT_DESIGN)
+part-1200mhz-layout-checks:
 	$(PART_1200_MAKE) -k $(PART_1200_CHECKS)
 
 part-1200mhz-checks: check-part-1200mhz-sdc test-check-part-1200mhz-sdc-fails part-1200mhz-bench part-1200mhz-layout-checks

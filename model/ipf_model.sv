@@ -14,6 +14,7 @@ package ipf_model_pkg;
   localparam int DECAY_PERIOD = 16384;
   localparam int FIRST_REQUEST_BOUND = 9;
   localparam int USE_MAX = 15;
+  localparam int TAG_LIMIT_RESET = 16;
 
   // An entry lives at most TRACKER_MAX_AGE plus one tick after allocation, and allocation
   // follows the site by six cycles plus the burst queue wait.
@@ -263,6 +264,16 @@ package ipf_model_pkg;
     return longest;
   endfunction
 
+  // TAG LIMIT
+  // Limits 17 to 31 act as 16
+  function automatic int effective_limit(input int field);
+    return (field > L2_CREDITS) ? L2_CREDITS : field;
+  endfunction
+
+  function automatic logic [63:0] control_word(input bit enable, input int limit);
+    return {48'b0, 1'b1, 2'b0, 5'(limit), 7'b0, enable};
+  endfunction
+
   function automatic int popcount4(input logic [3:0] bits);
     return int'(bits[0]) + int'(bits[1]) + int'(bits[2]) + int'(bits[3]);
   endfunction
@@ -277,6 +288,7 @@ package ipf_model_pkg;
     bit staged_known;
     int use_count [POINTER_COUNT];
     bit enable;
+    int tag_limit;
     bit sticky;
 
     function new();
@@ -292,6 +304,7 @@ package ipf_model_pkg;
       staged_half0 = '0;
       staged_known = 1'b0;
       enable = 1'b0;
+      tag_limit = TAG_LIMIT_RESET;
       sticky = 1'b0;
     endfunction
 
@@ -301,6 +314,7 @@ package ipf_model_pkg;
         use_count[i] = 0;
       end
       enable = 1'b0;
+      tag_limit = TAG_LIMIT_RESET;
       sticky = 1'b0;
     endfunction
 
@@ -320,6 +334,9 @@ package ipf_model_pkg;
         use_count[addr[9:0]] = int'(data[3:0]);
       end else if (addr == CONTROL_ADDR) begin
         enable = data[0];
+        if (data[15]) begin
+          tag_limit = int'(data[12:8]);
+        end
       end else if (addr == STATUS_ADDR) begin
         if (data[0]) begin
           sticky = 1'b0;
@@ -341,7 +358,7 @@ package ipf_model_pkg;
         value = 64'(use_count[addr[9:0]]);
         return 1'b1;
       end else if (addr == CONTROL_ADDR) begin
-        value = 64'(enable);
+        value = {51'b0, 5'(tag_limit), 7'b0, enable};
         return 1'b1;
       end else if (addr == STATUS_ADDR || (addr >= COUNTER_BASE && addr < COUNTER_BASE + COUNTER_COUNT)) begin
         return 1'b0;
@@ -385,6 +402,22 @@ package ipf_model_pkg;
     logic [3:0] tag;
     logic [9:0] pointer;
   } request_record_t;
+
+  // A CONTROL write that sets TAG_LIMIT binds it in one cycle of [from_min, from_max]
+  typedef struct {
+    longint from_min;
+    longint from_max;
+    bit closed;
+    bit resolved;
+    int limit;
+  } limit_switch_t;
+
+  // A tag granted since the wait for l2_idle last ended, seen on the port in cycle seen
+  typedef struct {
+    logic [3:0] tag;
+    longint seen;
+    longint returned;
+  } limit_tag_t;
 
   typedef struct {
     longint due;
@@ -459,6 +492,18 @@ package ipf_model_pkg;
     longint new_instances;
     int free_tag_returns;
 
+    // Tag limit: the limit in force, the tags in use and the grants of every cycle
+    int limit_base;
+    int limit_unresolved_old;
+    limit_switch_t limit_switches [$];
+    limit_tag_t limit_tags [$];
+    bit ready_before [2][2];
+    int grants_at [longint];
+    int in_use_at [longint];
+    bit grants_known [longint];
+    int peak_in_use;
+    longint limit_grant_checks;
+
     function new();
       errors = 0;
       printed = 0;
@@ -486,6 +531,192 @@ package ipf_model_pkg;
       notice_total = 0;
       new_instances = 0;
       free_tag_returns = 0;
+      limit_base = TAG_LIMIT_RESET;
+      for (int i = 0; i < 2; i++) begin
+        ready_before[i][0] = 1'b0;
+        ready_before[i][1] = 1'b0;
+      end
+      peak_in_use = 0;
+      limit_grant_checks = 0;
+    endfunction
+
+    // TAG LIMIT
+    // The bench raises reg_req for a CONTROL write with bit 15 in cycle start
+    function void limit_write(input longint start, input int field);
+      limit_switch_t change;
+      change.from_min = start + 2;
+      change.from_max = start + 2;
+      change.closed = 1'b0;
+      change.resolved = 1'b1;
+      change.limit = effective_limit(field);
+      limit_switches.push_back(change);
+    endfunction
+
+    // reg_ack seen high: grants of the first cycle that begins after it obey the new limit
+    function void limit_write_done(input longint acknowledge);
+      // An acknowledge seen in a core reset is of a write made before it, which the reset undoes
+      if (suspended && limit_switches.size() > 0 && !limit_switches[$].closed) begin
+        void'(limit_switches.pop_back());
+        return;
+      end
+      if (limit_switches.size() > 0 && !limit_switches[$].closed) begin
+        limit_switches[$].from_max = (acknowledge > limit_switches[$].from_min) ? acknowledge : limit_switches[$].from_min;
+        limit_switches[$].closed = 1'b1;
+      end
+    endfunction
+
+    // A register-port reset abandoned the write: the core may or may not have made it, and a
+    // CONTROL read decides
+    function void limit_write_lost(input longint cycle);
+      if (limit_switches.size() > 0 && !limit_switches[$].closed) begin
+        limit_switches[$].from_max = (cycle > limit_switches[$].from_min) ? cycle : limit_switches[$].from_min;
+        limit_switches[$].closed = 1'b1;
+        limit_switches[$].resolved = 1'b0;
+      end
+    endfunction
+
+    function void limit_resolve(input int field);
+      foreach (limit_switches[i]) begin
+        if (!limit_switches[i].resolved) begin
+          limit_switches[i].limit = effective_limit(field);
+          limit_switches[i].resolved = 1'b1;
+        end
+      end
+    endfunction
+
+    // Lowest and highest limit that the grants of cycle g may follow
+    function void limit_range(input longint g, output int low, output int high);
+      low = limit_base;
+      high = limit_base;
+      foreach (limit_switches[i]) begin
+        if (g < limit_switches[i].from_min) begin
+          break;
+        end
+        if (limit_switches[i].closed && limit_switches[i].resolved && g >= limit_switches[i].from_max) begin
+          low = limit_switches[i].limit;
+          high = limit_switches[i].limit;
+        end else begin
+          low = (limit_switches[i].limit < low) ? limit_switches[i].limit : low;
+          high = (limit_switches[i].limit > high) ? limit_switches[i].limit : high;
+          if (!limit_switches[i].resolved) begin
+            high = L2_CREDITS;
+          end
+        end
+      end
+    endfunction
+
+    // Tags granted before cycle g and not yet free in it. A request held in a skid register is
+    // counted from the cycle it shows, so this is exact while no channel stalls.
+    function int tags_in_use(input longint g);
+      int count;
+      count = 0;
+      foreach (limit_tags[i]) begin
+        if (limit_tags[i].seen <= g && !(limit_tags[i].returned >= 0 && limit_tags[i].returned + 2 <= g)) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Grants of cycle g at the limit, from the tags in use, while entries wait with lines and
+    // both channels are free
+    function int limit_room(input longint g, input int limit);
+      int room;
+      room = limit - in_use_at[g];
+      room = (room > L2_CREDITS - in_use_at[g]) ? L2_CREDITS - in_use_at[g] : room;
+      return (room < 0) ? 0 : (room > 2) ? 2 : room;
+    endfunction
+
+    function bit grant_cycle_known(input longint g);
+      return grants_known.exists(g) && grants_known[g];
+    endfunction
+
+    function void limit_forget_before(input longint cycle);
+      longint keys [$];
+      foreach (grants_at[g]) begin
+        if (g < cycle) begin
+          keys.push_back(g);
+        end
+      end
+      foreach (keys[i]) begin
+        grants_at.delete(keys[i]);
+        in_use_at.delete(keys[i]);
+        grants_known.delete(keys[i]);
+      end
+    endfunction
+
+    // The safety rule at every grant: the tags in use with the grants of the cycle are at most
+    // the limit in force
+    function void limit_observe(input longint cycle, input bit is_new [2], input logic [3:0] new_tags [2],
+                                input logic [1:0] l2_ready, input bit valid_before [2],
+                                input bit accept_before [2]);
+      bit known [2];
+      int grants;
+      int in_use;
+      int low;
+      int high;
+      limit_tag_t record;
+      longint g;
+      bit all_known;
+
+      g = cycle - 1;
+      grants = 0;
+      all_known = 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        // With the channel empty, or ready high two cycles back, the skid register is empty and
+        // the request was granted in the cycle before it shows
+        known[i] = is_new[i] && (!valid_before[i] || ready_before[i][1]);
+        if (is_new[i] && !known[i]) begin
+          all_known = 1'b0;
+        end
+        if (!(!valid_before[i] || (accept_before[i] && ready_before[i][1]))) begin
+          all_known = 1'b0;
+        end
+        if (known[i]) begin
+          grants++;
+        end
+      end
+      in_use = tags_in_use(g);
+      grants_at[g] = grants;
+      in_use_at[g] = in_use;
+      grants_known[g] = all_known;
+      if (grants > 0) begin
+        limit_range(g, low, high);
+        limit_grant_checks++;
+        if (in_use + grants > high) begin
+          fail($sformatf("tag limit: %0d grants in cycle %0d with %0d tags in use, limit %0d", grants, g, in_use, high));
+        end
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (is_new[i]) begin
+          record.tag = new_tags[i];
+          record.seen = cycle;
+          record.returned = -1;
+          limit_tags.push_back(record);
+        end
+      end
+      in_use = tags_in_use(cycle);
+      if (in_use > peak_in_use) begin
+        peak_in_use = in_use;
+      end
+
+      for (int i = 0; i < 2; i++) begin
+        ready_before[i][1] = ready_before[i][0];
+        ready_before[i][0] = l2_ready[i];
+      end
+      for (int i = limit_tags.size() - 1; i >= 0; i--) begin
+        if (limit_tags[i].returned >= 0 && limit_tags[i].returned + 2 <= cycle) begin
+          limit_tags.delete(i);
+        end
+      end
+      while (limit_switches.size() > 0 && limit_switches[0].closed && limit_switches[0].resolved
+             && limit_switches[0].from_max + 2 < cycle) begin
+        limit_base = limit_switches[0].limit;
+        void'(limit_switches.pop_front());
+      end
+      if (cycle % 4096 == 0) begin
+        limit_forget_before(cycle - 30000);
+      end
     endfunction
 
     function void fail(input string message);
@@ -640,12 +871,18 @@ package ipf_model_pkg;
       logic [3:0] new_tags [2];
       bit is_new [2];
       bit no_stall;
+      bit valid_before [2];
+      bit accept_before [2];
       notice_expectation_t expected;
       request_record_t record;
       now = cycle;
       accepted = '0;
       accepted_tag[0] = '0;
       accepted_tag[1] = '0;
+      valid_before[0] = previous_valid[0];
+      valid_before[1] = previous_valid[1];
+      accept_before[0] = previous_accept[0];
+      accept_before[1] = previous_accept[1];
 
       for (int i = 0; i < 2; i++) begin
         if (!l2_ready[i]) begin
@@ -705,6 +942,10 @@ package ipf_model_pkg;
             fail($sformatf("%0d requests outstanding", outstanding));
           end
         end
+      end
+
+      if (!suspended) begin
+        limit_observe(cycle, is_new, new_tags, l2_ready, valid_before, accept_before);
       end
 
       // Channel and tag choice, checked only while neither channel stalled
@@ -781,6 +1022,12 @@ package ipf_model_pkg;
 
     // The bench returns a tag in this cycle
     function void credit_return(input longint cycle, input logic [3:0] tag);
+      foreach (limit_tags[i]) begin
+        if (limit_tags[i].tag == tag && limit_tags[i].returned < 0) begin
+          limit_tags[i].returned = cycle;
+          break;
+        end
+      end
       if (!tag_busy[tag]) begin
         free_tag_returns++;
         return;
@@ -819,6 +1066,18 @@ package ipf_model_pkg;
       foreach (pointers[p]) begin
         pointers[p].active = 1'b0;
       end
+
+      // TAG_LIMIT returns to 16, and tags granted before the reset no longer count. A CONTROL
+      // write still in flight is carried out after the reset.
+      limit_base = TAG_LIMIT_RESET;
+      for (int i = limit_switches.size() - 1; i >= 0; i--) begin
+        if (limit_switches[i].closed) begin
+          limit_switches.delete(i);
+        end else begin
+          limit_switches[i].from_min = cycle;
+        end
+      end
+      limit_tags.delete();
     endfunction
 
     function void resume();

@@ -80,6 +80,8 @@ module doeskin_ipf #(
   wire         credit_error;
   wire         l2_wait;
   wire [4:0]   free_tags;
+  wire         tag_limit_write;
+  wire [4:0]   tag_limit_wdata;
   wire [2:0]   stat_lookups;
   wire [2:0]   stat_hits;
   wire [2:0]   stat_lookup_drops;
@@ -178,6 +180,8 @@ module doeskin_ipf #(
     .credit_error         (credit_error),
     .l2_wait              (l2_wait),
     .free_tags            (free_tags),
+    .tag_limit_write      (tag_limit_write),
+    .tag_limit_wdata      (tag_limit_wdata),
     .stat_lookups         (stat_lookups),
     .stat_hits            (stat_hits),
     .stat_lookup_drops    (stat_lookup_drops),
@@ -353,6 +357,8 @@ module doeskin_ipf #(
     .credit_error     (credit_error),
     .l2_wait          (l2_wait),
     .free_tags        (free_tags),
+    .tag_limit_write  (tag_limit_write),
+    .tag_limit_wdata  (tag_limit_wdata),
     .stat_requests    (stat_requests)
   );
 

@@ -29,6 +29,8 @@ module ipf_regport (
 
   // CONTROL AND STATUS
   output reg          control_enable,
+  output wire         tag_limit_write,
+  output wire [4:0]   tag_limit_wdata,
   input  wire         credit_error,
   input  wire         l2_wait,
   input  wire [4:0]   free_tags,
@@ -243,13 +245,24 @@ module ipf_regport (
 
   reg credit_error_sticky;
 
+  // TAG LIMIT
+  // The read-back copy of TAG_LIMIT stays here. The issue unit keeps its own copy beside the count,
+  // so the write and its five data bits cross the block, and both copies take the same write in the
+  // same cycle and reset alike.
+  reg  [4:0] control_tag_limit;
+  assign tag_limit_write = control_write & fw_wdata_high[15];
+  assign tag_limit_wdata = fw_wdata_high[12:8];
+
   always @(posedge clk) begin
     if (core_reset) begin
       control_enable <= 1'b0;
+      control_tag_limit <= 5'd16;
       credit_error_sticky <= 1'b0;
     end else begin
       if (control_write)
         control_enable <= fw_wdata_high[0];
+      if (tag_limit_write)
+        control_tag_limit <= tag_limit_wdata;
       if (credit_error)
         credit_error_sticky <= 1'b1;
       else if (status_write & fw_wdata_high[0])
@@ -315,7 +328,7 @@ module ipf_regport (
     local_rdata = 64'b0;
     if (fw_addr[15:4] == 12'h300) begin
       if (fw_addr[3:0] == 4'h0)
-        local_rdata = {63'b0, control_enable};
+        local_rdata = {51'b0, control_tag_limit, 7'b0, control_enable};
       if (fw_addr[3:0] == 4'h1)
         local_rdata = {48'b0, 3'b0, free_tags, 6'b0, l2_wait, credit_error_sticky};
       for (index = 0; index < COUNTERS; index = index + 1) begin

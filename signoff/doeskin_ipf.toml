@@ -10,6 +10,16 @@ synth = "$build/synth/doeskin_ipf.v"
 def = "$build/layout/7_eco.def"
 gds = "$build/layout/7_eco.gds"
 
+# GOALS
+# Timing margins kept since release 1.0, in both modes.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # MODES
 [[mode]]
 name = "func"
@@ -36,8 +46,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan, stitched after the first global placement and walked again by clock group after the clock tree"
 
 # POWER
+# The workload run ends with windows at tag limits 8 and 2, so power is taken over its steady window at
+# the limit of 16.
 [power]
 workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 
 # STRUCTURE
 [[allow]]

@@ -1,14 +1,13 @@
 include = "signoff/doeskin_ipf_1200mhz.limits.toml"
 name = "doeskin_ipf_1200mhz"
-design = "$build/eco/tag_limit/design.json"
+design = "design.json"
 
 # Scratch layouts are judged with -D build=FOLDER.
 [vars]
 build = "build"
 
-# The part is release 1.4's function, the RTL with the tag limit patch, laid out anew from synthesis.
-# Its design file is the patched sources', whose bench runs at the bench's own period; make
-# part-1200mhz-bench runs it at the part's.
+# The part is the block's RTL laid out anew from synthesis. The design file's bench runs at the bench's
+# own period; make part-1200mhz-bench runs it at the part's.
 [files]
 synth = "$build/1200mhz/synth/doeskin_ipf.v"
 def = "$build/1200mhz/layout/7_eco.def"
@@ -52,7 +51,7 @@ reason = "scan flops are swapped in after the floorplan, stitched after the firs
 
 # POWER
 # The workload run ends with windows at limits 8 and 2, so power is taken over its steady window at
-# the limit of 16, as for the tag limit ECO. The workload runs clk at the part's period.
+# the limit of 16, as for the block. The workload runs clk at the part's period.
 [power]
 workload = "test=workload +period_ns=0.833333"
 from_ns = "steady_start_ns"
