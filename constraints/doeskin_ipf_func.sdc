@@ -92,12 +92,11 @@ set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # ASYNCHRONOUS RESETS
-# The resets are asserted at any time and reach only two-flop synchronizers. Each is bounded to one reg_clk period,
-# the slower clock, which counts the port budget and the clock insertion at the pin; the 32 ns minimum low time is
-# eight such periods.
+# The resets are asserted at any time and reach only two-flop synchronizers. rst_n keeps its 450 ps input budget on
+# clk from the test inputs above, because the interface counts the reset and cycle 0 in clk edges after the port
+# changes. reg_rst_n is bounded to one reg_clk period, which counts the port budget and the clock insertion at the
+# pin; the 32 ns minimum low time is eight such periods.
 
-# Core reset into its synchronizers.
-set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_n]
 # A synchronizer takes a reset edge at any phase, so rst_n has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 # Register port reset into its synchronizers.

@@ -137,8 +137,10 @@ The timing models also give each clock pin its insertion delay (``min_clock_tree
      - own clock
      - 4.0 ns each way
 
-Every input has a hold budget of 0 ps after the clock. ``rst_n`` and ``reg_rst_n`` are bounded to
-one ``reg_clk`` period (10 ns in shift) and have no hold check.
+Every input has a hold budget of 0 ps after the clock. ``rst_n`` has the 450 ps budget of the
+``clk`` test inputs, so that the reset and cycle 0 fall on the ``clk`` edges that the interface
+specification gives, and ``reg_rst_n`` is bounded to one ``reg_clk`` period. Both are bounded to
+10 ns in shift and have no hold check.
 
 Drive and load
 ==============
