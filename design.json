@@ -62,7 +62,8 @@
       "+test=usefulness",
       "+test=reset_core",
       "+test=reset_transfer",
-      "+test=reset_random"
+      "+test=reset_random",
+      "+test=consecutive"
     ],
     "timescale": "1ns/1ps"
   },

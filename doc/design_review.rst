@@ -269,11 +269,14 @@ the interface, the reference model and the RTL. No requirement was eased.
      - With every tag held and one returned a cycle, the class-3 entry was eligible only every
        third cycle and took 3 of the first 8 credits, so two class-0 entries took the rest.
      - Each entry keeps its next line and checks it ahead. The check ports 0 and 1 take the line
-       after next straight from the grant, so an entry can be granted in every cycle. The pick is
+       after next straight from the grant, so an entry can be granted in every cycle. After a
+       grant made before the next line passed, port 2 checks the new next line in the following
+       cycle, so the entry is granted in every cycle again after one cycle's wait. The pick is
        unchanged.
      - ``credits`` (scarce credits, classes per credit against the model; written again from the
        specification: classes 2 and 1 with one return a cycle, all four classes with two returns
-       a cycle)
+       a cycle); ``consecutive`` (credits grant by grant in usefulness order across a region
+       boundary, rates of two and three entries)
    * - TR-3
      - serious
      - A class-3 burst skipped its first line X because a waiting class-0 entry held X checked.

@@ -391,6 +391,14 @@ line has passed its check can be granted in consecutive cycles, so scarce credit
 useful entries in order. The first line of each region after the first is checked only once it
 is pending, so an entry waits two cycles at each region boundary.
 
+An entry granted before its next line has passed (at its first grant when it was eligible in the
+cycle after T2, at the last line of a region, or when its next line was still waiting for a check)
+is granted again two cycles after that grant at the earliest. If its new pending line passes its
+check, its next line is checked in the same cycle, and the entry can then be granted in every
+cycle until its next region boundary. When both grants of one cycle are such grants, only the
+more useful entry's next line is checked so, and the other entry waits two cycles once more at its
+next grant.
+
 Each grant takes the lowest free tag, and the second grant of a cycle the next lowest. The tag
 stays busy until L2 returns it on ``l2_credit_return[i]`` with ``l2_credit_tag[4i+3:4i]``. L2
 returns only a tag whose request it has accepted; the outcome of a return for a tag whose request

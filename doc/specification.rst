@@ -247,6 +247,14 @@ AND-OR mux beside the channel line mux on the grant lines, and it keeps credits 
 line of a region is not checked ahead, because it may repeat the pending line and would then wait
 on its own entry, so an entry waits two cycles at each region boundary.
 
+A grant whose next line has not passed (the first grant of an entry that was eligible straight from
+T2, the last line of a region, or a next line that port 2 has not reached yet) sends the new
+pending line to the check port instead. In the following cycle, while stage 2 compares that line,
+port 2 takes the entry's new next line ahead of the waiting entries, and keeps it only if the
+pending line passes. The entry is then granted again two cycles after that grant and in every
+cycle after. When both grants of a cycle need port 2 so, the first grant's entry takes it, and the
+other waits two cycles once more at its next grant.
+
 A burst placed at T2 has its first line compared there with the lines in flight, the checked
 lines, the lines in stage 2 and the first line of the other slot when that burst is placed. A burst
 of the other slot that is dropped as a duplicate or has no line holds nothing. An entry that matches nothing is eligible in the
@@ -299,7 +307,8 @@ There are three check ports. Ports 0 and 1 take the lines of the two grants of t
 the line after next when the next line has passed (or is in stage 2), else the new pending line.
 Port 2 serves one waiting entry a cycle through stage 1, the lowest and the highest in turn:
 entries after a skip, entries written at T3 or unchecked at T2, and checked entries whose next
-line is still to be checked ahead. T2 has two compares of its own for the first lines, whose
+line is still to be checked ahead. An entry granted in the previous cycle before its next line
+passed goes first, with its new next line (see Issue). T2 has two compares of its own for the first lines, whose
 in-flight compare also uses the key because a match there only sends the burst to port 2.
 
 Reset and notices

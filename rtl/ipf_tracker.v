@@ -486,13 +486,17 @@ module ipf_tracker #(
   // Ports 0 and 1 take the lines of the two grants straight from the pick, so stage 2 compares
   // them in the next cycle. A granted entry whose next line has passed sends the line after next,
   // and can then be granted again in every cycle. Port 2 serves one waiting entry a cycle through
-  // stage 1, either its pending line or, once that has passed, its next line.
+  // stage 1, either its pending line or, once that has passed, its next line. An entry granted
+  // before its next line passed sends the new pending line on its grant port instead, and port 2
+  // takes its new next line in the following cycle, so that the entry is granted in consecutive
+  // cycles again from the cycle after.
   reg [T-1:0] launch_ahead;
   reg [T-1:0] launch_ok;
   reg [57:0]  launch_line [0:T-1];
   reg [T-1:0] ahead_in_check;
   reg [2:0]   stage2_valid;
   reg [2:0]   stage2_ahead;
+  reg         stage2_chain;                   // port 2 holds a chained check
   reg [T-1:0] stage2_select [0:2];
   reg [57:0]  stage2_line [0:2];
 
@@ -525,20 +529,43 @@ module ipf_tracker #(
     end
   end
 
+  // A chained check counts only if the new pending line passed in the cycle before, which leaves
+  // the entry checked and unmoved, and is taken only for a next line in the same region.
+  // An entry that was new at its grant still holds the new pending line as its next line, and its
+  // next line is then that line plus one.
+  reg [T-1:0] chain_want [0:1];
+  reg [T-1:0] chain_pick;
+  reg [T-1:0] chain_ok;
   reg [T-1:0] waiting_q;
+  reg         waiting_chain;                  // waiting_q holds an entry granted in the last cycle
   reg         waiting_high;
   reg         stage1_valid;
   reg         stage1_ahead;
+  reg         stage1_step;
+  reg [57:0]  stage1_base;
   reg [57:0]  stage1_line;
 
   always @(*) begin
-    stage1_ahead = |(waiting_q & checked);
-    stage1_valid = |waiting_q & ~|(waiting_q & (grant_first | grant_second | stage2_select[0] | stage2_select[1] |
-                                                stage2_select[2]));
-    stage1_line = 58'b0;
+    chain_want[0] = grant_first & ~launch_ahead;
+    chain_want[1] = grant_second & ~launch_ahead;
+    chain_pick = (|chain_want[0]) ? chain_want[0] : chain_want[1];
+    for (i = 0; i < T; i = i + 1)
+      chain_ok[i] = e_stale[i] ? (e_next_left[i] != 4'd0) : (e_next_has[i] & ~e_next_jump[i]);
+  end
+
+  always @(*) begin
+    stage1_ahead = waiting_chain | |(waiting_q & checked);
+    stage1_step = waiting_chain & |(waiting_q & e_stale);
+    if (waiting_chain)
+      stage1_valid = |(waiting_q & chain_ok);
+    else
+      stage1_valid = |waiting_q & ~|(waiting_q & (grant_first | grant_second | stage2_select[0] | stage2_select[1] |
+                                                  stage2_select[2]));
+    stage1_base = 58'b0;
     for (i = 0; i < T; i = i + 1)
       if (waiting_q[i])
-        stage1_line = stage1_line | {e_asid[i], checked[i] ? e_next[i] : e_pending[i]};
+        stage1_base = stage1_base | {e_asid[i], (waiting_chain | checked[i]) ? e_next[i] : e_pending[i]};
+    stage1_line = {stage1_base[57:42], stage1_base[41:0] + {41'b0, stage1_step}};
   end
 
   assign check_line = {first_line[1], first_line[0], stage2_line[2], stage2_line[1], stage2_line[0]};
@@ -568,6 +595,8 @@ module ipf_tracker #(
           held[s] = 1'b1;
       still[s] = stage2_valid[s] & |(stage2_select[s] & valid & ~written & (stage2_ahead[s] ? {T{1'b1}} : ~checked));
     end
+    if (stage2_chain)
+      still[2] = still[2] & |(stage2_select[2] & checked);
     if (still[0] && (line_key(stage2_line[0]) == line_key(stage2_line[1])))
       held[1] = 1'b1;
     if ((still[0] && (line_key(stage2_line[0]) == line_key(stage2_line[2]))) ||
@@ -594,7 +623,7 @@ module ipf_tracker #(
 
   // WAITING ENTRIES
   // An entry needs a check for its pending line, or for its next line once the pending line has
-  // passed. Port 2 takes the lowest and the highest such entry in turn.
+  // passed. Port 2 takes the lowest and the highest such entry in turn, after a chained check.
   reg  [T-1:0] parked;
   wire [T-1:0] in_check = waiting_q | stage2_select[0] | stage2_select[1] | stage2_select[2];
   wire [T-1:0] needs_check = ~checked | (~ahead & ~e_stale & e_next_has & ~e_next_jump);
@@ -604,6 +633,7 @@ module ipf_tracker #(
     if (core_reset) begin
       stage2_valid <= 3'b0;
       waiting_q <= {T{1'b0}};
+      waiting_chain <= 1'b0;
       waiting_high <= 1'b0;
       for (s = 0; s < 3; s = s + 1)
         stage2_select[s] <= {T{1'b0}};
@@ -612,10 +642,15 @@ module ipf_tracker #(
       stage2_select[0] <= grant_select[0];
       stage2_select[1] <= grant_select[1];
       stage2_select[2] <= stage1_valid ? waiting_q : {T{1'b0}};
-      waiting_q <= waiting_high ? highest_one(waiting_pool) : lowest_one(waiting_pool);
+      if (|chain_pick)
+        waiting_q <= chain_pick;
+      else
+        waiting_q <= waiting_high ? highest_one(waiting_pool) : lowest_one(waiting_pool);
+      waiting_chain <= |chain_pick;
       waiting_high <= ~waiting_high;
     end
     stage2_ahead <= {stage1_ahead, grant_ahead};
+    stage2_chain <= waiting_chain;
     stage2_line[0] <= grant_line[0];
     stage2_line[1] <= grant_line[1];
     stage2_line[2] <= stage1_line;

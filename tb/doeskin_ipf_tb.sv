@@ -7381,6 +7381,274 @@ module doeskin_ipf_tb;
         fail($sformatf("CONTROL reads %h after a write of 1 at the reset limit, expected 1001", value));
       end
     endtask
+
+    // CONSECUTIVE GRANTS
+    task test_consecutive();
+      real rate;
+
+      default_l2();
+      set_enable(1'b1);
+      for (int trial = 0; trial < 4; trial++) begin
+        consecutive_trial(trial);
+      end
+
+      // Each entry loses one cycle at each region boundary, so two entries send 15 lines in 16 cycles
+      // each (1.875). One more lost cycle at every other boundary would give about 1.82.
+      consecutive_rate(2, rate);
+      $display("FIGURE consecutive_rate_two %0.3f", rate);
+      if (rate < 1.85) begin
+        fail($sformatf("two entries with regions of 15 lines: %0.3f requests per cycle, below 1.85", rate));
+      end
+      consecutive_rate(3, rate);
+      $display("FIGURE consecutive_rate_three %0.3f", rate);
+      if (rate < 1.95) begin
+        fail($sformatf("three entries with regions of 15 lines: %0.3f requests per cycle, below 1.95", rate));
+      end
+    endtask
+
+    // P is the most useful entry and Q the next, other entries go by their index
+    function automatic string consecutive_label(input burst_t entries [$], input logic [9:0] pointer);
+      if (pointer == entries[1].pointer) begin
+        return "P";
+      end
+      if (pointer == entries[4].pointer) begin
+        return "Q";
+      end
+      foreach (entries[i]) begin
+        if (pointer == entries[i].pointer) begin
+          return $sformatf("%0d", i);
+        end
+      end
+      return "?";
+    endfunction
+
+    // Six entries wait with every tag held, and L2 then returns one tag a cycle from cycle a.
+    // Every credit from a + 3 on goes to P, except in the cycle after P sends the last line of a
+    // region, in which P waits for the check of the next region's first line and Q takes the credit.
+    task consecutive_trial(input int trial);
+      int counters [6];
+      burst_t entries [$];
+      burst_t burst;
+      logic [41:0] lines_p [$];
+      logic [41:0] lines_q [$];
+      bit region_end [$];
+      int sent [6];
+      int sent_p;
+      int sent_q;
+      int seen [$];
+      int mark;
+      int position;
+      longint start;
+      longint hold;
+      longint release_cycle;
+      longint cycle;
+      bit boundary;
+      bit failed;
+      string phase;
+      string pattern;
+      string expected;
+      string label;
+
+      phase = $sformatf("consecutive trial %0d", trial);
+      counters = '{2, 15, 9, 5, 14, 0};
+      default_l2();
+      l2_latency = 3 + trial;
+
+      // The classes must not halve during the trial
+      if (cyc + 3000 > next_decay_tick) begin
+        while (cyc < next_decay_tick + 40) begin
+          @(posedge clk);
+        end
+      end
+      for (int i = 0; i < 6; i++) begin
+        make_burst(i, (i + 3) % 8, lengths_desc(15, 15, 15, 15, 0, 0, 0, 0, 20 + 70 * i), burst);
+        fw_write(use_address(burst.pointer), 64'(counters[i]));
+        entries.push_back(burst);
+      end
+      expand(entries[1].desc, site_line(entries[1].site), lines_p);
+      expand(entries[4].desc, site_line(entries[4].site), lines_q);
+      for (int r = 0; r < 8; r++) begin
+        for (int k = 0; k < region_length(entries[1].desc, r); k++) begin
+          region_end.push_back(k == region_length(entries[1].desc, r) - 1);
+        end
+      end
+      wait_idle({phase, " setup"}, 2000);
+
+      // Warm-up with prompt returns, then every tag held
+      mark = sb.log.size();
+      sb.strict_bursts = 1'b1;
+      @(posedge clk);
+      start = next_apply_tick();
+      foreach (entries[i]) begin
+        push_lane(0, entries[i].site);
+      end
+      while (cyc < start + FIRST_REQUEST_BOUND + 30) begin
+        @(posedge clk);
+      end
+      l2_hold = 1'b1;
+      release_budget = 0;
+      hold = cyc;
+      wait_cycles(80);
+      if (sb.outstanding != L2_CREDITS || last_request_tick > hold + 40) begin
+        fail($sformatf("%s: %0d tags held and the last request in cycle %0d of the hold, expected %0d held and no request after cycle 40",
+                       phase, sb.outstanding, last_request_tick - hold, L2_CREDITS));
+      end
+
+      // One return a cycle, oldest first
+      @(posedge clk);
+      release_cycle = cyc + 1;
+      release_budget = 1000;
+      while (log_count_pointer(mark, entries[1].pointer) < lines_p.size() && cyc < release_cycle + 200) begin
+        @(posedge clk);
+      end
+      release_budget = 0;
+      l2_hold = 1'b0;
+      wait_idle(phase, 4000);
+      sb.strict_bursts = 1'b0;
+      check_log(phase, mark, entries, 1'b1);
+
+      // Lines sent before the window
+      for (int i = 0; i < 6; i++) begin
+        sent[i] = 0;
+      end
+      position = mark;
+      while (position < sb.log.size() && sb.log[position].cycle < release_cycle + 3) begin
+        foreach (entries[i]) begin
+          if (sb.log[position].pointer == entries[i].pointer) begin
+            sent[i]++;
+          end
+        end
+        position++;
+      end
+      sent_p = sent[1];
+      sent_q = sent[4];
+      if (lines_p.size() - sent_p < 16 || sent_q >= lines_q.size()) begin
+        fail($sformatf("%s: P has %0d lines and Q %0d lines left at the release, too few to decide the case", phase,
+                       lines_p.size() - sent_p, lines_q.size() - sent_q));
+        return;
+      end
+
+      // One request a cycle from a + 3 until P has sent its last line
+      boundary = 1'b0;
+      failed = 1'b0;
+      pattern = "";
+      for (cycle = release_cycle + 3; sent_p < lines_p.size() && cycle < release_cycle + 3 + 2 * lines_p.size(); cycle++) begin
+        seen.delete();
+        while (position < sb.log.size() && sb.log[position].cycle == cycle) begin
+          seen.push_back(position);
+          position++;
+        end
+        expected = boundary ? $sformatf("Q line %h", lines_q[sent_q]) : $sformatf("P line %h", lines_p[sent_p]);
+
+        if (seen.size() == 0) begin
+          pattern = {pattern, "-"};
+          if (!failed) begin
+            fail($sformatf("%s: no request in cycle a + %0d, expected %s", phase, cycle - release_cycle, expected));
+            failed = 1'b1;
+          end
+          boundary = 1'b0;
+          continue;
+        end
+        if (seen.size() > 1) begin
+          pattern = {pattern, "("};
+        end
+        foreach (seen[k]) begin
+          pattern = {pattern, consecutive_label(entries, sb.log[seen[k]].pointer)};
+        end
+        if (seen.size() > 1) begin
+          pattern = {pattern, ")"};
+          if (!failed) begin
+            fail($sformatf("%s: %0d requests in cycle a + %0d with one return a cycle, expected %s", phase, seen.size(),
+                           cycle - release_cycle, expected));
+            failed = 1'b1;
+          end
+        end
+
+        label = consecutive_label(entries, sb.log[seen[0]].pointer);
+        if (!failed && !(label == (boundary ? "Q" : "P")
+                         && sb.log[seen[0]].line == (boundary ? lines_q[sent_q] : lines_p[sent_p]))) begin
+          fail($sformatf("%s: cycle a + %0d has a request of entry %s line %h, expected %s%s", phase,
+                         cycle - release_cycle, label, sb.log[seen[0]].line, expected,
+                         boundary ? " after P sent the last line of a region" : ""));
+          failed = 1'b1;
+        end
+        boundary = 1'b0;
+        foreach (seen[k]) begin
+          if (sb.log[seen[k]].pointer == entries[1].pointer) begin
+            sent_p++;
+            boundary = region_end[sent_p - 1];
+          end else if (sb.log[seen[k]].pointer == entries[4].pointer) begin
+            sent_q++;
+          end
+        end
+      end
+      if (sent_p < lines_p.size() && !failed) begin
+        fail($sformatf("%s: P still had %0d lines in cycle a + %0d", phase, lines_p.size() - sent_p, cycle - release_cycle));
+      end
+      $display("INFO: %s: lines before a + 3 %0d %0d %0d %0d %0d %0d, from a + 3 on %s", phase, sent[0], sent[1], sent[2],
+               sent[3], sent[4], sent[5], pattern);
+    endtask
+
+    // Entries of eight regions of 15 lines, with L2 returning each tag one cycle after it
+    // accepts the request so that tags never limit. The rate counts the requests of the cycles
+    // from the last first request to the first last request.
+    task consecutive_rate(input int count, output real rate);
+      burst_t entries [$];
+      burst_t burst;
+      longint first;
+      longint last;
+      longint begin_cycle;
+      longint end_cycle;
+      int requests;
+      int mark;
+      string phase;
+
+      phase = $sformatf("consecutive rate, %0d entries", count);
+      default_l2();
+      l2_latency = 1;
+      for (int i = 0; i < count; i++) begin
+        make_burst(i + 2, i + 5, lengths_desc(15, 15, 15, 15, 15, 15, 15, 15, -400 + 150 * i), burst);
+        entries.push_back(burst);
+      end
+      wait_idle({phase, " setup"}, 2000);
+
+      mark = sb.log.size();
+      sb.strict_bursts = 1'b1;
+      @(posedge clk);
+      foreach (entries[i]) begin
+        push_lane(i % 4, entries[i].site);
+      end
+      wait_idle(phase, 4000);
+      sb.strict_bursts = 1'b0;
+      check_log(phase, mark, entries, 1'b1);
+
+      begin_cycle = -1;
+      end_cycle = -1;
+      foreach (entries[i]) begin
+        first = first_request_of(mark, entries[i].pointer);
+        last = -1;
+        for (int k = mark; k < sb.log.size(); k++) begin
+          if (sb.log[k].pointer == entries[i].pointer) begin
+            last = sb.log[k].cycle;
+          end
+        end
+        if (first > begin_cycle) begin
+          begin_cycle = first;
+        end
+        if (end_cycle < 0 || last < end_cycle) begin
+          end_cycle = last;
+        end
+      end
+      requests = 0;
+      for (int k = mark; k < sb.log.size(); k++) begin
+        if (sb.log[k].cycle >= begin_cycle && sb.log[k].cycle <= end_cycle) begin
+          requests++;
+        end
+      end
+      rate = (end_cycle > begin_cycle) ? real'(requests) / real'(end_cycle - begin_cycle + 1) : 0.0;
+      $display("INFO: %s: %0d requests in %0d cycles while every entry had lines, %0.3f a cycle", phase, requests,
+               end_cycle - begin_cycle + 1, rate);
+    endtask
   endclass
 
   bench_runner runner;
@@ -7494,6 +7762,7 @@ module doeskin_ipf_tb;
       "reset_core": runner.test_reset_core();
       "reset_transfer": runner.test_reset_transfer();
       "reset_random": runner.test_reset_random();
+      "consecutive": runner.test_consecutive();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
