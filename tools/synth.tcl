@@ -34,7 +34,11 @@ set_reset_inputs $::env(SYNTH_RESETS)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits $::env(SYNTH_GATE_MIN_BITS)
+# l2_req_ready reaches the enables of the L2 channel registers in its own cycle. A clock gate takes that
+# enable ahead of the registers by its share of the tree (127 ps at the 1.2 GHz part's port), so these
+# registers keep their multiplexers.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits $::env(SYNTH_GATE_MIN_BITS) \
+  -except {issue.out_data* issue.out_pointer* issue.skid_data* issue.skid_pointer*}
 
 # DESIGN
 read_rtl -top $top {*}$::env(SYNTH_RTL)
