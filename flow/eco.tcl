@@ -12,8 +12,13 @@ set block [ord::get_db_block]
 
 # EDITS
 # The edit files change cells and connections and add the names of every net
-# whose pins changed or moved to eco_nets.
+# whose pins changed or moved to eco_nets. Cells that legalization moves or that
+# an edit resized add their nets as well.
 set eco_nets {}
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
 remove_fillers
 global_route -start_incremental
 foreach edit $eco_edits {
@@ -21,6 +26,22 @@ foreach edit $eco_edits {
 }
 detailed_placement
 check_placement
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend eco_nets [$net getName]
+    }
+  }
+}
+puts "eco: $changed cells added, resized or moved"
 foreach name [lsort -unique $eco_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -33,9 +54,36 @@ foreach name [lsort -unique $eco_nets] {
 }
 global_route -end_incremental
 
-# ROUTE AND FILL
+# ROUTE
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $detail_iterations \
   -via_in_pin_bottom_layer $via_in_pin_bottom -via_in_pin_top_layer $via_in_pin_top
+
+# SETUP ON EXTRACTED WIRES
+# Where a setting asks for it, setup is repaired last on the extracted wires of the routed layout,
+# keeping the hold margin, in rounds that are routed and extracted again with the via resistances
+# of the extraction below. The router's routed repair comes from the hook file, and the stage stops
+# without one.
+if {[info exists eco_setup_margin]} {
+  if {[env_or LAYOUT_HOOKS ""] ne ""} {
+    source $::env(LAYOUT_HOOKS)
+  }
+  if {[info commands repair_setup_routed] eq ""} {
+    error "eco: eco_setup_margin is set and no hook file gives repair_setup_routed"
+  }
+  set tech [ord::get_db_tech]
+  set kept_resistance {}
+  foreach {layer resistance} $via_resistance {
+    lappend kept_resistance $layer [[$tech findLayer $layer] getResistance]
+    [$tech findLayer $layer] setResistance $resistance
+  }
+  repair_setup_routed $eco_setup_margin $eco_hold_margin $rcx_rules [list -output_drc $report_dir/eco_drc.rpt \
+    -droute_end_iter $detail_iterations -via_in_pin_bottom_layer $via_in_pin_bottom -via_in_pin_top_layer $via_in_pin_top]
+  foreach {layer resistance} $kept_resistance {
+    [$tech findLayer $layer] setResistance $resistance
+  }
+}
+
+# FILL
 filler_placement $fill_masters
 global_connect
 check_placement

@@ -45,7 +45,8 @@ CTS_INPUTS := $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains_place.tsv flow
 	flow/scan.tcl flow/settings/scan.tcl $(LAYOUT_HOOKS)
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb flow/route.tcl flow/settings/route.tcl
 FINAL_INPUTS := $(LAYOUT_DIR)/5_route.odb flow/final.tcl flow/settings/final.tcl
-ECO_INPUTS := $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/eco.tcl flow/eco_hold.tcl flow/settings/eco.tcl
+ECO_INPUTS := $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/eco.tcl flow/eco_hold.tcl \
+	flow/settings/eco.tcl $(LAYOUT_HOOKS)
 
 $(eval $(call layout_stamp,$(LAYOUT_DIR)/1_floorplan.sha256,$(FLOORPLAN_INPUTS)))
 $(eval $(call layout_stamp,$(LAYOUT_DIR)/2_pdn.sha256,$(PDN_INPUTS)))
