@@ -62,8 +62,7 @@
       "+test=usefulness",
       "+test=reset_core",
       "+test=reset_transfer",
-      "+test=reset_random",
-      "+test=consecutive"
+      "+test=reset_random"
     ],
     "timescale": "1ns/1ps"
   },

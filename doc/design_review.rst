@@ -275,8 +275,8 @@ the interface, the reference model and the RTL. No requirement was eased.
        unchanged.
      - ``credits`` (scarce credits, classes per credit against the model; written again from the
        specification: classes 2 and 1 with one return a cycle, all four classes with two returns
-       a cycle); ``consecutive`` (credits grant by grant in usefulness order across a region
-       boundary, rates of two and three entries)
+       a cycle; consecutive grants: credits grant by grant in usefulness order across a region
+       boundary, rates of two and three entries, one-line regions in entries 0 to 7)
    * - TR-3
      - serious
      - A class-3 burst skipped its first line X because a waiting class-0 entry held X checked.

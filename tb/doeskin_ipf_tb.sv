@@ -3313,6 +3313,7 @@ module doeskin_ipf_tb;
 
       default_l2();
       set_enable(1'b1);
+      consecutive_grants();
 
       // Scarce credits in usefulness order. Every tag is held, three entries wait (two of class
       // 0, then one of class 3), and L2 then returns one tag a cycle.
@@ -7383,7 +7384,7 @@ module doeskin_ipf_tb;
     endtask
 
     // CONSECUTIVE GRANTS
-    task test_consecutive();
+    task consecutive_grants();
       real rate;
 
       default_l2();
@@ -7404,6 +7405,62 @@ module doeskin_ipf_tb;
       if (rate < 1.95) begin
         fail($sformatf("three entries with regions of 15 lines: %0.3f requests per cycle, below 1.95", rate));
       end
+      consecutive_boundaries();
+    endtask
+
+    // Every line of the burst starts a region, so each grant waits for its new pending line's check
+    // and the lines leave exactly two cycles apart. The burst takes entry 0 to 7 in turn, behind
+    // long bursts of class 0 in the entries below it.
+    task consecutive_boundaries();
+      burst_t entries [$];
+      burst_t burst;
+      longint previous;
+      int mark;
+      int seen;
+      string phase;
+
+      default_l2();
+      l2_latency = 1;
+      for (int slot = 0; slot < 8; slot++) begin
+        phase = $sformatf("region boundaries at entry %0d", slot);
+        entries.delete();
+        for (int i = 0; i < slot; i++) begin
+          make_burst(i, (i + 2) % 8, lengths_desc(15, 15, 15, 15, 15, 15, 15, 15, -400 + 150 * i), burst);
+          fw_write(use_address(burst.pointer), 64'(0));
+          entries.push_back(burst);
+        end
+        make_burst(slot, (slot + 5) % 8, lengths_desc(1, 1, 1, 1, 1, 1, 1, 1, 700), burst);
+        fw_write(use_address(burst.pointer), 64'(15));
+        entries.push_back(burst);
+        wait_idle({phase, " setup"}, 2000);
+
+        mark = sb.log.size();
+        sb.strict_bursts = 1'b1;
+        @(posedge clk);
+        foreach (entries[i]) begin
+          push_lane(0, entries[i].site);
+        end
+        wait_idle(phase, 6000);
+        sb.strict_bursts = 1'b0;
+        check_log(phase, mark, entries, 1'b1);
+
+        previous = -1;
+        seen = 0;
+        for (int k = mark; k < sb.log.size(); k++) begin
+          if (sb.log[k].pointer == burst.pointer) begin
+            if (previous >= 0 && sb.log[k].cycle - previous != 2) begin
+              fail($sformatf("%s: line %0d requested %0d cycles after the line before, expected 2", phase, seen,
+                             sb.log[k].cycle - previous));
+            end
+            previous = sb.log[k].cycle;
+            seen++;
+          end
+        end
+        if (seen != 8) begin
+          fail($sformatf("%s: %0d lines of the one-line regions requested, expected 8", phase, seen));
+        end
+      end
+      $display("INFO: region boundaries checked at entries 0 to 7");
     endtask
 
     // P is the most useful entry and Q the next, other entries go by their index
@@ -7762,7 +7819,6 @@ module doeskin_ipf_tb;
       "reset_core": runner.test_reset_core();
       "reset_transfer": runner.test_reset_transfer();
       "reset_random": runner.test_reset_random();
-      "consecutive": runner.test_consecutive();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
