@@ -56,7 +56,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set test_inputs [get_ports [concat rst_n scan_en $core_scan_in]]
+set test_inputs [get_ports [concat scan_en $core_scan_in]]
 set_input_delay {*}$clk_outside -max 450 $test_inputs
 set_input_delay {*}$clk_outside -min 0 $test_inputs
 set_output_delay {*}$clk_outside -max 450 [get_ports $core_scan_out]
@@ -92,11 +92,13 @@ set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # ASYNCHRONOUS RESETS
-# The resets are asserted at any time and reach only two-flop synchronizers. rst_n keeps its 450 ps input budget on
-# clk from the test inputs above, because the interface counts the reset and cycle 0 in clk edges after the port
-# changes. reg_rst_n is bounded to one reg_clk period, which counts the port budget and the clock insertion at the
-# pin; the 32 ns minimum low time is eight such periods.
+# The resets are asserted at any time and reach only two-flop synchronizers. Each is bounded to one period of the
+# clock of its synchronizer, which counts the port budget and the clock insertion at the pin: rst_n to one clk
+# period, because the interface counts the reset and cycle 0 in clk edges after the port changes, and reg_rst_n to
+# one reg_clk period. The 32 ns minimum low time is eight reg_clk periods.
 
+# Core reset into its synchronizer.
+set_max_delay 892.857 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
 # A synchronizer takes a reset edge at any phase, so rst_n has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 # Register port reset into its synchronizers.

@@ -12,13 +12,13 @@ PART_1200_MAKE = $(MAKE) --no-print-directory PART=1200mhz BUILD_DIR=$(PART_1200
 	HANDOFF_FINAL=$(PART_1200_FINAL)
 
 # CONSTRAINTS
-# The functional SDC is written from the block's, with clk and the bound of one clk period from reg_clk
+# The functional SDC is written from the block's, with clk and the bounds of one clk period (from reg_clk and rst_n)
 # at the new period. Every port budget, derate and exception stays that of the block, so the
 # committed file is compared with the script's output, and a budget edited in it fails the check.
 PART_1200_PERIOD := 833.333
 PART_1200_SDC_FUNC := constraints/doeskin_ipf_1200mhz_func.sdc
 PART_1200_SDC_CASE := $(PART_1200_DIR)/sdc_case/func.sdc
-part_1200_sdc = $(PYTHON) scripts/period_sdc.py $(SDC_FUNC) --clock clk --period $(PART_1200_PERIOD) --bounds 2 -o $(1)
+part_1200_sdc = $(PYTHON) scripts/period_sdc.py $(SDC_FUNC) --clock clk --period $(PART_1200_PERIOD) --bounds 3 -o $(1)
 
 .PHONY: part-1200mhz-sdc check-part-1200mhz-sdc test-check-part-1200mhz-sdc-fails
 part-1200mhz-sdc:
