@@ -56,7 +56,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set test_inputs [get_ports [concat scan_en $core_scan_in]]
+set test_inputs [get_ports [concat rst_n scan_en $core_scan_in]]
 set_input_delay {*}$clk_outside -max 450 $test_inputs
 set_input_delay {*}$clk_outside -min 0 $test_inputs
 set_output_delay {*}$clk_outside -max 450 [get_ports $core_scan_out]
