@@ -92,13 +92,13 @@ set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # ASYNCHRONOUS RESETS
-# The resets are asserted at any time and reach only two-flop synchronizers. Each is bounded to one period of the
-# clock of its synchronizer, which counts the port budget and the clock insertion at the pin: rst_n to one clk
-# period, because the interface counts the reset and cycle 0 in clk edges after the port changes, and reg_rst_n to
-# one reg_clk period. The 32 ns minimum low time is eight reg_clk periods.
+# The resets are asserted at any time and reach only two-flop synchronizers. rst_n is bounded to one clk period
+# from its input delay to the capturing edge, clock latencies counted, because the interface counts the reset and
+# cycle 0 in clk edges after the port changes. reg_rst_n is bounded to one reg_clk period, which counts the port
+# budget and the clock insertion at the pin. The 32 ns minimum low time is eight reg_clk periods.
 
 # Core reset into its synchronizer.
-set_max_delay 892.857 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
+set_max_delay 892.857 -from [get_ports rst_n] -to [get_clocks clk]
 # A synchronizer takes a reset edge at any phase, so rst_n has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 # Register port reset into its synchronizers.
