@@ -325,10 +325,8 @@ Tag limit
 ---------
 
 Release 1.4 adds a limit on the tags that prefetch may hold at once, because L2 shares its
-miss-status entries with demand misses. It is made as a functional ECO on the routed database of
-release 1.3: the RTL of release 1.3 stays as it is, the change is a patch in ``eco/tag_limit/``
-that the build applies to a copy, and a script edits release 1.3's final database. The ports, the
-memory map and every other register stay as they are. The interface specification defines the
+miss-status entries with demand misses. The ports, the memory map and every other register stay
+as they are. The interface specification defines the
 field (CONTROL[12:8], TAG_LIMIT, written when CONTROL[15] is 1) and its behaviour.
 
 The limit counts the tags in use, which are the busy tags. A grant needs a free tag, a free
@@ -347,9 +345,7 @@ Structure:
   register port sends the issue unit the write (a CONTROL write with bit 15 set) and the five data
   bits, not its register, so one write sets both copies in the same cycle; the core reset sets
   both to 16, and the register-port reset touches neither. Each side reads only its own copy, so
-  no limit wire crosses the block within the cycle of a read or a compare (release 1.4 first held
-  the issue side's copy only in the netlist; from release 1.4.1 the RTL states both under the
-  netlist's names).
+  no limit wire crosses the block within the cycle of a read or a compare.
 - ``ipf_issue`` keeps a second count beside the tag flops, ``tags_in_use`` (5 flops), which grants
   raise and returns of busy tags lower in the same cycle as the tag flops change, so it always
   equals the number of busy tags. Two registered flags, ``limit_one`` and ``limit_two``, say
@@ -362,36 +358,9 @@ Structure:
 - A return counts only for a busy tag, as the tag flops take it, so a return during the wait for
   ``l2_idle`` or of a free tag changes neither.
 
-Cost. The estimate before the ECO was 12 flops and about 125 cells. The review added the count's
-own update and the resets (about 155 cells, 20 um2). The ECO added 237 cells
-(``runs/eco-tag-limit.rst``): the cone of 195 cells and 22.5 um2, which forms the room and the
-count's next values ahead, lets the cycle's grants select among them last, and keeps a second copy
-of the limit beside the count (5 more flops), because one set of limit flops could not reach both
-the register port's read-back and the count within the cycle; 26 buffers through which the cone
-reads register nets with little slack; and 16 repair buffers.
-
-Depth. The flags are registered, so the pick's grant path gains no level. In the routed release
-1.3 netlist each credit gate is the AND of a free-tag term, which lies on the pick's worst paths,
-and a wait and channel term, which comes from flops through one gate. The ECO gates the second
-term with the flag: one AND2 on the first grant's term and one AND2 and one OR2 on the second's
-(the netlist forms it in both polarities). In run 22's database these terms reach their gates
-with 113 to 133 ps of setup slack at SS, while the free-tag terms have 53 to 65 ps, and run 22's
-worst path (``tracker.entry[11].static_q[30]`` to ``tracker.stage2_line[1][20]``, +33.8 ps) does
-not pass them. The grants reach the count and flags last: in run 22's database the grant nets
-reach the ``recent_valid`` flops with 326 ps of setup slack at SS.
-
-In the ECO, run 22's worst path and slack stay as they were (+33.96 ps at SS in sign-off), and the
-worst new path has +25.3 ps in the flow's own timing.
-
-The ECO script finds its points by query in the routed database: the registers by name (tag
-flops, wait flag, return and tag input registers, the access sequencer's state, address and write
-data, and the read-data register of bits 12:8), the grant nets behind the D pins of
-``issue.recent_valid``, and the credit gates' wait and channel terms by their function. For those,
-a script simulates the routed netlist from random register states, drawn with a bias of its own
-for each register group and pattern, and takes the nets whose value equals the RTL's term; every
-form of each credit gate must lie behind them, and the equivalence proof of the ECO's netlist
-against the patched RTL confirms the choice. The twelve new flops are scan flops, stitched into
-one ``clk`` chain in front of the listed flop nearest to them, and the ECO's chain list names them.
+Cost and depth. The limit takes 17 flops (the two copies, the count and its two flags) and about
+200 cells. The flags are registered, so the pick's grant path gains no level: each credit gate
+takes one more AND2 term from a flag, beside its free-tag term.
 
 Feedback
 ========
@@ -769,13 +738,15 @@ The plan keeps the final netlist under 110,000 cells, so that sign-off fits in o
 routed netlist of the RTL before the third review's fixes had 108,607 cells once the scan chains
 were walked by clock group after the tree (run 6 in runs/). With the fixes, in the frozen outline,
 it had 129,081 in release 1.0. Synthesis at high effort (97,607 cells with AR-2 fixed), the scan
-enable tree kept through repair and hold repair on the extracted wires bring it to 122,056:
-14,699 buffers from timing-driven placement, 6,388 hold buffers, 1,748 clock tree buffers, 692
-port buffers, 820 scan enable buffers and 4,535 cells that setup repair rebuilt. The budget is
-still missed, and the miss is listed among the open items with its causes (runs/area-recovery.rst).
+enable tree kept through repair and hold repair on the extracted wires brought it to 122,056 in
+release 1.3: 14,699 buffers from timing-driven placement, 6,388 hold buffers, 1,748 clock tree
+buffers, 692 port buffers, 820 scan enable buffers and 4,535 cells that setup repair rebuilt. With
+the tag limit and the tracker's chained check in the RTL (96,953 synthesized cells) and setup
+repaired on the routed layout, the final netlist has 122,088 cells (run 29). The budget is still
+missed, and the miss is listed among the open items with its causes (runs/area-recovery.rst).
 
-The outline was frozen at 66.31% starting utilization. The synthesized cells now take 13,767.6
-um2, so the frozen core starts at 68.70%, and the layout check lists that miss as open too.
+The outline was frozen at 66.31% starting utilization. The synthesized cells now take 13,727 um2,
+so the frozen core starts at 68.61%, and the layout check lists that miss as open too.
 
 Power and IR drop
 -----------------

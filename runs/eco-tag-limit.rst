@@ -2,6 +2,10 @@
 Tag limit ECO
 ==================
 
+This record covers the ECO up to commit 6d670b6, where its scripts and patches still run. From
+commit 90c5fbc the tag limit is part of the RTL and the block is laid out anew
+(``tracker-chain.rst``).
+
 Release 1.4 adds TAG_LIMIT (CONTROL[12:8], written with CONTROL[15]) as a functional ECO on the
 routed database of release 1.3 (run 22's layout, ``build/layout/7_eco.odb``). The specification
 ("Tag limit") gives the structure and the design review ("Tag limit review") the findings that

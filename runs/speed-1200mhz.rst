@@ -2,6 +2,9 @@
 Speed grade 1.2 GHz (833 ps)
 ============================
 
+This record covers runs 26 to 28 of the part, up to commit 6d670b6. The part's later layout, from
+the RTL that holds the tag limit and the tracker's chained check, is in ``tracker-chain.rst``.
+
 The 1.2 GHz part is release 1.4's function, the frozen RTL with ``eco/tag_limit/rtl.patch``, laid
 out anew by the whole flow at a clock period of 833.333 ps at SS. It keeps the outline, the pins
 and their order, the 32 macros and the memory map of the 1.12 GHz block, and its own sign-off
