@@ -4,23 +4,18 @@ Doeskin-IPF integration notes
 
 Doeskin-IPF sits in each core's front end between the branch predictor, L1I and L2, one copy per
 core and 96 on the chip. It is one flat hard block of 265.248 x 176.040 um in ASAP7, with 32 SRAM
-macros, 15,848 scan flops and its pins on the edges that face its neighbours. The outline was
-frozen with the RTL, and the cells (13,767.6 um2) and macros (17,014.3 um2) fill 68.70% of its
+macros, 15,867 scan flops and its pins on the edges that face its neighbours. The outline was
+frozen with the RTL, and the cells (13,726.8 um2) and macros (17,014.3 um2) fill 68.61% of its
 core at the start of placement. The ports, formats and rules are in the interface specification.
 These notes cover what the chip must provide around the block and what the hand-off contains.
 
-Unless a figure says otherwise, it comes from the routed layout of commit 37e41bd, which releases
-1.1 to 1.3 use, as run 16 rebuilt it (commit 9a4d9e8 in the run records), called "the routed
-layout" below:
-
-- run 16 is the whole sign-off run on a clean checkout of 9a4d9e8, whose design files are those
-  of 37e41bd. It rebuilt the layout of 37e41bd byte for byte ("sign-off run 16" below),
-- ``make handoff`` builds the views from a layout whose ``7_eco.def`` and ``7_eco.v`` equal those
-  of run 16 byte for byte, so both describe the same layout.
-
-The chip receives release 1.4, the tag limit ECO on that layout (``runs/eco-tag-limit.rst``):
-237 cells added in free sites, no cell of release 1.3 moved or removed, and the pins, outline,
-macros and memory map unchanged. The hand-off views below are built from the ECO's database.
+The chip receives the 1.12 GHz block laid out by the whole flow from the RTL, which holds the tag
+limit and the tracker's chained check. Unless a figure says otherwise, it comes from that layout
+(``build/layout/7_eco``, "the routed layout" below) or from sign-off run 29, the whole sign-off run
+on a clean checkout of commit 2863be9. The layout of 2863be9 equals that of a76c661 byte for byte,
+and ``make handoff`` builds the views below from it. Up to release 1.4.1 the tag limit was an ECO
+on release 1.3's layout, whose files stay in the tree and run at commit 6d670b6
+(``runs/eco-tag-limit.rst``).
 
 Figures that rest on the SRAM macros' views are estimates, because the kit gives those macros a
 typical Liberty view only. They are marked as such where they appear.
@@ -93,16 +88,16 @@ budgets then hold as written.
      - TT
      - FF
    * - ``clk``
-     - 336.4 ps
-     - 247.3 ps
-     - 197.1 ps
+     - 334.4 ps
+     - 247.4 ps
+     - 198.7 ps
    * - ``reg_clk``
-     - 146.1 ps
-     - 107.2 ps
-     - 85.1 ps
+     - 134.2 ps
+     - 98.5 ps
+     - 78.5 ps
 
 The timing models also give each clock pin its insertion delay (``min_clock_tree_path`` and
-``max_clock_tree_path``). At SS these are 285.8 to 384.5 ps for ``clk`` and 125.2 to 145.8 ps for
+``max_clock_tree_path``). At SS these are 286.4 to 371.5 ps for ``clk`` and 111.4 to 132.1 ps for
 ``reg_clk``, rising, at zero input slew.
 
 .. list-table:: Port budgets
@@ -137,18 +132,19 @@ The timing models also give each clock pin its insertion delay (``min_clock_tree
      - own clock
      - 4.0 ns each way
 
-Every input has a hold budget of 0 ps after the clock. ``rst_n`` has the 450 ps budget of the
-``clk`` test inputs, so that the reset and cycle 0 fall on the ``clk`` edges that the interface
-specification gives, and ``reg_rst_n`` is bounded to one ``reg_clk`` period. Both are bounded to
-10 ns in shift and have no hold check.
+Every input has a hold budget of 0 ps after the clock. ``rst_n`` is bounded to one ``clk``
+period (833.333 ps in the 1.2 GHz part) from its 450 ps input delay to the capturing edge, clock
+latencies counted, so that the reset and cycle 0 fall on the ``clk`` edges that the interface
+specification gives. ``reg_rst_n`` is bounded to one ``reg_clk`` period. Both are bounded to 10 ns
+in shift and have no hold check.
 
 Drive and load
 ==============
 
 Every input must be driven at least as strongly as a ``BUFx2_ASAP7_75t_L``, and every output sees
 at most 10 fF. The block buffers each port right behind its pin, so a typical input presents about
-0.8 fF and ``clk`` 6.7 fF at SS. The register port and scan inputs present more, up to 11.7 fF
-(``reg_wdata[61]``). ``l2_req_ready`` acts in its own cycle inside the block, so it has the
+0.8 fF and ``clk`` 5.1 fF at SS. The register port and scan inputs present more, up to 7.4 fF
+(``scan_in[12]``). ``l2_req_ready`` acts in its own cycle inside the block, so it has the
 shortest path inside and must arrive within its budget at every corner.
 
 The timing models are written without the driving cell, because the model would otherwise count it
@@ -233,7 +229,7 @@ bumps must feed them from above.
      - Width (um)
      - Pitch (um)
      - Use
-   * - M1
+   * - M1, M2
      - 0.018
      - 0.54
      - cell rails
@@ -263,27 +259,26 @@ um (k = 0 to 11, left edges), each from y = 2.151 to 173.889 um.
 
 The static IR drop budget is 3% per rail. Sign-off analyses the drop at the typical corner, where
 3% of 0.7 V is 21 mV. The block is one level and keeps the whole budget from its M9 pins down, so
-any drop in the chip's grid above those pins must be covered at the chip level. Sign-off run 22
-(the release 1.3 sign-off of the same layout) measured 2.35% (16.4 mV) on VSS, at a descriptor
-macro in the north-east corner, and 1.58% (11.1 mV) on VDD, at a trigger macro in the south-west,
-with both rails fed over every M9 strap. The figures are estimates, because the macros' share of
-the power comes from their typical-only views. The flow's own analysis at its final stage, before
-the hold ECO adds its 377 buffers, with its own power estimate of 274 mW at SS, gives 2.88% on VDD
-and 2.70% on VSS.
+any drop in the chip's grid above those pins must be covered at the chip level. Sign-off run 29
+measured 2.41% (16.9 mV) on VSS, at a descriptor macro in the north-east corner, and 1.62%
+(11.4 mV) on VDD, at a trigger macro in the south-west, with both rails fed over every M9 strap.
+The figures are estimates, because the macros' share of the power comes from their typical-only
+views and the specification's estimate. The flow's own analysis at its final stage, before
+the ECO stage adds its 454 hold buffers, takes its own power estimate of 288 mW and the SS supply of
+0.63 V, and gives 16.4 mV (2.60%) on VDD and 19.9 mV (3.16%) on VSS.
 
-Sign-off run 16 put the block at 172.8 mW at the workload. Its share in the macros was not
-recorded for run 16. Run 8 put 155.8 mW of its 173.4 mW in the macros, and that share was not
-measured again. That macro figure comes from the typical-only SRAM views and is an estimate. The
-specification's own estimate is 54.4 mW for the macros (2.0 mW per trigger and 1.4 mW per
-descriptor macro) and about 30 mW for the logic. Until a characterized SRAM view exists, the chip
-should plan its grid for the larger figure, 172.8 mW at the typical corner, about 250 mA at 0.7 V
-(run 16).
+Sign-off run 29 puts the block at 197.0 mW over the steady window of the workload (TAG_LIMIT at
+16), 157.3 mW of it in the macros. The specification's own estimate is 54.4 mW for the macros
+(2.0 mW per trigger and 1.4 mW per descriptor macro) and about 30 mW for the logic. Sign-off adds
+that macro estimate to the power that the macros' typical-only views give, so the macro figure is
+an estimate. Until a characterized SRAM view exists, the chip should plan its grid for 197.0 mW at
+the typical corner, about 281 mA at 0.7 V.
 
 Scan
 ====
 
-The block has full scan in 16 chains of ``SDFH`` flops (15,723 ``SDFHx1_ASAP7_75t_L``, and 125
-``x2`` where the flow sized them up), each of which shifts from SI to its inverting
+The block has full scan in 16 chains of ``SDFH`` flops (15,743 ``SDFHx1_ASAP7_75t_L``, and 118
+``x2`` and 6 ``x3`` where the flow sized them up), each of which shifts from SI to its inverting
 output QN. ``scan_en`` must be 0 in functional mode, which the functional constraints assume, and
 1 for shift. It also drives the test enable of every clock
 gate, so all gated clocks run during shift. The block buffers ``scan_en`` internally, and the chip
@@ -296,74 +291,76 @@ drives one pin.
      - Clock
      - Ports
      - Length (flops)
-   * - 0 to 2, 4 to 6, 8 to 10, 12 and 13
-     - ``clk``
-     - ``scan_in[i]``, ``scan_out[i]``
-     - 1,046 each
-   * - 3, 7, 11 and 14
+   * - 0, 2, 4, 6, 8, 10 and 12
      - ``clk``
      - ``scan_in[i]``, ``scan_out[i]``
      - 1,047 each
+   * - 1, 3, 5, 7, 9, 11, 13 and 14
+     - ``clk``
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 1,048 each
    * - 15
      - ``reg_clk``
      - ``scan_in[15]``, ``scan_out[15]``
      - 154
 
 The chains are walked again by clock group after the clock tree is built, and the chain list comes
-with the layout (``scan_chains.tsv`` in the layout folder). A full load takes 1,047 shift cycles,
-10.47 us at the shift clock.
+with the layout (``scan_chains.tsv`` in the layout folder). A full load takes 1,048 shift cycles,
+10.48 us at the shift clock.
 
 The 1.2 GHz part
 ================
 
-A faster product takes the block as a part of its own at 1.2 GHz: release 1.4's function, the
-same RTL with the tag limit, laid out anew by the same flow at a clock period of 833.333 ps at SS
-(``runs/speed-1200mhz.rst``). The chip's floorplan takes either part without change: the outline,
-the pins with their layers, edges and order, the supply straps, the 32 macros and the memory map
-are the same, and the hand-off's pin comparison and ``make check-memory-map`` pass on the part
-against the same references. The register port keeps ``reg_clk`` at 4 ns, and every port budget
-and the uncertainty are the same in ns, so the constraints differ only in the period of ``clk``
-and in the bound on the crossing from ``reg_clk``, one ``clk`` period. The clock trees differ, so
-the chip balances its ``reg_clk`` tree to the part's own mean arrival, given below and in the
-header of the part's hand-off SDC.
+A faster product takes the block as a part of its own at 1.2 GHz: the same RTL, laid out anew by
+the same flow at a clock period of 833.333 ps at SS (``runs/speed-1200mhz.rst``). The chip's
+floorplan takes either part without change: the outline, the pins with their layers, edges and
+order, the supply straps, the 32 macros and the memory map are the same, and the hand-off's pin
+comparison and ``make check-memory-map`` pass on the part against the same references. The
+register port keeps ``reg_clk`` at 4 ns, and every port budget and the uncertainty are the same in
+ns, so the constraints differ only in the period of ``clk`` and in the bounds of one ``clk`` period
+(the crossing from ``reg_clk`` and ``rst_n``). The clock trees differ, so the chip balances its
+trees to the part's own mean arrivals, given below and in the header of the part's hand-off SDC.
 
 .. list-table:: What differs between the parts
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - 1.12 GHz block (release 1.4)
+     - 1.12 GHz block
      - 1.2 GHz part
    * - ``clk`` period at SS
      - 892.857 ps
      - 833.333 ps
    * - setup at SS, hold at FF, both modes
-     - +33.96 ps, +9.98 ps (run 25)
-     - +23.78 ps, +7.20 ps (run 28)
-   * - final cells, SLVT share
-     - 122,293, 19.1%
-     - 131,705, 28.1%
+     - +27.18 ps, +10.93 ps (run 29)
+     - +19.73 ps, +7.18 ps (run 29)
+   * - final cells (macros aside), SLVT share
+     - 122,056, 21.3%
+     - 131,509, 26.1%
    * - power at the workload (estimate)
-     - 197.8 mW (run 25)
-     - 214.2 mW (run 28)
+     - 197.0 mW (run 29)
+     - 211.5 mW (run 29)
    * - static IR drop (estimate)
-     - 2.42% VSS, 1.63% VDD (run 25)
-     - 2.57% VSS, 1.73% VDD (run 28)
+     - 2.41% VSS, 1.62% VDD (run 29)
+     - 2.58% VSS, 1.72% VDD (run 29)
    * - mean clock arrival at the registers, SS
-     - ``clk`` 336.4 ps, ``reg_clk`` 146.1 ps
-     - ``clk`` 334.1 ps, ``reg_clk`` 223.5 ps
+     - ``clk`` 334.4 ps, ``reg_clk`` 134.2 ps
+     - ``clk`` 306.6 ps, ``reg_clk`` 234.7 ps
 
 A tracker entry retires 961 to 1,024 ``clk`` cycles after it is written (specification, "Tracker"),
 which is 0.80 to 0.85 us on the 1.2 GHz part against 0.86 to 0.91 us on the block. An L2
 that holds every credit for longer than that loses the bursts still waiting in the tracker on
 either part, and sooner on the faster one. The bench's hot loop cases hold the credits while
 firmware reads the counters over the register port, which takes 924 ``clk`` cycles at 1.12 GHz and
-984 at 1.2 GHz, so they pass on the block and fail on the part (``make part-1200mhz-bench``).
+984 at 1.2 GHz, so they pass on the block and fail on the part (``make part-1200mhz-bench``). At
+the part's period the bench's ``credits`` run also fails one check: when two credits come back in
+one cycle while tags are scarce, the block and the bench's model name different entries for them,
+and the cause is not yet analysed.
 
 ``make handoff`` builds the part's views in ``build/1200mhz/handoff/``, beside the block's, by the
-same rules and read-backs as described below. With them the open timer reads the same worst setup
-and hold as the part's sign-off, the models differ from the part's own port timing by 30.27 ps at
-most (limit 40), and the pins and KLayout checks pass.
+same rules and read-backs as described below. With them the open timer reads +19.73 ps of setup at
+SS and +6.91 ps of hold at FF, the models differ from the part's own port timing by 29.89 ps at most
+(limit 40), and the pins and KLayout checks pass.
 
 Hand-off
 ========
@@ -408,9 +405,9 @@ Notes on the views:
   set-up, which the chip's tools do not have. The hand-off SDC names instead, for each clock, the
   register clock pin whose arrival lies nearest the mean at SS, TT and FF together
   (``-reference_pin``), and lists the means and that pin's arrival in its header. In the routed
-  layout these pins are ``issue.tag_entry[1].stored[50]$_DFF_P_/CLK`` for ``clk`` and
-  ``regport.reg_rdata[51]$_SDFFE_PP0P_/CLK`` for ``reg_clk``, and each differs from the mean by
-  at most 0.1 ps for ``clk`` and 0.2 ps for ``reg_clk``. The SDC serves timing of the block
+  layout these pins are ``tracker.age[11][0]$_DFFE_PP_/CLK`` for ``clk`` and
+  ``regport.reg_rdata[34]$_SDFFE_PP0P_/CLK`` for ``reg_clk``, and each differs from the mean by
+  at most 0.1 ps for ``clk`` and 0.5 ps for ``reg_clk``. The SDC serves timing of the block
   with its netlist. At the chip level, where the block is a cell of the timing model, the budgets
   count from the mean arrivals in the table above.
 - The timing models come from the functional constraints. They hold setup and hold of every input
@@ -429,10 +426,9 @@ Every view is read back in the target, so a view that can't be read fails the bu
   standalone SDC and the timing model, at slow with the functional SDC, at fast with the functional
   SDC, and at slow with the shift SDC. A message other than the kit's known Liberty warnings fails
   it. In shift mode the open timer passes no clock through a clock gate whose test enable is high,
-  so the registers behind the gates stay untimed there (16,988 endpoints in the routed layout) and
-  the read-back only counts them. Sign-off times them, and passed shift mode in run 16 with a
-  worst hold slack of +10.0 ps at FF and a worst setup slack of +5.57 ns at SS (run 22, the same
-  layout).
+  so the registers behind the gates stay untimed there (16,182 endpoints in the routed layout) and
+  the read-back only counts them. Sign-off times them, and in run 29 finds a worst hold slack of
+  +10.93 ps at FF and a worst setup slack of +5.48 ns at SS in shift mode.
 - KLayout reads the GDS (one top cell, all 32 macros placed) and the abstract LEF (the macro, its
   pins, and obstructions that overlap no pin).
 - The LEF's pins are compared with the routed DEF's by name, layer, edge and position, and the
@@ -456,36 +452,35 @@ Every view is read back in the target, so a view that can't be read fails the bu
    * - SS
      - 0.01 ps
      - 0.01 ps
-     - -32.12 ps (``l1i_req_data[14]``)
-     - +30.92 ps (``l1i_req_data[14]``)
+     - -32.72 ps (``l1i_req_data[74]``)
+     - +31.57 ps (``l1i_req_data[89]``)
    * - TT
      - 0.01 ps
      - 0.01 ps
-     - -23.54 ps (``l1i_req_data[14]``)
-     - +22.80 ps (``l1i_req_data[10]``)
+     - -24.22 ps (``l1i_req_data[85]``)
+     - +23.60 ps (``l1i_req_data[74]``)
    * - FF
      - 0.01 ps
      - 0.01 ps
-     - -18.91 ps (``l1i_req_data[10]``)
-     - +18.54 ps (``l1i_req_data[10]``)
+     - -19.57 ps (``l1i_req_data[85]``)
+     - +18.97 ps (``l1i_req_data[74]``)
 
 Setup and hold agree with the block's own timing. The clock-to-output arcs are about 5% short of
 the late and 5% over the early arrival, which is the constraints' timing derate (1.05 late, 0.95
 early). The model carries the derate on its checks but not on these arcs, so the chip must apply
 its own derate to them, as it does to its own cells.
 
-With the hand-off files of the routed layout of run 16, the open timer reads a worst setup slack
-of +33.84 ps at SS and a worst hold slack of +9.98 ps at FF in functional mode, and sign-off run 16
-gives +33.84 and +9.97 ps. Up to release 1.2 the hand-off SPEF was a copy of the router's own
-extraction, and the read-back then gave +24.7 ps of setup, 9.1 ps below sign-off. The two
-extractions use the same rules file and via resistances, but the router's extractor reads about 8%
-more wire capacitance on the same DEF (more of it to ground, less as coupling), which makes every
-stage 0.3 to 1 ps slower. On sign-off's worst path (``tracker.entry[11].static_q[30]`` to
-``tracker.stage2_line[1][20]``) the data path was 8.1 ps longer and the slack 7.5 ps less. Timed
-on sign-off's own SPEF and nothing else changed, the same read-back gave sign-off's figure, so
-constraints, derates, libraries and reference pins play no part. The flow's own timing of the
-routed layout still uses the router's extraction and gives +21.7 and +9.7 ps.
+With the hand-off files of the routed layout, the open timer reads a worst setup slack of
++27.83 ps at SS and a worst hold slack of +10.92 ps at FF in functional mode, and sign-off run 29
+gives +27.18 and +10.93 ps on the same paths. The setup figures differ because the input delays
+refer to different pins. Sign-off takes the register clock pin nearest the mean at SS alone
+(``tracker.entry[3].static_q[91]$_DFF_P_/CLK``), whose late arrival is 0.66 ps after that of the
+hand-off's reference pin.
+Up to release 1.2 the hand-off SPEF was a copy of the router's own extraction, and the read-back
+then gave 9.1 ps less setup slack than sign-off. The two extractions use the same rules file and
+via resistances, but the router's extractor reads about 8% more wire capacitance on the same DEF
+(more of it to ground, less as coupling), which makes every stage 0.3 to 1 ps slower. The flow's
+own timing of the routed layout still uses the router's extraction and gives +20.72 and +11.30 ps.
 
-Each read-back finds 66 drivers without parasitics. In an earlier layout (run 5, commit 6f1ee4f)
-all 61 such drivers were carry outputs of adder cells that drive no net. The 66 of run 16 have not
-been identified one by one.
+Each read-back finds 63 drivers without parasitics. Every one of them is a carry (``CON``) or sum
+(``SN``) output of a full adder cell (``FAx1``) that drives no other pin.

@@ -2,8 +2,8 @@
 Runs
 ====
 
-Every run below is the full-size ``doeskin_ipf`` at 1.12 GHz, but runs 26 to 28, which are the
-1.2 GHz part at 833 ps (``speed-1200mhz.rst``). Slack figures are in ps at the
+Every run below is the full-size ``doeskin_ipf`` at 1.12 GHz, but runs 26 to 28 and the second
+row of run 29, which are the 1.2 GHz part at 833 ps (``speed-1200mhz.rst``, ``tracker-chain.rst``). Slack figures are in ps at the
 slow corner for setup and the worst corner for hold. "Flow" figures come from the layout
 scripts' own timing with their extraction. "Sign-off" figures come from ``signoff run``.
 Area is the standard-cell area of the final netlist, macros aside (17,014 um2 of macros in
@@ -287,6 +287,25 @@ every run).
      - no edge short of tracks
      - 0 router, 0 deck (sample)
      - 17,812
+   * - 29 tracker-chain
+     - 2863be9, clean checkout, both layouts from synthesis, ``signoff run ... --record`` on each
+       and the own checks
+     - ``doeskin_ipf``: SIGNOFF PASS, 28 checks; the RTL with the tag limit and the chained check
+     - +27.18 (sign-off)
+     - 0
+     - +10.93 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (sample)
+     - 17,130
+   * - 29 tracker-chain
+     - 2863be9, same run
+     - ``doeskin_ipf_1200mhz``: SIGNOFF OPEN, 27 checks pass and the setup goal stands open (goals 5 of 6)
+     - +19.73 (sign-off)
+     - 0
+     - +7.18 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (sample)
+     - 17,763
 
 The ECO runs E1 to E21 around runs 23 and 24 are in ``eco-tag-limit.rst``.
 
@@ -317,9 +336,11 @@ Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-
 `Area recovery <area-recovery.rst>`_ (runs 9 to 15 and 17 to 21), `Release 1.1 <release-1.1.rst>`_,
 `Release 1.2 <release-1.2.rst>`_ (run 16), `Release 1.3 <release-1.3.rst>`_ (run 22),
 `Tag limit ECO <eco-tag-limit.rst>`_ (runs E1 to E21, 23 and 24), `Release 1.4 <release-1.4.rst>`_,
-`Release 1.4.1 <release-1.4.1.rst>`_ (run 25), `Speed grade 1.2 GHz <speed-1200mhz.rst>`_ (runs 26 to 28).
-``runs/signoff.csv`` holds the figures of run 25 for both configurations and of run 28 for
-``doeskin_ipf_1200mhz``, the last runs made with ``--record``. Of run 25's: for ``doeskin_ipf`` they equal those of runs 15, 16 and 22, and for
-``doeskin_ipf_tag_limit`` those of run 24 but the patched synthesis's cell count. ``layout.png`` is the routed picture of run
-15 (``7_eco.png`` from ``make layout-picture``), reduced to half size with 32 colours by
-ImageMagick (``convert -resize 50% -colors 32``); runs 16 and 22 rebuilt the same DEF byte for byte.
+`Release 1.4.1 <release-1.4.1.rst>`_ (run 25), `Speed grade 1.2 GHz <speed-1200mhz.rst>`_ (runs 26 to 28),
+`Consecutive grants, the rst_n bound, layout <tracker-chain.rst>`_ (layouts L1 to L12, run 29).
+``runs/signoff.csv`` holds the figures of run 29 for ``doeskin_ipf`` and ``doeskin_ipf_1200mhz``,
+written by ``--record``, and those of run 25 for ``doeskin_ipf_tag_limit``, whose configuration runs
+at commit 6d670b6 only. ``layout.png`` and ``layout-1200mhz.png`` are the routed pictures of run 29
+(``7_eco.png`` from ``make layout-picture`` and ``make part-1200mhz-picture``), reduced to half size
+with 32 colours by ImageMagick (``convert -resize 50% -colors 32``). ``speed-1200mhz.png`` is the
+part's picture of run 28.

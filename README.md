@@ -13,113 +13,97 @@ macros. The withdrawn `fakeram_256x128` appears nowhere, and the build fails if 
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed block of run 15 (265 x 176 um, commit 37e41bd), whose DEF and netlist
-runs 16 and 22 rebuilt byte for byte: trigger banks in
+The picture shows the routed block of run 29 (265 x 176 um, commit 2863be9): trigger banks in
 facing pairs in the west two thirds of both macro rows, descriptor banks stacked in the east third,
 and the logic in the band between them, with the tracker and issue region from x = 110 um to the
-east edge.
+east edge. The 1.2 GHz part of the same run is in `runs/layout-1200mhz.png`.
 
-**Status: release 1.4.1 (tag `v1.4.1`); its figures come from run 25, the whole `make signoff` on a clean checkout of commit 5d20d49, and the release runs on the tag (`runs/release-1.4.1.rst`).** Both configurations, release 1.3's block (`doeskin_ipf`) and the tag limit ECO on it (`doeskin_ipf_tag_limit`), gave SIGNOFF PASS, and the ECO's final netlist is proved equal to the patched RTL (`make equiv-tag-limit`). Neither is signed off as a whole: the final cells (122,056; the ECO's 122,293) against the plan's 110,000 and the starting utilization (68.70% against 66.31%) stay open in `signoff/pending`.
+**Status: the block and the 1.2 GHz part laid out from one RTL that holds the tag limit and the
+tracker's chained check, and signed off in run 29, on a clean checkout of commit 2863be9
+(`runs/tracker-chain.rst`).** The block (`doeskin_ipf`) gave SIGNOFF PASS, 28 checks, with setup +27.18 ps at SS and hold
++10.93 ps at FF. The 1.2 GHz part (`doeskin_ipf_1200mhz`) gave SIGNOFF OPEN, 27 checks pass and the setup goal stands open (goals 5 of 6): its setup slack,
++19.73 ps at SS, is under the project's own goal of +20 ps (`signoff/pending`), while every limit of the
+specification holds. Neither is signed off as a whole: the final cells against
+the plan's 110,000 and the starting utilization against the freeze's 66.31% stay open in
+`signoff/pending`, as for every release.
 
-**The 1.2 GHz part** (`signoff/doeskin_ipf_1200mhz.toml`, `runs/speed-1200mhz.rst`) is release 1.4's function laid out anew at 833.333 ps in the same outline, pins and macro placement, in `build/1200mhz` (`make part-1200mhz`). Run 28 on commit a23d247 gave SIGNOFF PASS, 28 checks, with setup +23.78 ps at SS and hold +7.20 ps at FF, and `--release` on commit 5e25a6c gave SIGNOFF PASS, 29 checks. It is not released yet: release 1.5 is to tag it after the whole `make signoff` on all three configurations. Its settings differ from the block's in two, each with its reason in `flow/settings/1200mhz/`: the scan enable tree is built again after the clock tree stage's setup repair, and the clock tree's skew is bounded at 20 ps.
-
-The tag limit (CONTROL[12:8], written with CONTROL[15]; interface specification, "The tag limit")
-is an ECO on run 22's routed database: the RTL and test changes are patches in `eco/tag_limit/`,
-which make applies to a copy, `flow/eco_tag_limit.tcl` edits the database, and
-`signoff/doeskin_ipf_tag_limit.toml` judges it with the same limits, a frozen table and the ECO's
-own goals (`runs/eco-tag-limit.rst`). Release 1.3's RTL, tests and scripts are unchanged, and
-`make` rebuilds run 22's database byte for byte. Release notes are in the release records
+Both configurations are built by the whole flow from `rtl/`: `doeskin_ipf` at 1.12 GHz in
+`build/` (`make layout`) and `doeskin_ipf_1200mhz` at 1.2 GHz in `build/1200mhz`
+(`make part-1200mhz`), in the same outline, pins and macro placement. The part's settings differ
+from the block's in two, each with its reason in `flow/settings/1200mhz/`: the scan enable tree is
+built again after the clock tree stage's setup repair, and the clock tree's skew is bounded at
+20 ps. The tag limit (CONTROL[12:8], written with CONTROL[15]; interface specification, "The tag
+limit") entered the RTL with commit 90c5fbc. Release 1.4 made it as an ECO on release 1.3's routed
+database; its patches, scripts and configuration (`eco/tag_limit/`, `flow/eco_tag_limit.*`,
+`signoff/doeskin_ipf_tag_limit.toml`) stay in the tree outside the build and CI, and run at commit
+6d670b6 (`runs/eco-tag-limit.rst`). Release notes are in the release records
 (`runs/release-1.*.rst`).
 
-The RTL is frozen at commit e4fbbdf. The third review's fixes (TR-1 to TR-4 in
-`doc/design_review.rst`, commit badd30e) and the area review's AR-2 fix (commit e1ebaf8) are the
-changes since, and the outline stays as frozen.
+The RTL was frozen at commit e4fbbdf. The third review's fixes (TR-1 to TR-4 in
+`doc/design_review.rst`, commit badd30e), the area review's AR-2 fix (commit e1ebaf8), the tag
+limit (90c5fbc) and the tracker's chained check (1a5dcb0) are the changes since, and the outline
+stays as frozen.
 
 ## Targets and results
 
-Every figure below comes from run 22, the whole `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 467cef7, unless its run column says otherwise. The 1.2 GHz part's figures come
-from run 28, `signoff run signoff/doeskin_ipf_1200mhz.toml --record` on a clean checkout of commit
-a23d247, and from its own checks on that layout. Its bench runs at the bench's own period of
-0.892857 ns in sign-off, as released, and its power workload at 0.833333 ns. Run 22 rebuilt the layout of
-runs 15 and 16 byte for byte, so every layout and timing figure equals theirs, and run 25 (release
-1.4.1) rebuilt it again and wrote the same 21 figures to `runs/signoff.csv`.
+Every figure below comes from run 29: on a clean checkout of commit 2863be9, both layouts from
+synthesis, `signoff run --record` on the two configurations (the part's beginning as the block's ended), and the
+project's own checks beside them (`make -k own-checks part-1200mhz-checks`), which are the steps
+of `make signoff`. The bench runs at its own period of 0.892857 ns in both sign-offs, and the
+part's power workload at 0.833333 ns.
 
-| target | specification | 1.12 GHz block | run, commit | 1.2 GHz part | run |
-|---|---|---|---|---|---|
-| clock | 1.12 GHz at SS, 0.63 V, 100 C | setup slack +33.8 ps (at least +20 ps kept from 1.0) | 22, 467cef7 | 1.2 GHz: +23.78 ps (at least +20 ps, its own goal) | 28 |
-| hold | met at SS and FF | +10.0 ps at FF, both modes (at least +5 ps kept) | 22, 467cef7 | +7.20 ps at FF, both modes (at least +5 ps) | 28 |
-| uncertainty and derate | 27 ps setup, 8 ps hold, 5% OCV, 10% on macros | in the SDC, sdc check passes | 22, 467cef7 | the same SDC budgets, the period of `clk` changed (`make check-part-1200mhz-sdc`), sdc check passes | 28 |
-| lookups per cycle | at least 4.0 | 4.000 | 22, bench `workload` | 4.000 | 28, bench at 0.893 ns |
-| L2 requests per cycle | at least 2.0 | 2.000 | 22, bench `workload` | 2.000 | 28, bench at 0.893 ns |
-| first L2 request | within 9 cycles, without contention | 9 cycles, with other entries live and tags busy, and for the second burst of a pair behind an empty or duplicate first burst | 22, bench `latency` and `filter` | 9 cycles | 28, bench at 0.893 ns |
-| tracker entries | 16 to 48 | 16 (97,607 synthesized cells) | 22, 467cef7 | 16 (100,098 synthesized cells) | 28 |
-| synthesized cell area | at most 12,697 um2, the freeze figure | 13,767.6 um2, open | 22, 467cef7 | 13,836.2 um2, open | 28 |
-| starting utilization | at most 66.31% in the frozen outline | 68.70%, open | 22 (`make layout-check`) | 68.85%, open | 28 (`make layout-check`) |
-| final cells | under 110,000 (plan) | 122,056, open | 22 (`make check-cell-budget`) | 131,705, open | 28 (`make check-cell-budget`) |
-| outline | 3:2 rectangle, fixed at RTL freeze, die at most 46,700 um2 | die 265.248 x 176.040 um (46,694 um2), core 260.928 x 171.720 um | 22, 467cef7 | the same | 28 |
-| SLVT share | at most 35% of cells | 19.0% | 22 (`make check-vt`) | 28.1% | 28 (`make check-vt`) |
-| static IR drop | 3% per rail | 2.35% (16.4 mV of 0.7 V at the typical corner) on VSS, 1.58% on VDD (estimate, typical-only macro views) | 22, 467cef7 | 2.57% (18.0 mV) on VSS, 1.73% on VDD (estimate) | 28 |
-| router and deck DRC | none | 0 and 0; the deck ran on a sample, 98 of the die's 486 windows, and 74,981 markers of 13 rules that stock blocks break too were not judged | 22, 467cef7 | 0 and 0; the deck ran on the same sample, and 77,281 markers of the same 13 rules were not judged | 28 |
-| coverage | 90% lines and branches | 99.6% and 99.4% | 22, 467cef7 | 99.6% and 99.4% | 28 |
-| mutants | 26 of 30 all, 14 of 20 control | 29 of 30 (96.7%) and 20 of 20 (100%), as in release 1.2; 27 and 18 in release 1.1 | 22, 467cef7 | 29 of 30 and 20 of 20 | 28 |
-| macros | 16 fakeram_256x64, 16 fakeram7_128x64, no fakeram_256x128 | as listed, checked in netlist, DEF and GDS | 22, 467cef7 | as listed, memory map unchanged | 28 |
-| final netlist equal to the RTL | proved, scan_en at 0 | proved (`make equiv-final`); sign-off's own compare rests 3 of 50,253 points on random cycles | 22, 467cef7 | proved (`make part-1200mhz-checks`, equiv-final) | 28 |
-| hand-off read-back | equal to sign-off | +33.84 ps setup at SS, +9.98 ps hold at FF (`make handoff`) | v1.3 (5cf08e6), `runs/release-1.3.rst` | +23.78 ps setup at SS, +7.20 ps hold at FF; models 30.27 ps (limit 40), pins 0 differences | run 28's layout, `make handoff` on 5e25a6c |
-
-### Tag limit ECO (release 1.4)
-
-Figures of the ECO come from sign-off run 24, `signoff run signoff/doeskin_ipf_tag_limit.toml
---record` on a clean checkout of commit e81833c: SIGNOFF PASS, 28 checks passed
-(`runs/eco-tag-limit.rst`). Run 25 (release 1.4.1) rebuilt the same DEF and gave the same layout
-and timing figures (SIGNOFF PASS, 29 checks). The goals were set before the first ECO run from the specification's
-estimate. Every other limit is release 1.3's and holds.
-
-| target | goal | measured |
-|---|---|---|
-| cells added | at most 250 | 237 (195 cone cells with 17 flops, 26 tap buffers, 16 repair buffers) |
-| cells removed, moved | 0, 0 | 0, 0; cells resized 0 |
-| nets rerouted | at most 500 | 418 (241 new, 68 with changed pins, 109 moved by the router); run 23 had 586 |
-| frozen: ports, pins, pin order, outline, placement | unchanged from run 22's database | 0 changes each |
-| setup at SS, both modes | at least +20 ps | +33.96 ps, release 1.3's path (release 1.3: +33.8 ps) |
-| hold at FF, both modes | at least +5 ps | +9.98 ps (release 1.3: +10.0 ps) |
-| lookups and L2 requests per cycle at TAG_LIMIT 16 | 4.0 and 2.0 | 4.000 and 2.000; 1.142 and 0.287 requests at limits 8 and 2 |
-| first L2 request | within 9 cycles | 9 |
-| bench on the patched copy | every new case fails on release 1.3 | 16 of 16 bench items pass; every new case seen to fail on the release 1.3 RTL |
-| equivalence | ECO netlist equal to the patched RTL | `make equiv-tag-limit` proved from power-up, registers paired by name (release 1.4.1); sign-off `equiv` proved against the patched synthesis and `rtl` passed (run 25) |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.6% and 99.4%; 29 of 30 and 20 of 20 (survivor 23 as before) |
-| static IR drop | 3% per rail | 2.42% VSS, 1.63% VDD (estimate) |
-| power | none set | 197.8 mW over the workload's steady window (estimate) |
-| hand-off read-back | equal to sign-off | +33.96 ps setup at SS, +9.98 ps hold at FF; models against block 32.39 ps (limit 40), pins 0 differences, KLayout pass, memory map unchanged (`make handoff` on v1.4.1, as on v1.4) |
+| target | specification | 1.12 GHz block | 1.2 GHz part |
+|---|---|---|---|
+| clock | 1.12 GHz at SS, 0.63 V, 100 C (the part: 1.2 GHz) | setup slack +27.18 ps (at least +20 ps kept from 1.0) | +19.73 ps (at least +20 ps, its own goal) |
+| hold | met at SS and FF | +10.93 ps at FF, both modes (at least +5 ps kept) | +7.18 ps at FF, both modes (at least +5 ps) |
+| uncertainty and derate | 27 ps setup, 8 ps hold, 5% OCV, 10% on macros | in the SDC, sdc check passes | the same SDC budgets, the period of `clk` changed (`make check-part-1200mhz-sdc`), sdc check passes |
+| `rst_n` | 0.45 ns port budget on `clk` | bounded to one `clk` period from its input delay, clock latencies counted: +305.9 ps at SS in the flow's timing | bounded to 833.333 ps: +186.2 ps |
+| lookups per cycle | at least 4.0 | 4.000 (bench `workload`) | 4.000 (bench at 0.893 ns) |
+| L2 requests per cycle | at least 2.0 | 2.000 (bench `workload`) | 2.000 (bench at 0.893 ns) |
+| consecutive grants | an entry granted in consecutive cycles but for two-cycle waits at region boundaries | the credits grant by grant in usefulness order; 1.874 and 2.000 requests a cycle from two and three entries with 15-line regions (bench `credits`) | the same |
+| first L2 request | within 9 cycles, without contention | 9 cycles, with other entries live and tags busy (bench `latency` and `filter`) | 9 cycles |
+| tracker entries | 16 to 48 | 16 (96,953 synthesized cells) | 16 (102,020 synthesized cells) |
+| starting utilization | at most 66.31% in the frozen outline | 68.61%, open (`make layout-check`) | 69.17%, open |
+| final cells | under 110,000 (plan) | 122,088, open (`make check-cell-budget`) | 131,541, open |
+| outline | 3:2 rectangle, fixed at RTL freeze, die at most 46,700 um2 | die 265.248 x 176.040 um (46,694 um2), core 260.928 x 171.720 um | the same |
+| SLVT share | at most 35% of cells | 21.3% (`make check-vt`) | 26.1% |
+| static IR drop | 3% per rail | 2.41% (16.9 mV of 0.7 V at the typical corner) on VSS, 1.62% on VDD (estimate, typical-only macro views) | 2.58% (18.1 mV) on VSS, 1.72% on VDD (estimate) |
+| power | none set | 197.0 mW over the workload's steady window (estimate) | 211.5 mW (estimate, workload at 0.833 ns) |
+| router and deck DRC | none | 0 and 0; the deck ran on a sample, 98 of the die's 486 windows, and 83,141 markers of 15 rules that stock blocks break too were not judged | 0 and 0; the deck ran on the same sample, and 78,810 markers of 13 rules that stock blocks break too were not judged |
+| coverage | 90% lines and branches | 99.6% and 99.4% | 99.6% and 99.4% |
+| mutants | 26 of 30 all, 14 of 20 control | 29 of 30 (96.7%) and 20 of 20 (100%); the survivor cannot be seen at any port | 29 of 30 and 20 of 20 |
+| macros | 16 fakeram_256x64, 16 fakeram7_128x64, no fakeram_256x128 | as listed, checked in netlist, DEF and GDS | as listed, memory map unchanged |
+| final netlist equal to the RTL | proved, scan_en at 0 | proved (`make equiv-final`) | proved (`make part-1200mhz-checks`) |
+| hand-off read-back | equal to sign-off | +27.83 ps setup at SS, +10.92 ps hold at FF; models against block 32.72 ps (limit 40), pins 0 differences, KLayout pass (`make handoff`) | +19.73 ps setup at SS, +6.91 ps hold at FF; models 29.89 ps, pins 0 differences, KLayout pass |
 
 The block is one level, so flat timing across a hierarchy does not apply. The last stage is the
-ECO stage (`flow/eco.tcl`), which repairs hold on the extracted wires; in runs 15, 16 and 22 it
-added 377 hold buffers.
+ECO stage (`flow/eco.tcl`): it repairs hold on the extracted wires (454 hold buffers in run 29), and then setup on
+the routed layout to a 20 ps margin, routing each round again.
 
 ## Open items
 
-- Starting utilization 68.70% and 122,056 final cells against 66.31% and 110,000
-  (`signoff/pending`), after six attempts. What limits both is the state and logic that each
-  tracker entry needs for the one-cycle grant and the check ahead: next line, successor add and
-  region select, and the wait compares (`runs/area-recovery.rst`). Each cell repeats 96 times on
-  the chip.
-- Mutant 23 survives: it cannot be seen at any port (`tb/README.rst`).
+- Starting utilization 68.61% and 122,088 final cells against 66.31% and 110,000
+  (`signoff/pending`). What limits both is the state and logic that each tracker entry needs for
+  the one-cycle grant and the check ahead: next line, successor add and region select, and the
+  wait compares (`runs/area-recovery.rst`). Each cell repeats 96 times on the chip.
+- 1.2 GHz part: setup +19.73 ps at SS against its own goal of +20 ps, on the T2 check into
+  `tracker.checked`, which loses 43 ps to clock skew; the routed repair stops at +11.9 to +12.3 ps
+  in the flow's timing (`runs/tracker-chain.rst`). 131,541 final cells and 69.17% starting
+  utilization, open as for the block.
+- Mutant 23 (25 in the current draw) survives: it cannot be seen at any port (`tb/README.rst`).
 - Three rules of the interface specification are not checked by the bench: one retirement a
   cycle, a skip in the cycle of a replacement (neither visible at the ports) and counter
   saturation at 2^32 - 1 (about 2^32 events). The weaknesses of the bench's checks are listed in
   `tb/README.rst`.
-- Tag limit ECO: the ECO's final netlist has 122,293 cells, so the cell budget stays open too. The
-  cases that `make equiv-tag-limit` must refuse end without proof (exit 2), not with a difference
-  trace (`runs/eco-tag-limit.rst`).
 - Power and IR drop rest on typical-only SRAM views and the specification's macro power
   estimates.
-- 1.2 GHz part: 131,705 final cells and 68.85% starting utilization, open as for the block. At the
-  part's period the bench's test=filter fails its hot loop cases (`make part-1200mhz-bench`): they
-  hold every L2 credit for 984 clk cycles, and tracker entries retire from 961 cycles on, as the
-  specification gives. The bench is the specification's, so sign-off runs it at its own period.
-  The part is not yet released (release 1.5).
-
-Every figure in this README comes from run 22 on 467cef7 unless its row names another run.
+- At the part's period the bench's test=filter fails its hot loop cases (`make part-1200mhz-bench`):
+  they hold every L2 credit for 984 clk cycles, and tracker entries retire from 961 cycles on, as
+  the specification gives. test=credits fails one scarce-credit check there too, a case that a
+  usefulness decay may cross at that period; its cause is not yet analysed (`tb/README.rst`). The
+  bench is the specification's, so sign-off runs it at its own period, where both pass.
+- The tag limit ECO's files no longer apply to `rtl/`; they are kept as the record of release 1.4
+  and run at 6d670b6 only.
 
 ## Building
 
@@ -133,14 +117,11 @@ each one runs, are listed in [tools/README.rst](tools/README.rst).
 | `make synth` | synthesis of the full-size design, with the withdrawn-macro check |
 | `make equiv` | equivalence of the synthesized netlist with the RTL |
 | `make equiv-final` | equivalence of the layout's last netlist with the RTL, scan enable held low |
-| `make layout` | floorplan, power grid, scan, placement, clock tree, routing, hold ECO, GDS |
-| `make signoff` | the layout, the tag limit ECO and the 1.2 GHz part from committed files, `signoff run` on the three configurations (`SIGNOFF_JOBS` at a time, 4 by default), and the project's own checks of each |
-| `make eco-tag-limit` | the patched copy, its synthesis, and the ECO on the routed database with its GDS |
-| `make equiv-tag-limit` | equivalence of the ECO's netlist with the patched RTL, scan enable held low, from power-up |
-| `make test-equiv-tag-limit-fails` | the ECO's proof must refuse the unpatched RTL and a netlist with a write bit of `issue.tag_limit_copy` cut |
-| `make handoff` | the hand-off views of the ECO's block in `build/handoff/` and of the 1.2 GHz part in `build/1200mhz/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, final netlist, SPEF, SDC by mode and the memory map, each read back |
+| `make layout` | floorplan, power grid, scan, placement, clock tree, routing, ECO stage (hold, then setup on the routed layout), GDS |
+| `make signoff` | the block and the 1.2 GHz part from committed files, `signoff run` on both configurations (`SIGNOFF_JOBS` at a time, 4 by default), and the project's own checks of each |
+| `make handoff` | the hand-off views of the block in `build/handoff/` and of the 1.2 GHz part in `build/1200mhz/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, final netlist, SPEF, SDC by mode and the memory map, each read back |
 | `make part-1200mhz` | the 1.2 GHz part from synthesis to GDS in `build/1200mhz`; `make part-1200mhz-checks` runs its own checks, `make part-1200mhz-groups` its paths by group |
-| `bash .ci/run` | the CI run: function checks, synthesis, equivalence, layout to GDS, early sign-off, own checks, the ECO's function checks, stage, scan, reset and search checks and its equivalence proof (the proof's failing cases run in `make signoff`), and the 1.2 GHz part's SDC check, function checks and layout to GDS (its sign-off and own checks run in `make signoff`) |
+| `bash .ci/run` | the CI run: function checks, synthesis, equivalence, layout to GDS, early sign-off, own checks, and the 1.2 GHz part's SDC check, function checks and layout to GDS (its sign-off and own checks run in `make signoff`) |
 
 `build/` holds every result and is not committed. Make redoes a stage when the content of its
 inputs changes. The documents are in `doc/` (specification, interface, integration notes, design
