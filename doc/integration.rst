@@ -352,10 +352,7 @@ which is 0.80 to 0.85 us on the 1.2 GHz part against 0.86 to 0.91 us on the bloc
 that holds every credit for longer than that loses the bursts still waiting in the tracker on
 either part, and sooner on the faster one. The bench's hot loop cases hold the credits while
 firmware reads the counters over the register port, which takes 924 ``clk`` cycles at 1.12 GHz and
-984 at 1.2 GHz, so they pass on the block and fail on the part (``make part-1200mhz-bench``). At
-the part's period the bench's ``credits`` run also fails one check: when two credits come back in
-one cycle while tags are scarce, the block and the bench's model name different entries for them,
-and the cause is not yet analysed.
+984 at 1.2 GHz, so they pass on the block and fail on the part (``make part-1200mhz-bench``).
 
 ``make handoff`` builds the part's views in ``build/1200mhz/handoff/``, beside the block's, by the
 same rules and read-backs as described below. With them the open timer reads +19.73 ps of setup at

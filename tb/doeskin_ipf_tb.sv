@@ -3515,7 +3515,17 @@ module doeskin_ipf_tb;
       int seen [$];
       int wanted [$];
       int total;
+      longint resume;
+      longint decay_before;
 
+      // The classes must not halve between the USE writes and the last grant
+      if (cyc + 3000 > next_decay_tick) begin
+        resume = next_decay_tick + 40;
+        while (cyc < resume) begin
+          @(posedge clk);
+        end
+      end
+      decay_before = last_decay_tick;
       default_l2();
       make_burst(0, 0, lengths_desc(15, 1, 0, 0, 0, 0, 0, 0, 3), filler);
       total = 0;
@@ -3555,6 +3565,11 @@ module doeskin_ipf_tb;
       release_budget = 0;
       l2_hold = 1'b0;
       wait_idle(phase, 4000);
+      if (last_decay_tick != decay_before) begin
+        fail($sformatf("%s: the counters halved in cycle %0d within the case, order not compared", phase,
+                       last_decay_tick));
+        return;
+      end
       list = ranked;
       list.push_back(filler);
       check_log(phase, mark, list, 1'b1);
@@ -3663,12 +3678,6 @@ module doeskin_ipf_tb;
     endfunction
 
     task scarce_credits_by_entry();
-      // The classes must not halve during these trials
-      if (cyc + 3000 > next_decay_tick) begin
-        while (cyc < next_decay_tick + 40) begin
-          @(posedge clk);
-        end
-      end
       scarce_credit_trial("scarce credits, classes 2 and 1", '{1, 2, 1, 2, 2}, '{6, 5, 6, 4, 6}, 1'b0);
       scarce_credit_trial("scarce credits, two returns a cycle", '{0, 3, 1, 3, 2, 0}, '{5, 6, 4, 7, 5, 3}, 1'b1);
     endtask
@@ -7483,6 +7492,8 @@ module doeskin_ipf_tb;
     // Every credit from a + 3 on goes to P, except in the cycle after P sends the last line of a
     // region, in which P waits for the check of the next region's first line and Q takes the credit.
     task consecutive_trial(input int trial);
+      longint resume;
+      longint decay_before;
       int counters [6];
       burst_t entries [$];
       burst_t burst;
@@ -7513,10 +7524,12 @@ module doeskin_ipf_tb;
 
       // The classes must not halve during the trial
       if (cyc + 3000 > next_decay_tick) begin
-        while (cyc < next_decay_tick + 40) begin
+        resume = next_decay_tick + 40;
+        while (cyc < resume) begin
           @(posedge clk);
         end
       end
+      decay_before = last_decay_tick;
       for (int i = 0; i < 6; i++) begin
         make_burst(i, (i + 3) % 8, lengths_desc(15, 15, 15, 15, 0, 0, 0, 0, 20 + 70 * i), burst);
         fw_write(use_address(burst.pointer), 64'(counters[i]));
@@ -7562,6 +7575,11 @@ module doeskin_ipf_tb;
       l2_hold = 1'b0;
       wait_idle(phase, 4000);
       sb.strict_bursts = 1'b0;
+      if (last_decay_tick != decay_before) begin
+        fail($sformatf("%s: the counters halved in cycle %0d within the trial, grants not compared", phase,
+                       last_decay_tick));
+        return;
+      end
       check_log(phase, mark, entries, 1'b1);
 
       // Lines sent before the window
