@@ -98,6 +98,26 @@ foreach entry $sram_pins {
 }
 detailed_placement
 
+# CLOCK GATES UP THE TREE
+# The tree builder hangs a clock gate on a leaf and builds its branch below, which can leave the
+# gate's flops later than the registers they feed. A gate that the settings name is moved to the
+# net that drives its leaf buffer, which brings its flops earlier by that buffer's delay.
+foreach name $clock_gates_up {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "cts: no clock gate $name"
+  }
+  set leaf_net [[$gate findITerm CLK] getNet]
+  set leaf [[$leaf_net getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    error "cts: clock gate $name is not driven by a buffer of the tree"
+  }
+  set feed [[$leaf findITerm A] getNet]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $feed
+  puts "cts: $name moved from [$leaf_net getName] to [$feed getName]"
+}
+
 # TIMING WITH THE TREE
 read_constraints 1
 estimate_parasitics -placement

@@ -10,6 +10,9 @@ set clock_cluster_size 24
 # that feeds the nearest leaf buffer of the register tree.
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 
+# CLOCK GATES UP THE TREE
+set clock_gates_up {}
+
 # REPAIR
 set setup_margin 0
 set slew_margin 15              ;# percent of the Liberty limit
