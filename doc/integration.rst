@@ -11,8 +11,8 @@ These notes cover what the chip must provide around the block and what the hand-
 
 The chip receives the 1.12 GHz block laid out by the whole flow from the RTL, which holds the tag
 limit and the tracker's chained check. Unless a figure says otherwise, it comes from that layout
-(``build/layout/7_eco``, "the routed layout" below) or from sign-off run 29, the whole sign-off run
-on a clean checkout of commit 2863be9. The layout of 2863be9 equals that of a76c661 byte for byte,
+(``build/layout/7_eco``, "the routed layout" below) or from sign-off run 30, the whole sign-off run
+on a clean checkout of commit 1a0ea0d. That layout equals those of 2863be9 (run 29) and a76c661 byte for byte,
 and ``make handoff`` builds the views below from it. Up to release 1.4.1 the tag limit was an ECO
 on release 1.3's layout, whose files stay in the tree and run at commit 6d670b6
 (``runs/eco-tag-limit.rst``).
@@ -259,7 +259,7 @@ um (k = 0 to 11, left edges), each from y = 2.151 to 173.889 um.
 
 The static IR drop budget is 3% per rail. Sign-off analyses the drop at the typical corner, where
 3% of 0.7 V is 21 mV. The block is one level and keeps the whole budget from its M9 pins down, so
-any drop in the chip's grid above those pins must be covered at the chip level. Sign-off run 29
+any drop in the chip's grid above those pins must be covered at the chip level. Sign-off run 30
 measured 2.41% (16.9 mV) on VSS, at a descriptor macro in the north-east corner, and 1.62%
 (11.4 mV) on VDD, at a trigger macro in the south-west, with both rails fed over every M9 strap.
 The figures are estimates, because the macros' share of the power comes from their typical-only
@@ -267,7 +267,7 @@ views and the specification's estimate. The flow's own analysis at its final sta
 the ECO stage adds its 454 hold buffers, takes its own power estimate of 288 mW and the SS supply of
 0.63 V, and gives 16.4 mV (2.60%) on VDD and 19.9 mV (3.16%) on VSS.
 
-Sign-off run 29 puts the block at 197.0 mW over the steady window of the workload (TAG_LIMIT at
+Sign-off run 30 puts the block at 197.0 mW over the steady window of the workload (TAG_LIMIT at
 16), 157.3 mW of it in the macros. The specification's own estimate is 54.4 mW for the macros
 (2.0 mW per trigger and 1.4 mW per descriptor macro) and about 30 mW for the logic. Sign-off adds
 that macro estimate to the power that the macros' typical-only views give, so the macro figure is
@@ -332,20 +332,20 @@ trees to the part's own mean arrivals, given below and in the header of the part
      - 892.857 ps
      - 833.333 ps
    * - setup at SS, hold at FF, both modes
-     - +27.18 ps, +10.93 ps (run 29)
-     - +19.73 ps, +7.18 ps (run 29)
+     - +27.18 ps, +10.93 ps (run 30)
+     - +25.08 ps, +8.96 ps (run 30)
    * - final cells (macros aside), SLVT share
      - 122,056, 21.3%
-     - 131,509, 26.1%
+     - 131,053, 28.1%
    * - power at the workload (estimate)
-     - 197.0 mW (run 29)
-     - 211.5 mW (run 29)
+     - 197.0 mW (run 30)
+     - 211.7 mW (run 30)
    * - static IR drop (estimate)
-     - 2.41% VSS, 1.62% VDD (run 29)
-     - 2.58% VSS, 1.72% VDD (run 29)
+     - 2.41% VSS, 1.62% VDD (run 30)
+     - 2.58% VSS, 1.74% VDD (run 30)
    * - mean clock arrival at the registers, SS
      - ``clk`` 334.4 ps, ``reg_clk`` 134.2 ps
-     - ``clk`` 306.6 ps, ``reg_clk`` 234.7 ps
+     - ``clk`` 309.9 ps, ``reg_clk`` 236.5 ps
 
 A tracker entry retires 961 to 1,024 ``clk`` cycles after it is written (specification, "Tracker"),
 which is 0.80 to 0.85 us on the 1.2 GHz part against 0.86 to 0.91 us on the block. An L2
@@ -355,8 +355,8 @@ firmware reads the counters over the register port, which takes 924 ``clk`` cycl
 984 at 1.2 GHz, so they pass on the block and fail on the part (``make part-1200mhz-bench``).
 
 ``make handoff`` builds the part's views in ``build/1200mhz/handoff/``, beside the block's, by the
-same rules and read-backs as described below. With them the open timer reads +19.73 ps of setup at
-SS and +6.91 ps of hold at FF, the models differ from the part's own port timing by 29.89 ps at most
+same rules and read-backs as described below. With them the open timer reads +25.58 ps of setup at
+SS and +8.96 ps of hold at FF, the models differ from the part's own port timing by 29.48 ps at most
 (limit 40), and the pins and KLayout checks pass.
 
 Hand-off
@@ -424,7 +424,7 @@ Every view is read back in the target, so a view that can't be read fails the bu
   SDC, and at slow with the shift SDC. A message other than the kit's known Liberty warnings fails
   it. In shift mode the open timer passes no clock through a clock gate whose test enable is high,
   so the registers behind the gates stay untimed there (16,182 endpoints in the routed layout) and
-  the read-back only counts them. Sign-off times them, and in run 29 finds a worst hold slack of
+  the read-back only counts them. Sign-off times them, and in run 30 finds a worst hold slack of
   +10.93 ps at FF and a worst setup slack of +5.48 ns at SS in shift mode.
 - KLayout reads the GDS (one top cell, all 32 macros placed) and the abstract LEF (the macro, its
   pins, and obstructions that overlap no pin).
@@ -468,7 +468,7 @@ early). The model carries the derate on its checks but not on these arcs, so the
 its own derate to them, as it does to its own cells.
 
 With the hand-off files of the routed layout, the open timer reads a worst setup slack of
-+27.83 ps at SS and a worst hold slack of +10.92 ps at FF in functional mode, and sign-off run 29
++27.83 ps at SS and a worst hold slack of +10.92 ps at FF in functional mode, and sign-off run 30
 gives +27.18 and +10.93 ps on the same paths. The setup figures differ because the input delays
 refer to different pins. Sign-off takes the register clock pin nearest the mean at SS alone
 (``tracker.entry[3].static_q[91]$_DFF_P_/CLK``), whose late arrival is 0.66 ps after that of the

@@ -3,7 +3,7 @@ Runs
 ====
 
 Every run below is the full-size ``doeskin_ipf`` at 1.12 GHz, but runs 26 to 28 and the second
-row of run 29, which are the 1.2 GHz part at 833 ps (``speed-1200mhz.rst``, ``tracker-chain.rst``). Slack figures are in ps at the
+rows of runs 29 and 30, which are the 1.2 GHz part at 833 ps (``speed-1200mhz.rst``, ``tracker-chain.rst``). Slack figures are in ps at the
 slow corner for setup and the worst corner for hold. "Flow" figures come from the layout
 scripts' own timing with their extraction. "Sign-off" figures come from ``signoff run``.
 Area is the standard-cell area of the final netlist, macros aside (17,014 um2 of macros in
@@ -306,6 +306,27 @@ every run).
      - no edge short of tracks
      - 0 router, 0 deck (sample)
      - 17,763
+   * - 30 part-goal
+     - 1a0ea0d, clean checkout, both layouts from synthesis, ``signoff run ... --record`` on each,
+       the own checks and ``make handoff``
+     - ``doeskin_ipf``: SIGNOFF PASS, 28 checks, goals 6 of 6; the layout of run 29 byte for byte, the bench's decay
+       guards mended
+     - +27.18 (sign-off)
+     - 0
+     - +10.93 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (sample)
+     - 17,130
+   * - 30 part-goal
+     - 1a0ea0d, same run
+     - ``doeskin_ipf_1200mhz``: SIGNOFF PASS, 28 checks, goals 6 of 6; the T2 slot register clock
+       gates one level up the tree
+     - +25.08 (sign-off)
+     - 0
+     - +8.96 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (sample)
+     - 17,787
 
 The ECO runs E1 to E21 around runs 23 and 24 are in ``eco-tag-limit.rst``.
 
@@ -337,10 +358,10 @@ Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-
 `Release 1.2 <release-1.2.rst>`_ (run 16), `Release 1.3 <release-1.3.rst>`_ (run 22),
 `Tag limit ECO <eco-tag-limit.rst>`_ (runs E1 to E21, 23 and 24), `Release 1.4 <release-1.4.rst>`_,
 `Release 1.4.1 <release-1.4.1.rst>`_ (run 25), `Speed grade 1.2 GHz <speed-1200mhz.rst>`_ (runs 26 to 28),
-`Consecutive grants, the rst_n bound, layout <tracker-chain.rst>`_ (layouts L1 to L12, run 29).
-``runs/signoff.csv`` holds the figures of run 29 for ``doeskin_ipf`` and ``doeskin_ipf_1200mhz``,
+`Consecutive grants, the rst_n bound, layout <tracker-chain.rst>`_ (layouts L1 to L13, runs 29 and 30).
+``runs/signoff.csv`` holds the figures of run 30 for ``doeskin_ipf`` and ``doeskin_ipf_1200mhz``,
 written by ``--record``, and those of run 25 for ``doeskin_ipf_tag_limit``, whose configuration runs
-at commit 6d670b6 only. ``layout.png`` and ``layout-1200mhz.png`` are the routed pictures of run 29
+at commit 6d670b6 only. ``layout.png`` and ``layout-1200mhz.png`` are the routed pictures of run 30
 (``7_eco.png`` from ``make layout-picture`` and ``make part-1200mhz-picture``), reduced to half size
 with 32 colours by ImageMagick (``convert -resize 50% -colors 32``). ``speed-1200mhz.png`` is the
 part's picture of run 28.

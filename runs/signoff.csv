@@ -32,19 +32,19 @@ doeskin_ipf_1200mhz,bench_lookups_per_cycle,4
 doeskin_ipf_1200mhz,bench_random_lookups_per_cycle,3.216
 doeskin_ipf_1200mhz,bench_steady_end_ns,13766.1
 doeskin_ipf_1200mhz,bench_steady_start_ns,9837.5
-doeskin_ipf_1200mhz,cell_area_um2,17763
+doeskin_ipf_1200mhz,cell_area_um2,17786.6
 doeskin_ipf_1200mhz,core_area_um2,44806.6
 doeskin_ipf_1200mhz,die_area_um2,46694.3
 doeskin_ipf_1200mhz,excepted_endpoints,604
 doeskin_ipf_1200mhz,exceptions,18
-doeskin_ipf_1200mhz,hold_slack_ns,0.007177
+doeskin_ipf_1200mhz,hold_slack_ns,0.008962
 doeskin_ipf_1200mhz,max_delays_ns,14.8333
 doeskin_ipf_1200mhz,period_ns,0.833333
-doeskin_ipf_1200mhz,power_mw,211.493
-doeskin_ipf_1200mhz,setup_slack_ns,0.019727
+doeskin_ipf_1200mhz,power_mw,211.721
+doeskin_ipf_1200mhz,setup_slack_ns,0.025076
 doeskin_ipf_1200mhz,synth_cells,101988
 doeskin_ipf_1200mhz,timed_endpoints,69202
-doeskin_ipf_1200mhz,wire_length_um,1.43612e+06
+doeskin_ipf_1200mhz,wire_length_um,1.47099e+06
 doeskin_ipf_tag_limit,bench_cycles,21822
 doeskin_ipf_tag_limit,bench_first_request_cycles,9
 doeskin_ipf_tag_limit,bench_l2_requests_per_cycle,2

@@ -223,3 +223,145 @@ netlists equal to the RTL with ``scan_en`` at 0.
 What was not done: the part's setup stays 0.3 ps under its own goal of +20 ps (``signoff/pending``);
 the failing ``credits`` case at the part's period is not analysed. CI with an empty HOME on commit
 6dfcb13, whose design files are those of 2863be9, gave 26 passed and 0 failed (about 33 minutes).
+
+The part's setup goal
+=====================
+
+In run 29 the part's worst path was the T2 check from the burst queue's slot registers into
+``tracker.checked``, which lost 27 ps to clock skew after CRPR. The 392 slot flops sit behind the
+two slot register clock gates, which the tree builder hung on one leaf (``clknet_leaf_4_clk``, at
+137 ps early and 160 ps late) with a gated branch of three buffer levels below each. Their late
+arrival came out at 333 ps against the mean of 307 ps, while the ``checked`` flops sit at 289 to
+296 ps early. The paths into the slot flops kept +33.4 ps in the flow's timing, and hold from them
++16.8 ps.
+
+Every try below started from the part's placement of run 29, which a clean build reproduces byte
+for byte. Figures are the flow's worst setup slack at SS after the ECO stage.
+
+.. list-table:: Tries on the part's skew (flow's timing; run 29 gave +11.90 ps)
+   :header-rows: 1
+
+   * - Try
+     - Change
+     - Outcome
+   * - T1
+     - the router's routed tree repair ahead of the routed setup repair, plain and with 20 or 40 ps of
+       useful skew
+     - each round taken back (clk skew 67 to 77 ps, setup -13 to -28 ps in the round), layout
+       unchanged
+   * - T2
+     - useful skew of 10 or 20 ps at the tree under the part's 20 ps skew limit
+     - not built: the limit leaves no room for skew on purpose, layout unchanged
+   * - T3
+     - the skew limit at 60 ps with useful skew of 10 or 20 ps
+     - no skew on purpose found, tree skew 37.3 ps, port registers -24.2 to +36.0 ps from the mean
+       at the tree, +4.34
+   * - T4
+     - copies of clock gates allowed at the tree
+     - no copies made, layout unchanged
+   * - T5
+     - the slot flops asked 10 or 20 ps early of the tree, as skew
+     - the whole tree came 23 to 34 ps later (latency 330.7 to 357.6 ps against 307.8 to 328.0),
+       the 10 ps were not built; +6.66 and +18.36, the worst moving to the ``l2_req_ready`` port
+       paths and the grant path
+   * - T6
+     - both slot gates driven from the level above through a new buffer
+     - the slot flops' arrival within 3 ps of before; +23.04, from repairs placed otherwise, and
+       sign-off ``--only slack,electrical`` found two scan enable trunk pins at 339 ps against the
+       320 ps slew limit; dropped, since the gain did not come from the skew
+   * - L13
+     - both slot gates driven from the level above, with no buffer (commit 89ce404)
+     - slot flops at a late mean of 306 ps; +21.29 ps setup, +9.90 ps hold; sign-off
+       ``--only slack,electrical``: +25.1 ps setup at SS, +9.0 ps hold at FF, electrical passes
+
+In L13 the leaf buffer's delay leaves the slot flops' clock. The T2 check paths out of them are no
+longer among the worst, and the paths into them kept their setup through the flow's repair. The
+part's worst path is now the ``l2_req_ready`` input into ``issue.out_data``. The block keeps its
+tree as before, since it met its goal by 7 ps and its layout is then unchanged.
+
+The credits case at the part's period
+=====================================
+
+The scarce-credit check that failed at 0.833333 ns in run 29 was the bench's. The two scarce-credit
+trials write usefulness counters and compare the grants with the classes written, and one guard
+ahead of both waited out a decay due within 3,000 cycles, while the two take about 4,500. At the
+part's period a register access takes more ``clk`` cycles (``reg_clk`` stays at 4 ns), the second
+trial came about 1,700 cycles later, and the decay of cycle 32,827 fell between its counter writes
+and its release. The classes halved, and the pick ordered the entries by the halved classes, as
+the specification gives. Each trial, and each consecutive trial, now waits out a decay itself and
+fails plainly if one still falls inside it (commit df76bf2). test=credits passes at both periods,
+and the new checks fail with the wait moved to 300 cycles before a decay.
+
+Run 30
+======
+
+Run 30 is the record of both configurations on a clean checkout of commit 1a0ea0d: both layouts
+from synthesis (``make -j2 layout part-1200mhz``), ``signoff run --record`` on the part (``-j 4``,
+with its own checks and then the block's beside it) and then on the block (``-j 8``), and
+``make handoff``. The block's DEF equals that of run 29 byte for byte (MD5 ``d53339d5...``), since
+its settings name no clock gate. The part's equals that of layout L13 (MD5 ``1c51f7a7...``).
+
+.. list-table:: Run 30
+   :header-rows: 1
+
+   * - Figure
+     - Block, 892.857 ps
+     - Part, 833.333 ps
+   * - Verdict
+     - SIGNOFF PASS, 28 checks, goals 6 of 6
+     - SIGNOFF PASS, 28 checks, goals 6 of 6
+   * - Setup at SS, both modes
+     - +27.18 ps (flow +20.72)
+     - +25.08 ps (flow +21.29), the ``l2_req_ready[1]`` input into ``issue.out_data[1]``
+   * - Hold at FF, both modes
+     - +10.93 ps (flow +11.30)
+     - +8.96 ps (flow +9.90)
+   * - Port registers from the mean clock arrival at SS (sign-off's limit 41.7 ps at the part)
+     - 20.9 ps, ``issue.notice_out`` after the mean (limit 44.6 ps)
+     - 33.2 ps, a slot register flop before the mean (run 29: 28.4 ps, ``issue.out_data`` after it)
+   * - ``rst_n`` in the flow's timing at SS
+     - +305.9 ps
+     - +153.9 ps
+   * - Power, workload's steady window (estimate)
+     - 197.0 mW
+     - 211.7 mW
+   * - Static IR drop (estimate)
+     - 2.41% VSS, 1.62% VDD
+     - 2.58% (18.1 mV) on VSS, 1.74% on VDD
+   * - Coverage, mutants
+     - 99.6% and 99.4%; 29 of 30 and 20 of 20
+     - 99.6% and 99.4%; 29 of 30 and 20 of 20
+   * - Final cells, SLVT, starting utilization (own checks)
+     - 122,088, 21.3%, 68.61%
+     - 131,085, 28.1%, 69.17%
+   * - Hand-off read-back (``make handoff``)
+     - +27.83 ps setup, +10.92 ps hold; models 32.72 ps; pins, KLayout, memory map pass
+     - +25.58 ps setup, +8.96 ps hold; models 29.48 ps; pins, KLayout, memory map pass
+
+Own checks: every check of both configurations passes but the cell budget (both) and the part's
+bench at 0.833333 ns, where test=filter fails its hot loop cases as before (the testbench notes);
+test=credits passes there now. The starting utilization stands open for both. ``equiv-final``
+proves both final netlists equal to the RTL with ``scan_en`` at 0.
+
+Excerpt of the part's sign-off (``signoff run signoff/doeskin_ipf_1200mhz.toml -j 4 --record``)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+      port_skew/func/SS/clk: 0.033184 ns (at most 0.041667),
+        burst_queue.slot_register[0].slot_burst[195]$_DFF_P_/CLK at 0.2767, mean 0.3099
+    PASS  goals        6 of 6 items passed
+      setup_slack_ns: 0.025076 (at least 0.02)
+      hold_slack_ns: 0.008962 (at least 0.005)
+    SIGNOFF PASS doeskin_ipf_1200mhz: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+      faults, record
+
+and of the block's (``-j 8 --record``)::
+
+    PASS  goals        6 of 6 items passed
+      setup_slack_ns: 0.027178, hold_slack_ns: 0.010925
+    SIGNOFF PASS doeskin_ipf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+      record
+
+What the change cost: the slot flops now sit before the mean arrival, so the part's farthest port
+register lies 33.2 ps from the mean instead of 28.4 ps (sign-off allows 41.7 ps), and its SLVT
+share rose from 26.1% to 28.1% (limit 35%). The part's final netlist has 456 cells fewer.
