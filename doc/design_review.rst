@@ -271,12 +271,16 @@ the interface, the reference model and the RTL. No requirement was eased.
      - Each entry keeps its next line and checks it ahead. The check ports 0 and 1 take the line
        after next straight from the grant, so an entry can be granted in every cycle. After a
        grant made before the next line passed, port 2 checks the new next line in the following
-       cycle, so the entry is granted in every cycle again after one cycle's wait. The pick is
-       unchanged.
+       cycle, so the entry is granted in every cycle again after one cycle's wait. Such a check
+       takes port 2 only for a next line in the same region, and not in two cycles running while
+       another entry waits for the port. The pick is unchanged.
      - ``credits`` (scarce credits, classes per credit against the model; written again from the
        specification: classes 2 and 1 with one return a cycle, all four classes with two returns
        a cycle; consecutive grants: credits grant by grant in usefulness order across a region
-       boundary, rates of two and three entries, one-line regions in entries 0 to 7)
+       boundary, rates of two and three entries, one-line regions in entries 0 to 7; a class-3
+       burst that replaces an entry at T3 while the others take two grants a cycle sends its first
+       request by cycle 40 of its site with one-line regions and by cycle 22 with three-line
+       regions)
    * - TR-3
      - serious
      - A class-3 burst skipped its first line X because a waiting class-0 entry held X checked.

@@ -357,7 +357,9 @@ line of the first used region. No contention means that all of the following hol
 
 Other entries may be live and other tags busy. A burst that misses one of these has its first
 line checked on a check port, and its first request is then in cycle 12 at the earliest, and the
-wait for the check port has no fixed bound.
+wait for the check port has no fixed bound. While entries wait for the port, it serves one of them
+in at least every other cycle, the lowest and the highest entry in turn, so the wait of one entry
+depends on the others that wait.
 
 Bursts
 ------
@@ -397,7 +399,10 @@ is granted again two cycles after that grant at the earliest. If its new pending
 check, its next line is checked in the same cycle, and the entry can then be granted in every
 cycle until its next region boundary. When both grants of one cycle are such grants, only the
 more useful entry's next line is checked so, and the other entry waits two cycles once more at its
-next grant.
+next grant. Such a check of the next line is made only when the entry has a next line in the same
+region, and it takes check port 2 for one cycle: in a cycle after one such check took port 2
+while an entry waited for it, the port serves the waiting entry instead (Latency), and the granted
+entry waits two cycles once more at its next grant unless its next line was checked before.
 
 Each grant takes the lowest free tag, and the second grant of a cycle the next lowest. The tag
 stays busy until L2 returns it on ``l2_credit_return[i]`` with ``l2_credit_tag[4i+3:4i]``. L2

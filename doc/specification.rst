@@ -252,8 +252,14 @@ T2, the last line of a region, or a next line that port 2 has not reached yet) s
 pending line to the check port instead. In the following cycle, while stage 2 compares that line,
 port 2 takes the entry's new next line ahead of the waiting entries, and keeps it only if the
 pending line passes. The entry is then granted again two cycles after that grant and in every
-cycle after. When both grants of a cycle need port 2 so, the first grant's entry takes it, and the
-other waits two cycles once more at its next grant.
+cycle after. Such a chained check is asked for only when the entry will have a next line in the
+same region, so not at the last line of a region or of the burst, and not for an entry that T3
+replaces in the cycle of the grant. The pick of the grant cycle knows this from the entry's next
+line and its count. When both grants of a cycle ask for port 2, the first grant's entry takes it.
+A chained check does not take port 2 in the cycle after another chained check took it while an
+entry waited; that cycle serves a waiting entry (Line check). An entry that does not get port 2
+has its next line checked as a waiting entry, and until then each grant of it waits two cycles
+once more.
 
 A burst placed at T2 has its first line compared there with the lines in flight, the checked
 lines, the lines in stage 2 and the first line of the other slot when that burst is placed. A burst
@@ -308,7 +314,11 @@ the line after next when the next line has passed (or is in stage 2), else the n
 Port 2 serves one waiting entry a cycle through stage 1, the lowest and the highest in turn:
 entries after a skip, entries written at T3 or unchecked at T2, and checked entries whose next
 line is still to be checked ahead. An entry granted in the previous cycle before its next line
-passed goes first, with its new next line (see Issue). T2 has two compares of its own for the first lines, whose
+passed goes first, with its new next line (see Issue), except in the cycle after such a chained
+check took port 2 while an entry waited, so the waiting entries get port 2 in at least every other
+cycle while any waits. The lowest and the highest alternate over the cycles in which port 2 serves
+a waiting entry, not over all cycles, so that a run of chained checks does not leave the turn
+always on one side. T2 has two compares of its own for the first lines, whose
 in-flight compare also uses the key because a match there only sends the burst to port 2.
 
 Reset and notices

@@ -532,13 +532,21 @@ module ipf_tracker #(
   // A chained check counts only if the new pending line passed in the cycle before, which leaves
   // the entry checked and unmoved, and is taken only for a next line in the same region.
   // An entry that was new at its grant still holds the new pending line as its next line, and its
-  // next line is then that line plus one.
+  // next line is then that line plus one. A grant takes port 2 only when its entry will have such
+  // a next line (chain_line, from the entry before the grant) and is not written in the same
+  // cycle, and not in the cycle after a chained check that took port 2 while entries waited,
+  // which then goes to a waiting entry.
+  reg [T-1:0] write;                          // entries written in this cycle (ENTRY WRITES)
+  reg [T-1:0] chain_line;
   reg [T-1:0] chain_want [0:1];
   reg [T-1:0] chain_pick;
+  reg         chain_take;
   reg [T-1:0] chain_ok;
   reg [T-1:0] waiting_q;
   reg         waiting_chain;                  // waiting_q holds an entry granted in the last cycle
+  reg         waiting_turn;                   // port 2 goes to a waiting entry in this cycle
   reg         waiting_high;
+  wire [T-1:0] waiting_pool;
   reg         stage1_valid;
   reg         stage1_ahead;
   reg         stage1_step;
@@ -546,9 +554,12 @@ module ipf_tracker #(
   reg [57:0]  stage1_line;
 
   always @(*) begin
-    chain_want[0] = grant_first & ~launch_ahead;
-    chain_want[1] = grant_second & ~launch_ahead;
+    for (i = 0; i < T; i = i + 1)
+      chain_line[i] = e_stale[i] ? (successor[i][45:42] != 4'd0) : (successor[i][49] & (e_next_left[i] != 4'd0));
+    chain_want[0] = grant_first & ~launch_ahead & chain_line & ~write;
+    chain_want[1] = grant_second & ~launch_ahead & chain_line & ~write;
     chain_pick = (|chain_want[0]) ? chain_want[0] : chain_want[1];
+    chain_take = |chain_pick & ~(waiting_turn & |waiting_pool);
     for (i = 0; i < T; i = i + 1)
       chain_ok[i] = e_stale[i] ? (e_next_left[i] != 4'd0) : (e_next_has[i] & ~e_next_jump[i]);
   end
@@ -623,17 +634,19 @@ module ipf_tracker #(
 
   // WAITING ENTRIES
   // An entry needs a check for its pending line, or for its next line once the pending line has
-  // passed. Port 2 takes the lowest and the highest such entry in turn, after a chained check.
+  // passed. Port 2 takes the lowest and the highest such entry in turn, after a chained check,
+  // and at least in every other cycle while such entries wait.
   reg  [T-1:0] parked;
   wire [T-1:0] in_check = waiting_q | stage2_select[0] | stage2_select[1] | stage2_select[2];
   wire [T-1:0] needs_check = ~checked | (~ahead & ~e_stale & e_next_has & ~e_next_jump);
-  wire [T-1:0] waiting_pool = valid & ~written & ~parked & ~in_check & needs_check;
+  assign waiting_pool = valid & ~written & ~parked & ~in_check & needs_check;
 
   always @(posedge clk) begin
     if (core_reset) begin
       stage2_valid <= 3'b0;
       waiting_q <= {T{1'b0}};
       waiting_chain <= 1'b0;
+      waiting_turn <= 1'b0;
       waiting_high <= 1'b0;
       for (s = 0; s < 3; s = s + 1)
         stage2_select[s] <= {T{1'b0}};
@@ -642,12 +655,14 @@ module ipf_tracker #(
       stage2_select[0] <= grant_select[0];
       stage2_select[1] <= grant_select[1];
       stage2_select[2] <= stage1_valid ? waiting_q : {T{1'b0}};
-      if (|chain_pick)
+      if (chain_take)
         waiting_q <= chain_pick;
       else
         waiting_q <= waiting_high ? highest_one(waiting_pool) : lowest_one(waiting_pool);
-      waiting_chain <= |chain_pick;
-      waiting_high <= ~waiting_high;
+      waiting_chain <= chain_take;
+      waiting_turn <= chain_take & |waiting_pool;
+      if (!chain_take)
+        waiting_high <= ~waiting_high;
     end
     stage2_ahead <= {stage1_ahead, grant_ahead};
     stage2_chain <= waiting_chain;
@@ -683,7 +698,6 @@ module ipf_tracker #(
   // ENTRY WRITES AND UPDATES
   // Write port 0 carries the older burst of the writing stage and port 1 the younger one.
   reg [T-1:0] write_port [0:1];
-  reg [T-1:0] write;
   reg [T-1:0] advance;
   reg [T-1:0] step;                           // next line moves on
   reg [T-1:0] retire;

@@ -3494,6 +3494,159 @@ module doeskin_ipf_tb;
       limit_one_order();
       limit_free_return();
       limit_two_ready_low();
+      waiting_behind_grants();
+    endtask
+
+    // A burst that replaces an entry at T3 waits for check port 2 (interface, Latency and Issue)
+    // while the other entries take two grants in nearly every cycle. The grants that are
+    // followed by a check of the entry's next line must not keep the new entry from the port:
+    // with one-line regions every grant ends a region and leaves nothing to check, and with
+    // three-line regions a third of the grants have a next line to check.
+    localparam int WAIT_CHECK_BOUND = 40;
+    localparam int WAIT_CHECK_BOUND_SHORT = 22;
+
+    task waiting_behind_grants();
+      burst_t filler [$];
+      burst_t burst;
+      burst_t top;
+      int first [$];
+      int worst;
+      int unsent;
+      string phase;
+
+      set_limit(16);
+      default_l2();
+      l2_latency = 1;
+      l2_jitter = 5;
+
+      // One-line regions: 48 class-0 sites, one a cycle on lane 0 for 300 cycles, and a class-3
+      // site on lane 1 in one of cycles 40 to 47
+      for (int i = 0; i < 48; i++) begin
+        make_burst(i % 4, 2 + (i % 4), lengths_desc(1, 1, 1, 1, 1, 1, 1, 1, 30 + 3 * i), burst);
+        fw_write(use_address(burst.pointer), 64'(0));
+        filler.push_back(burst);
+      end
+      make_burst(5, 1, lengths_desc(15, 5, 0, 0, 0, 0, 0, 0, 500), top);
+      fw_write(use_address(top.pointer), 64'(15));
+      worst = 0;
+      first.delete();
+      for (int trial = 0; trial < 12; trial++) begin
+        phase = $sformatf("one-line regions, trial %0d", trial);
+        waiting_trial(phase, filler, top, 300, 40 + (trial % 8), 20, WAIT_CHECK_BOUND, first);
+      end
+      // Sites kept up for longer than the class-3 entry lives
+      waiting_trial("one-line regions, 1,100 cycles", filler, top, 1100, 44, 20, WAIT_CHECK_BOUND, first);
+      unsent = 0;
+      foreach (first[k]) begin
+        if (first[k] > worst) begin
+          worst = first[k];
+        end
+        if (first[k] < 0) begin
+          unsent++;
+        end
+      end
+      $display("FIGURE waiting_first_request_one_line %0d", worst);
+      $display("FIGURE waiting_unsent_one_line %0d", unsent);
+
+      // Three-line regions: class-0 bursts of eight regions, one a cycle on lane 0 for 100 cycles,
+      // keep the tracker full and stream two grants a cycle, and a class-3 burst in one of cycles
+      // 24 to 39 replaces the oldest of them
+      filler.delete();
+      for (int i = 0; i < 48; i++) begin
+        make_burst(i % 4, 2 + (i % 4), lengths_desc(3, 3, 3, 3, 3, 3, 3, 3, 40 + 3 * i), burst);
+        fw_write(use_address(burst.pointer), 64'(0));
+        filler.push_back(burst);
+      end
+      make_burst(6, 1, lengths_desc(15, 5, 0, 0, 0, 0, 0, 0, 600), top);
+      fw_write(use_address(top.pointer), 64'(15));
+      worst = 0;
+      first.delete();
+      for (int trial = 0; trial < 128; trial++) begin
+        phase = $sformatf("three-line regions, trial %0d", trial);
+        waiting_trial(phase, filler, top, 100, 24 + (trial % 16), 20, WAIT_CHECK_BOUND_SHORT, first);
+      end
+      unsent = 0;
+      foreach (first[k]) begin
+        if (first[k] > worst) begin
+          worst = first[k];
+        end
+        if (first[k] < 0) begin
+          unsent++;
+        end
+      end
+      $display("FIGURE waiting_first_request_three_line %0d", worst);
+      $display("FIGURE waiting_unsent_three_line %0d", unsent);
+    endtask
+
+    // Pushes the filler sites in turn, one a cycle on lane 0 for `cycles` cycles, and the top
+    // site on lane 1 in cycle `at`. The top burst must send its first request by cycle `bound`
+    // of its site, and all its lines. The trial's first-request cycle, or -1 for none, goes to
+    // `first`.
+    task waiting_trial(input string phase, input burst_t filler [$], input burst_t top, input int cycles, input int at,
+                       input int top_lines, input int bound, ref int first [$]);
+      longint resume;
+      longint decay_before;
+      longint start;
+      longint applied;
+      longint request;
+      int mark;
+      int earlier;
+      lane_group_t group;
+
+      // The classes must not halve during the trial
+      if (cyc + cycles + 3000 > next_decay_tick) begin
+        resume = next_decay_tick + 40;
+        while (cyc < resume) begin
+          @(posedge clk);
+        end
+      end
+      decay_before = last_decay_tick;
+      fw_write(use_address(top.pointer), 64'(15));
+      wait_idle({phase, " setup"}, 4000);
+      mark = sb.log.size();
+      @(posedge clk);
+      start = next_apply_tick();
+      for (int k = 0; k < cycles; k++) begin
+        group.valid = 4'b0001;
+        group.sites = '0;
+        group.sites[63:0] = filler[k % filler.size()].site;
+        if (k == at) begin
+          group.valid[1] = 1'b1;
+          group.sites[127:64] = top.site;
+        end
+        stim_q.push_back(group);
+      end
+      if (at >= cycles) begin
+        push_idle(at - cycles);
+        push_lane(1, top.site);
+      end
+      applied = start + at;
+      wait_idle(phase, 8000);
+      if (last_decay_tick != decay_before) begin
+        fail($sformatf("%s: the counters halved in cycle %0d within the trial", phase, last_decay_tick));
+        return;
+      end
+      request = first_request_of(mark, top.pointer);
+      earlier = 0;
+      for (int k = mark; k < sb.log.size() && sb.log[k].cycle < request; k++) begin
+        earlier++;
+      end
+      if (request < 0) begin
+        fail($sformatf("%s: the class-3 burst sent no request", phase));
+        first.push_back(-1);
+        return;
+      end
+      first.push_back(int'(request - applied));
+      $display("INFO: %s: class-3 first request in cycle %0d of its site, %0d requests of the trial before it", phase,
+               request - applied, earlier);
+      if (request - applied > bound) begin
+        fail($sformatf("%s: the class-3 burst's first request is in cycle %0d of its site, bound %0d", phase,
+                       request - applied, bound));
+      end
+      if (log_count_pointer(mark, top.pointer) != top_lines) begin
+        fail($sformatf("%s: the class-3 burst sent %0d lines, expected %0d", phase, log_count_pointer(mark, top.pointer),
+                       top_lines));
+      end
     endtask
 
     // Scarce credits shared by several entries of each class. With one return a cycle every
