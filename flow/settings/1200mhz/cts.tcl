@@ -13,3 +13,11 @@ set clock_max_skew 20           ;# ps
 # (run 29), where the routed repair could not go further. One level up, the flops sit at the mean
 # arrival, and the paths into them, which had 33 ps and more, take the loss (runs/tracker-chain.rst).
 set clock_gates_up {burst_queue.slot_register[0].gate.gate burst_queue.slot_register[1].gate.gate}
+# SETUP REPAIR AIM
+# With the tracker's port-2 rule in the RTL (commit cd3831c) the part's layout came out with two
+# families of paths under its +20 ps goal in sign-off: the gating checks of the entries' dynamic
+# clock gates, whose enables come from the stage-2 compare while the gates take the clock about
+# 200 ps before their flops (+19.67 ps), and the l2_req_ready inputs (+20.19 ps). This stage
+# repaired setup only to 0 and the routed repair stopped 5.6 ps short of its aim. Aiming this
+# stage at the goal starts routing with those paths repaired (runs/port2-share.rst).
+set setup_margin 20
