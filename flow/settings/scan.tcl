@@ -21,7 +21,12 @@ set scan_enable_group 4         ;# leaf bins per trunk bin side
 set scan_enable_fanout 32
 set scan_enable_leaf BUFx4_ASAP7_75t_L
 set scan_enable_trunk BUFx12f_ASAP7_75t_L
-set scan_enable_rebuild_after_repair 0
+# The clock tree stage's setup repair moves clock gates away from the scan enable leaf that was
+# built for them at placement: at the 1.2 GHz part's 833 ps up to 80 um, which left eight clock
+# gate SE pins over the 320 ps slew limit at SS in its first sign-off (runs/speed-1200mhz.rst), and
+# in the block's layout of commit 9fe2f63 four (clockgate$_32 at 357 ps, runs/port2-share.rst).
+# The tree is built again after that repair.
+set scan_enable_rebuild_after_repair 1
 
 # RESTITCH AFTER THE CLOCK TREE
 set scan_arrival_window 2.0     ;# ps a chain may step to a later clock group
