@@ -2,8 +2,9 @@
 Runs
 ====
 
-Every run below is the full-size ``doeskin_ipf`` at 1.12 GHz, but runs 26 to 28 and the second
-rows of runs 29 and 30, which are the 1.2 GHz part at 833 ps (``speed-1200mhz.rst``, ``tracker-chain.rst``). Slack figures are in ps at the
+Every run below is the full-size ``doeskin_ipf`` at 1.12 GHz, but runs 26 to 28, the second
+rows of runs 29 and 30 and the first row of run 31, which are the 1.2 GHz part at 833 ps
+(``speed-1200mhz.rst``, ``tracker-chain.rst``, ``port2-share.rst``). Slack figures are in ps at the
 slow corner for setup and the worst corner for hold. "Flow" figures come from the layout
 scripts' own timing with their extraction. "Sign-off" figures come from ``signoff run``.
 Area is the standard-cell area of the final netlist, macros aside (17,014 um2 of macros in
@@ -327,6 +328,38 @@ every run).
      - no edge short of tracks
      - 0 router, 0 deck (sample)
      - 17,787
+   * - 31 port2-share
+     - 9fe2f63, clean checkout, both layouts from synthesis, ``signoff run ... --record`` on the
+       part and its own checks
+     - ``doeskin_ipf_1200mhz``: SIGNOFF PASS, 28 checks, goals 6 of 6; the tracker's port-2 rule,
+       setup aimed at 20 ps at the clock tree stage and at 25 ps in the routed repair
+     - +21.93 (sign-off)
+     - 0
+     - +11.68 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (sample)
+     - 17,801
+   * - 31 port2-share
+     - 9fe2f63, same run
+     - ``doeskin_ipf``: stopped after the electrical check failed on four clock gate SE slews over
+       320 ps at SS; slack had passed
+     - +31.2 (flow)
+     - 0
+     - +9.5 (flow, FF)
+     - no edge short of tracks
+     - 0 router
+     - 16,942
+   * - 32 port2-share
+     - 5f71e45, the checkout of run 31, the block from its floorplan, ``signoff run ... --record``,
+       its own checks and ``make handoff``
+     - ``doeskin_ipf``: SIGNOFF PASS, 28 checks; the scan enable tree built again after the clock tree stage's
+       setup repair; the part's layout byte for byte as run 31
+     - +31.22 (sign-off)
+     - 0
+     - +9.80 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (sample)
+     - 16,940
 
 The ECO runs E1 to E21 around runs 23 and 24 are in ``eco-tag-limit.rst``.
 
@@ -358,10 +391,11 @@ Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-
 `Release 1.2 <release-1.2.rst>`_ (run 16), `Release 1.3 <release-1.3.rst>`_ (run 22),
 `Tag limit ECO <eco-tag-limit.rst>`_ (runs E1 to E21, 23 and 24), `Release 1.4 <release-1.4.rst>`_,
 `Release 1.4.1 <release-1.4.1.rst>`_ (run 25), `Speed grade 1.2 GHz <speed-1200mhz.rst>`_ (runs 26 to 28),
-`Consecutive grants, the rst_n bound, layout <tracker-chain.rst>`_ (layouts L1 to L13, runs 29 and 30).
-``runs/signoff.csv`` holds the figures of run 30 for ``doeskin_ipf`` and ``doeskin_ipf_1200mhz``,
+`Consecutive grants, the rst_n bound, layout <tracker-chain.rst>`_ (layouts L1 to L13, runs 29 and 30),
+`Check port 2 and the waiting entries <port2-share.rst>`_ (layouts P1 to P7, runs 31 and 32).
+``runs/signoff.csv`` holds the figures of run 32 for ``doeskin_ipf`` and of run 31 for ``doeskin_ipf_1200mhz``,
 written by ``--record``, and those of run 25 for ``doeskin_ipf_tag_limit``, whose configuration runs
-at commit 6d670b6 only. ``layout.png`` and ``layout-1200mhz.png`` are the routed pictures of run 30
+at commit 6d670b6 only. ``layout.png`` and ``layout-1200mhz.png`` are the routed pictures of runs 32 and 31
 (``7_eco.png`` from ``make layout-picture`` and ``make part-1200mhz-picture``), reduced to half size
 with 32 colours by ImageMagick (``convert -resize 50% -colors 32``). ``speed-1200mhz.png`` is the
 part's picture of run 28.

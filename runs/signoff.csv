@@ -1,7 +1,7 @@
 name,figure,value
 doeskin_ipf,bench_consecutive_rate_three,2
 doeskin_ipf,bench_consecutive_rate_two,1.874
-doeskin_ipf,bench_cycles,21997
+doeskin_ipf,bench_cycles,21858
 doeskin_ipf,bench_first_request_cycles,9
 doeskin_ipf,bench_l2_requests_per_cycle,2
 doeskin_ipf,bench_lookup_drop_rate,0.1959
@@ -9,22 +9,26 @@ doeskin_ipf,bench_lookups_per_cycle,4
 doeskin_ipf,bench_random_lookups_per_cycle,3.216
 doeskin_ipf,bench_steady_end_ns,13766.1
 doeskin_ipf,bench_steady_start_ns,9837.5
-doeskin_ipf,cell_area_um2,17130.4
+doeskin_ipf,bench_waiting_first_request_one_line,15
+doeskin_ipf,bench_waiting_first_request_three_line,19
+doeskin_ipf,bench_waiting_unsent_one_line,0
+doeskin_ipf,bench_waiting_unsent_three_line,0
+doeskin_ipf,cell_area_um2,16940
 doeskin_ipf,core_area_um2,44806.6
 doeskin_ipf,die_area_um2,46694.3
 doeskin_ipf,excepted_endpoints,604
 doeskin_ipf,exceptions,18
-doeskin_ipf,hold_slack_ns,0.010925
+doeskin_ipf,hold_slack_ns,0.009798
 doeskin_ipf,max_delays_ns,14.8929
 doeskin_ipf,period_ns,0.892857
-doeskin_ipf,power_mw,197.029
-doeskin_ipf,setup_slack_ns,0.027178
-doeskin_ipf,synth_cells,96921
-doeskin_ipf,timed_endpoints,69202
-doeskin_ipf,wire_length_um,1.51048e+06
+doeskin_ipf,power_mw,195.2
+doeskin_ipf,setup_slack_ns,0.031217
+doeskin_ipf,synth_cells,96419
+doeskin_ipf,timed_endpoints,69206
+doeskin_ipf,wire_length_um,1.37748e+06
 doeskin_ipf_1200mhz,bench_consecutive_rate_three,2
 doeskin_ipf_1200mhz,bench_consecutive_rate_two,1.874
-doeskin_ipf_1200mhz,bench_cycles,21997
+doeskin_ipf_1200mhz,bench_cycles,21858
 doeskin_ipf_1200mhz,bench_first_request_cycles,9
 doeskin_ipf_1200mhz,bench_l2_requests_per_cycle,2
 doeskin_ipf_1200mhz,bench_lookup_drop_rate,0.1959
@@ -32,19 +36,23 @@ doeskin_ipf_1200mhz,bench_lookups_per_cycle,4
 doeskin_ipf_1200mhz,bench_random_lookups_per_cycle,3.216
 doeskin_ipf_1200mhz,bench_steady_end_ns,13766.1
 doeskin_ipf_1200mhz,bench_steady_start_ns,9837.5
-doeskin_ipf_1200mhz,cell_area_um2,17786.6
+doeskin_ipf_1200mhz,bench_waiting_first_request_one_line,15
+doeskin_ipf_1200mhz,bench_waiting_first_request_three_line,19
+doeskin_ipf_1200mhz,bench_waiting_unsent_one_line,0
+doeskin_ipf_1200mhz,bench_waiting_unsent_three_line,0
+doeskin_ipf_1200mhz,cell_area_um2,17800.5
 doeskin_ipf_1200mhz,core_area_um2,44806.6
 doeskin_ipf_1200mhz,die_area_um2,46694.3
 doeskin_ipf_1200mhz,excepted_endpoints,604
 doeskin_ipf_1200mhz,exceptions,18
-doeskin_ipf_1200mhz,hold_slack_ns,0.008962
+doeskin_ipf_1200mhz,hold_slack_ns,0.011683
 doeskin_ipf_1200mhz,max_delays_ns,14.8333
 doeskin_ipf_1200mhz,period_ns,0.833333
-doeskin_ipf_1200mhz,power_mw,211.721
-doeskin_ipf_1200mhz,setup_slack_ns,0.025076
-doeskin_ipf_1200mhz,synth_cells,101988
-doeskin_ipf_1200mhz,timed_endpoints,69202
-doeskin_ipf_1200mhz,wire_length_um,1.47099e+06
+doeskin_ipf_1200mhz,power_mw,211.634
+doeskin_ipf_1200mhz,setup_slack_ns,0.021926
+doeskin_ipf_1200mhz,synth_cells,101761
+doeskin_ipf_1200mhz,timed_endpoints,69206
+doeskin_ipf_1200mhz,wire_length_um,1.48438e+06
 doeskin_ipf_tag_limit,bench_cycles,21822
 doeskin_ipf_tag_limit,bench_first_request_cycles,9
 doeskin_ipf_tag_limit,bench_l2_requests_per_cycle,2
