@@ -3495,6 +3495,7 @@ module doeskin_ipf_tb;
       limit_free_return();
       limit_two_ready_low();
       waiting_behind_grants();
+      chain_beside_last_lines();
     endtask
 
     // A burst that replaces an entry at T3 waits for check port 2 (interface, Latency and Issue)
@@ -3576,6 +3577,155 @@ module doeskin_ipf_tb;
       end
       $display("FIGURE waiting_first_request_three_line %0d", worst);
       $display("FIGURE waiting_unsent_three_line %0d", unsent);
+    endtask
+
+    // A class-3 burst of eight four-line regions streams beside one-line bursts that wait for
+    // check port 2 (interface, Issue): every one-line grant is the last line of its burst and
+    // leaves no next line to check, so it must not take port 2, and the class-3 entry, whose
+    // only chained checks are at the last line of each region, is granted in consecutive cycles
+    // inside every region. The one-line bursts share one wait key (interface, Duplicate lines),
+    // so they wait behind the one entry that holds it.
+    localparam int CHAIN_TRIALS = 12;
+
+    task chain_beside_last_lines();
+      burst_t singles [$];
+      burst_t burst;
+      burst_t top;
+      burst_t list [$];
+      logic [34:0] va_high;
+      logic [41:0] shared_line;
+      logic [41:0] top_line;
+      logic [15:0] asid;
+      longint resume;
+      longint decay_before;
+      longint start;
+      longint applied;
+      longint grants [$];
+      int mark;
+      int at;
+      int bank;
+      int apart;
+      int places;
+      int worst_apart;
+      string text;
+      string phase;
+
+      set_limit(16);
+      default_l2();
+      l2_latency = 1;
+      l2_jitter = 2;
+
+      // Forty one-line bursts on trigger banks other than 2, each of its own ASID[15:4] with the
+      // line, ASID[3:0] and line[19:0] of the others
+      va_high = {7'(urand(128)), 19'(site_serial + 24576), 9'b0_0100_0000};
+      site_serial++;
+      shared_line = {va_high, 7'b0} + 42'(64);
+      for (int k = 0; k < 40; k++) begin
+        asid = {bench_asid[15:4] ^ 12'(k + 1), bench_asid[3:0]};
+        bank = (k % 7 < 2) ? k % 7 : k % 7 + 1;
+        make_site_asid(asid, va_high, bank, new_pointer(k % 8), burst);
+        burst.desc = '0;
+        burst.desc[15:0] = region(1, offset_to(burst, shared_line));
+        write_desc(burst.pointer, burst.desc);
+        fw_write(use_address(burst.pointer), 64'(0));
+        if (site_line(burst.site) + 42'(offset_to(burst, shared_line)) != shared_line) begin
+          fail($sformatf("chain beside last lines: one-line burst %0d does not start at line %h", k, shared_line));
+        end
+        singles.push_back(burst);
+      end
+      make_burst(2, 5, lengths_desc(4, 4, 4, 4, 4, 4, 4, 4, 300), top);
+      for (int r = 0; r < 8; r++) begin
+        for (int k = 0; k < 4; k++) begin
+          top_line = site_line(top.site) + 42'(region_offset(top.desc, r) + k);
+          if (top_line[19:0] == shared_line[19:0]) begin
+            fail($sformatf("chain beside last lines: line %h of the class-3 burst shares the wait key", top_line));
+          end
+        end
+      end
+
+      worst_apart = 0;
+      places = 0;
+      for (int trial = 0; trial < CHAIN_TRIALS; trial++) begin
+        phase = $sformatf("chain beside last lines, trial %0d", trial);
+        // The classes must not halve during the trial
+        if (cyc + 3000 > next_decay_tick) begin
+          resume = next_decay_tick + 40;
+          while (cyc < resume) begin
+            @(posedge clk);
+          end
+        end
+        decay_before = last_decay_tick;
+        fw_write(use_address(top.pointer), 64'(15));
+        foreach (singles[k]) begin
+          fw_write(use_address(singles[k].pointer), 64'(0));
+        end
+        wait_idle({phase, " setup"}, 4000);
+        mark = sb.log.size();
+        at = 7 + 2 * (trial % 5);
+        @(posedge clk);
+        start = next_apply_tick();
+        for (int c = 0; c < 80; c++) begin
+          lane_group_t group;
+          group.valid = 4'b0;
+          group.sites = '0;
+          if (c % 2 == 0) begin
+            group.valid[1] = 1'b1;
+            group.sites[127:64] = singles[c / 2].site;
+          end
+          if (c == at) begin
+            group.valid[3] = 1'b1;
+            group.sites[255:192] = top.site;
+          end
+          stim_q.push_back(group);
+        end
+        applied = start + at;
+        wait_idle(phase, 8000);
+        if (last_decay_tick != decay_before) begin
+          fail($sformatf("%s: the counters halved in cycle %0d within the trial", phase, last_decay_tick));
+          continue;
+        end
+        list = singles;
+        list.push_back(top);
+        check_log(phase, mark, list, 1'b1);
+        grants.delete();
+        for (int i = mark; i < sb.log.size(); i++) begin
+          if (sb.log[i].pointer == top.pointer) begin
+            grants.push_back(sb.log[i].cycle - applied);
+          end
+        end
+        text = "";
+        foreach (grants[k]) begin
+          text = {text, $sformatf(" %0d", grants[k])};
+        end
+        $display("INFO: %s: class-3 requests in cycles%s of its site", phase, text);
+        if (grants.size() != 32) begin
+          fail($sformatf("%s: the class-3 burst sent %0d lines, expected 32", phase, grants.size()));
+          continue;
+        end
+        // Inside a region each line follows the one before in the next cycle, except the second
+        // line of the first region, which waits for the check of its line (interface, Latency)
+        for (int r = 0; r < 8; r++) begin
+          for (int k = (r == 0) ? 2 : 1; k < 4; k++) begin
+            apart = int'(grants[4 * r + k] - grants[4 * r + k - 1]);
+            if (apart > worst_apart) begin
+              worst_apart = apart;
+            end
+            if (apart != 1) begin
+              places++;
+              if (places <= 4) begin
+                fail($sformatf("%s: line %0d of region %0d is requested %0d cycles after the line before", phase, k,
+                               r, apart));
+              end
+            end
+          end
+        end
+      end
+      if (places > 4) begin
+        fail($sformatf("chain beside last lines: %0d lines inside a region not requested in consecutive cycles",
+                       places));
+      end
+      $display("FIGURE chain_region_gaps %0d", places);
+      $display("FIGURE chain_region_worst_apart %0d", worst_apart);
     endtask
 
     // Pushes the filler sites in turn, one a cycle on lane 0 for `cycles` cycles, and the top
