@@ -506,7 +506,7 @@ module ipf_tracker #(
       ahead_in_check = ahead_in_check | ({T{stage2_valid[s] & stage2_ahead[s]}} & stage2_select[s]);
     for (i = 0; i < T; i = i + 1) begin
       launch_ahead[i] = (ahead[i] | ahead_in_check[i]) & ~e_stale[i];
-      launch_ok[i] = launch_ahead[i] ? (successor[i][49] & (e_next_left[i] != 4'd0)) : true_next[i][49];
+      launch_ok[i] = launch_ahead[i] ? (e_next_has[i] & (e_next_left[i] != 4'd0)) : true_next[i][49];
       launch_line[i] = {e_asid[i], (launch_ahead[i] | e_stale[i]) ? successor[i][41:0] : e_next[i]};
     end
   end
@@ -555,13 +555,14 @@ module ipf_tracker #(
 
   always @(*) begin
     for (i = 0; i < T; i = i + 1)
-      chain_line[i] = e_stale[i] ? (successor[i][45:42] != 4'd0) : (successor[i][49] & (e_next_left[i] != 4'd0));
+      chain_line[i] = e_stale[i] ? (successor[i][49] & (successor[i][45:42] != 4'd0))
+                                 : (e_next_has[i] & (e_next_left[i] != 4'd0));
     chain_want[0] = grant_first & ~launch_ahead & chain_line & ~write;
     chain_want[1] = grant_second & ~launch_ahead & chain_line & ~write;
     chain_pick = (|chain_want[0]) ? chain_want[0] : chain_want[1];
     chain_take = |chain_pick & ~(waiting_turn & |waiting_pool);
     for (i = 0; i < T; i = i + 1)
-      chain_ok[i] = e_stale[i] ? (e_next_left[i] != 4'd0) : (e_next_has[i] & ~e_next_jump[i]);
+      chain_ok[i] = e_next_has[i] & (e_stale[i] ? (e_next_left[i] != 4'd0) : ~e_next_jump[i]);
   end
 
   always @(*) begin
