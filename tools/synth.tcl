@@ -27,7 +27,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # SLVT twins count this much larger, so they are taken only on paths that need them.
-set_layout_estimate -figures [list leak_price $::env(SYNTH_SLVT_PRICE)]
+# SYNTH_AIM, where given, is the share of the period that synthesis aims at.
+set figures [list leak_price $::env(SYNTH_SLVT_PRICE)]
+if {[info exists ::env(SYNTH_AIM)] && $::env(SYNTH_AIM) ne ""} {
+    lappend figures aim $::env(SYNTH_AIM)
+}
+set_layout_estimate -figures $figures
 
 # REGISTERS
 set_reset_inputs $::env(SYNTH_RESETS)

@@ -9,6 +9,9 @@ SYNTH_SLVT_PRICE := 0.04
 # Enables shared by fewer register bits keep their multiplexers.
 SYNTH_GATE_MIN_BITS := 8
 
+# Share of the period that synthesis aims at; empty for gatesyn's default of the whole period.
+SYNTH_AIM ?=
+
 SYNTH_RUN = SYNTH_TOP=$(DESIGN) \
 	SYNTH_OUT=$(abspath $(SYNTH_DIR)) \
 	SYNTH_RTL="$(abspath $(RTL_FILES))" \
@@ -19,6 +22,7 @@ SYNTH_RUN = SYNTH_TOP=$(DESIGN) \
 	SYNTH_RESETS="$(RESET_PORTS)" \
 	SYNTH_SLVT_PRICE=$(SYNTH_SLVT_PRICE) \
 	SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) \
+	SYNTH_AIM=$(SYNTH_AIM) \
 	$(GATESYN) $(SYNTH_SCRIPT)
 
 # LAYOUT (laypnr, which takes OpenROAD's command line and Tcl)
