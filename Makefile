@@ -73,7 +73,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) $(MACRO_LIST) $(SLOW_LIBS) $(MACRO_LIBS)
 	$(SYNTH_TOOL_FILES) scripts/netlist_summary.py
 
 $(SYNTH_DIR)/inputs.sha256: $(MACRO_LIST) FORCE
-	@$(call content_stamp,$@,$(SYNTH_INPUTS),DESIGN=$(DESIGN) RESET_PORTS=$(RESET_PORTS))
+	@$(call content_stamp,$@,$(SYNTH_INPUTS),DESIGN=$(DESIGN) RESET_PORTS=$(RESET_PORTS) SYNTH_AIM=$(SYNTH_AIM))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }

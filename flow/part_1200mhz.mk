@@ -7,9 +7,14 @@ ifndef PART
 PART_1200_DIR := $(BUILD_DIR)/1200mhz
 PART_1200_FINAL := $(PART_1200_DIR)/layout/$(FINAL_STAGE)
 PART_1200_SETTINGS := flow/settings/1200mhz
+# Synthesis aims at 97% of the part's period. With the RTL of 2c6ede5 aimed at the whole period, synthesis
+# found the clock met by its estimate of the layout with 5 ps to spare, but the routed part needed 853 to
+# 859 ps on the grant, T2 check and clock gate enable paths, and its routed repair stopped at -11 ps
+# (runs/chain-last-line.rst). 3% of the period is the 25 ps that the layout added beyond the estimate.
+PART_1200_SYNTH_AIM := 0.97
 PART_1200_MAKE = $(MAKE) --no-print-directory PART=1200mhz BUILD_DIR=$(PART_1200_DIR) \
 	SDC_FUNC=$(PART_1200_SDC_FUNC) PART_SETTINGS=$(PART_1200_SETTINGS) \
-	HANDOFF_FINAL=$(PART_1200_FINAL)
+	HANDOFF_FINAL=$(PART_1200_FINAL) SYNTH_AIM=$(PART_1200_SYNTH_AIM)
 
 # CONSTRAINTS
 # The functional SDC is written from the block's, with clk and the bounds of one clk period (from reg_clk and rst_n)
