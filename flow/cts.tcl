@@ -101,7 +101,77 @@ detailed_placement
 # CLOCK GATES UP THE TREE
 # The tree builder hangs a clock gate on a leaf and builds its branch below, which can leave the
 # gate's flops later than the registers they feed. A gate that the settings name is moved to the
-# net that drives its leaf buffer, which brings its flops earlier by that buffer's delay.
+# net that drives its leaf buffer, which brings its flops earlier by that buffer's delay. The port
+# budgets and the port registers' limit count from the mean clock arrival at the registers, so the
+# move stays only where it leaves the gate's flops within clock_gate_offset of that mean, or nearer
+# to it than at the leaf: a branch that the tree built early ends up too far off
+# (runs/chain-last-line.rst).
+proc normal_name {name} {
+  string map {\\ {}} $name
+}
+# Mean clock arrival at the registers, midway between early and late, macros and gates aside.
+proc register_clock_arrivals {} {
+  set found [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+      continue
+    }
+    dict set found [normal_name [get_full_name $cell]] [expr {($late + $early) / 2.0}]
+  }
+  return $found
+}
+# The instances that a gate clocks, through the buffers of its branch.
+proc gate_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend found [normal_name [$inst getName]]
+      }
+    }
+  }
+  return $found
+}
+# The largest distance of the gate's registers from the mean arrival.
+proc gate_offset {gate} {
+  set arrivals [register_clock_arrivals]
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set worst 0.0
+  set count 0
+  foreach name [gate_registers $gate] {
+    if {[dict exists $arrivals $name]} {
+      set offset [expr {abs([dict get $arrivals $name] - $mean)}]
+      if {$offset > $worst} {
+        set worst $offset
+      }
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no timed register behind [$gate getName]"
+  }
+  return $worst
+}
+if {[llength $clock_gates_up]} {
+  read_constraints 1
+  estimate_parasitics -placement
+}
 foreach name $clock_gates_up {
   set gate [$block findInst $name]
   if {$gate eq "NULL"} {
@@ -113,9 +183,21 @@ foreach name $clock_gates_up {
     error "cts: clock gate $name is not driven by a buffer of the tree"
   }
   set feed [[$leaf findITerm A] getNet]
+  set at_leaf [gate_offset $gate]
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $feed
-  puts "cts: $name moved from [$leaf_net getName] to [$feed getName]"
+  estimate_parasitics -placement
+  set up [gate_offset $gate]
+  if {$up < $at_leaf || $up <= $clock_gate_offset} {
+    puts [format "cts: %s moved from %s to %s, its registers at most %.1f ps from the mean arrival, %.1f at the leaf" \
+      $name [$leaf_net getName] [$feed getName] $up $at_leaf]
+  } else {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $leaf_net
+    estimate_parasitics -placement
+    puts [format "cts: %s stays on %s, its registers at most %.1f ps from the mean arrival, %.1f one level up" \
+      $name [$leaf_net getName] $at_leaf $up]
+  }
 }
 
 # TIMING WITH THE TREE

@@ -12,6 +12,7 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 
 # CLOCK GATES UP THE TREE
 set clock_gates_up {}
+set clock_gate_offset 0          ;# ps, see flow/cts.tcl
 
 # REPAIR
 set setup_margin 0

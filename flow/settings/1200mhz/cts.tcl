@@ -13,6 +13,12 @@ set clock_max_skew 20           ;# ps
 # (run 29), where the routed repair could not go further. One level up, the flops sit at the mean
 # arrival, and the paths into them, which had 33 ps and more, take the loss (runs/tracker-chain.rst).
 set clock_gates_up {burst_queue.slot_register[0].gate.gate burst_queue.slot_register[1].gate.gate}
+# With the RTL of 2c6ede5 synthesized for 97% of the period, the tree built the branch of
+# slot_register[1] early, and one level up its flops stood 34 ps before the mean arrival at this
+# stage and 43.5 ps before it at sign-off, over the 41.7 ps limit; those of slot_register[0] stood
+# 27 ps and 32 ps off. Routing moved them by up to 13 ps, so a gate goes up only while its flops
+# stay within 28 ps of the mean here (runs/chain-last-line.rst).
+set clock_gate_offset 28        ;# ps
 # SETUP REPAIR AIM
 # With the tracker's port-2 rule in the RTL (commit cd3831c) the part's layout came out with two
 # families of paths under its +20 ps goal in sign-off: the gating checks of the entries' dynamic
