@@ -1,6 +1,11 @@
 # EDITS
 # Each file holds the Tcl edits of one change, applied in the order listed.
-set eco_edits [list $flow_dir/eco_hold.tcl]
+set eco_edits [list $flow_dir/eco_hold.tcl $flow_dir/eco_scan_enable.tcl]
+
+# SCAN ENABLE
+# Trunk buffers of the scan enable tree that a repeater on the root net drives (eco_scan_enable.tcl).
+set scan_enable_repeated {scan_enable_trunk2_2_0_0_buffer scan_enable_trunk2_2_1_0_buffer}
+set scan_enable_repeater BUFx12f_ASAP7_75t_L
 
 # HOLD
 # The 5 ps that sign-off must keep plus 3 ps for the gap between the flow's
