@@ -5,15 +5,17 @@ Doeskin-IPF integration notes
 Doeskin-IPF sits in each core's front end between the branch predictor, L1I and L2, one copy per
 core and 96 on the chip. It is one flat hard block of 265.248 x 176.040 um in ASAP7, with 32 SRAM
 macros, 15,868 scan flops and its pins on the edges that face its neighbours. The outline was
-frozen with the RTL, and the cells (13,718.1 um2) and macros (17,014.3 um2) fill 68.59% of its
+frozen with the RTL, and the cells (13,747.2 um2) and macros (17,014.3 um2) fill 68.65% of its
 core at the start of placement. The ports, formats and rules are in the interface specification.
 These notes cover what the chip must provide around the block and what the hand-off contains.
 
 The chip receives the 1.12 GHz block laid out by the whole flow from the RTL, which holds the tag
-limit, the tracker's chained check and its share of check port 2. Unless a figure says otherwise,
-it comes from that layout (``build/layout/7_eco``, "the routed layout" below) or from sign-off run
-31, the whole sign-off run on a clean checkout of commit 9fe2f63, and ``make handoff`` builds the
-views below from it. Up to release 1.4.1 the tag limit was an ECO
+limit, the tracker's chained check, its share of check port 2 and its mend at a burst's last line.
+Unless a figure says otherwise, it comes from that layout (``build/layout/7_eco``, "the routed
+layout" below) or from sign-off run 36, the whole sign-off run on the checkout of commit a477708,
+and ``make handoff`` builds the views below from it. Run 36 failed one check: one register clock
+pin sees 65.5 ps of slew at TT against 60 ps (the README's open items), so this layout is not
+signed off. Up to release 1.4.1 the tag limit was an ECO
 on release 1.3's layout, whose files stay in the tree and run at commit 6d670b6
 (``runs/eco-tag-limit.rst``).
 
@@ -88,16 +90,16 @@ budgets then hold as written.
      - TT
      - FF
    * - ``clk``
-     - 337.9 ps
-     - 247.6 ps
-     - 197.3 ps
+     - 319.2 ps
+     - 237.5 ps
+     - 192.1 ps
    * - ``reg_clk``
-     - 170.6 ps
-     - 123.7 ps
-     - 97.4 ps
+     - 182.9 ps
+     - 133.9 ps
+     - 106.0 ps
 
 The timing models also give each clock pin its insertion delay (``min_clock_tree_path`` and
-``max_clock_tree_path``). At SS these are 287.5 to 371.9 ps for ``clk`` and 122.1 to 142.1 ps for
+``max_clock_tree_path``). At SS these are 273.4 to 366.1 ps for ``clk`` and 143.7 to 157.8 ps for
 ``reg_clk``, rising, at zero input slew.
 
 .. list-table:: Port budgets
@@ -259,26 +261,28 @@ um (k = 0 to 11, left edges), each from y = 2.151 to 173.889 um.
 
 The static IR drop budget is 3% per rail. Sign-off analyses the drop at the typical corner, where
 3% of 0.7 V is 21 mV. The block is one level and keeps the whole budget from its M9 pins down, so
-any drop in the chip's grid above those pins must be covered at the chip level. Sign-off run 32
-measured 2.41% (16.9 mV) on VSS, at a descriptor macro in the north-east corner, and 1.61%
-(11.3 mV) on VDD, at a trigger macro on the west edge, with both rails fed over every M9 strap.
+any drop in the chip's grid above those pins must be covered at the chip level. Sign-off run 36
+measured 2.41% (16.8 mV) on VSS, at a descriptor macro in the north-east corner, and 1.62%
+(11.4 mV) on VDD, at a trigger macro on the west edge, with both rails fed over every M9 strap.
 The figures are estimates, because the macros' share of the power comes from their typical-only
 views and the specification's estimate. The flow's own analysis at its final stage, before
-the ECO stage adds its 488 hold buffers, takes its own power estimate of 263 mW and the SS supply of
-0.63 V, and gives 14.5 mV (2.30%) on VDD and 16.3 mV (2.59%) on VSS.
+the ECO stage adds its 539 hold buffers, takes its own power estimate of 284 mW and the SS supply of
+0.63 V, and gives 21.0 mV (3.33%) on VDD and 20.0 mV (3.18%) on VSS. It is over 3% on both rails:
+its power is the flow's estimate, not the workload's, and it is not the analysis that the budget
+is judged by, but a chip whose own activity comes near that estimate should plan for it.
 
-Sign-off run 32 puts the block at 195.2 mW over the steady window of the workload (TAG_LIMIT at
-16), 157.2 mW of it in the macros. The specification's own estimate is 54.4 mW for the macros
+Sign-off run 36 puts the block at 196.9 mW over the steady window of the workload (TAG_LIMIT at
+16), 157.4 mW of it in the macros. The specification's own estimate is 54.4 mW for the macros
 (2.0 mW per trigger and 1.4 mW per descriptor macro) and about 30 mW for the logic. Sign-off adds
 that macro estimate to the power that the macros' typical-only views give, so the macro figure is
-an estimate. Until a characterized SRAM view exists, the chip should plan its grid for 195.2 mW at
-the typical corner, about 279 mA at 0.7 V.
+an estimate. Until a characterized SRAM view exists, the chip should plan its grid for 196.9 mW at
+the typical corner, about 281 mA at 0.7 V.
 
 Scan
 ====
 
-The block has full scan in 16 chains of ``SDFH`` flops (15,751 ``SDFHx1_ASAP7_75t_L``, and 98
-``x2`` and 19 ``x3`` where the flow sized them up), each of which shifts from SI to its inverting
+The block has full scan in 16 chains of ``SDFH`` flops (15,752 ``SDFHx1_ASAP7_75t_L``, and 103
+``x2`` and 13 ``x3`` where the flow sized them up), each of which shifts from SI to its inverting
 output QN. ``scan_en`` must be 0 in functional mode, which the functional constraints assume, and
 1 for shift. It also drives the test enable of every clock
 gate, so all gated clocks run during shift. The block buffers ``scan_en`` internally, and the chip
@@ -332,20 +336,20 @@ trees to the part's own mean arrivals, given below and in the header of the part
      - 892.857 ps
      - 833.333 ps
    * - setup at SS, hold at FF, both modes
-     - +31.22 ps, +9.80 ps (run 32)
-     - +21.93 ps, +11.68 ps (run 31)
+     - +24.93 ps, +11.28 ps (run 36)
+     - +31.25 ps, +10.50 ps (run 35)
    * - final cells (macros aside), SLVT share
-     - 119,806, 19.4%
-     - 133,390, 28.8%
+     - 124,005, 22.3%
+     - 129,674, 24.6%
    * - power at the workload (estimate)
-     - 195.2 mW (run 32)
-     - 211.6 mW (run 31)
+     - 196.9 mW (run 36)
+     - 211.5 mW (run 35)
    * - static IR drop (estimate)
-     - 2.41% VSS, 1.61% VDD (run 32)
-     - 2.56% VSS, 1.73% VDD (run 31)
+     - 2.41% VSS, 1.62% VDD (run 36)
+     - 2.56% VSS, 1.74% VDD (run 35)
    * - mean clock arrival at the registers, SS
-     - ``clk`` 337.9 ps, ``reg_clk`` 170.6 ps
-     - ``clk`` 332.0 ps, ``reg_clk`` 166.6 ps
+     - ``clk`` 319.2 ps, ``reg_clk`` 182.9 ps
+     - ``clk`` 299.9 ps, ``reg_clk`` 276.6 ps
 
 A tracker entry retires 961 to 1,024 ``clk`` cycles after it is written (specification, "Tracker"),
 which is 0.80 to 0.85 us on the 1.2 GHz part against 0.86 to 0.91 us on the block. An L2
@@ -355,8 +359,8 @@ firmware reads the counters over the register port, which takes 924 ``clk`` cycl
 984 at 1.2 GHz, so they pass on the block and fail on the part (``make part-1200mhz-bench``).
 
 ``make handoff`` builds the part's views in ``build/1200mhz/handoff/``, beside the block's, by the
-same rules and read-backs as described below. With them the open timer reads +21.93 ps of setup at
-SS and +11.68 ps of hold at FF, the models differ from the part's own port timing by 30.57 ps at most
+same rules and read-backs as described below. With them the open timer reads +30.58 ps of setup at
+SS and +10.50 ps of hold at FF, the models differ from the part's own port timing by 33.80 ps at most
 (limit 40), and the pins and KLayout checks pass.
 
 Hand-off
@@ -424,8 +428,8 @@ Every view is read back in the target, so a view that can't be read fails the bu
   SDC, and at slow with the shift SDC. A message other than the kit's known Liberty warnings fails
   it. In shift mode the open timer passes no clock through a clock gate whose test enable is high,
   so the registers behind the gates stay untimed there (16,482 endpoints in the routed layout) and
-  the read-back only counts them. Sign-off times them, and in run 32 finds a worst hold slack of
-  +9.80 ps at FF and a worst setup slack of +5.53 ns at SS in shift mode.
+  the read-back only counts them. Sign-off times them, and in run 36 finds a worst hold slack of
+  +11.28 ps at FF and a worst setup slack of +5.43 ns at SS in shift mode.
 - KLayout reads the GDS (one top cell, all 32 macros placed) and the abstract LEF (the macro, its
   pins, and obstructions that overlap no pin).
 - The LEF's pins are compared with the routed DEF's by name, layer, edge and position, and the
@@ -449,18 +453,18 @@ Every view is read back in the target, so a view that can't be read fails the bu
    * - SS
      - 0.01 ps
      - 0.01 ps
-     - -33.31 ps (``l1i_req_data[85]``)
-     - +32.27 ps (``l1i_req_data[85]``)
+     - -32.85 ps (``scan_out[15]``)
+     - +32.78 ps (``scan_out[15]``)
    * - TT
      - 0.01 ps
      - 0.01 ps
-     - -23.60 ps (``l1i_req_data[79]``)
-     - +23.14 ps (``l1i_req_data[79]``)
+     - -24.55 ps (``scan_out[15]``)
+     - +23.96 ps (``scan_out[15]``)
    * - FF
      - 0.01 ps
      - 0.01 ps
-     - -18.57 ps (``l1i_req_data[83]``)
-     - +18.18 ps (``l1i_req_data[79]``)
+     - -19.09 ps (``scan_out[15]``)
+     - +18.67 ps (``l1i_req_data[16]``)
 
 Setup and hold agree with the block's own timing. The clock-to-output arcs are about 5% short of
 the late and 5% over the early arrival, which is the constraints' timing derate (1.05 late, 0.95
@@ -468,15 +472,15 @@ early). The model carries the derate on its checks but not on these arcs, so the
 its own derate to them, as it does to its own cells.
 
 With the hand-off files of the routed layout, the open timer reads a worst setup slack of
-+32.13 ps at SS and a worst hold slack of +9.80 ps at FF in functional mode, and sign-off run 32
-gives +31.22 and +9.80 ps. The setup figures differ because the input delays refer to different
++24.54 ps at SS and a worst hold slack of +11.09 ps at FF in functional mode, and sign-off run 36
+gives +24.93 and +11.28 ps. The setup figures differ because the input delays refer to different
 pins: sign-off takes the register clock pin nearest the mean at SS alone, and the hand-off SDC the
-pin nearest the mean at every corner (``tracker.t3_slot[1].t3_burst[42]$_DFF_P_/CLK``).
+pin nearest the mean at every corner (``tracker.entry[3].static_q[111]$_DFF_P_/CLK``).
 Up to release 1.2 the hand-off SPEF was a copy of the router's own extraction, and the read-back
 then gave 9.1 ps less setup slack than sign-off. The two extractions use the same rules file and
 via resistances, but the router's extractor reads about 8% more wire capacitance on the same DEF
 (more of it to ground, less as coupling), which makes every stage 0.3 to 1 ps slower. The flow's
-own timing of the routed layout still uses the router's extraction and gives +32.38 and +10.33 ps.
+own timing of the routed layout still uses the router's extraction and gives +27.09 and +11.20 ps.
 
 Each read-back finds 115 drivers without parasitics. Every one of them is a carry (``CON``) or sum
 (``SN``) output of a full adder cell (``FAx1``) that drives no other pin.

@@ -751,13 +751,14 @@ it had 129,081 in release 1.0. Synthesis at high effort (97,607 cells with AR-2 
 enable tree kept through repair and hold repair on the extracted wires brought it to 122,056 in
 release 1.3: 14,699 buffers from timing-driven placement, 6,388 hold buffers, 1,748 clock tree
 buffers, 692 port buffers, 820 scan enable buffers and 4,535 cells that setup repair rebuilt. With
-the tag limit, the tracker's chained check and its port-2 rule in the RTL (96,451 synthesized
-cells) and setup repaired on the routed layout, the final netlist has 119,838 cells (run 32). The
+the tag limit, the tracker's chained check, its port-2 rule and its mend at a burst's last line in
+the RTL (96,709 synthesized cells) and setup repaired on the routed layout, the final netlist has
+124,037 cells (run 36). The
 budget is still missed, and the miss is listed among the open items with its causes
 (runs/area-recovery.rst).
 
-The outline was frozen at 66.31% starting utilization. The synthesized cells now take 13,718 um2,
-so the frozen core starts at 68.59%, and the layout check lists that miss as open too.
+The outline was frozen at 66.31% starting utilization. The synthesized cells now take 13,747 um2,
+so the frozen core starts at 68.65%, and the layout check lists that miss as open too.
 
 Power and IR drop
 -----------------

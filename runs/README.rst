@@ -3,8 +3,9 @@ Runs
 ====
 
 Every run below is the full-size ``doeskin_ipf`` at 1.12 GHz, but runs 26 to 28, the second
-rows of runs 29 and 30 and the first row of run 31, which are the 1.2 GHz part at 833 ps
-(``speed-1200mhz.rst``, ``tracker-chain.rst``, ``port2-share.rst``). Slack figures are in ps at the
+rows of runs 29 and 30, the first row of run 31 and runs 33 and 35, which are the 1.2 GHz part at
+833 ps (``speed-1200mhz.rst``, ``tracker-chain.rst``, ``port2-share.rst``,
+``chain-last-line.rst``). Slack figures are in ps at the
 slow corner for setup and the worst corner for hold. "Flow" figures come from the layout
 scripts' own timing with their extraction. "Sign-off" figures come from ``signoff run``.
 Area is the standard-cell area of the final netlist, macros aside (17,014 um2 of macros in
@@ -360,6 +361,50 @@ every run).
      - no edge short of tracks
      - 0 router, 0 deck (sample)
      - 16,940
+   * - 33 chain-last-line
+     - 56dd5a3, clean checkout, both layouts from synthesis, ``signoff run ... --record`` on the
+       part and both configurations' own checks
+     - ``doeskin_ipf_1200mhz``: SIGNOFF FAIL, 27 passed, ``clocks`` failed on one port register
+       43.5 ps from the mean clock arrival at SS (at most 41.7 ps); synthesis aimed at 97% of the
+       period
+     - +25.40 (sign-off)
+     - 0
+     - +8.57 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (sample)
+     - 17,640
+   * - 34 chain-last-line
+     - 56dd5a3, same checkout, ``signoff run signoff/doeskin_ipf.toml -j 8 --record``
+     - ``doeskin_ipf``: stopped after the electrical check failed on two scan enable trunk buffer
+       inputs over 320 ps at SS; slack had passed; the routed repair aimed at 25 ps
+     - +27.1 (flow, C10: +25.16 before the repeater)
+     - 0
+     - +11.2 (flow, FF)
+     - no edge short of tracks
+     - 0 router
+     - not kept
+   * - 35 chain-last-line
+     - 9a34362, clean checkout, the part from synthesis, ``signoff run ... -j 8 --record``
+     - ``doeskin_ipf_1200mhz``: SIGNOFF PASS, 28 checks, goals 6 of 6; a clock gate goes up the tree only while its flops stay
+       within 28 ps of the mean arrival
+     - +31.25 (sign-off)
+     - 0
+     - +10.50 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (sample)
+     - 17,614
+   * - 36 chain-last-line
+     - a477708, the checkout of run 35, the block from synthesis, both configurations' own checks,
+       ``signoff run ... -j 8 --record`` and ``make handoff``
+     - ``doeskin_ipf``: SIGNOFF FAIL, 27 passed, ``clocks`` failed on the slew at one register
+       clock pin, 65.5 ps at TT (at most 60 ps); a repeater on the scan enable root net; the part's layout byte
+       for byte as run 35
+     - +24.93 (sign-off)
+     - 0
+     - +11.28 (sign-off, FF)
+     - no edge short of tracks
+     - 0 router, 0 deck (sample)
+     - 17,357
 
 The ECO runs E1 to E21 around runs 23 and 24 are in ``eco-tag-limit.rst``.
 
@@ -392,10 +437,11 @@ Records: `Placement at 40 entries <placement-40.rst>`_, `First full pass <first-
 `Tag limit ECO <eco-tag-limit.rst>`_ (runs E1 to E21, 23 and 24), `Release 1.4 <release-1.4.rst>`_,
 `Release 1.4.1 <release-1.4.1.rst>`_ (run 25), `Speed grade 1.2 GHz <speed-1200mhz.rst>`_ (runs 26 to 28),
 `Consecutive grants, the rst_n bound, layout <tracker-chain.rst>`_ (layouts L1 to L13, runs 29 and 30),
-`Check port 2 and the waiting entries <port2-share.rst>`_ (layouts P1 to P7, runs 31 and 32).
-``runs/signoff.csv`` holds the figures of run 32 for ``doeskin_ipf`` and of run 31 for ``doeskin_ipf_1200mhz``,
+`Check port 2 and the waiting entries <port2-share.rst>`_ (layouts P1 to P7, runs 31 and 32),
+`The chained check at a burst's last line <chain-last-line.rst>`_ (layouts C1 to C10, runs 33 to 36).
+``runs/signoff.csv`` holds the figures of run 36 for ``doeskin_ipf`` and of run 35 for ``doeskin_ipf_1200mhz``,
 written by ``--record``, and those of run 25 for ``doeskin_ipf_tag_limit``, whose configuration runs
-at commit 6d670b6 only. ``layout.png`` and ``layout-1200mhz.png`` are the routed pictures of runs 32 and 31
+at commit 6d670b6 only. ``layout.png`` and ``layout-1200mhz.png`` are the routed pictures of runs 36 and 35
 (``7_eco.png`` from ``make layout-picture`` and ``make part-1200mhz-picture``), reduced to half size
 with 32 colours by ImageMagick (``convert -resize 50% -colors 32``). ``speed-1200mhz.png`` is the
 part's picture of run 28.
